@@ -1,0 +1,334 @@
+.. ============================================================================
+.. interface.rst : khadi_qm ports, registers and ordering rules
+.. ============================================================================
+
+=====================================
+khadi_qm Interface and Register Guide
+=====================================
+
+1 Overview
+==========
+
+khadi_qm is the queue manager of one 200G switch port. Packets enter from the
+crossbar on the ingress stream, are cut into 64-byte cells, wait in per-flow
+queues in a shared buffer of 1,024 cells, and leave toward the port MAC on the
+egress stream, one cell per two core cycles. A flow may send a cell only while
+its count of cells in flight is below its credit limit. The downstream hop
+returns credits on the credit-return port. Limits, status and counters are
+reached through a daisy-chained register ring on its own clock.
+
+This guide gives what is seen at the ports and registers. The internal
+structure is given in the specification.
+
+2 Parameters
+============
+
+The block has one parameter, listed in the following table.
+
+=============  =========  ==============================================================
+Parameter      Value      Meaning
+=============  =========  ==============================================================
+NUM_FLOWS      192..256   Flows served. Flow IDs 0 to NUM_FLOWS-1 are valid. The value
+                          is readable in the ID register.
+=============  =========  ==============================================================
+
+3 Ports
+=======
+
+3.1 Port list
+-------------
+
+All ports are listed in the following table. Every input except ``out_ready``,
+the clocks, the resets and ``scan_en`` is captured by a flop at the boundary,
+and every output except ``scan_out`` comes straight from a flop.
+
+===================  ====  =====  ========  ===================================================
+Port                 Dir   Width  Clock     Description
+===================  ====  =====  ========  ===================================================
+clk                  in    1      \-        Core clock, 900 MHz
+rst_n                in    1      async     Core reset, active low
+ring_clk             in    1      \-        Ring clock, 250 MHz, asynchronous to ``clk``
+ring_rst_n           in    1      async     Ring reset, active low
+scan_en              in    1      \-        Scan shift enable, 0 in functional operation
+scan_in              in    8      \-        Scan chain inputs
+scan_out             out   8      \-        Scan chain outputs
+in_valid             in    1      clk       Ingress beat valid
+in_ready             out   1      clk       Ingress beat accepted when high with ``in_valid``
+in_data              in    256    clk       Ingress beat data, byte 0 in bits 7:0
+in_flow              in    8      clk       Flow ID, read on the first beat of a packet
+in_last              in    1      clk       Last beat of the packet
+in_bytes             in    5      clk       Valid bytes of the last beat, 0 means 32
+out_valid            out   1      clk       Egress beat valid
+out_ready            in    1      clk       Egress beat taken when high with ``out_valid``
+out_data             out   256    clk       Egress beat data, byte 0 in bits 7:0
+out_flow             out   8      clk       Flow ID of the cell
+out_first            out   1      clk       First cell of a packet
+out_last             out   1      clk       Last cell of a packet
+out_bytes            out   6      clk       Valid bytes of the cell, 0 means 64
+out_beat             out   1      clk       0 on the first beat of a cell, 1 on the second
+cr_valid             in    1      clk       Credit return valid
+cr_flow              in    8      clk       Flow ID of the return
+cr_count             in    3      clk       Credits returned, 1 to 7
+ring_in_valid        in    1      ring_clk  Ring message valid
+ring_in_data         in    64     ring_clk  Ring message
+ring_out_valid       out   1      ring_clk  Ring message valid
+ring_out_data        out   64     ring_clk  Ring message
+===================  ====  =====  ========  ===================================================
+
+3.2 Ingress stream
+------------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` does not depend on ``in_valid`` in
+the same cycle. The source may assert ``in_valid`` whenever it has a beat and
+must hold the beat stable until it is transferred.
+
+A packet is one or more beats, ending with the beat that has ``in_last`` high.
+``in_flow`` is read on the first beat only. ``in_bytes`` is read on the last
+beat only, and gives 1 to 31 valid bytes, or 32 for the value 0. Beats
+``2k`` and ``2k+1`` of a packet form its cell ``k``. A last cell of one beat
+still takes a whole cell time at ingress, so ``in_ready`` can be low for one
+cycle after it.
+
+The block takes one beat per cycle while ``in_ready`` is high. Under sustained
+traffic of packets with an even number of beats, ``in_ready`` stays high
+unless the buffer is full.
+
+A packet is admitted or dropped whole, at its first beat. The checks are made
+in the following order, and the first that holds drops the packet and counts
+it in the named counter.
+
+====  ============================================================  ===============
+Step  Condition                                                     Counter
+====  ============================================================  ===============
+1     ``in_flow`` is NUM_FLOWS or more                              DROP_FLOW
+2     The flow is disabled (its credit limit is 0)                  DROP_DISABLED
+3     Fewer than 144 cells are free                                 DROP_FULL
+4     The flow has no credit and fewer than 144 + RESERVE are free  DROP_NOCREDIT
+====  ============================================================  ===============
+
+A flow has credit when its count of cells in flight is below its limit. The
+beats of a dropped packet are accepted and discarded. The free count used for
+a packet includes every cell of earlier packets. Cells freed by the egress in
+the eight cycles before the first beat may or may not be counted.
+
+A packet longer than 144 cells (4,608 bytes of 64-byte cells, 288 beats) is
+cut. Its 144th cell is marked last with 64 valid bytes, the rest of its beats
+are accepted and discarded, and the packet is counted once in CUT.
+
+3.3 Egress stream
+-----------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``out_valid`` and
+``out_ready`` are both high. Once ``out_valid`` is high it stays high, with
+all egress outputs stable, until the beat is transferred. ``out_ready`` may
+change in any cycle and acts in that same cycle.
+
+Every cell leaves as exactly two beats, first ``out_beat`` = 0 then
+``out_beat`` = 1, with no beat of another cell between them. ``out_flow``,
+``out_first``, ``out_last`` and ``out_bytes`` are equal on both beats.
+``out_bytes`` gives the valid bytes of the cell (64 for the value 0), and is 0
+on every cell but the last of a packet. Bytes past ``out_bytes`` are
+undefined, including the whole second beat of a cell of 32 bytes or fewer.
+
+``out_first`` is high on the first cell of each packet, so it is high on the
+first cell that a flow sends after a cell with ``out_last`` high, and on the
+first cell that it sends after reset. Cells of one flow leave in the order in
+which they entered. Cells of different flows interleave.
+
+With ``out_ready`` held high and cells waiting, the block sends one beat in
+every cycle, that is one cell per cell time (230.4 Gb/s).
+
+On an idle port, the first egress beat of a cell is transferred at most 11
+cycles after its first ingress beat, given credit and ``out_ready`` high.
+
+3.4 Credit return
+-----------------
+
+The downstream hop returns credits with ``cr_valid`` high for one cycle,
+``cr_flow`` naming the flow and ``cr_count`` the number of cells (1 to 7) that
+have left its buffer. The port has no ready, so every return is taken, one per
+cycle at most.
+
+The block keeps for each flow the count of its cells in flight, from 0 to 127.
+It rises by one for each cell sent, at the cell's first egress beat, and falls
+by ``cr_count`` for each return. A return is handled as in the following
+table.
+
+=======================================  ==============================  ==============
+Case                                     Effect on the count             Counter
+=======================================  ==============================  ==============
+``cr_flow`` is NUM_FLOWS or more         none                            CR_BAD_FLOW
+``cr_count`` is 0                        none                            none
+Flow disabled                            lowered as below                CR_DISABLED
+Return larger than the count             set to 0                        CR_EXCESS
+Otherwise                                lowered by ``cr_count``         none
+=======================================  ==============================  ==============
+
+A return to a disabled flow still lowers its count, so that a flow disabled
+with cells in flight drains to 0 and can be enabled again. When the count is
+already 0 the return changes nothing. A return to a disabled flow that is
+also too large counts in both counters.
+
+3.5 Register ring
+-----------------
+
+The ring runs on ``ring_clk``. A message is transferred on every rising edge
+of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no
+back-pressure. A message sampled on ``ring_in`` at one edge leaves on
+``ring_out`` after the next edge, through an input and an output flop. The
+block forwards each message that it does not take, and inserts its own
+responses in output slots that no message fills. The fields of a message are given in the
+following table.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+63:62    kind       0 read request, 1 write request, 2 response, 3 reserved
+61:56    hop        Requests: number of nodes to pass before the target
+55:52    status     Responses: outcome, see below; 0 in requests
+51:48    \-         0
+47:32    address    Register address
+31:0     data       Write data, or read data and the register value after a write
+=======  =========  ==========================================================
+
+A request with ``hop`` 0 is taken by this node. A request with any other
+``hop`` is forwarded with ``hop`` lowered by one. Responses and messages of
+kind 3 are forwarded unchanged. A response has ``hop`` 0 and echoes the
+request's address. Its status is one of the following.
+
+======  ===========  =============================================================
+Status  Name         Meaning
+======  ===========  =============================================================
+0       OK           Done. Read data, or the register value after the write
+1       REJECTED     Limit write refused (see LIMIT), data holds the current limit
+2       BAD_ADDRESS  No register at the address, a write to a read-only register,
+                     or a flow register of a flow NUM_FLOWS or above
+3       BUSY         A request arrived while an earlier one was still pending
+4       ABORTED      The core domain was reset while the request was pending
+======  ===========  =============================================================
+
+The ring master keeps at most one request pending on this node. A request
+that reaches the node while another is pending is answered with BUSY in its
+own slot and is otherwise ignored. A request is answered after it crosses to the
+core clock and back, in about 15 to 40 ring cycles, and requests wait there
+while the core domain is in reset or running its initialization sweep.
+
+3.6 Scan
+--------
+
+``scan_en`` is 0 in functional operation. In the scan mode it is 1, both
+clocks run at 100 MHz, and the eight chains shift from ``scan_in`` to
+``scan_out``. Chain 7 holds the ring-domain flops alone. The chains are
+inserted after synthesis, so the RTL drives ``scan_out`` with 0.
+
+4 Registers
+===========
+
+Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
+Every register is listed in the following table. Counters count to
+2\ :sup:`32`-1, wrap to 0, and are cleared by the core reset alone.
+
+============  ==============  ======  ===========  ===============================================
+Address       Name            Access  Reset        Contents
+============  ==============  ======  ===========  ===============================================
+0x0000        ID              RO      see right    [31:16] 0x514D, [8:0] NUM_FLOWS
+0x0001        STATUS          RO      0x0          [0] core ready (reset and sweep done),
+                                                   [26:16] free cells
+0x0002        RESERVE         RW      128          [9:0] free-cell reserve for flows without
+                                                   credit, 0 to 880
+0x0010        DROP_FLOW       RO      0            Packets dropped, flow ID out of range
+0x0011        DROP_DISABLED   RO      0            Packets dropped, flow disabled
+0x0012        DROP_FULL       RO      0            Packets dropped, fewer than 144 cells free
+0x0013        DROP_NOCREDIT   RO      0            Packets dropped, no credit and reserve reached
+0x0014        CUT             RO      0            Packets cut at 144 cells
+0x0015        CR_BAD_FLOW     RO      0            Credit returns to a flow out of range
+0x0016        CR_DISABLED     RO      0            Credit returns to a disabled flow
+0x0017        CR_EXCESS       RO      0            Credit returns larger than the count in flight
+0x0018        CELLS_IN        RO      0            Cells written to the buffer
+0x0019        CELLS_OUT       RO      0            Cells sent on the egress
+0x1000 + f    LIMIT[f]        RW      0            [6:0] credit limit of flow f, 0 disables it
+0x2000 + f    FLOW_STATE[f]   RO      0            [6:0] cells in flight, [8] flow holds cells
+0x3000 + f    ENQUEUED[f]     RO      0            [10:0] cells enqueued to flow f, modulo 2048
+============  ==============  ======  ===========  ===============================================
+
+A write of a RESERVE value above 880 stores 880. The response to a write
+gives the value stored.
+
+LIMIT[f] follows these rules. A write of 0 is always accepted, and the flow
+sends no further cell from the cycle in which the write takes effect. A
+nonzero write is accepted only while the limit is 0 and the flow has no cell
+in flight, and is otherwise answered REJECTED with no change. A cell is
+never sent while the flow's count of cells in flight is at or above its
+limit, so a downstream hop that checks cells in flight against the limit
+sees no overrun. Cells that a disabled flow holds wait in the buffer, and
+are sent when it is enabled again. A flow with a limit of 0 keeps no
+reserved cells, so new packets to it are dropped (DROP_DISABLED).
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+``rst_n`` is asynchronous at the pin and synchronized to ``clk``. While it is
+low, and for 3 cycles after it rises, the core domain is in reset. A sweep of
+256 cycles or more then initializes the flow memories. While the core domain
+is in reset or sweeping, ``in_ready`` and ``out_valid`` are low, credit
+returns are ignored and not counted, and ring requests for this node wait.
+STATUS[0] is 1 once the sweep has ended, and the first cycle with
+``in_ready`` high can transfer a beat.
+
+A core reset empties every queue, frees every cell, clears every count of
+cells in flight and every counter, sets every limit to 0 and RESERVE to 128.
+Every flow is then disabled until the ring enables it again.
+
+The core reset is also a reset of the link. The downstream hop must reset its
+own state for this port with it, and must not return credits for cells sent
+before it. Returns that still arrive find disabled flows with no cells in
+flight and change nothing (CR_DISABLED).
+
+A ring request pending when the core reset comes is answered ABORTED. A
+request that arrives during the reset or sweep waits and is carried out
+after it.
+
+5.2 Ring reset
+--------------
+
+``ring_rst_n`` is asynchronous at the pin and synchronized to ``ring_clk``.
+While it is low, and for 3 ring cycles after it rises, the ring node is in
+reset. ``ring_out_valid`` is then low and ``ring_in`` messages are not taken
+or forwarded. A request pending at the ring reset is dropped without a
+response. Traffic, limits and counters are untouched, and a write that had
+already crossed to the core domain takes effect. The first message in the
+first ring cycle after the reset is handled normally, and a response that
+was left over from before the reset is never delivered.
+
+6 Requests that meet
+====================
+
+Where two requests can act on one flow, cell or register in the same cycle,
+the outcome is given in the following table.
+
+================================================  =============================================================
+Case                                              Outcome
+================================================  =============================================================
+Enqueue to a flow whose last cell is being        The new cell joins the flow's queue and is sent after it.
+served                                            No cell is lost or reordered.
+Credit return to the flow being served in the     Both act. The count changes by one less ``cr_count``, and is
+same cycle                                        0 at least.
+Ring write of LIMIT to a flow whose scheduler     The write takes effect and every copy that the scheduler holds
+word is held or about to be written               is updated. A read of LIMIT after the response gives the
+                                                  written value. A write of 0 stops the flow before its next
+                                                  cell.
+Ring read of a counter in a cycle in which it     The read gives the value before or after that cycle's count.
+counts                                            No count is lost.
+Ring read of FLOW_STATE while the count changes   The read gives the value before or after the change.
+Ring read of ENQUEUED while the flow enqueues     The read gives the value before or after the enqueue.
+Core reset alone                                  As in Section 5.1. The ring node keeps running.
+Ring reset alone                                  As in Section 5.2. Traffic keeps running.
+Access in the first cycle after a reset ends      Handled normally: an ingress beat in the first cycle with
+                                                  ``in_ready`` high, a credit return in the first cycle after
+                                                  the sweep, a ring message in the first ring cycle after the
+                                                  ring reset ends.
+================================================  =============================================================
