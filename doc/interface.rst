@@ -112,8 +112,7 @@ beats of a dropped packet are accepted and discarded. The free count used for
 a packet includes every cell of earlier packets. Cells freed by the egress in
 the eight cycles before the first beat may or may not be counted.
 
-A packet longer than 144 cells (4,608 bytes of 64-byte cells, 288 beats) is
-cut. Its 144th cell is marked last with 64 valid bytes, the rest of its beats
+A packet longer than 144 cells (9,216 bytes, 288 beats) is cut. Its 144th cell is marked last with 64 valid bytes, the rest of its beats
 are accepted and discarded, and the packet is counted once in CUT.
 
 3.3 Egress stream
@@ -271,8 +270,10 @@ reserved cells, so new packets to it are dropped (DROP_DISABLED).
 5.1 Core reset
 --------------
 
-``rst_n`` is asynchronous at the pin and synchronized to ``clk``. While it is
-low, and for 3 cycles after it rises, the core domain is in reset. A sweep of
+``rst_n`` is asynchronous at the pin and synchronized to ``clk`` by three
+flops, so the core domain is in reset from the third rising edge after the pin
+falls until the third rising edge after it rises. A core reset must be held
+low for at least five ring cycles (20 ns), so that the ring node sees it. A sweep of
 256 cycles or more then initializes the flow memories. While the core domain
 is in reset or sweeping, ``in_ready`` and ``out_valid`` are low, credit
 returns are ignored and not counted, and ring requests for this node wait.
@@ -295,9 +296,9 @@ after it.
 5.2 Ring reset
 --------------
 
-``ring_rst_n`` is asynchronous at the pin and synchronized to ``ring_clk``.
-While it is low, and for 3 ring cycles after it rises, the ring node is in
-reset. ``ring_out_valid`` is then low and ``ring_in`` messages are not taken
+``ring_rst_n`` is asynchronous at the pin and synchronized to ``ring_clk`` by
+three flops, so the ring node is in reset from the third rising edge of
+``ring_clk`` after the pin falls until the third after it rises. ``ring_out_valid`` is then low and ``ring_in`` messages are not taken
 or forwarded. A request pending at the ring reset is dropped without a
 response. Traffic, limits and counters are untouched, and a write that had
 already crossed to the core domain takes effect. The first message in the

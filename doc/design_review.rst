@@ -1,0 +1,205 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their tests
+.. ============================================================================
+
+======================
+khadi_qm Design Review
+======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began. Each
+finding below was shown with a concrete failing case, and each has been fixed
+in the plan and carried into the khadi_qm Specification. Testbench runs are
+named by their plusarg (``+test=NAME``), and the Murphi models by their file.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``out_ready`` is captured by a flop, so the output stage decides at
+       the end of cycle t with the ready of cycle t-1. With ready 1, 1, 0 the
+       MAC takes beat 0 twice and beat 1 is lost. The only safe policy with a
+       registered ready sends one beat every two cycles (115 Gb/s).
+     - Serious
+     - ``out_ready`` drives the load enable of the egress output stage
+       directly, and its path is budgeted (Specification, Section 11).
+       ``in_ready`` stays a flop output with a two-beat skid buffer.
+     - ``+test=egress_ready`` with ready held high, toggled at random every
+       cycle and held low for long stretches, under a beat-exact checker.
+       ``+test=workload`` at 230.4 Gb/s. The ``out_ready`` path timed in
+       ``func`` at SS in the ECO sign-off, with 555 ps outside.
+   * - R2
+     - Flows 1 and 3 are saturated and flow 2 runs on slow credits. Flow 2
+       is served from the pending set and needs its own SCHED word read one
+       cell time before its BUF read, but that slot is taken by the list pop
+       before it. The port sends 3 cells in 4 cell times (172.8 Gb/s), and one
+       listed flow with one such flow gives 153.6 Gb/s.
+     - Serious
+     - Every scheduler operation owns one SCHED read slot, one cell time
+       ahead of its BUF read, and one write slot. A two-entry front buffer
+       holds the next list flows with their head descriptors, so a short list
+       needs no SCHED read and a pending flow's word is read in its own
+       operation's slot.
+     - ``+test=parked`` with two saturated flows and one whose credits return
+       4 cycles after each cell, at 230.4 Gb/s. ``model/qm_pipeline.m`` with a
+       parked flow behind a listed one, where no cell time may idle while a
+       ready flow holds a cell.
+   * - R3
+     - The tail flow's limit is held in a register from its last read, and
+       the append after it writes the old limit back over a ring write (100
+       written to 20, then the append writes 100). The next change applies
+       the wrong difference, and the flow either never gets a credit again or
+       overruns the downstream hop.
+     - Serious
+     - The counter holds cells in flight (0 to 127). A limit of 0 disables a
+       flow at any time, and a nonzero limit is taken only by a disabled flow
+       with no cells in flight. A ring write updates every register copy of
+       the word, the pass checks enable and credit before a cell is sent, and
+       a ring access to a 256x32 macro takes one cell time.
+     - ``+test=limit``, which writes the tail flow's limit in every phase of a
+       cell time, with a downstream model that checks cells in flight against
+       the limit. ``model/qm_pipeline.m`` with a ring limit write at two
+       flows.
+   * - R4
+     - ``rst_n`` alone is pulsed in mid-traffic with 100 credits outstanding,
+       and the downstream hop keeps returning credits for cells it already
+       holds. A signed 8-bit counter wraps at the 28th return after the limit
+       is rewritten and the flow hangs, and a saturating counter lets 200
+       cells into a 100-cell allocation. The initialization sweep can also
+       overwrite a limit written just after the reset.
+     - Serious
+     - The core reset is a reset of the link, and the downstream hop resets
+       its state for this port with it. A return to a disabled flow is
+       counted, and a return larger than the count sets it to 0 and is
+       counted, so the count never wraps. Ring requests wait until the sweep
+       ends.
+     - ``+test=core_reset`` with ``rst_n`` alone in mid-traffic and a
+       downstream model that resets with it. No cell may leave a disabled
+       flow, stale returns must be counted, and a limit written by the first
+       ring request after the sweep must read back. ``model/qm_credit_ring.m``
+       with a reset of either side.
+   * - R5
+     - A gated credit counter whose gate enable is return, service or ring
+       write keeps its power-up value through ``rst_n``, because every strobe
+       is 0 during reset. Gated words of the free-cell bitmap give double
+       allocation or leaked cells, and a pattern left by scan shift survives
+       the reset the same way.
+     - Serious
+     - The enable of every clock gate includes the synchronized reset of its
+       domain as well as ``scan_en``.
+     - The four-state reset simulation, in which no flop or control output is
+       unknown after reset. The netlist runs of the testbench from random and
+       all-ones starts. The scan shift simulation followed by a reset and
+       traffic.
+   * - R6
+     - The core raises its response to read A, and the ring domain is reset
+       before the response is synchronized. The next read B is answered with
+       the data of read A, and from then on every read returns the previous
+       one's data or the ring hangs. A core reset while a response is pending
+       lets the ring side sample changing data.
+     - Serious
+     - The handshake flops on each side are reset by either domain's reset,
+       each synchronized into its own domain. The core side marks every
+       answer with a tag bit that a ring reset clears, so the answer to a
+       request orphaned by a ring reset is discarded, and the ring side drops
+       its request line during a core reset.
+     - ``+test=ring_reset``, which resets the ring alone at each phase of a
+       read's handshake and reads in the first ring cycle after the reset.
+       ``+test=core_reset`` does the same for the core reset, answered
+       ABORTED. ``model/qm_credit_ring.m`` with a reset of either side.
+   * - M1
+     - Both SCHED slots are busy under saturated traffic and a word is written
+       whole, so a blind ring write to a SCHED word would cut the ready list.
+     - Minor
+     - A ring access to a 256x32 macro is a read-modify-write that takes one
+       cell time from the pipeline that owns the macro.
+     - ``+test=limit``, with limit writes during saturated traffic, checking
+       that every listed flow is still served.
+   * - M2
+     - A cell is first when the previous cell served from its flow was last,
+       and no descriptor or word has a spare bit to hold that. Two interleaved
+       multi-cell packets get wrong first-cell flags.
+     - Minor
+     - A per-flow packet-start flop, set from the last flag of each served
+       cell, gives ``out_first``.
+     - ``+test=packets`` with interleaved multi-cell packets on several flows,
+       ``out_first`` checked by the scoreboard.
+   * - M3
+     - FLOW_T was read only at the first cell of a packet on a non-empty
+       flow, so the whole-word write for a flow that had emptied had no count
+       of cells enqueued to write back.
+     - Minor
+     - FLOW_T is read at the first cell of every packet, in a read slot that
+       is free then.
+     - ``+test=drain`` with a drain and refill, ENQUEUED compared with the
+       reference model through the ring.
+
+2 Budgets found sound
+=====================
+
+The budgets below were recomputed and found sound. Each is derived in the
+khadi_qm Specification and checked where the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Budget
+     - Figure
+     - Checked by
+   * - Macro area and outline
+     - 24,930 um\ :sup:`2` of macros, core about 257 by 214 um at 56%
+     - ``make floorplan-check``
+   * - Pins per edge
+     - 272 west, 287 east, 132 north, 19 south, with 275 egress pins moved
+       south in the ECO
+     - ``make floorplan-check``
+   * - Cell buffer rows
+     - two rows of 84 um with a central band of 46 um, about 42 um inside
+       the halos
+     - ``make floorplan-check``
+   * - ECO size
+     - 300 to 600 cells added or moved against 1,500 (3%), no flops
+     - ECO sign-off
+   * - Scheduler loops from an SRAM output to the next read address
+     - about 770 ps of logic after the SRAM output (estimate)
+     - ``func`` timing at SS
+   * - I/O paths at 555 ps outside
+     - about 470 ps inside, after setup and OCV
+     - ECO sign-off timing
+   * - Free-cell search
+     - 1,024 bits in two levels over two cycles
+     - ``func`` timing at SS
+   * - Credit and status lookups
+     - 256-way, from flops, with the pending search in two registered stages
+     - ``func`` timing at SS
+   * - Word widths
+     - every word fits 32 bits, and a cell fits one bank row
+     - ``+test=packets``, ``+test=drain``
+   * - Ingress rate
+     - one cell per two cycles, with a two-beat skid buffer
+     - ``+test=workload``
+   * - Lone-flow and two-flow recurrences
+     - one cell per cell time
+     - ``+test=workload``, ``model/qm_pipeline.m``
+   * - Round fairness
+     - no other flow served twice between two services of a flow that stays
+       ready
+     - ``+test=workload``, ``+test=parked``
+   * - Idle-port latency
+     - 8 to 10 cycles as planned, 7 or 8 as built with the fresh operation
+     - ``+test=latency``
+   * - SRAM hold at FF
+     - about 30 ps of padding on each macro input driven from a flop
+       (estimate)
+     - hold timing at FF

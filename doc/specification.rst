@@ -1,0 +1,797 @@
+.. ============================================================================
+.. specification.rst : khadi_qm design specification
+.. ============================================================================
+
+======================
+khadi_qm Specification
+======================
+
+1 Function
+==========
+
+khadi_qm is the per-flow queue manager of one 200G port of a 64-port fabric
+switch. It takes packets from the switch crossbar, cuts them into 64-byte
+cells, keeps one cell list per flow in a shared buffer of 1,024 cells, and
+sends cells toward the port MAC. The die carries 64 copies of the block, so
+every square micrometre is paid for 64 times.
+
+The next cell always comes from a round-robin list of ready flows, the linked
+list of ready virtual circuits of Katevenis, Fast Switching and Fair Control
+of Congested Flow in Broad-Band Networks, Section 4.3. Flows are inserted at
+the list tail, so no flow can race the scan. A flow is ready when it holds a
+cell and has a credit. Credits follow the hop-by-hop permit scheme of the same
+document (Section 2.1). The downstream hop returns them one return per cycle,
+and the register ring programs each flow's credit limit from its link round
+trip.
+
+What is seen at the ports and registers is given in the khadi_qm Interface and
+Register Guide, which this specification does not repeat. The main figures of
+the block are given in the following table.
+
+=====================  =========================================================
+Figure                 Value
+=====================  =========================================================
+Core clock             900 MHz (1.111 ns)
+Cell                   64 bytes, two beats of 256 bits
+Cell time              2 core cycles (2.222 ns)
+Port rate              one cell in and one cell out per cell time, 230.4 Gb/s
+                       each way
+Flows                  NUM_FLOWS, 192 to 256, with an 8-bit flow ID
+Buffer                 1,024 cells
+Largest packet         144 cells (9,216 bytes), longer packets are cut
+Credit limit           0 to 127 cells per flow, 0 disables the flow
+Idle-port latency      first egress beat at most 11 cycles after the first
+                       ingress beat
+Size                   about 50,000 cells, 16 macros of 256x128, 7 of 256x32
+Corner                 SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
+=====================  =========================================================
+
+2 Levels and names
+==================
+
+The block is implemented flat as one level, ``khadi_qm``, so flat timing is
+the sign-off timing and the IR-drop limit is not shared between levels. The
+base revision is signed off first. The ECO revision is an incremental run on
+the routed base database (Section 12.4) with its own sign-off configuration,
+which holds the same limits and adds the ECO's own targets.
+
+The fixed names are listed in the following table.
+
+=====================  =========================================================
+Item                   Name
+=====================  =========================================================
+Level and top module   ``khadi_qm``
+Parameter              ``NUM_FLOWS``, 256 unless set lower after synthesis
+Modes                  ``func`` (functional), ``scan`` (scan shift)
+Clocks                 ``core_clk`` on port ``clk``, ``ring_clk`` on port
+                       ``ring_clk``
+Resets                 ``rst_n`` (core), ``ring_rst_n`` (ring)
+Port prefixes          ``in_``, ``out_``, ``cr_``, ``ring_in_``, ``ring_out_``,
+                       ``scan_``
+=====================  =========================================================
+
+The RTL is Verilog, one module per file. The units are listed in the following
+table with a first size estimate at 256 flows.
+
+====================  ========================================================  =========
+Module                Function                                                  Cells
+====================  ========================================================  =========
+``qm_ingress``        boundary flops, skid buffer, segmenter, admission, drops  3,000
+``qm_free_list``      free-cell bitmap, two-level search, free count            4,500
+``qm_cell_buffer``    16 SRAM wrappers, write fan-out, bank read multiplexer    2,500
+``qm_queue``          LINK, FLOW_T, FLOW_H, successor bitmap, enqueue and       7,000
+                      dequeue control
+``qm_credit``         credit counters, credit-return port, lookups              10,500
+``qm_scheduler``      SCHED, front buffer, pending search, rounds               3,500
+``qm_egress``         cell read-out, egress buffer, output stage                3,000
+``qm_ring_node``,     ring node, clock crossing, registers, counters, sweep     2,500
+``qm_regs``
+wrappers              ``qm_sram_256x128``, ``qm_sram_256x32``,                  500
+                      ``qm_clock_gate``, ``qm_sync``, ``qm_reset_sync``
+====================  ========================================================  =========
+
+The sum is about 37,000 cells after synthesis. Placement, scan and clock-tree
+buffering add about a fifth, which gives about 44,500. NUM_FLOWS is set after
+the first synthesis to the value that comes nearest 50,000 cells, with no
+change in throughput.
+
+3 Clocking
+==========
+
+3.1 Clocks
+----------
+
+The ring clock is asynchronous to the core clock and runs the ring side of
+``qm_ring_node`` alone. The core clock runs everything else. The
+clocks are listed in the following table.
+
+==========  ============  ==========  ==========  ================================
+Clock       Port          ``func``    ``scan``    Domain
+==========  ============  ==========  ==========  ================================
+core_clk    ``clk``       1.111 ns    10 ns       every unit but the ring side
+ring_clk    ``ring_clk``  4.0 ns      10 ns       ring side of ``qm_ring_node``
+==========  ============  ==========  ==========  ================================
+
+Every clock gate is an ICG cell inside ``qm_clock_gate``. Its enable is the
+function enable ORed with the synchronized reset of its domain, so gated flops
+see the synchronous reset, and its test enable is ``scan_en``.
+
+3.2 Crossing
+------------
+
+Ring requests cross to the core through a four-phase request and acknowledge
+handshake. The request and the acknowledge each pass a two-flop synchronizer
+(``qm_sync``), and the fields beside them are held stable while the strobe is
+high, so they cross without synchronizers. The signals that cross are listed
+in the following table. No other signal crosses.
+
+======================================  ============  =======  =================
+Signal                                  Direction     Bits     Crossing
+======================================  ============  =======  =================
+request line                            ring to core  1        two flops
+request write, address and data         ring to core  49       held
+acknowledge                             core to ring  1        two flops
+response status, data and tag           core to ring  37       held
+ring reset                              ring to core  1        two flops
+core reset                              core to ring  1        two flops
+======================================  ============  =======  =================
+
+The core side sets its tag bit for every request that it takes, and the ring
+reset clears it. The answer to a request orphaned by a ring reset therefore
+carries a clear tag, and the ring side completes its handshake, drops it and
+raises the request line again for the request now pending. An ABORTED answer
+always carries a set tag. The ring side drops the request line while the core
+domain is in reset, so a request aborted by a core reset is never taken after
+it. The crossing paths are bounded to 1 ns of data path in both directions,
+which is less than one core period, so held data has settled before the
+synchronized strobe is used.
+
+4 Resets
+========
+
+Every flop is a scan flop with a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. Each reset pin feeds its own three-flop
+synchronizer (``qm_reset_sync``), whose output follows the inverted pin three
+clock edges later. The clock of a domain must run while its reset pin is low.
+A core reset must last at least five ring cycles (20 ns), so that the ring
+side sees it and drops its request line before the core leaves reset.
+
+The effect of a reset of one domain alone is summarized in the following
+table. The behaviour at the ports is given in the khadi_qm Interface and
+Register Guide, Section 5.
+
+=======================  ==================================  ==================================
+State                    Core reset alone                    Ring reset alone
+=======================  ==================================  ==================================
+Queues and free cells    emptied, every cell free            untouched
+Limits, RESERVE          every limit 0, RESERVE 128          untouched
+Counts and counters      cleared                             untouched
+Stream ports             ``in_ready``, ``out_valid`` low,    traffic continues
+                         returns ignored, until the sweep
+                         ends
+Ring node                keeps running, a pending request    ``ring_out_valid`` low, messages
+                         is answered ABORTED, new requests   neither taken nor forwarded, a
+                         wait for the sweep                  pending request is dropped
+Crossing                 core side reset, ring side drops    ring side reset, core side clears
+                         its request and answers ABORTED     its copy of the tag
+Initialization sweep     runs for 258 cycles                 none
+=======================  ==================================  ==================================
+
+The sweep writes zero into every word of the seven 256x32 macros, one word per
+cycle in each, so every count of cells enqueued and every limit starts at 0.
+It ends with the core-ready flag (STATUS[0]), and the first cycle after it is
+cycle A of a cell time. The core reset is also a reset of the link, and the
+downstream hop must reset its state for this port with it.
+
+5 Memories and state
+====================
+
+5.1 Macros
+----------
+
+Every macro is single-port, with one read or one write per cycle, and has no
+write mask, so every word is written whole. A read gives its data in the next
+cycle, and every macro input comes from a flop. The macros are used as listed
+in the following table.
+
+=======  ===================  =====  ===========================  ======================
+Group    Macro                Count  Index                        Word
+=======  ===================  =====  ===========================  ======================
+BUF      ``fakeram_256x128``  16     cell, bank ``cell[9:8]``     128-bit slice
+LINK     ``fakeram7_256x32``  4      cell, bank ``cell[9:8]``     next cell of the flow
+FLOW_T   ``fakeram7_256x32``  1      flow                         tail and count
+FLOW_H   ``fakeram7_256x32``  1      flow                         head of an empty flow
+SCHED    ``fakeram7_256x32``  1      flow                         ready-list link
+=======  ===================  =====  ===========================  ======================
+
+The cell buffer has four banks of four macros. A cell of 512 bits fills one
+row of one bank, with beat 0 in the low 256 bits and beat 1 in the high.
+
+5.2 Words
+---------
+
+A descriptor of 17 bits names a cell and carries what the egress needs from
+it. It holds the cell address in bits 16:7, the last flag in bit 6 and the
+byte count in bits 5:0, coded as ``out_bytes``. The 32-bit words are listed in the
+following table. Words of flows at NUM_FLOWS and above are not used.
+
+=======  ========================================================================
+Word     Fields
+=======  ========================================================================
+LINK     [16:0] descriptor of the next cell of the same flow
+FLOW_T   [20:10] cells enqueued modulo 2,048, [9:0] tail cell address
+FLOW_H   [16:0] descriptor of the first cell of a flow that was empty
+SCHED    [31:24] next listed flow, [23:17] own credit limit, [16:0] head
+         descriptor of the next flow, or of its own head while parked
+=======  ========================================================================
+
+5.3 Flop state
+--------------
+
+The state held in flops is listed in the following table.
+
+=====================  ==============  =========================================
+State                  Bits            Use
+=====================  ==============  =========================================
+Free-cell bitmap       1,024           a free cell is 1, in 32 gated words
+Free candidates        2 x 10          the next free cells, found ahead
+Successor bitmap       1,024           a cell whose LINK word holds its
+                                       successor is 1
+Credit counters        NUM_FLOWS x 7   cells served and not yet returned
+Flow flags             NUM_FLOWS x 7   non-empty, enabled, exhausted, active,
+                                       parked, served this round, packet start
+Front buffer           2 x 33          next list flows with head descriptor
+                                       and limit
+List registers         33              spill count, tail flow and limit, flows
+                                       left in the round
+=====================  ==============  =========================================
+
+A flow is exhausted when its count has reached its limit. The flag stands in
+for a comparison with the limit, which lives in SCHED and is not at hand for
+admission or the pending search. A flow is active while it is listed or has
+an operation in the scheduler pipeline.
+
+6 Cell time and memory access plan
+==================================
+
+6.1 Rates and slots
+-------------------
+
+A cell of 512 bits passes each way once per cell time of two cycles, which
+gives 512 bits / 2.222 ns = 230.4 Gb/s. The ingress stream carries one beat of
+256 bits per cycle, the same rate. Each single-port macro gives two accesses
+per cell time. A cell time is cycle A followed by cycle B, and every macro is
+written in cycle A and read in cycle B. The use of each slot is given in the
+following table.
+
+========  =====================================  =====================================
+Memory    Cycle A (write)                        Cycle B (read)
+========  =====================================  =====================================
+BUF       the assembled cell, to one bank        the served cell, from one bank
+LINK      the new cell's descriptor, into the    the served cell's word, its successor
+          tail cell's word
+FLOW_T    the new tail and count                 tail and count, at the first cell of
+                                                 every packet, or a ring ENQUEUED read
+FLOW_H    the first descriptor of a flow that    that descriptor, when the flow is
+          was empty                              served from the pending set
+SCHED     append at the tail, a parked flow's    the chosen flow's own word, for a
+          own word, or a ring LIMIT write        pending, fresh or ring operation, or
+                                                 a list flow with nothing behind it in
+                                                 the front buffer
+========  =====================================  =====================================
+
+6.2 Derivations
+---------------
+
+The access plan rests on three derivations.
+
+1. A per-flow occupancy counter would need a read and a write for the enqueue
+   flow and another read and write for the dequeue flow in one cell time.
+   FLOW_T and FLOW_H together give four accesses, and the first cell of an
+   empty flow needs a fifth. Occupancy is therefore not kept as one counter.
+   FLOW_T holds the count of cells enqueued and is read at the first cell of
+   every packet, so it is always written back whole. Emptiness comes from the
+   successor bitmap, and the buffer is protected by a free-cell reserve
+   (Section 9).
+2. The head descriptor of a listed flow travels in its predecessor's SCHED
+   word. A list pop then needs no FLOW_H access, and FLOW_H is read only when
+   a flow joins service from outside the list.
+3. A SCHED word is written only for a flow whose word has been read, because
+   the limit in it must be written back whole. A flow therefore joins the list
+   only after it has been served once, and is served from the pending set or
+   by a fresh operation before that (Section 8).
+
+6.3 Ring access slot
+--------------------
+
+A ring access to LIMIT is a read-modify-write of the flow's SCHED word. It is
+carried out as a scheduler operation of its own, which reads the word in its
+read slot and writes it in its write slot, so it takes one cell time from
+service. A FLOW_STATE read is an operation too, so that it sees the count at
+one fixed stage. An ENQUEUED read takes a FLOW_T read slot that no first cell
+needs, or any slot after waiting 16 cycles. The ring node carries one request
+at a time, and a request takes at least about 15 ring cycles (60 ns, 27 cell
+times), so ring operations take at most one cell time in 27.
+
+7 Pipeline
+==========
+
+7.1 Ingress and enqueue
+-----------------------
+
+The boundary flops take every beat. A head-of-line beat, from the two-entry
+skid buffer or else from the boundary flops, loads into the cell assembly.
+Beat 0 of a cell loads only at the end of a cycle A, and beat 1 at the end of
+any cycle. ``in_ready`` for cycle t+1 is high when the core is ready and the
+skid count after cycle t plus ``in_ready`` of cycle t is at most one, so two
+beats in flight always find room. Packets with an even number of beats keep
+beat 0 in cycle A, and a misaligned beat 0 costs one low cycle. A(w) and B(w)
+are the two cycles of cell time w. The stages of a cell written in cell time w
+are listed in the following table.
+
+=====  ==========  ================================================================
+Stage  Cycle       Action
+=====  ==========  ================================================================
+Admit  B after     admission from the enabled and exhausted flags and the free
+       beat 0      count, and the FLOW_T read of a first cell
+Q      B(w-1)      cell complete and kept, BUF write address and enables loaded
+Write  A(w)        BUF write to the bank of the cell, free candidate taken
+L      B(w)        tail from FLOW_T or from the previous cell of the packet,
+                   FLOW_H write chosen for an empty flow and LINK otherwise
+W      A(w+1)      LINK or FLOW_H write, FLOW_T write, successor bit of the tail
+                   set
+=====  ==========  ================================================================
+
+A cell that the scheduler takes while it is written (Section 7.5) gets no
+LINK or FLOW_H write. The free list searches without pause in two levels. The
+first cycle registers the lowest 32-bit word with a free cell, and the second
+finds the lowest free bit of that word in the live bitmap, clears it and
+pushes the cell into a two-entry candidate queue. The free count is the number
+of ones in the bitmap plus the candidates.
+
+7.2 Scheduler operations
+------------------------
+
+The scheduler starts one operation per cell time. Operation k runs through
+seven stages of one cycle each, listed in the following table, and owns
+exactly one SCHED read slot (R) and one SCHED write slot (W), so operations
+never collide on SCHED.
+
+=====  ======  ================================================================
+Stage  Cycle   Action
+=====  ======  ================================================================
+C      A(k-1)  choose the operation, update the front buffer, round and flags,
+               load the SCHED and FLOW_H read addresses
+R      B(k-1)  SCHED and FLOW_H read where needed
+P      A(k)    head descriptor and limit, enable check, egress room, BUF and
+               LINK read addresses loaded
+S      B(k)    BUF and LINK read, successor bit looked up, count raised by one,
+               exhausted flag set at the limit
+D      A(k+1)  successor chosen, served cell freed, outcome decided
+E      B(k+1)  SCHED write loaded
+W      A(k+2)  SCHED write
+=====  ======  ================================================================
+
+An operation is one of five kinds. A list operation serves the list front. A
+pending operation serves a flow from the pending set, with its head from FLOW_H
+or, when parked, from its own SCHED word. A continuation serves again the flow
+whose operation is in P, and is void at P if that flow does not stay ready. A
+fresh operation serves the first cell of an empty flow while it is written,
+and is valid at P only if the cell was admitted and written in that cycle A,
+its flow is enabled, not exhausted and not active, and no earlier cell of the
+flow is still being linked. A ring operation serves no cell. When the egress
+has no room at P, the operation is held there and C does not run until it
+proceeds.
+
+The outcome at D is one of four. The flow empties when the cell has no
+successor. It continues when the next operation is its continuation. It is
+appended when it stays ready, into the front buffer when the list is held
+there alone and SCHED[tail] otherwise. It is parked when it keeps cells but is
+disabled or exhausted, and its own SCHED word then takes its head descriptor.
+
+A first cell is served by a fresh operation instead of through the pending
+set and FLOW_H, because that saves the pending search and a FLOW_H read and
+brings the idle-port latency down to 7 or 8 cycles (Section 10). A flow that
+stays ready with no other flow ready is served by continuations, so it fills
+the link back to back without any SCHED access.
+
+7.3 Egress
+----------
+
+The cell read at S of operation k enters the read slot at the end of B(k).
+The bank multiplexer loads it into one of two cell slots at the end of A(k+1).
+The output stage then takes the first beat while the second-beat register
+takes the other. The output stage loads when ``out_ready`` is high or
+``out_valid`` is low, and this is the only path from a port to a flop through
+logic. The egress has room for operation k at P when the cell slots and the
+read slot hold fewer than two cells, so at most four cells are on their way
+between S and the port.
+
+7.4 Credit
+----------
+
+The credit counter of a flow counts cells served at S and not yet returned.
+The count seen at the ports and in FLOW_STATE is that counter less the cells
+of the flow in the read slot, the cell slots and the output stage while it
+shows beat 0, so it rises at the first egress beat. A return passes four
+stages. The boundary flops take it in cycle t+1, the flow's counts are looked
+up in t+2, the two returns ahead of it to the same flow are subtracted and the
+amount d is clamped to the visible count in t+3, and d is applied in t+4 in
+the same adder as any service of the flow. A return with d above 0 clears the
+exhausted flag.
+
+7.5 Forwarding
+--------------
+
+The hazards that the pipeline forwards are listed in the following table. No
+other in-flight update is forwarded.
+
+==============================================  ================================================
+Case                                            Forwarding
+==============================================  ================================================
+Enqueue to a flow whose last cell is at D       the successor comes from the LINK write of this
+                                                cycle A, or from the cell written in this cycle
+                                                A, which is then marked taken
+Credit return to the flow being served          the service adds one and the return subtracts d
+                                                in one adder, and two returns ahead are
+                                                subtracted before d is clamped
+First cell of a packet behind a packet of the   the FLOW_T data comes from the FLOW_T write of
+same flow                                       this cycle A
+Ring LIMIT write to a flow whose limit is       every held copy takes the new limit from S to W,
+held or about to be written                     and the write keeps the next flow and head
+                                                written to the word after its read
+List front at C                                 from the front buffer, the refill read for the
+                                                previous operation, or the flow appended at D
+Continuation and fresh operation at P           the head is the successor chosen at D, or the
+                                                cell written in this cycle A
+Free of a tail cell at the edge that sets its   the free wins, and the successor was forwarded
+successor bit                                   at D
+==============================================  ================================================
+
+7.6 Ring operations
+-------------------
+
+A ring operation has the highest priority at C. A LIMIT write is decided at S.
+A write of 0 is always accepted and a nonzero write only for a disabled flow
+whose visible count is 0. The enabled and exhausted flags change at the end of
+S, and SCHED[f] is written at W. A write of 0 is answered once no egress slot
+holds a cell of the flow, so a cell of the flow never leaves after the
+response. The core answers no request while in reset or sweeping.
+
+8 Scheduler
+===========
+
+The ready list is a queue of flows with a two-entry front buffer of flops,
+the rest (the spill) linked in SCHED, and a tail register with the tail
+flow's limit. Each front-buffer entry holds a flow, its head descriptor and
+its limit. A list operation reads the chosen flow's own word only when nothing
+follows it in the front buffer and the spill is not empty. The word gives the
+flow's limit, its successor and the successor's head descriptor, which refill
+the front buffer one cell time ahead. A list of one or two flows lives in the
+front buffer alone and needs no SCHED access.
+
+A flow that becomes ready outside the list, by its first cell or by a credit
+return while parked, is pending. Pending flows have no queue. They are the
+non-empty, enabled, not exhausted and not active flows. The search runs in two
+registered stages over 16 groups of 16 flows. The first picks a group,
+preferring groups with flows not yet served in the round and rotating from the
+group after the last pending pick, and the second takes the lowest flow of
+that group. A pick that has gone stale because the flow was disabled becomes a
+park operation.
+
+Service runs in rounds. The choice at C takes, in order of priority:
+
+1. a ring operation,
+2. the list front while flows remain in the round,
+3. a pending flow not yet served in the round,
+4. the list front, starting a new round,
+5. any pending flow, starting a new round,
+6. a continuation of the operation in P,
+7. a fresh operation for a first beat that loads in this cycle A.
+
+A new round counts the flows then listed and clears the served flags. A
+served flow that stays ready is appended at the tail, so it is served in the
+next round. Every listed flow has credit, because a flow is appended only with
+credit, its count only falls while listed, and a limit changes only to 0 or
+from 0 with the count at 0. A list operation therefore checks only that the
+flow is enabled.
+
+The rounds give the fairness property of insertion at the list tail
+(Katevenis, Section 4.3). Between two services of a flow that stays ready, no
+other flow is served more than once, and a flow that becomes ready is served
+in the round under way or the next one.
+
+9 Admission and drops
+=====================
+
+A packet is admitted or dropped whole at its first beat, by the checks and
+counters of the khadi_qm Interface and Register Guide, Section 3.2. The
+decision is made in the cycle B after beat 0 loads, from the enabled and
+exhausted flags of the flow and the free count. Only one packet is assembled
+at a time and the last cell of the previous packet is written by then, so the
+free count covers every cell of earlier packets. The largest packet is 144
+cells, so a packet admitted with 144 cells free always finds a cell for every
+beat. A flow without credit is admitted only with 144 plus RESERVE cells free,
+which keeps RESERVE cells for flows that can send. RESERVE is at most 880,
+which is 1,024 less 144. A dropped packet is discarded one beat per cycle, and
+a packet longer than 144 cells is cut, with its 144th cell marked last.
+
+10 Idle-port latency
+====================
+
+On an idle port the first egress beat of a cell must be transferred at most
+11 cycles after its first ingress beat. The budget of a first beat transferred
+at the end of a cycle B (cycle 0) is given in the following table.
+
+=====  =====  ===========================================  ============================================
+Cycle  Phase  Ingress                                      Scheduler and egress
+=====  =====  ===========================================  ============================================
+0      B      beat 0 transferred
+1      A      beat 0 loaded into the assembly, beat 1      C: fresh operation chosen
+              transferred
+2      B      beat 1 loaded, admission, FLOW_T read        R: SCHED read of the flow's own word
+3      A      BUF write                                    P: head from the cell being written
+4      B                                                   S: BUF and LINK read
+5      A                                                   read slot to a cell slot
+6      B                                                   output stage loads beat 0
+7      A                                                   first egress beat transferred
+=====  =====  ===========================================  ============================================
+
+A first beat transferred at the end of a cycle A waits one cycle in the skid
+buffer, which gives 8 cycles. The budget therefore holds with 3 cycles to
+spare. Later cells of the packet follow as continuations with the same
+latency.
+
+11 I/O budgets
+==============
+
+Every data and control port is registered at the boundary with no logic
+between the pin and its flop, except ``out_ready``. The budget left inside the
+block is the period less the external delay and the 30 ps setup uncertainty.
+An input path also loses the setup of its flop (about 30 ps for a scan flop at
+SS), and 5% OCV takes a twentieth of what is left. On an output the launch
+clock's insertion delay counts against the figure, and on an input the capture
+clock's counts for it. The budgets are derived in the following table, in ps,
+with base and ECO figures where they differ.
+
+================================  ======  ===========  ===========  ============
+Ports                             Period  Outside      After        After setup
+                                                       uncertainty  and OCV
+================================  ======  ===========  ===========  ============
+Ingress inputs, ``out_ready``     1,111   444 / 555    637 / 526    578 / 472
+``in_ready``, egress outputs      1,111   444 / 555    637 / 526    607 / 501
+Credit return                     1,111   500          581          525
+Ring inputs                       4,000   2,000        1,970        1,848
+Ring outputs                      4,000   2,000        1,970        1,876
+================================  ======  ===========  ===========  ============
+
+A registered ``out_ready`` would either send a beat twice or halve the rate,
+so ``out_ready`` drives the load enable of the egress output stage directly.
+Its path runs from the pin through a buffer tree to the select of the hold
+multiplexer in front of about 280 flops, and in the ECO it has 472 ps. A tree
+of three levels of fan-out seven and the multiplexer take about 200 ps at SS
+(estimate), which leaves about 270 ps. The output stage and its tree are
+placed in the south-east corner, within reach of both the east and the south
+edge. ``in_ready`` comes from a flop, and a two-beat skid buffer takes the
+beats already in flight when it falls.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a rectangle of width to height 1.2 to 1, set at RTL freeze
+from 56% utilization, counting standard cells and macros over the core area.
+It is derived in the following table. The cell area is the estimate for about
+50,000 cells and is replaced by the synthesized area at RTL freeze.
+
+======================================  ========================================
+Item                                    Value
+======================================  ========================================
+BUF macros                              16 x 16.72 x 84 um = 22,472 um\ :sup:`2`
+256x32 macros                           7 x 8.36 x 42 um = 2,458 um\ :sup:`2`
+Macro area                              24,930 um\ :sup:`2`
+Standard-cell area (estimate)           6,000 um\ :sup:`2`
+Core area at 56%                        30,930 / 0.56 = 55,232 um\ :sup:`2`
+Core, 1.2 to 1                          257.4 x 214.5 um
+======================================  ========================================
+
+12.2 Macros
+-----------
+
+Data flows from west to east. The BUF macros stand upright in two rows of
+eight, one against the north core edge and one against the south. Their pins
+are on one long edge, so they form facing pairs, one of them mirrored, and two
+pin edges share a vertical channel of 10.8 um. Each column of a north pair and
+a south pair holds one 128-bit slice, with banks 0 and 1 in the north pair and
+banks 2 and 3 in the south pair. A column takes 2 x 16.72 + 10.8 + 2 x 2.16 =
+48.56 um with its halos, so the four columns span about 190 um. The two rows
+take 2 x 84 = 168 um of the 214.5 um core height, which leaves a central band
+of 46 um between them, about 42 um inside the halos. The band carries the
+512-bit write bus from the segmenter in the west and the 512-bit read bus to
+the egress in the east, and each slice's bank multiplexer sits in the band
+next to its column.
+
+The seven 256x32 macros sit in the west, behind a strip of 6.48 um along the
+west edge for the ingress flops. They form two columns whose pins face each
+other across a channel of 10.8 um that holds the queue and scheduler logic,
+stacked two high against the north and the south edge. The egress output
+stage is held in a region in the south-east corner, east of the cell buffer
+and as high as a BUF row (about 27 by 84 um). Macros are placed by a script
+that finds them by name, bank and slice.
+
+12.3 Pins
+---------
+
+The pins of each edge are counted from the port list of the khadi_qm
+Interface and Register Guide, Section 3.1, in the following table.
+
+=====  ===============================================  ====  ====
+Edge   Ports                                            Base  ECO
+=====  ===============================================  ====  ====
+West   ``in_*``                                         272   272
+East   ``out_*`` (base), ``cr_*``                       287   12
+North  ``ring_in_*``, ``ring_out_*``, ``ring_clk``,     132   132
+       ``ring_rst_n``
+South  ``clk``, ``rst_n``, ``scan_*``, and ``out_*``    19    294
+       in the ECO
+=====  ===============================================  ====  ====
+
+Pins lie on M4 on the west and east edges and on M5 on the north and south
+edges, at pitches that are whole multiples of the 0.048 um track pitch. The
+ingress pins spread over the whole west edge (about 0.77 um apart), the egress
+and credit pins start at the south end of the east edge (0.48 um apart), the
+ring pins sit at the east end of the north edge (0.384 um), and the clock,
+reset and scan pins at the west end of the south edge (0.96 um). The core
+clock tree is built from the ``clk`` pin there.
+
+12.4 ECO provision
+------------------
+
+The ECO moves the 275 egress pins from the east edge to the east part of the
+south edge, and raises the ingress and egress external delays from 444 to
+555 ps. It runs on the routed base database with the clock tree, macros,
+power grid and every other pin frozen. It may add or move at most 3% of the
+standard cells (about 1,500) and adds no flops, and it is proved equivalent
+to the frozen netlist. The boundary registers, the egress output stage in the
+south-east corner and free space along the south edge are kept from the first
+floorplan, so the ECO needs only buffering and rerouting, which is expected
+to touch 300 to 600 cells.
+
+13 Power plan
+=============
+
+The power grid is a mesh on M8 and M9 of 1.6 um straps at a pitch of
+21.6 um, whose M9 straps are the block's supply pins, fed at the chip's bump
+positions. The cell rails run on M1 and M2, and narrow M5 straps (0.12 um at
+5.4 um) pass over the rows and the macros. M5 reaches M8 through stacked vias,
+so M6 and M7 stay free for signals, and the M4 supply stripes of every SRAM
+join the M5 straps above them. Signals route on M1 to M7. Static IR drop must
+be at most 3% on each rail, which is 19 mV at 0.63 V. The macro power assumed
+for it is listed in the following table.
+
+=====================  =====  ==========  ==========
+Macro                  Count  Each        Total
+=====================  =====  ==========  ==========
+``fakeram_256x128``    16     4 mW        64 mW
+``fakeram7_256x32``    7      1.5 mW      10.5 mW
+Macros                 23                 74.5 mW
+=====================  =====  ==========  ==========
+
+At 0.63 V the macros draw about 118 mA. The standard-cell power comes from the
+activity of the sustained workload.
+
+14 Timing plan
+==============
+
+Placed timing at SS with scan flops, clock gates, 5% OCV and 30 ps setup
+uncertainty must come within about 5% of the period (55 ps) before routing
+starts. The SRAM views are typical only, so SRAM cells take a 10% derate and
+every figure that rests on them is an estimate. Long paths are fixed in the
+RTL. The critical loops are listed in the following table.
+
+======================  ==========================================================
+Loop                    Budget
+======================  ==========================================================
+Successor to next head  LINK output at D through the bank multiplexer and the
+                        successor choice into the read addresses of the
+                        continuation at P, in one cycle
+List refill             SCHED output through the choice at C into the next read
+                        addresses, in one cycle
+Flag lookups            256-way enabled and exhausted lookups at P and at
+                        admission, from flops
+Pending search          two registered stages of 16 ways each
+Free-cell search        1,024 bits in two registered levels, with two candidates
+                        found ahead
+Bank read multiplexer   512 bits from four banks into the cell slots, placed in
+                        the band next to each column
+Write fan-out           512 bits from the write flops to four banks, and the
+                        address to 16 macros
+``out_ready``           Section 11
+======================  ==========================================================
+
+The two SRAM loops start from the macro output, 218 ps plus the 10% derate
+(240 ps), and end at a flop with about 30 ps of setup. They have 811 ps
+(1,111 less 30, 240 and 30), which is about 770 ps of logic and wire after
+OCV (estimate). Every macro input comes straight from a flop, so the SRAM
+setup of 50 ps bounds only a wire, and at FF each such input needs about
+30 ps of hold padding (estimate). Every timing exception has a written reason
+in the SDC, and a multicycle or false path inside one clock has a proof or a
+testbench assertion.
+
+15 Scan plan
+============
+
+In the ``scan`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. The
+flops form 8 chains, with chains 0 to 6 in the core domain and chain 7 holding
+the ring-domain flops alone, so no chain crosses a clock domain. The state of
+Section 5.3 with the ingress, egress and register flops comes to about 9,500
+core flops (estimate), so a core chain holds about 1,360 flops and loads in
+about 14 us. The ring chain holds about 230 flops. Chains are inserted after
+synthesis, and the RTL drives ``scan_out`` with 0.
+
+16 Verification
+===============
+
+16.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the khadi_qm Interface and Register Guide, independently of the RTL. A
+beat-exact checker watches both streams against the reference model, a MAC
+model drives ``out_ready``, and a downstream model returns credits and checks
+cells in flight against each limit. The runs are listed in the following
+table.
+
+======================  ========================================================
+Run                     Checks
+======================  ========================================================
+``+test=workload``      saturated traffic on many flows, ``FIGURE ingress_gbps``
+                        and ``FIGURE egress_gbps`` (230 Gb/s or more), activity
+                        for power
+``+test=latency``       ``FIGURE idle_latency_cycles`` on an idle port (11 or
+                        fewer)
+``+test=egress_ready``  ``out_ready`` held high, toggled every cycle at random,
+                        and held low for long stretches
+``+test=parked``        two saturated flows and one whose credits return 4
+                        cycles after each cell, at full rate
+``+test=limit``         limit writes in every phase of a cell time and during
+                        saturated traffic
+``+test=core_reset``    ``rst_n`` alone in mid-traffic and at each phase of a
+                        ring handshake, with an access in the first cycle after
+``+test=ring_reset``    ``ring_rst_n`` alone at each phase of a ring handshake,
+                        with a read in the first ring cycle after
+``+test=packets``       interleaved multi-cell packets on several flows, odd
+                        beat counts, ``out_first`` and ``out_last``
+``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back
+``+test=drops``         every drop reason, cut packets and bad credit returns,
+                        with their counters
+======================  ========================================================
+
+16.2 Reference model
+--------------------
+
+The reference model (``model/qm_reference.sv``) keeps each flow's queue,
+count of cells in flight and limit, the free count and every counter. It
+predicts each flow's cells with their flags and data, the admission of each
+packet and every register read. The block may decide a packet or a return up
+to 8 cycles after the port event and may hold up to four cells between the
+scheduler and the port, and the model accepts every outcome that these
+windows allow. The order of cells across flows is checked by a bound rather
+than one exact sequence. A flow that holds cells and credit must send before
+4n + 8 cells of other flows leave, with n flows enabled.
+
+16.3 Model checking
+-------------------
+
+Credit flow control and per-flow cell order are main jobs of the block, so
+both are checked with two small Murphi models.
+``model/qm_credit_ring.m`` models the credit messages between the block and
+the downstream hop and the ring requests across the crossing, with limit
+writes and a reset of either side. ``model/qm_pipeline.m`` models the enqueue,
+dequeue and scheduler pipeline cycle by cycle with all its tables and only the
+forwarding stated in Section 7. They check cell ownership, per-flow order,
+credit conservation and deadlock, and that no cell time idles while a ready
+flow holds a cell, at two or three flows and a few cells. ``make model`` runs
+them outside CI.
