@@ -210,8 +210,9 @@ Status  Name         Meaning
 The ring master keeps at most one request pending on this node. A request
 that reaches the node while another is pending is answered with BUSY in its
 own slot and is otherwise ignored. A request is answered after it crosses to the
-core clock and back, in about 15 to 40 ring cycles, and requests wait there
-while the core domain is in reset or running its initialization sweep.
+core clock and back, in about 10 to 40 ring cycles, and requests wait there
+while the core domain is in reset or running its initialization sweep. The
+data field of a BUSY or ABORTED response is undefined.
 
 3.6 Scan
 --------
@@ -289,7 +290,10 @@ own state for this port with it, and must not return credits for cells sent
 before it. Returns that still arrive find disabled flows with no cells in
 flight and change nothing (CR_DISABLED).
 
-A ring request pending when the core reset comes is answered ABORTED. A
+A ring request whose crossing to the core domain has begun when the ring
+node sees the core reset (two to three ring cycles after the core domain
+enters reset) is answered ABORTED. A request answered by the core in the last
+three ring cycles before that may be answered either normally or ABORTED. A
 request that arrives during the reset or sweep waits and is carried out
 after it.
 
@@ -298,12 +302,16 @@ after it.
 
 ``ring_rst_n`` is asynchronous at the pin and synchronized to ``ring_clk`` by
 three flops, so the ring node is in reset from the third rising edge of
-``ring_clk`` after the pin falls until the third after it rises. ``ring_out_valid`` is then low and ``ring_in`` messages are not taken
-or forwarded. A request pending at the ring reset is dropped without a
-response. Traffic, limits and counters are untouched, and a write that had
-already crossed to the core domain takes effect. The first message in the
-first ring cycle after the reset is handled normally, and a response that
-was left over from before the reset is never delivered.
+``ring_clk`` after the pin falls until the third after it rises.
+``ring_out_valid`` is then low, and ``ring_in`` messages are not taken or
+forwarded, including the message sampled at the edge at which the reset
+starts. A request pending at the ring reset is dropped without a response.
+Traffic, limits and counters are untouched, and a write that had already
+crossed to the core domain takes effect. The first message in the first ring
+cycle after the reset is handled normally, and a response that was left over
+from before the reset is never delivered. A request taken just after a ring
+reset can wait about four more ring cycles while the core domain finishes a
+request of before the reset.
 
 6 Requests that meet
 ====================
