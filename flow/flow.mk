@@ -1,0 +1,148 @@
+# ============================================================================
+# flow.mk : khadi_qm synthesis, floorplan, power grid and placement
+# ============================================================================
+include flow/config.mk
+
+SHELL        := /bin/bash
+
+NUM_CORES    ?= 8
+PYTHON       ?= python3
+FLOW_VARIANT ?= base
+FLOW_OUT     ?= build/flow/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_OUT)/reports
+FLOW_LOGS    := $(FLOW_OUT)/logs
+DESIGN_JSON  ?= design.json
+
+json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+ifndef RTL_FILES
+RTL_FILES    := $(call json_list,["files"])
+endif
+ifndef SDC_FILES
+SDC_FILES    := $(call json_list,["flow"]["sdc"])
+endif
+
+YOSYS        := yosys -q -c
+OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+export DESIGN_NAME PLATFORM_DIR VT_FLAVORS SLVT_MAX_PCT MACRO_MASTERS DONT_USE_CELLS
+export LIB_SS FLOP_LIB MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BUF_CHANNEL TABLE_CHANNEL
+export INGRESS_STRIP EGRESS_CORNER EGRESS_KEEPOUT PIN_LAYER_SIDE PIN_LAYER_EDGE TAP_DISTANCE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POWER_LAYERS
+export PLACE_DENSITY SETUP_MARGIN_PS
+export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
+
+# ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+# A stage's hash file covers its inputs, scripts, settings and tools, and is
+# rewritten only when that hash changes, so make reruns a stage on a change of
+# content and never on a date alone.
+# $(1): files, $(2): settings
+define stage_hash
+	@mkdir -p $(@D)
+	@set -o pipefail; { sha256sum $(1); \
+	  $(foreach v,$(2),echo '$(v)=$($(v))';) \
+	  yosys -V; openroad -version; } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(1): log name, $(2): command
+define run_stage
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log
+endef
+
+FLOW_FORCE:
+.PHONY: FLOW_FORCE synth floorplan pdn place floorplan-check flow-clean
+
+OPEN_TCL       := flow/open.tcl
+KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_SETTINGS := DESIGN_NAME VT_FLAVORS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL \
+                  ABC_LOAD_FF FLOP_LIB LIB_SS MACRO_LIBS RTL_FILES
+KIT_SETTINGS   := DESIGN_NAME DONT_USE_CELLS LIB_SS MACRO_LIBS TECH_LEF CELL_LEFS \
+                  MACRO_LEFS MACRO_MASTERS SDC_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                  MIN_CLK_ROUTING_LAYER
+
+# ----------------------------------------------------------------------------
+# 1 Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW_OUT)/1_synth.v
+
+$(FLOW_OUT)/1_synth.hash: FLOW_FORCE
+	$(call stage_hash,$(RTL_FILES) flow/synth.tcl $(LIB_SS) $(MACRO_LIBS),$(SYNTH_SETTINGS))
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.hash
+	$(call run_stage,1_synth,$(YOSYS) flow/synth.tcl -l $(FLOW_LOGS)/1_synth.yosys.log)
+
+# ----------------------------------------------------------------------------
+# 2 Floorplan
+# ----------------------------------------------------------------------------
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+
+$(FLOW_OUT)/2_floorplan.hash: $(FLOW_OUT)/1_synth.v FLOW_FORCE
+	$(call stage_hash,$< flow/floorplan.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BUF_CHANNEL \
+	  TABLE_CHANNEL INGRESS_STRIP EGRESS_CORNER EGRESS_KEEPOUT PIN_LAYER_SIDE PIN_LAYER_EDGE TAP_DISTANCE)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.hash
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# ----------------------------------------------------------------------------
+# 3 Power grid
+# ----------------------------------------------------------------------------
+pdn: $(FLOW_OUT)/3_pdn.odb
+
+$(FLOW_OUT)/3_pdn.hash: $(FLOW_OUT)/2_floorplan.odb FLOW_FORCE
+	$(call stage_hash,$< flow/pdn.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) POWER_LAYERS)
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_pdn.hash
+	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# 4 Placement
+# ----------------------------------------------------------------------------
+place: $(FLOW_OUT)/4_place.odb $(FLOW_REPORTS)/4_place_timing.rpt
+
+$(FLOW_OUT)/4_1_global.hash: $(FLOW_OUT)/3_pdn.odb FLOW_FORCE
+	$(call stage_hash,$< flow/global_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) PLACE_DENSITY)
+
+$(FLOW_OUT)/4_1_global.odb: $(FLOW_OUT)/4_1_global.hash
+	$(call run_stage,4_1_global,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_OUT)/4_2_repair.hash: $(FLOW_OUT)/4_1_global.odb FLOW_FORCE
+	$(call stage_hash,$< flow/repair_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) SETUP_MARGIN_PS)
+
+$(FLOW_OUT)/4_2_repair.odb: $(FLOW_OUT)/4_2_repair.hash
+	$(call run_stage,4_2_repair,$(OPENROAD) flow/repair_place.tcl)
+
+$(FLOW_OUT)/4_place.hash: $(FLOW_OUT)/4_2_repair.odb FLOW_FORCE
+	$(call stage_hash,$< flow/detail_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS))
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.hash
+	$(call run_stage,4_3_detail,$(OPENROAD) flow/detail_place.tcl)
+
+$(FLOW_OUT)/4_report.hash: $(FLOW_OUT)/4_place.odb FLOW_FORCE
+	$(call stage_hash,$< flow/report_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) SLVT_MAX_PCT)
+
+$(FLOW_REPORTS)/4_place_timing.rpt: $(FLOW_OUT)/4_report.hash
+	$(call run_stage,4_report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# The check reads the databases as they are and rebuilds nothing. A case
+# file (FLOORPLAN_CASE) may perturb them in memory to show a failure.
+FLOORPLAN_CASE ?=
+
+floorplan-check:
+	FLOORPLAN_CASE=$(FLOORPLAN_CASE) $(OPENROAD) flow/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,68 @@
+# ============================================================================
+# pdn.tcl : khadi_qm power grid, rails to the M8 and M9 mesh
+# ============================================================================
+source flow/open.tcl
+open_stage 2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2, narrow M5 straps over rows and macros alike, and the
+# mesh on M8 and M9 whose M9 straps are the block's supply pins. M5 reaches
+# M8 through stacked vias, so M6 and M7 stay free for signals.
+lassign $::env(POWER_LAYERS) mesh_low mesh_top
+define_pdn_grid -name core -voltage_domains CORE -pins $mesh_top
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer $mesh_low -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer $mesh_top -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The kit's via rules put cuts closer than the DRC deck allows on V6, V7
+# and V8, so these connections take an explicit cut pitch.
+add_pdn_connect -grid core -layers [list M5 $mesh_low] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers [list $mesh_low $mesh_top] -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Every SRAM has its supply on M4 stripes across its width, joined to the M5
+# straps that pass over it
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
+  -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 30 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  utl::error FLW 31 "$unconnected supply pins are unconnected"
+}
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD -error_file $flow_reports/3_pdn_vdd.rpt
+check_power_grid -net VSS -error_file $flow_reports/3_pdn_vss.rpt
+
+write_stage 3_pdn.odb
