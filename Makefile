@@ -5,7 +5,7 @@ SHELL     := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF   := signoff run signoff/khadi_qm.toml
 
-.PHONY: all bench mutants coverage model early floorplan-check ci
+.PHONY: all bench mutants coverage model early ci ci-function ci-flow
 
 all: bench
 
@@ -29,3 +29,27 @@ model:
 # Flow
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Constraints and taps on the placed database
+# ----------------------------------------------------------------------------
+early: build/flow/base/4_place.odb
+	$(SIGNOFF) --early build/flow/base/4_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks and the flow run side by side, each on its own cores.
+CI_FUNCTION_CORES ?= 6
+CI_FLOW_CORES     ?= 8
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) early NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) floorplan-check NUM_CORES=$(CI_FLOW_CORES)
+
+ci:
+	$(MAKE) -k -j 2 --output-sync=target ci-function ci-flow

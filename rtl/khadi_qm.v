@@ -3,7 +3,7 @@
 // ============================================================================
 
 module khadi_qm #(
-  parameter NUM_FLOWS = 256
+  parameter NUM_FLOWS = 192
 ) (
   input          clk,
   input          rst_n,
