@@ -53,7 +53,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=mac_random",
+      "+test=mac_stall",
+      "+test=parked",
+      "+test=limits",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=core_abort",
+      "+test=drain",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

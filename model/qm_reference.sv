@@ -1,0 +1,869 @@
+// ============================================================================
+// qm_reference.sv : behavioural reference model of khadi_qm
+// ============================================================================
+
+package qm_reference;
+
+  // ==========================================================================
+  // Sizes, slack and register map
+  // ==========================================================================
+  localparam int BUFFER_CELLS    = 1024;
+  localparam int MAX_CELLS       = 144;
+  localparam int RESERVE_RESET   = 128;
+  localparam int RESERVE_MAX     = 880;
+  localparam int ENQUEUED_MODULO = 2048;
+
+  // The block decides a packet or a return within DECISION_SLACK cycles of
+  // the port event, and may hold EGRESS_AHEAD cells between its scheduler
+  // and the egress port. Outcomes that these allow are all accepted.
+  localparam int DECISION_SLACK  = 8;
+  localparam int EGRESS_AHEAD    = 4;
+  localparam int LEFTOVER_CELLS  = 0;
+  localparam int SETTLE_CYCLES   = 64;
+  localparam int READY_AGE       = 16;
+  localparam int HISTORY_CYCLES  = 512;
+
+  localparam int ADDR_ID         = 'h0000;
+  localparam int ADDR_STATUS     = 'h0001;
+  localparam int ADDR_RESERVE    = 'h0002;
+  localparam int ADDR_COUNTERS   = 'h0010;
+  localparam int ADDR_LIMIT      = 'h1000;
+  localparam int ADDR_FLOW_STATE = 'h2000;
+  localparam int ADDR_ENQUEUED   = 'h3000;
+
+  localparam int DROP_FLOW       = 0;
+  localparam int DROP_DISABLED   = 1;
+  localparam int DROP_FULL       = 2;
+  localparam int DROP_NOCREDIT   = 3;
+  localparam int CUT             = 4;
+  localparam int CR_BAD_FLOW     = 5;
+  localparam int CR_DISABLED     = 6;
+  localparam int CR_EXCESS       = 7;
+  localparam int CELLS_IN        = 8;
+  localparam int CELLS_OUT       = 9;
+  localparam int COUNTERS        = 10;
+
+  // outcome bits: drop reasons 0 to 3, then admission
+  localparam int ADMIT           = 4;
+  localparam int ADMIT_ONLY      = 1 << ADMIT;
+
+  localparam int STATUS_OK       = 0;
+  localparam int STATUS_REJECTED = 1;
+  localparam int STATUS_BAD      = 2;
+  localparam int STATUS_BUSY     = 3;
+  localparam int STATUS_ABORTED  = 4;
+
+  function automatic string counter_name(int index);
+    case (index)
+      DROP_FLOW:     return "DROP_FLOW";
+      DROP_DISABLED: return "DROP_DISABLED";
+      DROP_FULL:     return "DROP_FULL";
+      DROP_NOCREDIT: return "DROP_NOCREDIT";
+      CUT:           return "CUT";
+      CR_BAD_FLOW:   return "CR_BAD_FLOW";
+      CR_DISABLED:   return "CR_DISABLED";
+      CR_EXCESS:     return "CR_EXCESS";
+      CELLS_IN:      return "CELLS_IN";
+      CELLS_OUT:     return "CELLS_OUT";
+      default:       return "?";
+    endcase
+  endfunction
+
+  function automatic string outcome_text(int outcomes);
+    string text = "";
+    if (outcomes[ADMIT])         text = {text, " admit"};
+    if (outcomes[DROP_FLOW])     text = {text, " DROP_FLOW"};
+    if (outcomes[DROP_DISABLED]) text = {text, " DROP_DISABLED"};
+    if (outcomes[DROP_FULL])     text = {text, " DROP_FULL"};
+    if (outcomes[DROP_NOCREDIT]) text = {text, " DROP_NOCREDIT"};
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Packet and cell records
+  // ==========================================================================
+  class qm_packet;
+    int          serial;
+    int          flow;
+    bit [255:0]  beats [$];
+    int          last_bytes;
+    longint      first_cycle;
+    longint      beat_cycle [$];
+
+    int          cells;
+    bit          cut;
+    int          outcomes;
+    bit          evaluated;
+    bit          maybe;
+    int          decided = -1;
+
+    function new(int serial, int flow, int beat_count, int last_bytes);
+      this.serial     = serial;
+      this.flow       = flow;
+      this.last_bytes = last_bytes;
+      for (int i = 0; i < beat_count; i++)
+        beats.push_back({$urandom, $urandom, $urandom, $urandom,
+                         $urandom, $urandom, $urandom, $urandom});
+    endfunction
+  endclass
+
+  class qm_cell;
+    qm_packet    packet;
+    int          index;
+    bit [511:0]  data;
+    int          valid_bytes;
+    bit          first;
+    bit          last;
+
+    function int bytes_field();
+      if (!last)
+        return 0;
+      return valid_bytes % 64;
+    endfunction
+
+    function bit data_matches(bit [511:0] seen);
+      for (int i = 0; i < valid_bytes; i++)
+        if (seen[8*i +: 8] != data[8*i +: 8])
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+  class qm_model;
+    int          num_flows;
+
+    // configuration
+    int          reserve;
+    int          reserve_old;
+    int          reserve_next;
+    bit          reserve_busy;
+    longint      reserve_from;
+    longint      reserve_to;
+
+    int          limit       [256];
+    int          limit_old   [256];
+    int          limit_next  [256];
+    bit          change_busy [256];
+    longint      change_from [256];
+    longint      change_to   [256];
+    int          limit_check [256];
+    int          check_old   [256];
+    longint      disabled_at [256];
+    int          leftovers   [256];
+    int          enabled_flows;
+
+    // flow state
+    int          in_flight   [256];
+    qm_cell      queue       [256][$];
+    int          enqueued_sure  [256];
+    int          enqueued_maybe [256];
+    int          wait_cells  [256];
+    longint      last_sent   [256];
+
+    // in-flight history, for windows around port events
+    longint      log_cycle   [256][$];
+    int          log_value   [256][$];
+    int          log_base    [256];
+
+    // buffer
+    int          admitted_sure;
+    int          admitted_maybe;
+    int          sent_total;
+    longint      sent_cycle  [$];
+    longint      last_stall;
+
+    // counters
+    longint      count_low   [COUNTERS];
+    longint      count_high  [COUNTERS];
+    longint      drops_sure;
+    qm_packet    to_evaluate [$];
+    qm_packet    unsettled   [$];
+
+    string       errors      [$];
+
+    function new();
+      num_flows = 0;
+      reset(0);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+    function void reset(longint cycle);
+      reserve      = RESERVE_RESET;
+      reserve_old  = RESERVE_RESET;
+      reserve_next = RESERVE_RESET;
+      reserve_busy = 0;
+      reserve_from = cycle - 4096;
+      reserve_to   = cycle - 4096;
+      enabled_flows = 0;
+      for (int f = 0; f < 256; f++) begin
+        limit[f]          = 0;
+        limit_old[f]      = 0;
+        limit_next[f]     = 0;
+        change_busy[f]    = 0;
+        change_from[f]    = cycle - 4096;
+        change_to[f]      = cycle - 4096;
+        limit_check[f]    = 0;
+        check_old[f]      = 0;
+        disabled_at[f]    = cycle;
+        leftovers[f]      = 0;
+        in_flight[f]      = 0;
+        queue[f].delete();
+        enqueued_sure[f]  = 0;
+        enqueued_maybe[f] = 0;
+        wait_cells[f]     = 0;
+        last_sent[f]      = cycle;
+        log_cycle[f].delete();
+        log_value[f].delete();
+        log_base[f]       = 0;
+      end
+      admitted_sure  = 0;
+      admitted_maybe = 0;
+      sent_total     = 0;
+      sent_cycle.delete();
+      last_stall     = cycle - 4096;
+      for (int i = 0; i < COUNTERS; i++) begin
+        count_low[i]  = 0;
+        count_high[i] = 0;
+      end
+      drops_sure = 0;
+      to_evaluate.delete();
+      unsettled.delete();
+    endfunction
+
+    function void set_flows(int flows);
+      num_flows = flows;
+    endfunction
+
+    function void error(string text);
+      errors.push_back(text);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Histories
+    // ------------------------------------------------------------------------
+    function void log_flight(int f, longint cycle);
+      log_cycle[f].push_back(cycle);
+      log_value[f].push_back(in_flight[f]);
+      while (log_cycle[f].size() > 1 && log_cycle[f][0] < cycle - HISTORY_CYCLES) begin
+        log_base[f] = log_value[f][0];
+        void'(log_cycle[f].pop_front());
+        void'(log_value[f].pop_front());
+      end
+    endfunction
+
+    // in-flight count after every event up to and including cycle
+    function int flight_at(int f, longint cycle);
+      for (int i = log_cycle[f].size() - 1; i >= 0; i--)
+        if (log_cycle[f][i] <= cycle)
+          return log_value[f][i];
+      return log_base[f];
+    endfunction
+
+    function int flight_min(int f, longint from, longint to);
+      int value = -1;
+      for (int i = log_cycle[f].size() - 1; i >= 0; i--) begin
+        if (log_cycle[f][i] > to)
+          continue;
+        if (value < 0 || log_value[f][i] < value)
+          value = log_value[f][i];
+        if (log_cycle[f][i] < from)
+          return value;
+      end
+      if (value < 0 || log_base[f] < value)
+        value = log_base[f];
+      return value;
+    endfunction
+
+    function int flight_max(int f, longint from, longint to);
+      int value = -1;
+      for (int i = log_cycle[f].size() - 1; i >= 0; i--) begin
+        if (log_cycle[f][i] > to)
+          continue;
+        if (log_value[f][i] > value)
+          value = log_value[f][i];
+        if (log_cycle[f][i] < from)
+          return value;
+      end
+      if (log_base[f] > value)
+        value = log_base[f];
+      return value;
+    endfunction
+
+    function int sent_by(longint cycle);
+      int later = 0;
+      for (int i = sent_cycle.size() - 1; i >= 0; i--) begin
+        if (sent_cycle[i] <= cycle)
+          break;
+        later++;
+      end
+      return sent_total - later;
+    endfunction
+
+    function void note_stall(longint cycle);
+      last_stall = cycle;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Flow state as the block may see it
+    // ------------------------------------------------------------------------
+    function bit in_change(int f, longint cycle);
+      return change_busy[f] || (cycle >= change_from[f] - DECISION_SLACK && cycle < change_to[f]);
+    endfunction
+
+    function void limit_options(int f, longint cycle, output bit may_off, output bit may_on,
+                                output int on_limit);
+      int first_value;
+      int second_value;
+      if (in_change(f, cycle)) begin
+        first_value  = limit_old[f];
+        second_value = limit_next[f];
+      end else begin
+        first_value  = limit[f];
+        second_value = limit[f];
+      end
+      may_off  = first_value == 0 || second_value == 0;
+      may_on   = first_value != 0 || second_value != 0;
+      on_limit = first_value != 0 ? first_value : second_value;
+    endfunction
+
+    function void reserve_options(longint cycle, output int low, output int high);
+      if (reserve_busy || (cycle >= reserve_from - DECISION_SLACK && cycle < reserve_to)) begin
+        low  = reserve_old < reserve_next ? reserve_old : reserve_next;
+        high = reserve_old < reserve_next ? reserve_next : reserve_old;
+      end else begin
+        low  = reserve;
+        high = reserve;
+      end
+    endfunction
+
+    // cells of the flow that the block may have taken from the buffer
+    // without their first beat having left yet; a flow at its limit over
+    // the whole window can have none
+    function int ahead(int f, longint cycle);
+      int held = 0;
+      int room;
+      foreach (queue[f][i]) begin
+        if (queue[f][i].packet.first_cycle >= cycle || held == EGRESS_AHEAD)
+          break;
+        held++;
+      end
+      if (limit[f] == 0 && !in_change(f, cycle) && cycle - disabled_at[f] >= SETTLE_CYCLES
+          && cycle - last_stall >= SETTLE_CYCLES)
+        return 0;
+      room = limit_check[f] - flight_min(f, cycle - DECISION_SLACK, cycle);
+      if (room < held)
+        held = room;
+      if (held < 0)
+        held = 0;
+      return held < EGRESS_AHEAD ? held : EGRESS_AHEAD;
+    endfunction
+
+    function int total_ahead(longint cycle);
+      int sum = 0;
+      for (int f = 0; f < num_flows; f++) begin
+        if (queue[f].size() > 0)
+          sum += ahead(f, cycle);
+        if (sum >= EGRESS_AHEAD)
+          return EGRESS_AHEAD;
+      end
+      return sum;
+    endfunction
+
+    function void flight_range(int f, longint from, longint to, output int low, output int high);
+      low  = flight_min(f, from, to);
+      high = flight_max(f, from, to) + ahead(f, to);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ingress
+    // ------------------------------------------------------------------------
+    function void packet_start(qm_packet p, longint cycle);
+      int beat_count = p.beats.size();
+      int whole      = (beat_count + 1) / 2;
+      p.first_cycle = cycle;
+      p.cut         = whole > MAX_CELLS;
+      p.cells       = p.cut ? MAX_CELLS : whole;
+      p.evaluated   = 0;
+      p.maybe       = 0;
+      p.decided     = -1;
+      if (p.flow < num_flows) begin
+        for (int k = 0; k < p.cells; k++) begin
+          qm_cell c = new;
+          c.packet         = p;
+          c.index          = k;
+          c.data[255:0]    = p.beats[2*k];
+          c.data[511:256]  = 2*k + 1 < beat_count ? p.beats[2*k + 1] : '0;
+          c.first          = k == 0;
+          c.last           = k == p.cells - 1;
+          if (!c.last || p.cut)
+            c.valid_bytes = 64;
+          else if (beat_count % 2 == 1)
+            c.valid_bytes = p.last_bytes;
+          else
+            c.valid_bytes = 32 + p.last_bytes;
+          queue[p.flow].push_back(c);
+        end
+      end
+      to_evaluate.push_back(p);
+    endfunction
+
+    function int admission(qm_packet p);
+      longint t = p.first_cycle;
+      int     f = p.flow;
+      int     outcomes = 0;
+      bit     may_off;
+      bit     may_on;
+      int     on_limit;
+      int     free_low;
+      int     free_high;
+      int     reserve_low;
+      int     reserve_high;
+      int     count_low_value;
+      int     count_high_value;
+      if (f >= num_flows)
+        return 1 << DROP_FLOW;
+      limit_options(f, t, may_off, may_on, on_limit);
+      if (may_off)
+        outcomes |= 1 << DROP_DISABLED;
+      if (!may_on)
+        return outcomes;
+
+      // free cells: every cell of earlier packets counts, frees of the last
+      // eight cycles may be missing
+      free_low  = BUFFER_CELLS - admitted_sure - admitted_maybe + sent_by(t - 8);
+      free_high = BUFFER_CELLS - admitted_sure + sent_by(t) + total_ahead(t);
+      if (free_high > BUFFER_CELLS)
+        free_high = BUFFER_CELLS;
+      if (free_low < MAX_CELLS)
+        outcomes |= 1 << DROP_FULL;
+      if (free_high < MAX_CELLS)
+        return outcomes;
+      if (free_low < MAX_CELLS)
+        free_low = MAX_CELLS;
+
+      // credit and reserve
+      reserve_options(t, reserve_low, reserve_high);
+      flight_range(f, t - DECISION_SLACK, t + DECISION_SLACK, count_low_value, count_high_value);
+      if (count_high_value >= on_limit && free_low < MAX_CELLS + reserve_high)
+        outcomes |= 1 << DROP_NOCREDIT;
+      if (count_low_value < on_limit || free_high >= MAX_CELLS + reserve_low)
+        outcomes |= 1 << ADMIT;
+      return outcomes;
+    endfunction
+
+    function void remove_cells(qm_packet p);
+      int f = p.flow;
+      if (f >= num_flows)
+        return;
+      for (int i = queue[f].size() - 1; i >= 0; i--)
+        if (queue[f][i].packet == p)
+          queue[f].delete(i);
+    endfunction
+
+    function void apply(qm_packet p, bit admitted);
+      int reasons = p.outcomes & 'hF;
+      if (admitted) begin
+        admitted_sure += p.cells;
+        count_low[CELLS_IN]  += p.cells;
+        count_high[CELLS_IN] += p.cells;
+        if (p.cut) begin
+          count_low[CUT]++;
+          count_high[CUT]++;
+        end
+        enqueued_sure[p.flow] += p.cells;
+      end else begin
+        drops_sure++;
+        for (int r = 0; r < 4; r++) begin
+          if (reasons[r]) begin
+            count_high[r]++;
+            if (reasons == (1 << r))
+              count_low[r]++;
+          end
+        end
+        remove_cells(p);
+      end
+    endfunction
+
+    function void evaluate(qm_packet p);
+      p.outcomes  = admission(p);
+      p.evaluated = 1;
+      if (p.decided == 1 && !p.outcomes[ADMIT])
+        error($sformatf("packet %0d to flow %0d was sent although it had to be dropped (%s )",
+                        p.serial, p.flow, outcome_text(p.outcomes)));
+      if (p.decided == 0 && p.outcomes == ADMIT_ONLY)
+        error($sformatf("packet %0d to flow %0d had to be admitted but its cells were skipped",
+                        p.serial, p.flow));
+      if (p.decided == 1)
+        apply(p, 1);
+      else if (p.decided == 0)
+        apply(p, 0);
+      else if (p.outcomes == ADMIT_ONLY)
+        apply(p, 1);
+      else if (!p.outcomes[ADMIT])
+        apply(p, 0);
+      else begin
+        p.maybe = 1;
+        admitted_maybe += p.cells;
+        count_high[CELLS_IN] += p.cells;
+        if (p.cut)
+          count_high[CUT]++;
+        enqueued_maybe[p.flow] += p.cells;
+        for (int r = 0; r < 4; r++)
+          if (p.outcomes[r])
+            count_high[r]++;
+        unsettled.push_back(p);
+      end
+    endfunction
+
+    // settle a packet by what the egress showed
+    function void decide(qm_packet p, bit admitted);
+      if (!p.evaluated) begin
+        p.decided = admitted;
+        if (!admitted)
+          remove_cells(p);
+        return;
+      end
+      if (!p.maybe)
+        return;
+      p.maybe   = 0;
+      p.decided = admitted;
+      admitted_maybe -= p.cells;
+      count_high[CELLS_IN] -= p.cells;
+      if (p.cut)
+        count_high[CUT]--;
+      enqueued_maybe[p.flow] -= p.cells;
+      for (int r = 0; r < 4; r++)
+        if (p.outcomes[r])
+          count_high[r]--;
+      foreach (unsettled[i])
+        if (unsettled[i] == p) begin
+          unsettled.delete(i);
+          break;
+        end
+      apply(p, admitted);
+    endfunction
+
+    // evaluate packets whose decision window has closed
+    function void tick(longint cycle);
+      while (to_evaluate.size() > 0 && to_evaluate[0].first_cycle + DECISION_SLACK < cycle)
+        evaluate(to_evaluate.pop_front());
+      while (sent_cycle.size() > 0 && sent_cycle[0] < cycle - 64)
+        void'(sent_cycle.pop_front());
+    endfunction
+
+    // packets still in doubt after a full drain were dropped
+    function void settle_drained();
+      while (unsettled.size() > 0)
+        decide(unsettled[0], 0);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Egress
+    // ------------------------------------------------------------------------
+    function bit flow_ready(int f, longint cycle);
+      qm_cell head;
+      int     last_beat;
+      if (limit[f] == 0 || in_change(f, cycle) || queue[f].size() == 0)
+        return 0;
+      head = queue[f][0];
+      if (!head.packet.evaluated || head.packet.maybe)
+        return 0;
+      last_beat = 2 * head.index + 1;
+      if (last_beat >= head.packet.beats.size())
+        last_beat = head.packet.beats.size() - 1;
+      if (head.packet.beat_cycle.size() <= last_beat)
+        return 0;
+      if (cycle - head.packet.beat_cycle[last_beat] < READY_AGE)
+        return 0;
+      return flight_max(f, cycle - READY_AGE, cycle) + EGRESS_AHEAD < limit[f];
+    endfunction
+
+    // first beat of a cell: the count of cells in flight rises
+    function void egress_first(int f, longint cycle);
+      int bound;
+      if (f >= num_flows) begin
+        error($sformatf("egress cell of flow %0d, which is out of range", f));
+        return;
+      end
+      if (in_flight[f] + 1 > limit_check[f])
+        error($sformatf("flow %0d sent a cell with %0d in flight against a limit of %0d",
+                        f, in_flight[f], limit_check[f]));
+      if (limit[f] == 0 && !in_change(f, cycle)) begin
+        leftovers[f]++;
+        if (leftovers[f] > LEFTOVER_CELLS)
+          error($sformatf("flow %0d sent its cell number %0d after it was disabled",
+                          f, leftovers[f]));
+      end
+      in_flight[f]++;
+      log_flight(f, cycle);
+      sent_total++;
+      sent_cycle.push_back(cycle);
+      count_low[CELLS_OUT]++;
+      count_high[CELLS_OUT]++;
+
+      // a ready flow is served before many cells of others leave
+      bound = 4 * enabled_flows + 8;
+      for (int g = 0; g < num_flows; g++) begin
+        if (g == f)
+          wait_cells[g] = 0;
+        else if (flow_ready(g, cycle)) begin
+          wait_cells[g]++;
+          if (wait_cells[g] == bound + 1)
+            error($sformatf("flow %0d holds cells and credit but %0d cells of other flows left before it",
+                            g, bound + 1));
+        end else
+          wait_cells[g] = 0;
+      end
+      last_sent[f] = cycle;
+    endfunction
+
+    function bit cell_matches(qm_cell c, bit [511:0] data, bit first, bit last, int bytes_field);
+      return c.first == first && c.last == last && c.bytes_field() == bytes_field && c.data_matches(data);
+    endfunction
+
+    // whole cell: order, flags and data
+    function string egress_cell(int f, bit [511:0] data, bit first, bit last, int bytes_field,
+                                output qm_cell hit);
+      qm_cell c;
+      string  text = "";
+      hit = null;
+      if (f >= num_flows)
+        return "";
+      forever begin
+        if (queue[f].size() == 0)
+          return $sformatf("flow %0d sent a cell that it does not hold", f);
+        c = queue[f][0];
+        if (c.packet.decided == 1 || (c.packet.evaluated && !c.packet.maybe))
+          break;
+        if (cell_matches(c, data, first, last, bytes_field)) begin
+          decide(c.packet, 1);
+          break;
+        end
+        decide(c.packet, 0);
+      end
+      c = queue[f].pop_front();
+      hit = c;
+      if (c.first != first)
+        text = {text, $sformatf(" first %0d expected %0d", first, c.first)};
+      if (c.last != last)
+        text = {text, $sformatf(" last %0d expected %0d", last, c.last)};
+      if (c.bytes_field() != bytes_field)
+        text = {text, $sformatf(" bytes %0d expected %0d", bytes_field, c.bytes_field())};
+      if (!c.data_matches(data))
+        for (int i = 0; i < c.valid_bytes; i++)
+          if (data[8*i +: 8] != c.data[8*i +: 8]) begin
+            text = {text, $sformatf(" data differs from byte %0d (%h, expected %h)", i, data[8*i +: 8], c.data[8*i +: 8])};
+            break;
+          end
+      if (text != "")
+        return $sformatf("flow %0d packet %0d cell %0d:%s", f, c.packet.serial, c.index, text);
+      return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Credit return
+    // ------------------------------------------------------------------------
+    function void credit_return(int f, int count, longint cycle);
+      bit may_off;
+      bit may_on;
+      int on_limit;
+      int earlier;
+      int most;
+      if (f >= num_flows) begin
+        count_low[CR_BAD_FLOW]++;
+        count_high[CR_BAD_FLOW]++;
+        return;
+      end
+      if (count == 0)
+        return;
+      limit_options(f, cycle, may_off, may_on, on_limit);
+      if (may_off)
+        count_high[CR_DISABLED]++;
+      if (may_off && !may_on)
+        count_low[CR_DISABLED]++;
+
+      // too large for every count that the block may hold, or for the
+      // count of cells that left before this cycle
+      earlier = flight_at(f, cycle - 1);
+      most   = flight_max(f, cycle - DECISION_SLACK, cycle) + ahead(f, cycle);
+      if (count > earlier)
+        count_high[CR_EXCESS]++;
+      if (count > most)
+        count_low[CR_EXCESS]++;
+      in_flight[f] = in_flight[f] > count ? in_flight[f] - count : 0;
+      log_flight(f, cycle);
+    endfunction
+
+    // a return near the end of the sweep, which may or may not be taken
+    function void credit_return_uncertain(int f, int count);
+      if (f >= num_flows) begin
+        count_high[CR_BAD_FLOW]++;
+        return;
+      end
+      if (count == 0)
+        return;
+      count_high[CR_DISABLED]++;
+      count_high[CR_EXCESS]++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register writes
+    // ------------------------------------------------------------------------
+    function void limit_request(int f, int value, longint cycle);
+      int v = value & 'h7F;
+      limit_old[f]   = limit[f];
+      change_busy[f] = 1;
+      change_from[f] = cycle;
+      check_old[f]   = limit_check[f];
+      if (v == 0)
+        limit_next[f] = 0;
+      else if (limit[f] != 0)
+        limit_next[f] = limit[f];
+      else begin
+        limit_next[f] = v;
+        if (v > limit_check[f])
+          limit_check[f] = v;
+      end
+    endfunction
+
+    function string limit_response(int f, int value, int status, int data, longint cycle);
+      int    v = value & 'h7F;
+      bit    may_accept;
+      bit    may_reject;
+      int    low;
+      int    high;
+      string text = "";
+      change_busy[f] = 0;
+      change_to[f]   = cycle;
+      if (v == 0) begin
+        may_accept = 1;
+        may_reject = 0;
+      end else if (limit_old[f] != 0) begin
+        may_accept = 0;
+        may_reject = 1;
+      end else begin
+        flight_range(f, change_from[f] - DECISION_SLACK, cycle, low, high);
+        may_accept = low == 0;
+        may_reject = high > 0;
+      end
+      if (status == STATUS_OK) begin
+        if (!may_accept)
+          text = $sformatf("LIMIT[%0d] write of %0d accepted, expected REJECTED", f, v);
+        else if (data != v)
+          text = $sformatf("LIMIT[%0d] write of %0d answered with data %0d", f, v, data);
+        if (v == 0 && limit[f] != 0) begin
+          disabled_at[f] = cycle;
+          leftovers[f]   = 0;
+          enabled_flows--;
+        end
+        if (v != 0) begin
+          limit_check[f] = v;
+          leftovers[f]   = 0;
+          if (limit[f] == 0)
+            enabled_flows++;
+        end
+        limit[f]      = v;
+        limit_next[f] = v;
+      end else if (status == STATUS_REJECTED) begin
+        if (!may_reject)
+          text = $sformatf("LIMIT[%0d] write of %0d REJECTED, expected OK", f, v);
+        else if (data != limit[f])
+          text = $sformatf("LIMIT[%0d] write of %0d REJECTED with data %0d, limit is %0d",
+                           f, v, data, limit[f]);
+        limit_next[f]  = limit[f];
+        limit_old[f]   = limit[f];
+        limit_check[f] = check_old[f];
+      end else
+        text = $sformatf("LIMIT[%0d] write of %0d answered with status %0d", f, v, status);
+      return text;
+    endfunction
+
+    // a write whose outcome is unknown, such as one cut by a reset
+    function void limit_lost(int f, longint cycle);
+      change_busy[f] = 0;
+      change_to[f]   = cycle;
+    endfunction
+
+    function int reserve_request(int value, longint cycle);
+      int v = value & 'h3FF;
+      if (v > RESERVE_MAX)
+        v = RESERVE_MAX;
+      reserve_old  = reserve;
+      reserve_next = v;
+      reserve_busy = 1;
+      reserve_from = cycle;
+      return v;
+    endfunction
+
+    function void reserve_response(longint cycle);
+      reserve      = reserve_next;
+      reserve_busy = 0;
+      reserve_to   = cycle;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register reads
+    // ------------------------------------------------------------------------
+    function void counter_range(int index, output longint low, output longint high);
+      low  = count_low[index];
+      high = count_high[index];
+    endfunction
+
+    function void free_range(longint from, longint to, output int low, output int high);
+      low  = BUFFER_CELLS - admitted_sure - admitted_maybe + sent_by(from - DECISION_SLACK);
+      high = BUFFER_CELLS - admitted_sure + sent_by(to) + total_ahead(to);
+      foreach (to_evaluate[i])
+        low -= to_evaluate[i].cells;
+      if (high > BUFFER_CELLS)
+        high = BUFFER_CELLS;
+    endfunction
+
+    function void enqueued_range(int f, output int low, output int high);
+      low  = enqueued_sure[f];
+      high = enqueued_sure[f] + enqueued_maybe[f];
+      foreach (to_evaluate[i])
+        if (to_evaluate[i].flow == f)
+          high += to_evaluate[i].cells;
+    endfunction
+
+    function int queued(int f);
+      return queue[f].size();
+    endfunction
+
+    function int queued_sure(int f);
+      int n = 0;
+      foreach (queue[f][i])
+        if (queue[f][i].packet.decided == 1 || (queue[f][i].packet.evaluated && !queue[f][i].packet.maybe))
+          n++;
+      return n;
+    endfunction
+
+    function int queued_sure_total();
+      int n = 0;
+      for (int f = 0; f < num_flows; f++)
+        n += queued_sure(f);
+      return n;
+    endfunction
+
+    function int queued_total();
+      int n = 0;
+      for (int f = 0; f < num_flows; f++)
+        n += queue[f].size();
+      return n;
+    endfunction
+
+    function int ready_cells(longint cycle);
+      int n = 0;
+      for (int f = 0; f < num_flows; f++)
+        if (flow_ready(f, cycle))
+          n += queue[f].size();
+      return n;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2249 @@
+// ============================================================================
+// khadi_qm_tb.sv : self-checking top-level testbench of khadi_qm
+// ============================================================================
+`timescale 1ns/1ps
+
+module khadi_qm_tb;
+
+  import qm_reference::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  // A reset pin is sampled by a three-flop synchronizer, so port transfers
+  // are still taken for a few cycles after it falls. Those cycles are checked
+  // as normal traffic, and the domain is judged quiet after them.
+  localparam int GRACE_CYCLES   = 4;
+  localparam int SWEEP_CYCLES   = 258;
+  localparam int RING_TIMEOUT   = 4000;
+  localparam int FORWARD_DELAY  = 3;
+  localparam int READY_HELD     = 16;
+
+  localparam int PHASE_GRACE    = 0;
+  localparam int PHASE_QUIET    = 1;
+  localparam int PHASE_LIVE     = 2;
+
+  localparam int MAC_HIGH       = 0;
+  localparam int MAC_RANDOM     = 1;
+  localparam int MAC_LONG_LOWS  = 2;
+  localparam int MAC_LOW        = 3;
+
+  localparam int EXPECT_FORWARD = 0;
+  localparam int EXPECT_TAKEN   = 1;
+  localparam int EXPECT_BUSY    = 2;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+  logic         in_valid;
+  wire          in_ready;
+  logic [255:0] in_data;
+  logic [7:0]   in_flow;
+  logic         in_last;
+  logic [4:0]   in_bytes;
+  wire          out_valid;
+  logic         out_ready;
+  wire  [255:0] out_data;
+  wire  [7:0]   out_flow;
+  wire          out_first;
+  wire          out_last;
+  wire  [5:0]   out_bytes;
+  wire          out_beat;
+  wire          cr_valid;
+  wire  [7:0]   cr_flow;
+  wire  [2:0]   cr_count;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [63:0]  ring_out_data;
+
+  khadi_qm dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_flow        (in_flow),
+    .in_last        (in_last),
+    .in_bytes       (in_bytes),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_flow       (out_flow),
+    .out_first      (out_first),
+    .out_last       (out_last),
+    .out_bytes      (out_bytes),
+    .out_beat       (out_beat),
+    .cr_valid       (cr_valid),
+    .cr_flow        (cr_flow),
+    .cr_count       (cr_count),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real    period_ns;
+  int     period_ps;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk = 0;
+    #0.2;
+    forever begin
+      clk = 1;
+      #((period_ps / 2) / 1000.0);
+      clk = 0;
+      #((period_ps - period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #0.7;
+    forever begin
+      ring_clk = 1;
+      #2.0;
+      ring_clk = 0;
+      #2.0;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  qm_model     model;
+  string       test_name;
+  int          error_count;
+  longint      cycle;
+  longint      ring_cycle;
+  int          num_flows;
+  int          packet_serial;
+
+  // core phase
+  int          core_phase;
+  bit          core_first_reset;
+  bit          core_rst_seen;
+  longint      core_fall_edge;
+  longint      core_rise_edge;
+  longint      core_live_edge;
+
+  // ingress source
+  qm_packet    send_queue [$];
+  qm_packet    sending;
+  int          sending_beat;
+  bit          presenting;
+  bit          present_in_quiet;
+  int          gap_percent;
+  qm_packet    deferred_packets [$];
+  longint      deferred_cycles  [$];
+  int          deferred_flows   [$];
+  int          deferred_counts  [$];
+  bit          deferred_sure    [$];
+
+  // generator
+  bit          gen_on;
+  int          gen_flows [$];
+  int          gen_min_beats;
+  int          gen_max_beats;
+  bit          gen_even;
+  int          gen_long_percent;
+  int          gen_long_min;
+  int          gen_long_max;
+
+  // egress checker
+  bit          egress_prev_valid;
+  bit          egress_prev_ready;
+  logic [255:0] egress_prev_data;
+  logic [7:0]  egress_prev_flow;
+  logic        egress_prev_first;
+  logic        egress_prev_last;
+  logic [5:0]  egress_prev_bytes;
+  logic        egress_prev_beat;
+  bit          egress_in_cell;
+  logic [255:0] egress_data0;
+  logic [7:0]  egress_flow0;
+  logic        egress_first0;
+  logic        egress_last0;
+  logic [5:0]  egress_bytes0;
+  longint      egress_first_cycle;
+  longint      last_egress_beat;
+
+  // MAC
+  int          mac_mode;
+  bit          mac_level;
+  int          mac_run;
+
+  // downstream hop
+  typedef struct { longint due; int flow; } credit_due_t;
+  typedef struct { int flow; int count; } forced_return_t;
+  credit_due_t     credit_due [$];
+  forced_return_t  forced_returns [$];
+  int          hop_held       [256];
+  bit          hop_hold       [256];
+  int          hop_delay_low  [256];
+  int          hop_delay_high [256];
+  int          hop_stale      [256];
+  int          hop_idle_percent;
+  logic        cr_valid_drive;
+  logic [7:0]  cr_flow_drive;
+  logic [2:0]  cr_count_drive;
+  logic        first_return_armed;
+  logic [7:0]  first_return_flow;
+  logic [2:0]  first_return_count;
+
+  assign cr_valid = first_return_armed && in_ready ? 1'b1 : cr_valid_drive;
+  assign cr_flow  = first_return_armed && in_ready ? first_return_flow : cr_flow_drive;
+  assign cr_count = first_return_armed && in_ready ? first_return_count : cr_count_drive;
+
+  // measurement window
+  bit          measure_on;
+  bit          strict_ingress;
+  bit          strict_egress;
+  int          ready_run;
+  int          slot_allowance;
+  longint      slot_allowance_until;
+  longint      measure_cycles;
+  longint      measure_in_beats;
+  longint      measure_out_beats;
+  longint      measure_ready_backlog;
+  longint      measure_used_backlog;
+  int          latency_max;
+  int          latency_single_max;
+  int          latency_count;
+  bit          latency_check;
+
+  // ring
+  typedef struct { logic [63:0] message; int expect_kind; } ring_entry_t;
+  typedef struct { longint due; logic [63:0] message; } ring_expect_t;
+  ring_entry_t     ring_tx       [$];
+  ring_expect_t    ring_forwards [$];
+  ring_expect_t    ring_busy     [$];
+  int          ring_phase;
+  bit          ring_first_reset;
+  bit          ring_rst_seen;
+  longint      ring_fall_edge;
+  longint      ring_rise_edge;
+  bit          ring_pending;
+  bit          ring_cut;
+  logic [15:0] ring_cut_address;
+  bit          ring_got;
+  bit          ring_lost;
+  logic [15:0] ring_pending_address;
+  int          ring_status;
+  int          ring_data;
+  longint      ring_request_edge;
+  realtime     ring_request_time;
+  realtime     reset_fall_time;
+  longint      ring_request_core;
+  longint      ring_response_edge;
+  int          ring_latency_max;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 30)
+      $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+    if (error_count == 30) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note: cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void take_model_errors();
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+  endfunction
+
+  task automatic finish_run();
+    take_model_errors();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+  function automatic qm_packet make_packet(int flow, int beats, int last_bytes = 0);
+    qm_packet p;
+    packet_serial++;
+    if (last_bytes == 0)
+      last_bytes = $urandom_range(32, 1);
+    p = new(packet_serial, flow, beats, last_bytes);
+    return p;
+  endfunction
+
+  function automatic void send(int flow, int beats, int last_bytes = 0);
+    send_queue.push_back(make_packet(flow, beats, last_bytes));
+  endfunction
+
+  function automatic int random_beats();
+    int beats;
+    if (gen_long_percent > 0 && $urandom_range(99, 0) < gen_long_percent)
+      beats = $urandom_range(gen_long_max, gen_long_min);
+    else
+      beats = $urandom_range(gen_max_beats, gen_min_beats);
+    if (gen_even && beats % 2 == 1)
+      beats++;
+    return beats;
+  endfunction
+
+  initial begin : generator
+    forever begin
+      @(negedge clk);
+      if (gen_on && gen_flows.size() > 0 && send_queue.size() < 3)
+        send(gen_flows[$urandom_range(gen_flows.size() - 1, 0)], random_beats());
+    end
+  end
+
+  // Handle compares are kept out of compound conditions, which Verilator
+  // 5.046 gets wrong when a null compare is combined with another term.
+  function automatic bit source_free();
+    bit free;
+    free = sending == null;
+    return free;
+  endfunction
+
+  // events seen before NUM_FLOWS is known wait for the ID read
+  function automatic void packet_started(qm_packet p);
+    if (num_flows == 0) begin
+      deferred_packets.push_back(p);
+      deferred_cycles.push_back(cycle);
+    end else
+      model.packet_start(p, cycle);
+  endfunction
+
+  function automatic void credit_seen(int flow, int count, bit sure);
+    if (num_flows == 0) begin
+      deferred_flows.push_back(flow);
+      deferred_counts.push_back(count);
+      deferred_sure.push_back(sure);
+    end else if (sure)
+      model.credit_return(flow, count, cycle);
+    else
+      model.credit_return_uncertain(flow, count);
+  endfunction
+
+  function automatic void replay_deferred();
+    foreach (deferred_packets[i])
+      model.packet_start(deferred_packets[i], deferred_cycles[i]);
+    foreach (deferred_flows[i])
+      if (deferred_sure[i])
+        model.credit_return(deferred_flows[i], deferred_counts[i], cycle);
+      else
+        model.credit_return_uncertain(deferred_flows[i], deferred_counts[i]);
+    deferred_packets.delete();
+    deferred_cycles.delete();
+    deferred_flows.delete();
+    deferred_counts.delete();
+    deferred_sure.delete();
+  endfunction
+
+  // ==========================================================================
+  // Core side: phase, egress checker, downstream hop, ingress source
+  // ==========================================================================
+  logic         s_rst_n;
+  logic         s_in_valid;
+  logic         s_in_ready;
+  logic         s_out_valid;
+  logic         s_out_ready;
+  logic [255:0] s_out_data;
+  logic [7:0]   s_out_flow;
+  logic         s_out_first;
+  logic         s_out_last;
+  logic [5:0]   s_out_bytes;
+  logic         s_out_beat;
+  logic         s_cr_valid;
+  logic [7:0]   s_cr_flow;
+  logic [2:0]   s_cr_count;
+
+  function automatic void core_reset_fell();
+    // the source drops its packet and the hop resets with the link
+    sending    = null;
+    presenting = 0;
+    for (int f = 0; f < 256; f++) begin
+      hop_stale[f] = hop_held[f];
+      hop_held[f]  = 0;
+    end
+    credit_due.delete();
+  endfunction
+
+  function automatic void core_quiet();
+    model.reset(cycle);
+    egress_in_cell    = 0;
+    egress_prev_valid = 0;
+  endfunction
+
+  function automatic void egress_transfer();
+    qm_cell hit;
+    string  text;
+    int     latency;
+    bit     found;
+    if (!egress_in_cell) begin
+      if (s_out_beat !== 1'b0)
+        fail("egress cell starts with out_beat 1");
+      egress_in_cell     = 1;
+      egress_data0       = s_out_data;
+      egress_flow0       = s_out_flow;
+      egress_first0      = s_out_first;
+      egress_last0       = s_out_last;
+      egress_bytes0      = s_out_bytes;
+      egress_first_cycle = cycle;
+      model.egress_first(s_out_flow, cycle);
+      if (s_out_flow < num_flows) begin
+        credit_due_t entry;
+        hop_held[s_out_flow]++;
+        entry.due  = cycle + $urandom_range(hop_delay_high[s_out_flow], hop_delay_low[s_out_flow]);
+        entry.flow = s_out_flow;
+        credit_due.push_back(entry);
+      end
+    end else begin
+      if (s_out_beat !== 1'b1)
+        fail("second beat of an egress cell has out_beat 0");
+      if (s_out_flow !== egress_flow0 || s_out_first !== egress_first0 || s_out_last !== egress_last0
+          || s_out_bytes !== egress_bytes0)
+        fail($sformatf("egress sideband differs between beats: flow %0d/%0d first %0d/%0d last %0d/%0d bytes %0d/%0d",
+                       egress_flow0, s_out_flow, egress_first0, s_out_first, egress_last0, s_out_last,
+                       egress_bytes0, s_out_bytes));
+      egress_in_cell = 0;
+      text = model.egress_cell(egress_flow0, {s_out_data, egress_data0}, egress_first0, egress_last0,
+                               egress_bytes0, hit);
+      if (text != "")
+        fail(text);
+      found = hit != null;
+      if (found && latency_check) begin
+        latency = egress_first_cycle - hit.packet.beat_cycle[2 * hit.index];
+        if (latency > latency_max)
+          latency_max = latency;
+        if (hit.packet.cells == 1 && latency > latency_single_max)
+          latency_single_max = latency;
+        latency_count++;
+        if (latency > 11)
+          fail($sformatf("cell %0d of packet %0d on flow %0d took %0d cycles from ingress to egress on an idle port",
+                         hit.index, hit.packet.serial, hit.packet.flow, latency));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin : core_side
+    bit             reset_fell_now;
+    bit             backlog;
+    bit             may_start;
+    bit             last_beat;
+    int             pick;
+    int             pick_flow;
+    int             pick_count;
+    int             taken;
+    int             index;
+    forced_return_t forced;
+    cycle = cycle + 1;
+    reset_fell_now = 0;
+    s_rst_n     = rst_n;
+    s_in_valid  = in_valid;
+    s_in_ready  = in_ready;
+    s_out_valid = out_valid;
+    s_out_ready = out_ready;
+    s_out_data  = out_data;
+    s_out_flow  = out_flow;
+    s_out_first = out_first;
+    s_out_last  = out_last;
+    s_out_bytes = out_bytes;
+    s_out_beat  = out_beat;
+    s_cr_valid  = cr_valid;
+    s_cr_flow   = cr_flow;
+    s_cr_count  = cr_count;
+
+    // phase
+    if (!s_rst_n) begin
+      if (core_rst_seen) begin
+        core_fall_edge = cycle;
+        core_rst_seen  = 0;
+        if (core_phase == PHASE_LIVE) begin
+          core_phase       = PHASE_GRACE;
+          core_first_reset = 0;
+        end
+        reset_fell_now = 1;
+      end
+    end else if (!core_rst_seen) begin
+      core_rst_seen  = 1;
+      core_rise_edge = cycle;
+    end
+    if (core_phase == PHASE_GRACE && cycle >= core_fall_edge + GRACE_CYCLES) begin
+      core_phase = PHASE_QUIET;
+      core_quiet();
+    end
+    if (core_phase == PHASE_QUIET && s_in_ready === 1'b1) begin
+      if (core_rst_seen && cycle >= core_rise_edge + SWEEP_CYCLES) begin
+        core_phase         = PHASE_LIVE;
+        core_live_edge     = cycle;
+        first_return_armed <= 1'b0;
+        present_in_quiet   = 0;
+      end else
+        fail("in_ready high while the core domain is in reset or sweeping");
+    end
+
+    // egress checker
+    if (core_phase == PHASE_QUIET) begin
+      if (s_out_valid === 1'b1)
+        fail("out_valid high while the core domain is in reset or sweeping");
+      egress_prev_valid = 0;
+      egress_in_cell    = 0;
+    end else if (core_phase == PHASE_GRACE && core_first_reset) begin
+      egress_prev_valid = 0;
+      egress_in_cell    = 0;
+    end else begin
+      if (egress_prev_valid && !egress_prev_ready && core_phase == PHASE_LIVE) begin
+        if (s_out_valid !== 1'b1)
+          fail("out_valid fell before its beat was taken");
+        else if (s_out_data !== egress_prev_data || s_out_flow !== egress_prev_flow
+                 || s_out_first !== egress_prev_first || s_out_last !== egress_prev_last
+                 || s_out_bytes !== egress_prev_bytes || s_out_beat !== egress_prev_beat)
+          fail("egress outputs changed while the beat waited for out_ready");
+      end
+      if (s_out_valid === 1'b1 && s_out_ready) begin
+        egress_transfer();
+        last_egress_beat = cycle;
+      end
+      if (s_out_valid === 1'b1 && !s_out_ready)
+        model.note_stall(cycle);
+      egress_prev_valid = s_out_valid === 1'b1;
+      egress_prev_ready = s_out_ready;
+      egress_prev_data  = s_out_data;
+      egress_prev_flow  = s_out_flow;
+      egress_prev_first = s_out_first;
+      egress_prev_last  = s_out_last;
+      egress_prev_bytes = s_out_bytes;
+      egress_prev_beat  = s_out_beat;
+    end
+
+    // credit returns
+    if (s_cr_valid) begin
+      if (core_phase == PHASE_LIVE || (core_phase == PHASE_GRACE && !core_first_reset))
+        credit_seen(s_cr_flow, s_cr_count, 1);
+      else if (core_phase == PHASE_QUIET && core_rst_seen && cycle >= core_rise_edge + SWEEP_CYCLES)
+        credit_seen(s_cr_flow, s_cr_count, 0);
+    end
+
+    // ingress beats
+    if (s_in_valid && s_in_ready === 1'b1 && core_phase != PHASE_QUIET
+        && !(core_phase == PHASE_GRACE && core_first_reset)) begin
+      if (sending == null)
+        fail("ingress beat taken with no beat presented");
+      else begin
+        sending.beat_cycle.push_back(cycle);
+        if (sending_beat == 0)
+          packet_started(sending);
+        sending_beat++;
+        if (sending_beat == sending.beats.size())
+          sending = null;
+      end
+      presenting        = 0;
+      if (measure_on)
+        measure_in_beats++;
+    end
+
+    // the transfers of this edge were taken before the reset pin fell
+    if (reset_fell_now)
+      core_reset_fell();
+
+    model.tick(cycle);
+    take_model_errors();
+
+    // egress rate: out_ready held high for READY_HELD cycles with cells and
+    // credit waiting gives a beat in every cycle, except for the cell time
+    // that each ring access to a LIMIT or FLOW_STATE register takes
+    ready_run = s_out_ready ? ready_run + 1 : 0;
+    if (cycle > slot_allowance_until)
+      slot_allowance = 0;
+    if (core_phase == PHASE_LIVE && s_out_valid !== 1'b1 && ready_run >= READY_HELD && !strict_egress)
+      if (model.ready_cells(cycle) > 0) begin
+        if (slot_allowance > 0 && cycle <= slot_allowance_until)
+          slot_allowance--;
+        else
+          fail($sformatf("egress idle with out_ready high for %0d cycles while %0d cells with credit were waiting",
+                         ready_run, model.ready_cells(cycle)));
+      end
+
+    // measurement window
+    if (measure_on) begin
+      measure_cycles++;
+      if (s_out_valid === 1'b1 && s_out_ready)
+        measure_out_beats++;
+      if (strict_ingress && s_in_ready !== 1'b1)
+        fail("in_ready low under sustained even-beat traffic");
+      if (strict_ingress && !s_in_valid)
+        fail("source left a gap in the saturated window");
+      if (s_out_ready) begin
+        backlog = model.ready_cells(cycle) >= 2;
+        if (backlog) begin
+          measure_ready_backlog++;
+          if (s_out_valid === 1'b1)
+            measure_used_backlog++;
+          else if (strict_egress) begin
+            if (slot_allowance > 0 && cycle <= slot_allowance_until)
+              slot_allowance--;
+            else
+              fail($sformatf("egress idle with out_ready high while %0d cells with credit were waiting",
+                             model.ready_cells(cycle)));
+          end
+        end
+      end
+    end
+
+    // MAC
+    case (mac_mode)
+      MAC_HIGH:   out_ready <= 1'b1;
+      MAC_RANDOM: out_ready <= $urandom_range(1, 0);
+      MAC_LONG_LOWS: begin
+        if (mac_run <= 0) begin
+          mac_level = !mac_level;
+          mac_run   = mac_level ? $urandom_range(150, 20) : $urandom_range(300, 40);
+        end
+        mac_run--;
+        out_ready <= mac_level;
+      end
+      default:    out_ready <= 1'b0;
+    endcase
+
+    // downstream hop
+    if (forced_returns.size() > 0) begin
+      forced = forced_returns.pop_front();
+      cr_valid_drive <= 1'b1;
+      cr_flow_drive  <= forced.flow;
+      cr_count_drive <= forced.count;
+    end else if (core_phase == PHASE_LIVE && !first_return_armed && credit_due.size() > 0
+                 && $urandom_range(99, 0) >= hop_idle_percent) begin
+      pick = -1;
+      foreach (credit_due[i])
+        if (credit_due[i].due <= cycle + 1 && !hop_hold[credit_due[i].flow]
+            && (pick < 0 || credit_due[i].due < credit_due[pick].due))
+          pick = i;
+      if (pick >= 0) begin
+        pick_flow  = credit_due[pick].flow;
+        pick_count = 0;
+        foreach (credit_due[i])
+          if (credit_due[i].flow == pick_flow && credit_due[i].due <= cycle + 1 && pick_count < 7)
+            pick_count++;
+        taken = 0;
+        index = 0;
+        while (index < credit_due.size() && taken < pick_count) begin
+          if (credit_due[index].flow == pick_flow && credit_due[index].due <= cycle + 1) begin
+            credit_due.delete(index);
+            taken++;
+          end else
+            index++;
+        end
+        hop_held[pick_flow] -= pick_count;
+        cr_valid_drive <= 1'b1;
+        cr_flow_drive  <= pick_flow;
+        cr_count_drive <= pick_count;
+      end else begin
+        cr_valid_drive <= 1'b0;
+        cr_flow_drive  <= $urandom;
+        cr_count_drive <= $urandom;
+      end
+    end else begin
+      cr_valid_drive <= 1'b0;
+      cr_flow_drive  <= $urandom;
+      cr_count_drive <= $urandom;
+    end
+
+    // ingress source
+    if (!s_rst_n && !core_rst_seen && cycle == core_fall_edge) begin
+      in_valid   <= 1'b0;
+      presenting = 0;
+    end
+    if (!presenting) begin
+      may_start = core_phase == PHASE_LIVE
+               || (core_phase == PHASE_QUIET && present_in_quiet && core_rst_seen);
+      if (source_free() && send_queue.size() > 0 && may_start && s_rst_n
+          && $urandom_range(99, 0) >= gap_percent) begin
+        sending      = send_queue.pop_front();
+        sending_beat = 0;
+      end
+      if (!source_free() && s_rst_n && (sending_beat == 0 || $urandom_range(99, 0) >= gap_percent)) begin
+        last_beat  = sending_beat == sending.beats.size() - 1;
+        in_valid   <= 1'b1;
+        in_data    <= sending.beats[sending_beat];
+        in_flow    <= sending_beat == 0 ? sending.flow[7:0] : 8'($urandom);
+        in_last    <= last_beat;
+        in_bytes   <= last_beat ? 5'(sending.last_bytes % 32) : 5'($urandom);
+        presenting = 1;
+      end else begin
+        in_valid <= 1'b0;
+        in_data  <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        in_flow  <= $urandom;
+        in_last  <= $urandom;
+        in_bytes <= $urandom;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring side: phase, monitor, driver
+  // ==========================================================================
+  logic         s_ring_rst_n;
+  logic         s_ring_valid;
+  logic [63:0]  s_ring_data;
+
+  function automatic logic [63:0] ring_message(int kind, int hop, int status, int address, int data);
+    return {2'(kind), 6'(hop), 4'(status), 4'b0, 16'(address), 32'(data)};
+  endfunction
+
+  function automatic void ring_response(logic [63:0] message);
+    if (ring_cut && message[63:62] == 2'd2 && message[47:32] == ring_cut_address) begin
+      note($sformatf("response %h came before the ring reset acted", message));
+      ring_cut = 0;
+      return;
+    end
+    if (message[63:62] != 2'd2 || message[61:56] != 0 || message[51:48] != 0) begin
+      fail($sformatf("unexpected ring message %h", message));
+      return;
+    end
+    if (!ring_pending) begin
+      fail($sformatf("ring response %h with no request pending", message));
+      return;
+    end
+    if (message[47:32] != ring_pending_address) begin
+      fail($sformatf("ring response for address %h while %h is pending", message[47:32], ring_pending_address));
+      return;
+    end
+    if (message[55:52] > 4)
+      fail($sformatf("ring response with status %0d", message[55:52]));
+    ring_status        = message[55:52];
+    ring_data          = message[31:0];
+    ring_got           = 1;
+    ring_pending       = 0;
+    ring_response_edge = ring_cycle;
+    if (slot_allowance_until > cycle + READY_HELD)
+      slot_allowance_until = cycle + READY_HELD;
+    if (ring_cycle - ring_request_edge > ring_latency_max && core_phase == PHASE_LIVE && ring_request_core > core_live_edge)
+      ring_latency_max = ring_cycle - ring_request_edge;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_side
+    ring_entry_t  entry;
+    ring_expect_t expected;
+    ring_cycle   = ring_cycle + 1;
+    s_ring_rst_n = ring_rst_n;
+    s_ring_valid = ring_out_valid;
+    s_ring_data  = ring_out_data;
+
+    // phase: a pending request may still be answered until the reset acts
+    if (!s_ring_rst_n) begin
+      if (ring_rst_seen) begin
+        ring_fall_edge   = ring_cycle;
+        ring_rst_seen    = 0;
+        ring_first_reset = 0;
+        if (ring_pending) begin
+          ring_cut         = 1;
+          ring_cut_address = ring_pending_address;
+          ring_pending     = 0;
+          ring_lost        = 1;
+        end
+        while (ring_forwards.size() > 0 && ring_forwards[ring_forwards.size() - 1].due > ring_cycle + 3)
+          void'(ring_forwards.pop_back());
+        while (ring_busy.size() > 0 && ring_busy[ring_busy.size() - 1].due > ring_cycle + 3)
+          void'(ring_busy.pop_back());
+      end
+    end else if (!ring_rst_seen) begin
+      ring_rst_seen  = 1;
+      ring_rise_edge = ring_cycle;
+    end
+    if (ring_cut && ring_cycle >= ring_fall_edge + GRACE_CYCLES)
+      ring_cut = 0;
+    if (ring_cycle >= ring_fall_edge + GRACE_CYCLES && (!ring_rst_seen || ring_cycle <= ring_rise_edge + 3))
+      ring_phase = PHASE_QUIET;
+    else if (ring_first_reset && ring_cycle < ring_fall_edge + GRACE_CYCLES)
+      ring_phase = PHASE_GRACE;
+    else
+      ring_phase = PHASE_LIVE;
+
+    // monitor
+    if (ring_phase == PHASE_QUIET) begin
+      if (s_ring_valid === 1'b1)
+        fail("ring_out_valid high while the ring node is in reset");
+    end else if (ring_phase == PHASE_LIVE) begin
+      while (ring_forwards.size() > 0 && ring_forwards[0].due < ring_cycle) begin
+        fail($sformatf("ring message %h was not forwarded", ring_forwards[0].message));
+        void'(ring_forwards.pop_front());
+      end
+      while (ring_busy.size() > 0 && ring_busy[0].due < ring_cycle) begin
+        fail($sformatf("no BUSY response in its own slot for %h", ring_busy[0].message));
+        void'(ring_busy.pop_front());
+      end
+      if (ring_forwards.size() > 0 && ring_forwards[0].due == ring_cycle) begin
+        if (s_ring_valid !== 1'b1 || s_ring_data !== ring_forwards[0].message)
+          fail($sformatf("ring forwarded %h (valid %b), expected %h", s_ring_data, s_ring_valid,
+                         ring_forwards[0].message));
+        void'(ring_forwards.pop_front());
+      end else if (ring_busy.size() > 0 && ring_busy[0].due == ring_cycle) begin
+        if (s_ring_valid !== 1'b1 || s_ring_data[63:62] != 2'd2 || s_ring_data[61:56] != 0
+            || s_ring_data[55:52] != STATUS_BUSY || s_ring_data[47:32] != ring_busy[0].message[47:32])
+          fail($sformatf("ring gave %h (valid %b) where a BUSY response for %h belongs", s_ring_data,
+                         s_ring_valid, ring_busy[0].message));
+        void'(ring_busy.pop_front());
+      end else if (s_ring_valid === 1'b1)
+        ring_response(s_ring_data);
+    end
+
+    // driver
+    if (ring_tx.size() > 0) begin
+      entry = ring_tx.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= entry.message;
+      expected.due     = ring_cycle + FORWARD_DELAY;
+      expected.message = entry.message;
+      case (entry.expect_kind)
+        EXPECT_FORWARD: begin
+          if (entry.message[63:62] < 2)
+            expected.message[61:56] = entry.message[61:56] - 1;
+          ring_forwards.push_back(expected);
+        end
+        EXPECT_BUSY:
+          ring_busy.push_back(expected);
+        EXPECT_TAKEN: begin
+          if (entry.message[47:32] >= ADDR_LIMIT && entry.message[47:32] < ADDR_ENQUEUED) begin
+            slot_allowance       = slot_allowance < 4 ? slot_allowance + 4 : 8;
+            slot_allowance_until = 64'h7FFF_FFFF_FFFF_FFFF;
+          end
+          ring_request_edge = ring_cycle + 1;
+          ring_request_time = $realtime + 4.0;
+          ring_request_core = cycle;
+        end
+        default: ;
+      endcase
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= {$urandom, $urandom};
+    end
+  end
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+  task automatic ring_push(logic [63:0] message, int expect_kind);
+    ring_entry_t entry;
+    entry.message     = message;
+    entry.expect_kind = expect_kind;
+    ring_tx.push_back(entry);
+  endtask
+
+  task automatic ring_issue(bit write, int address, int data);
+    while (ring_pending || ring_tx.size() > 0)
+      @(negedge ring_clk);
+    ring_pending         = 1;
+    ring_got             = 0;
+    ring_lost            = 0;
+    ring_pending_address = address[15:0];
+    ring_push(ring_message(write ? 1 : 0, 0, 0, address, data), EXPECT_TAKEN);
+  endtask
+
+  // status -1: dropped by a ring reset, -2: no response
+  task automatic ring_wait(output int status, output int data);
+    longint start = ring_cycle;
+    while (!ring_got && !ring_lost) begin
+      @(negedge ring_clk);
+      if (ring_cycle - start > RING_TIMEOUT) begin
+        fail($sformatf("no ring response for address %h", ring_pending_address));
+        ring_pending = 0;
+        status = -2;
+        data   = 0;
+        return;
+      end
+    end
+    status = ring_got ? ring_status : -1;
+    data   = ring_data;
+  endtask
+
+  task automatic ring_access(bit write, int address, int data, output int status, output int read_data);
+    ring_issue(write, address, data);
+    ring_wait(status, read_data);
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+  task automatic expect_status(string what, int status, int expected);
+    if (status != expected)
+      fail($sformatf("%s answered with status %0d, expected %0d", what, status, expected));
+  endtask
+
+  task automatic read_id();
+    int status;
+    int data;
+    ring_access(0, ADDR_ID, 0, status, data);
+    expect_status("ID read", status, STATUS_OK);
+    if (data[31:16] != 16'h514D || data[15:9] != 0 || data[8:0] < 192 || data[8:0] > 256)
+      fail($sformatf("ID reads %h", data));
+    if (num_flows == 0) begin
+      num_flows = data[8:0] >= 192 && data[8:0] <= 256 ? data[8:0] : 256;
+      model.set_flows(num_flows);
+      replay_deferred();
+      note($sformatf("NUM_FLOWS is %0d", num_flows));
+    end
+  endtask
+
+  task automatic check_status_register();
+    int     status;
+    int     data;
+    int     low;
+    int     high;
+    longint from = cycle;
+    ring_access(0, ADDR_STATUS, 0, status, data);
+    expect_status("STATUS read", status, STATUS_OK);
+    model.free_range(from, cycle, low, high);
+    if (data[0] != 1 || data[15:1] != 0 || data[31:27] != 0)
+      fail($sformatf("STATUS reads %h", data));
+    if (data[26:16] < low || data[26:16] > high)
+      fail($sformatf("STATUS gives %0d free cells, expected %0d to %0d", data[26:16], low, high));
+  endtask
+
+  task automatic check_reserve();
+    int status;
+    int data;
+    ring_access(0, ADDR_RESERVE, 0, status, data);
+    expect_status("RESERVE read", status, STATUS_OK);
+    if (data != model.reserve)
+      fail($sformatf("RESERVE reads %0d, expected %0d", data, model.reserve));
+  endtask
+
+  task automatic write_reserve(int value);
+    int status;
+    int data;
+    int stored = model.reserve_request(value, cycle);
+    ring_access(1, ADDR_RESERVE, value, status, data);
+    model.reserve_response(cycle);
+    expect_status("RESERVE write", status, STATUS_OK);
+    if (data != stored)
+      fail($sformatf("RESERVE write of %h answered %0d, expected %0d", value, data, stored));
+  endtask
+
+  task automatic check_counters();
+    longint low  [COUNTERS];
+    longint high;
+    longint unused;
+    longint drops = 0;
+    int     status;
+    int     data;
+    for (int i = 0; i < COUNTERS; i++) begin
+      model.counter_range(i, low[i], unused);
+      ring_access(0, ADDR_COUNTERS + i, 0, status, data);
+      expect_status($sformatf("%s read", counter_name(i)), status, STATUS_OK);
+      model.counter_range(i, unused, high);
+      if (longint'(unsigned'(data)) < low[i] || longint'(unsigned'(data)) > high)
+        fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(i), unsigned'(data), low[i], high));
+      if (i < 4)
+        drops += unsigned'(data);
+    end
+    if (model.unsettled.size() == 0 && model.to_evaluate.size() == 0 && drops != model.drops_sure)
+      fail($sformatf("drop counters add up to %0d, expected %0d dropped packets", drops, model.drops_sure));
+  endtask
+
+  task automatic check_limit(int f);
+    int status;
+    int data;
+    ring_access(0, ADDR_LIMIT + f, 0, status, data);
+    if (f >= num_flows) begin
+      expect_status($sformatf("LIMIT[%0d] read", f), status, STATUS_BAD);
+      return;
+    end
+    expect_status($sformatf("LIMIT[%0d] read", f), status, STATUS_OK);
+    if (data != model.limit[f])
+      fail($sformatf("LIMIT[%0d] reads %0d, expected %0d", f, data, model.limit[f]));
+  endtask
+
+  // quiet: no port activity on the flow during the read, so the cell flag is checked
+  task automatic check_flow_state(int f, bit quiet = 0);
+    int     status;
+    int     data;
+    int     low;
+    int     high;
+    longint from = cycle;
+    ring_access(0, ADDR_FLOW_STATE + f, 0, status, data);
+    if (f >= num_flows) begin
+      expect_status($sformatf("FLOW_STATE[%0d] read", f), status, STATUS_BAD);
+      return;
+    end
+    expect_status($sformatf("FLOW_STATE[%0d] read", f), status, STATUS_OK);
+    low  = model.flight_min(f, from - DECISION_SLACK, cycle);
+    high = model.flight_max(f, from - DECISION_SLACK, cycle) + model.ahead(f, cycle);
+    if (data[6:0] < low || data[6:0] > high)
+      fail($sformatf("FLOW_STATE[%0d] gives %0d cells in flight, expected %0d to %0d", f, data[6:0], low, high));
+    if (data[7] != 0 || data[31:9] != 0)
+      fail($sformatf("FLOW_STATE[%0d] reads %h", f, data));
+    if (quiet && model.to_evaluate.size() == 0) begin
+      if (model.queued(f) == 0 && data[8])
+        fail($sformatf("FLOW_STATE[%0d] says the flow holds cells, but it holds none", f));
+      if (model.queued_sure(f) > model.ahead(f, cycle) && !data[8])
+        fail($sformatf("FLOW_STATE[%0d] says the flow holds no cells, but it holds %0d", f, model.queued_sure(f)));
+    end
+  endtask
+
+  task automatic check_enqueued(int f);
+    int status;
+    int data;
+    int low;
+    int high;
+    int unused;
+    bit found = 0;
+    model.enqueued_range(f, low, unused);
+    ring_access(0, ADDR_ENQUEUED + f, 0, status, data);
+    if (f >= num_flows) begin
+      expect_status($sformatf("ENQUEUED[%0d] read", f), status, STATUS_BAD);
+      return;
+    end
+    expect_status($sformatf("ENQUEUED[%0d] read", f), status, STATUS_OK);
+    model.enqueued_range(f, unused, high);
+    for (int x = low; x <= high && !found; x++)
+      if (x % ENQUEUED_MODULO == data)
+        found = 1;
+    if (!found)
+      fail($sformatf("ENQUEUED[%0d] reads %0d, expected %0d to %0d modulo 2048", f, data, low, high));
+  endtask
+
+  task automatic write_limit(int f, int value, output int status);
+    int    data;
+    string text;
+    if (f >= num_flows) begin
+      ring_access(1, ADDR_LIMIT + f, value, status, data);
+      expect_status($sformatf("LIMIT[%0d] write", f), status, STATUS_BAD);
+      return;
+    end
+    model.limit_request(f, value, cycle);
+    ring_access(1, ADDR_LIMIT + f, value, status, data);
+    if (status < 0) begin
+      model.limit_lost(f, cycle);
+      return;
+    end
+    text = model.limit_response(f, value, status, data, cycle);
+    if (text != "")
+      fail(text);
+  endtask
+
+  task automatic set_limit(int f, int value);
+    int status;
+    write_limit(f, value, status);
+    if (status != STATUS_OK)
+      fail($sformatf("LIMIT[%0d] write of %0d not accepted (status %0d)", f, value, status));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_live();
+    longint start = cycle;
+    while (core_phase != PHASE_LIVE) begin
+      @(negedge clk);
+      if (cycle - start > 5000) begin
+        fail("in_ready never rose after the core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_idle();
+    while (send_queue.size() > 0 || !source_free())
+      @(negedge clk);
+  endtask
+
+  // a core reset is held low for at least 20 ns, so that the ring node sees it
+  function automatic int reset_cycles();
+    return $rtoi(21.0 / period_ns) + 1;
+  endfunction
+
+  task automatic pulse_core_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    reset_fall_time = $realtime;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_ring_reset(int low_cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (low_cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic hop_delays(int f, int low, int high);
+    hop_delay_low[f]  = low;
+    hop_delay_high[f] = high;
+  endtask
+
+  task automatic hop_return(int f, int count);
+    forced_return_t entry;
+    entry.flow  = f;
+    entry.count = count;
+    forced_returns.push_back(entry);
+  endtask
+
+  // hand back every held credit of a flow now
+  task automatic hop_release(int f);
+    hop_hold[f] = 0;
+    foreach (credit_due[i])
+      if (credit_due[i].flow == f)
+        credit_due[i].due = cycle;
+  endtask
+
+  // the hop forgets the cells it holds of a flow, after an excess return
+  task automatic hop_forget(int f);
+    hop_held[f] = 0;
+    for (int i = credit_due.size() - 1; i >= 0; i--)
+      if (credit_due[i].flow == f)
+        credit_due.delete(i);
+  endtask
+
+  task automatic start_measure(bit ingress_rule, bit egress_rule);
+    @(negedge clk);
+    measure_cycles        = 0;
+    measure_in_beats      = 0;
+    measure_out_beats     = 0;
+    measure_ready_backlog = 0;
+    measure_used_backlog  = 0;
+    strict_ingress        = ingress_rule;
+    strict_egress         = egress_rule;
+    measure_on            = 1;
+  endtask
+
+  task automatic stop_measure();
+    @(negedge clk);
+    measure_on     = 0;
+    strict_ingress = 0;
+    strict_egress  = 0;
+  endtask
+
+  function automatic real gbps(longint beats);
+    return measure_cycles == 0 ? 0.0 : beats * 256.0 / (measure_cycles * period_ns);
+  endfunction
+
+  // every queue empties: flows are served, credits come back, nothing is lost
+  task automatic drain(int timeout = 20000);
+    longint start;
+    gen_on = 0;
+    wait_ingress_idle();
+    mac_mode = MAC_HIGH;
+    for (int f = 0; f < 256; f++) begin
+      hop_hold[f] = 0;
+      hop_delays(f, 2, 12);
+    end
+    start = cycle;
+    while (model.to_evaluate.size() > 0 || model.queued_sure_total() > 0 || cycle - last_egress_beat < 64
+           || credit_due.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        for (int f = 0; f < num_flows; f++)
+          if (model.queued(f) > 0)
+            fail($sformatf("drain: flow %0d still holds %0d cells (limit %0d, %0d in flight)", f,
+                           model.queued(f), model.limit[f], model.in_flight[f]));
+        fail("drain did not finish");
+        return;
+      end
+    end
+    core_cycles(16);
+    model.settle_drained();
+    if (model.queued_total() != 0)
+      fail("cells left in the model after the drain");
+  endtask
+
+  // ==========================================================================
+  // Bring-up: power-up resets, first accesses, ID
+  // ==========================================================================
+  // Both resets are low from time zero. The first ingress beat and the first
+  // credit return come in the first cycle with in_ready high, and the ID read
+  // in the first ring cycle after the ring reset.
+  task automatic bring_up(int core_low = 24, int ring_low = 8);
+    fork
+      begin
+        repeat (core_low) @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        repeat (ring_low) @(negedge ring_clk);
+        ring_rst_n = 1;
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_issue(0, ADDR_ID, 0);
+      end
+    join
+    wait (core_phase == PHASE_QUIET);
+    @(negedge clk);
+    send(255, 2);
+    present_in_quiet   = 1;
+    first_return_flow  = 255;
+    first_return_count = 1;
+    first_return_armed = 1;
+    begin
+      int status;
+      int data;
+      ring_wait(status, data);
+      expect_status("ID read in the first ring cycle after reset", status, STATUS_OK);
+      if (data[31:16] != 16'h514D || data[15:9] != 0 || data[8:0] < 192 || data[8:0] > 256)
+        fail($sformatf("ID reads %h", data));
+      num_flows = data[8:0] >= 192 && data[8:0] <= 256 ? data[8:0] : 256;
+      model.set_flows(num_flows);
+      replay_deferred();
+      note($sformatf("NUM_FLOWS is %0d", num_flows));
+    end
+    wait_live();
+    wait_ingress_idle();
+    core_cycles(4);
+    replay_deferred();
+    check_status_register();
+    check_reserve();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  function automatic int spread_flow(int index, int count);
+    return (index * (num_flows - 1)) / (count - 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // workload: saturated traffic, throughput figures, activity for power
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int flows [$];
+    bring_up();
+    for (int i = 0; i < 6; i++) begin
+      flows.push_back(spread_flow(i, 6));
+      set_limit(flows[i], 32);
+      hop_delays(flows[i], 12, 40);
+    end
+    gen_flows        = flows;
+    gen_min_beats    = 2;
+    gen_max_beats    = 32;
+    gen_even         = 1;
+    gen_long_percent = 10;
+    gen_long_min     = 64;
+    gen_long_max     = 160;
+    gap_percent      = 0;
+
+    // backlog first, then the saturated window
+    mac_mode = MAC_LOW;
+    gen_on   = 1;
+    core_cycles(400);
+    mac_mode = MAC_HIGH;
+    core_cycles(100);
+    $display("FIGURE window_start_ns %0d", $rtoi($realtime));
+    start_measure(1, 1);
+    core_cycles(2000);
+    stop_measure();
+    $display("FIGURE window_end_ns %0d", $rtoi($realtime));
+    $display("FIGURE ingress_gbps %.1f", gbps(measure_in_beats));
+    $display("FIGURE egress_gbps %.1f", gbps(measure_out_beats));
+    if (gbps(measure_in_beats) < 230.0)
+      fail($sformatf("ingress rate %.1f Gb/s below 230.0", gbps(measure_in_beats)));
+    if (gbps(measure_out_beats) < 230.0)
+      fail($sformatf("egress rate %.1f Gb/s below 230.0", gbps(measure_out_beats)));
+
+    drain();
+    check_counters();
+    foreach (flows[i]) begin
+      check_enqueued(flows[i]);
+      check_flow_state(flows[i], 1);
+    end
+    check_status_register();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency: single cells on an idle port
+  // --------------------------------------------------------------------------
+  task automatic test_latency();
+    int flows [$];
+    bring_up();
+    flows = '{0, 1, 77, 128, num_flows - 1};
+    foreach (flows[i]) begin
+      set_limit(flows[i], 4);
+      hop_delays(flows[i], 2, 6);
+    end
+    mac_mode      = MAC_HIGH;
+    latency_check = 1;
+    for (int i = 0; i < 48; i++) begin
+      int beats = i % 6 == 5 ? $urandom_range(6, 3) : 1 + i % 2;
+      while (model.queued_total() > 0 || model.to_evaluate.size() > 0 || cycle - last_egress_beat < 12)
+        @(negedge clk);
+      core_cycles($urandom_range(3, 0));
+      send(flows[i % flows.size()], beats);
+      wait_ingress_idle();
+    end
+    drain();
+    latency_check = 0;
+    if (latency_count < 48)
+      fail($sformatf("only %0d latency samples", latency_count));
+    $display("FIGURE idle_latency_cycles %0d", latency_single_max);
+    note($sformatf("largest latency over all cells %0d cycles", latency_max));
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mac_random and mac_stall: egress protocol under a toggling MAC, and
+  // interleaved multi-cell packets
+  // --------------------------------------------------------------------------
+  task automatic test_mac(int mode);
+    int flows [$];
+    real ready_use;
+    bring_up();
+    for (int i = 0; i < 6; i++) begin
+      int limit_value = mode == MAC_RANDOM ? $urandom_range(24, 6) : (i < 2 ? 2 + i : $urandom_range(20, 6));
+      flows.push_back((spread_flow(i, 6) + 3) % num_flows);
+      set_limit(flows[i], limit_value);
+      hop_delays(flows[i], mode == MAC_RANDOM ? 4 : 20, mode == MAC_RANDOM ? 50 : 80);
+    end
+    gen_flows        = flows;
+    gen_min_beats    = 1;
+    gen_max_beats    = 24;
+    gen_even         = 0;
+    gen_long_percent = 5;
+    gen_long_min     = 40;
+    gen_long_max     = 120;
+    gap_percent      = mode == MAC_RANDOM ? 45 : 40;
+    mac_mode         = mode;
+    gen_on           = 1;
+    core_cycles(300);
+    start_measure(0, 0);
+    core_cycles(2500);
+    stop_measure();
+    ready_use = measure_ready_backlog == 0 ? 0.0 : real'(measure_used_backlog) / measure_ready_backlog;
+    $display("FIGURE egress_ready_use %.3f", ready_use);
+    if (measure_ready_backlog < 200)
+      fail($sformatf("only %0d cycles with out_ready high and cells waiting", measure_ready_backlog));
+    else if (ready_use < 0.98)
+      fail($sformatf("egress took a beat in only %.3f of the cycles with out_ready high and cells waiting", ready_use));
+    drain();
+    check_counters();
+    foreach (flows[i])
+      check_enqueued(flows[i]);
+    check_status_register();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // parked: a flow on slow credits beside saturated flows
+  // --------------------------------------------------------------------------
+  task automatic test_parked();
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    bring_up();
+    a = 5;
+    b = num_flows / 2;
+    c = 9;
+    set_limit(a, 32);
+    set_limit(b, 32);
+    set_limit(c, 1);
+    hop_delays(a, 8, 16);
+    hop_delays(b, 8, 16);
+    hop_delays(c, 4, 4);
+    gen_min_beats    = 2;
+    gen_max_beats    = 16;
+    gen_even         = 1;
+    gen_long_percent = 0;
+    gap_percent      = 0;
+
+    // two listed flows and the slow one: a backlog on all three, then a
+    // small share for the slow flow so that the listed flows never run dry
+    gen_flows = '{a, b, c};
+    mac_mode  = MAC_LOW;
+    gen_on    = 1;
+    core_cycles(400);
+    gen_flows = '{a, a, a, a, a, a, a, a, a, b, b, b, b, b, b, b, b, b, c, c};
+    mac_mode  = MAC_HIGH;
+    core_cycles(60);
+    start_measure(0, 1);
+    core_cycles(1200);
+    stop_measure();
+    $display("FIGURE egress_gbps %.1f", gbps(measure_out_beats));
+    if (measure_ready_backlog < measure_cycles - 8)
+      fail($sformatf("backlog held in only %0d of %0d cycles", measure_ready_backlog, measure_cycles));
+
+    // one listed flow and the slow one, with a fresh backlog on both; the
+    // slow flow gets a small share, so the listed flow never runs dry
+    gen_flows = '{a, c};
+    mac_mode  = MAC_LOW;
+    core_cycles(300);
+    gen_flows = '{a, a, a, a, a, a, a, a, a, c};
+    mac_mode  = MAC_HIGH;
+    core_cycles(60);
+    start_measure(0, 1);
+    core_cycles(800);
+    stop_measure();
+    note($sformatf("one listed flow with a slow flow: %.1f Gb/s", gbps(measure_out_beats)));
+    if (measure_ready_backlog < measure_cycles - 8)
+      fail($sformatf("backlog held in only %0d of %0d cycles", measure_ready_backlog, measure_cycles));
+    else if (gbps(measure_out_beats) < 230.0)
+      fail($sformatf("egress rate %.1f Gb/s with one listed flow and one slow flow", gbps(measure_out_beats)));
+
+    // four listed flows, so that the list spills into SCHED, and two slow flows
+    d = 70;
+    e = 140;
+    f = 170;
+    set_limit(d, 32);
+    set_limit(e, 32);
+    set_limit(f, 1);
+    hop_delays(d, 8, 16);
+    hop_delays(e, 8, 16);
+    hop_delays(f, 4, 4);
+    gen_flows = '{a, b, c, d, e, f};
+    mac_mode  = MAC_LOW;
+    core_cycles(400);
+    gen_flows = '{a, a, a, b, b, b, d, d, d, e, e, e, c, f};
+    mac_mode  = MAC_HIGH;
+    core_cycles(60);
+    start_measure(0, 1);
+    core_cycles(1000);
+    stop_measure();
+    note($sformatf("four listed flows with two slow flows: %.1f Gb/s", gbps(measure_out_beats)));
+    if (measure_ready_backlog < measure_cycles - 8)
+      fail($sformatf("backlog held in only %0d of %0d cycles", measure_ready_backlog, measure_cycles));
+    else if (gbps(measure_out_beats) < 230.0)
+      fail($sformatf("egress rate %.1f Gb/s with four listed flows and two slow flows", gbps(measure_out_beats)));
+
+    // flows that empty and refill beside a listed flow with a backlog: every
+    // new packet of theirs makes them pending again
+    gen_flows     = '{a};
+    gen_min_beats = 2;
+    gen_max_beats = 16;
+    mac_mode      = MAC_LOW;
+    core_cycles(300);
+    gen_flows     = '{a, a, a, a, a, a, d, e, b};
+    gen_min_beats = 1;
+    gen_max_beats = 4;
+    mac_mode      = MAC_HIGH;
+    core_cycles(60);
+    start_measure(0, 1);
+    core_cycles(1000);
+    stop_measure();
+    note($sformatf("a listed flow with flows that empty and refill: %.1f Gb/s", gbps(measure_out_beats)));
+    if (measure_ready_backlog < measure_cycles - 8)
+      fail($sformatf("backlog held in only %0d of %0d cycles", measure_ready_backlog, measure_cycles));
+    drain();
+    check_counters();
+    check_enqueued(c);
+    check_enqueued(f);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // limits: LIMIT writes under saturated traffic
+  // --------------------------------------------------------------------------
+  task automatic test_limits();
+    int flows [$];
+    int status;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      flows.push_back(3 + 50 * i);
+      set_limit(flows[i], 6 + 2 * i);
+      hop_delays(flows[i], 10, 30);
+    end
+    gen_flows        = flows;
+    gen_min_beats    = 1;
+    gen_max_beats    = 16;
+    gen_even         = 0;
+    gen_long_percent = 0;
+    gap_percent      = 0;
+    mac_mode         = MAC_HIGH;
+    gen_on           = 1;
+    core_cycles(300);
+
+    for (int round = 0; round < 16; round++) begin
+      int x = flows[round % flows.size()];
+      int value;
+      longint start;
+
+      // line the request up with a cell of the flow, at a varying offset
+      start = cycle;
+      while (!(out_valid && out_ready && out_flow == x && !out_beat) && cycle - start < 400)
+        @(posedge clk);
+      core_cycles(round % 8);
+
+      // enabled: a nonzero write is refused
+      hop_hold[x] = 1;
+      write_limit(x, 1 + round, status);
+      expect_status("LIMIT write to an enabled flow", status, STATUS_REJECTED);
+
+      // disable, refuse while cells are in flight, drain, enable; the
+      // unused bits of the written value are ignored
+      write_limit(x, round % 4 == 1 ? 'h80 << (round % 25) : 0, status);
+      expect_status("LIMIT write of 0", status, STATUS_OK);
+      if (model.in_flight[x] > 0) begin
+        write_limit(x, 5, status);
+        expect_status("LIMIT write with cells in flight", status, STATUS_REJECTED);
+      end
+      hop_release(x);
+      core_cycles(SETTLE_CYCLES);
+      start = cycle;
+      while (model.in_flight[x] > 0 && cycle - start < 2000)
+        @(negedge clk);
+      check_flow_state(x);
+      core_cycles(DECISION_SLACK + 2);
+      value = round == 3 ? 127 : 1 + (round * 7) % 12;
+      if (round % 4 == 2)
+        value |= $urandom << 7;
+      write_limit(x, value, status);
+      expect_status("LIMIT write to a drained disabled flow", status, STATUS_OK);
+      check_limit(x);
+    end
+
+    core_cycles(400);
+    drain();
+    check_counters();
+    foreach (flows[i]) begin
+      check_limit(flows[i]);
+      check_flow_state(flows[i], 1);
+      check_enqueued(flows[i]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset: rst_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic core_reset_round(int flows [$], int low_cycles, int mac_at_reset);
+    int     status;
+    int     data;
+    int     a = flows[0];
+    int     b = flows[1];
+    int     c = flows[2];
+    longint start;
+
+    // every flow holds cells in flight, and the reset comes mid-packet
+    for (int f = 0; f < num_flows; f++)
+      hop_hold[f] = 1;
+    core_cycles(300);
+    start = cycle;
+    while (!(!source_free() && sending_beat > 0) && cycle - start < 400)
+      @(negedge clk);
+    mac_mode = mac_at_reset;
+    core_cycles(3);
+    gen_on = 0;
+    send_queue.delete();
+    pulse_core_reset(low_cycles);
+    wait (core_phase == PHASE_QUIET);
+    @(negedge clk);
+    mac_mode = MAC_RANDOM;
+    for (int f = 0; f < num_flows; f++)
+      hop_hold[f] = 0;
+
+    // stale returns during the sweep are ignored
+    for (int i = 0; i < 3; i++)
+      hop_return(a, 1 + i);
+
+    // first beat, first return and a LIMIT write wait for the sweep
+    send(b, 4);
+    present_in_quiet   = 1;
+    first_return_flow  = c;
+    first_return_count = hop_stale[c] > 0 ? (hop_stale[c] > 7 ? 7 : hop_stale[c]) : 2;
+    first_return_armed = 1;
+    model.limit_request(a, 6, cycle);
+    ring_issue(1, ADDR_LIMIT + a, 6);
+    wait_live();
+
+    // stale returns after the sweep count as CR_DISABLED and change nothing
+    for (int i = 0; i < 4; i++) begin
+      hop_return(b, 1 + i);
+      hop_return(c, 7 - i);
+    end
+    ring_wait(status, data);
+    begin
+      string text = model.limit_response(a, 6, status, data, cycle);
+      if (text != "")
+        fail({"LIMIT write in the first cycle after the sweep: ", text});
+    end
+    check_limit(a);
+    core_cycles(20);
+    check_flow_state(b, 1);
+    check_flow_state(c, 1);
+
+    // every other flow was disabled by the reset, and can be enabled again
+    for (int f = 0; f < num_flows; f++)
+      if (f != a)
+        send(f, 1);
+    wait_ingress_idle();
+    core_cycles(20);
+    for (int f = 0; f < num_flows; f++)
+      if (f != a)
+        set_limit(f, 1 + f % 8);
+    for (int f = 0; f < num_flows; f++)
+      send(f, 3 + (f + low_cycles) % 6);
+    gen_on = 1;
+    core_cycles(600);
+  endtask
+
+  task automatic test_core_reset();
+    int flows [$];
+    bring_up();
+
+    // every flow in use, each with a multi-cell packet
+    for (int f = 0; f < num_flows; f++) begin
+      set_limit(f, 1 + f % 8);
+      hop_delays(f, 20, 60);
+      gen_flows.push_back(f);
+    end
+    for (int f = 0; f < num_flows; f++)
+      send(f, 3 + f % 6);
+    flows = '{7, 66, num_flows - 2};
+    gen_min_beats    = 1;
+    gen_max_beats    = 16;
+    gen_even         = 0;
+    gen_long_percent = 0;
+    gap_percent      = 5;
+    mac_mode         = MAC_RANDOM;
+    wait_ingress_idle();
+    gen_on           = 1;
+    core_cycles(400);
+    core_reset_round(flows, reset_cycles() + 2, MAC_RANDOM);
+    core_reset_round(flows, reset_cycles(), MAC_LOW);
+    drain();
+    check_counters();
+    foreach (flows[i]) begin
+      check_enqueued(flows[i]);
+      check_flow_state(flows[i], 1);
+    end
+    check_status_register();
+    check_reserve();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ring_reset: ring protocol, and ring_rst_n alone at each phase of a read
+  // --------------------------------------------------------------------------
+  function automatic logic [63:0] random_forward();
+    int kind = $urandom_range(3, 0);
+    if (kind < 2)
+      return ring_message(kind, $urandom_range(63, 1), 0, $urandom, $urandom);
+    return {2'(kind), 6'($urandom), 24'($urandom), 32'($urandom)};
+  endfunction
+
+  task automatic ring_protocol_checks();
+    int status;
+    int data;
+    int bad [$];
+
+    // forwarding, back to back and with gaps
+    @(negedge ring_clk);
+    for (int i = 0; i < 24; i++) begin
+      ring_push(random_forward(), EXPECT_FORWARD);
+      if (i % 5 == 4)
+        ring_cycles(2);
+    end
+    ring_cycles(30);
+
+    // a request while another is pending is answered BUSY in its own slot
+    ring_issue(0, ADDR_RESERVE, 0);
+    ring_cycles(3);
+    ring_push(ring_message(0, 0, 0, ADDR_ID, 0), EXPECT_BUSY);
+    ring_cycles(1);
+    ring_push(ring_message(1, 0, 0, ADDR_RESERVE, 5), EXPECT_BUSY);
+    ring_wait(status, data);
+    expect_status("read beside BUSY requests", status, STATUS_OK);
+    if (data != model.reserve)
+      fail($sformatf("RESERVE reads %0d beside BUSY requests", data));
+    check_reserve();
+
+    // a response waits for a free slot
+    ring_issue(0, ADDR_ID, 0);
+    for (int i = 0; i < 60; i++)
+      ring_push(random_forward(), EXPECT_FORWARD);
+    ring_wait(status, data);
+    expect_status("read behind a full ring", status, STATUS_OK);
+    if (ring_response_edge < ring_request_edge + 60)
+      fail("response was inserted into a filled ring slot");
+
+    // bad addresses
+    bad = '{'h0003, 'h000F, 'h001A, 'h0100, 'h0FFF, 'h1100, 'h2100, 'h3100, 'h4000, 'h8000, 'hFFFF};
+    if (num_flows < 256)
+      bad = {bad, 'h1000 + num_flows, 'h2000 + num_flows, 'h3000 + 255};
+    foreach (bad[i]) begin
+      ring_access(0, bad[i], 0, status, data);
+      expect_status($sformatf("read of %h", bad[i]), status, STATUS_BAD);
+    end
+    foreach (bad[i]) begin
+      ring_access(1, bad[i], 1, status, data);
+      expect_status($sformatf("write of %h", bad[i]), status, STATUS_BAD);
+    end
+    bad = '{ADDR_ID, ADDR_STATUS, ADDR_COUNTERS, ADDR_COUNTERS + CELLS_IN, ADDR_FLOW_STATE, ADDR_ENQUEUED + 4};
+    foreach (bad[i]) begin
+      ring_access(1, bad[i], 'hFFFF_FFFF, status, data);
+      expect_status($sformatf("write of read-only %h", bad[i]), status, STATUS_BAD);
+    end
+    read_id();
+
+    // RESERVE stores at most 880 and ignores the unused bits
+    write_reserve('h3FF);
+    check_reserve();
+    write_reserve('hFFFF_FC05);
+    check_reserve();
+    write_reserve(0);
+    write_reserve(RESERVE_RESET);
+    check_reserve();
+  endtask
+
+  task automatic test_ring_reset();
+    int flows [$];
+    int status;
+    int data;
+    int span;
+    int addresses [$];
+    bring_up();
+    flows = '{12, 140};
+    foreach (flows[i]) begin
+      set_limit(flows[i], 8 - 3 * i);
+      hop_delays(flows[i], 6, 30);
+    end
+    gen_flows        = flows;
+    gen_min_beats    = 1;
+    gen_max_beats    = 12;
+    gen_even         = 0;
+    gen_long_percent = 0;
+    mac_mode         = MAC_RANDOM;
+
+    ring_protocol_checks();
+    gap_percent = 60;
+    gen_on      = 1;
+
+    // reset the ring at every ring cycle of a read's round trip
+    ring_latency_max = 0;
+    for (int i = 0; i < 4; i++)
+      check_limit(flows[i % 2]);
+    span = ring_latency_max + 3;
+    note($sformatf("ring round trip up to %0d ring cycles", ring_latency_max));
+    addresses = '{ADDR_ID, ADDR_RESERVE, ADDR_COUNTERS + CELLS_IN, ADDR_LIMIT + flows[0], ADDR_STATUS};
+    for (int d = 0; d <= span; d++) begin
+      int address = addresses[d % addresses.size()];
+      @(negedge ring_clk);
+      ring_issue(0, address, 0);
+      ring_cycles(1 + d);
+      ring_rst_n = 0;
+      ring_cycles(1 + d % 3);
+      ring_rst_n = 1;
+      ring_cycles(2);
+
+      // the read in the first ring cycle after the reset
+      ring_issue(0, ADDR_LIMIT + flows[1], 0);
+      ring_wait(status, data);
+      expect_status($sformatf("read in the first ring cycle after a ring reset (step %0d)", d), status, STATUS_OK);
+      if (data != model.limit[flows[1]])
+        fail($sformatf("read after a ring reset gives %0d, expected LIMIT %0d", data, model.limit[flows[1]]));
+    end
+
+    // a write cut by the ring reset either takes effect or not
+    for (int d = 0; d < 6; d++) begin
+      int earlier = model.reserve;
+      int value  = 300 + d;
+      @(negedge ring_clk);
+      ring_issue(1, ADDR_RESERVE, value);
+      ring_cycles(2 + 3 * d);
+      pulse_ring_reset(2);
+      ring_cycles(2);
+      ring_access(0, ADDR_RESERVE, 0, status, data);
+      expect_status("RESERVE read after a ring reset", status, STATUS_OK);
+      if (data != earlier && data != value)
+        fail($sformatf("RESERVE reads %0d after a write of %0d was cut, expected %0d or %0d", data, value, earlier, value));
+      void'(model.reserve_request(data, cycle));
+      model.reserve_response(cycle);
+    end
+    write_reserve(RESERVE_RESET);
+
+    ring_protocol_checks();
+    drain();
+    check_counters();
+    foreach (flows[i])
+      check_enqueued(flows[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_abort: rst_n alone at each phase of a read
+  // --------------------------------------------------------------------------
+  task automatic test_core_abort();
+    int status;
+    int data;
+    int span;
+    int aborted = 0;
+    int flow = 33;
+    bring_up();
+    check_reserve();
+    span = ring_latency_max * 4;
+    note($sformatf("ring round trip up to %0d ring cycles", ring_latency_max));
+    for (int i = 0; i < 14; i++) begin
+      int value = 200 + i;
+      write_reserve(value);
+
+      // the pending read meets the core reset, from the cycle in which the
+      // node takes it to after its response
+      ring_issue(0, ADDR_RESERVE, 0);
+      while (ring_tx.size() > 0 || ring_cycle < ring_request_edge)
+        @(negedge ring_clk);
+      core_cycles((i * span) / 13 + $urandom_range(2, 0));
+      fork
+        pulse_core_reset(reset_cycles() + i % 4);
+        begin
+          ring_cycles(1);
+          for (int k = 0; k < 8; k++)
+            ring_push(random_forward(), EXPECT_FORWARD);
+        end
+      join
+      ring_wait(status, data);
+      if (status == STATUS_ABORTED)
+        aborted++;
+      else if (status == STATUS_OK) begin
+        if (data != value)
+          fail($sformatf("RESERVE read taken by the node %.1f ns before rst_n fell gives OK with %0d, expected ABORTED or %0d",
+                         reset_fall_time - ring_request_time, data, value));
+      end else
+        fail($sformatf("read across a core reset answered with status %0d", status));
+
+      // requests during the reset and sweep wait
+      ring_access(0, ADDR_RESERVE, 0, status, data);
+      expect_status("read during the sweep", status, STATUS_OK);
+      if (data != RESERVE_RESET)
+        fail($sformatf("RESERVE reads %0d after a core reset", data));
+      wait_live();
+      check_status_register();
+    end
+    if (aborted == 0)
+      fail("no read was answered ABORTED across 14 core resets");
+    note($sformatf("%0d of 14 reads answered ABORTED", aborted));
+
+    // a read waiting for the sweep is dropped by a ring reset, and the read
+    // after that reset gets its own response
+    for (int i = 0; i < 4; i++) begin
+      pulse_core_reset(reset_cycles());
+      wait (core_phase == PHASE_QUIET);
+      @(negedge ring_clk);
+      ring_issue(0, i % 2 ? ADDR_ID : ADDR_COUNTERS + CELLS_IN, 0);
+      ring_cycles(3 + 20 * i);
+      pulse_ring_reset(1 + i % 2);
+      ring_cycles(2);
+      ring_access(0, ADDR_RESERVE, 0, status, data);
+      expect_status("read after a ring reset during the sweep", status, STATUS_OK);
+      if (data != RESERVE_RESET)
+        fail($sformatf("read of RESERVE after a ring reset during the sweep gives %h", data));
+      wait_live();
+    end
+
+    // the core still works after the resets
+    set_limit(flow, 4);
+    hop_delays(flow, 4, 12);
+    gen_flows        = '{flow};
+    gen_min_beats    = 1;
+    gen_max_beats    = 9;
+    gen_even         = 0;
+    gen_long_percent = 0;
+    gap_percent      = 10;
+    mac_mode         = MAC_RANDOM;
+    gen_on           = 1;
+    core_cycles(300);
+    drain();
+    check_counters();
+    check_enqueued(flow);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // drain: drain and refill of flows, ENQUEUED and counters
+  // --------------------------------------------------------------------------
+  task automatic test_drain();
+    int a = 21;
+    int b = 150;
+    int c = num_flows - 1;
+    int status;
+    bring_up();
+    c = num_flows - 1;
+    set_limit(a, 4);
+    set_limit(b, 8);
+    hop_delays(a, 4, 10);
+    hop_delays(b, 6, 20);
+    mac_mode = MAC_HIGH;
+
+    // held: no credit comes back
+    hop_hold[a] = 1;
+    for (int i = 0; i < 10; i++)
+      send(a, 1 + i % 6);
+    wait_ingress_idle();
+    core_cycles(80);
+    check_flow_state(a, 1);
+    check_enqueued(a);
+    check_status_register();
+
+    // drain
+    hop_release(a);
+    while (model.queued(a) > 0)
+      @(negedge clk);
+    core_cycles(80);
+    check_flow_state(a, 1);
+    check_enqueued(a);
+    check_status_register();
+
+    // refill while the last cell is served, at every offset
+    for (int gap = 0; gap < 16; gap++) begin
+      send(a, 1 + gap % 2);
+      wait_ingress_idle();
+      core_cycles(gap);
+    end
+    for (int gap = 0; gap < 16; gap++) begin
+      send(a, 2 + 2 * (gap % 3));
+      send(b, 1 + gap % 4);
+      wait_ingress_idle();
+      core_cycles(gap / 2);
+    end
+    core_cycles(100);
+    check_enqueued(a);
+    check_enqueued(b);
+
+    // disabled with cells held, then enabled again
+    hop_hold[a] = 1;
+    for (int i = 0; i < 6; i++)
+      send(a, 6);
+    wait_ingress_idle();
+    core_cycles(60);
+    write_limit(a, 0, status);
+    expect_status("LIMIT write of 0", status, STATUS_OK);
+    send(a, 3);
+    wait_ingress_idle();
+    check_flow_state(a, 1);
+    hop_release(a);
+    core_cycles(SETTLE_CYCLES + 40);
+    check_flow_state(a, 1);
+    check_status_register();
+    set_limit(a, 3);
+    while (model.queued(a) > 0)
+      @(negedge clk);
+    for (int i = 0; i < 8; i++)
+      send(a, 1 + i);
+
+    // the count of cells in flight up to its largest value
+    set_limit(c, 127);
+    hop_hold[c] = 1;
+    send(c, 130);
+    send(c, 130);
+    send(c, 8);
+    wait_ingress_idle();
+    core_cycles(80);
+    check_flow_state(c, 1);
+    hop_release(c);
+    drain();
+    check_counters();
+    check_enqueued(a);
+    check_enqueued(b);
+    check_flow_state(a, 1);
+    check_flow_state(b, 1);
+    check_flow_state(c, 1);
+    check_enqueued(c);
+    check_status_register();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // drops: every reason, the cut, out-of-range flows, CR_EXCESS
+  // --------------------------------------------------------------------------
+  task automatic test_drops();
+    int a = 10;
+    int b = 20;
+    int c = 30;
+    int status;
+    bring_up();
+    mac_mode = MAC_HIGH;
+
+    // flows out of range, and disabled flows
+    if (num_flows < 256) begin
+      send(num_flows, 3);
+      send(255, 1);
+      hop_return(num_flows, 2);
+      hop_return(255, 7);
+    end else
+      note("NUM_FLOWS is 256, so no flow ID is out of range");
+    send(a, 2);
+    send(b, 5);
+    hop_return(c, 0);
+    wait_ingress_idle();
+    check_limit(num_flows < 256 ? num_flows : 255);
+    check_flow_state(num_flows < 256 ? num_flows : 255);
+    check_enqueued(num_flows < 256 ? num_flows : 255);
+
+    set_limit(a, 8);
+    set_limit(b, 4);
+    set_limit(c, 2);
+    write_reserve(0);
+
+    // A uses its credit and holds the rest
+    hop_hold[a] = 1;
+    hop_delays(a, 4, 4);
+    send(a, 32);
+    wait_ingress_idle();
+    core_cycles(80);
+    check_flow_state(a, 1);
+
+    // fill to 144 free cells, with the cut packets among them
+    send(a, 300);
+    send(a, 289);
+    send(a, 288);
+    send(a, 287);
+    send(a, 288);
+    send(a, 576);
+    send(a, 16);
+    wait_ingress_idle();
+    core_cycles(40);
+    check_status_register();
+    send(a, 1);
+    send(a, 2);
+    send(b, 1);
+    send(c, 4);
+    wait_ingress_idle();
+    core_cycles(40);
+    check_status_register();
+
+    // reserve: 7 cells leave, A has no credit, 150 cells free
+    hop_return(a, 7);
+    hop_held[a] -= 7;
+    core_cycles(80);
+    check_flow_state(a, 1);
+    check_status_register();
+    write_reserve(10);
+    send(a, 2);
+    send(b, 1);
+    wait_ingress_idle();
+    core_cycles(60);
+    write_reserve(6);
+    send(a, 2);
+    send(a, 2);
+    wait_ingress_idle();
+    core_cycles(40);
+    write_reserve('h7FF);
+    send(a, 1);
+    send(c, 1);
+    wait_ingress_idle();
+    core_cycles(40);
+    check_status_register();
+    check_counters();
+
+    // every cell in use: a 144-cell packet taken at exactly 144 free cells
+    write_reserve(0);
+    send(a, 10);
+    wait_ingress_idle();
+    core_cycles(40);
+    check_status_register();
+    send(a, 288);
+    wait_ingress_idle();
+    core_cycles(40);
+    check_status_register();
+    check_flow_state(a, 1);
+
+    // drain everything
+    hop_delays(a, 2, 4);
+    drain(30000);
+    check_status_register();
+
+    // every cell once more, so that a cell lost by the free list shows
+    hop_hold[a] = 1;
+    send(a, 16);
+    wait_ingress_idle();
+    core_cycles(40);
+    for (int i = 0; i < 6; i++)
+      send(a, 288);
+    send(a, 32);
+    send(a, 288);
+
+    // the next packet meets the full buffer and waits for in_ready
+    send(a, 6);
+    while (send_queue.size() > 0)
+      @(negedge clk);
+    core_cycles(400);
+    check_status_register();
+    hop_release(a);
+    write_reserve(RESERVE_RESET);
+    drain(30000);
+    check_enqueued(a);
+
+    // returns larger than the count in flight
+    hop_return(a, 3);
+    core_cycles(20);
+    check_flow_state(a, 1);
+    hop_hold[a] = 1;
+    send(a, 4);
+    wait_ingress_idle();
+    core_cycles(60);
+    hop_return(a, 5);
+    hop_forget(a);
+    core_cycles(20);
+    check_flow_state(a, 1);
+    hop_hold[a] = 0;
+
+    // returns to a disabled flow with cells in flight, then beyond
+    hop_hold[b] = 1;
+    send(b, 6);
+    wait_ingress_idle();
+    core_cycles(60);
+    write_limit(b, 0, status);
+    expect_status("LIMIT write of 0", status, STATUS_OK);
+    write_limit(b, 3, status);
+    expect_status("LIMIT write with cells in flight", status, STATUS_REJECTED);
+    for (int i = 0; i < 3; i++) begin
+      hop_return(b, 1);
+      core_cycles(20);
+      check_flow_state(b, 1);
+    end
+    hop_forget(b);
+    hop_return(b, 2);
+    hop_return(b, 0);
+    core_cycles(SETTLE_CYCLES + 20);
+    check_flow_state(b, 1);
+    set_limit(b, 4);
+    hop_hold[b] = 0;
+    send(b, 3);
+    drain();
+    check_counters();
+    check_enqueued(b);
+    check_status_register();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : main
+    real watchdog_ns;
+    model            = new();
+    error_count      = 0;
+    cycle            = 0;
+    ring_cycle       = 0;
+    num_flows        = 0;
+    packet_serial    = 0;
+    core_phase       = PHASE_GRACE;
+    core_first_reset = 1;
+    core_rst_seen    = 0;
+    core_fall_edge   = 1;
+    core_rise_edge   = 0;
+    core_live_edge   = 0;
+    sending          = null;
+    sending_beat     = 0;
+    presenting       = 0;
+    present_in_quiet = 0;
+    gap_percent      = 0;
+    gen_on           = 0;
+    gen_min_beats    = 1;
+    gen_max_beats    = 8;
+    gen_even         = 0;
+    gen_long_percent = 0;
+    gen_long_min     = 1;
+    gen_long_max     = 1;
+    egress_prev_valid = 0;
+    egress_prev_ready = 0;
+    egress_in_cell   = 0;
+    last_egress_beat = 0;
+    mac_mode         = MAC_HIGH;
+    mac_level        = 1;
+    mac_run          = 0;
+    hop_idle_percent = 10;
+    for (int f = 0; f < 256; f++) begin
+      hop_held[f]       = 0;
+      hop_hold[f]       = 0;
+      hop_delay_low[f]  = 4;
+      hop_delay_high[f] = 16;
+      hop_stale[f]      = 0;
+    end
+    measure_on         = 0;
+    strict_ingress     = 0;
+    strict_egress      = 0;
+    latency_max        = 0;
+    latency_single_max = 0;
+    latency_count      = 0;
+    latency_check      = 0;
+    ring_phase         = PHASE_GRACE;
+    ring_first_reset   = 1;
+    ring_rst_seen      = 0;
+    ring_fall_edge     = 1;
+    ring_rise_edge     = 0;
+    ring_pending       = 0;
+    ring_got           = 0;
+    ring_lost          = 0;
+    ring_latency_max   = 0;
+    ring_cut           = 0;
+    ready_run          = 0;
+    slot_allowance     = 0;
+    slot_allowance_until = 0;
+    ring_request_edge  = 0;
+
+    // ports
+    rst_n              = 0;
+    ring_rst_n         = 0;
+    scan_en            = 0;
+    scan_in            = 0;
+    in_valid           = 0;
+    in_data            = 0;
+    in_flow            = 0;
+    in_last            = 0;
+    in_bytes           = 0;
+    out_ready          = 0;
+    cr_valid_drive     = 0;
+    cr_flow_drive      = 0;
+    cr_count_drive     = 0;
+    first_return_armed = 0;
+    first_return_flow  = 0;
+    first_return_count = 0;
+    ring_in_valid      = 0;
+    ring_in_data       = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    watchdog_ns = 200000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "mac_random": test_mac(MAC_RANDOM);
+      "mac_stall":  test_mac(MAC_LONG_LOWS);
+      "parked":     test_parked();
+      "limits":     test_limits();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "core_abort": test_core_abort();
+      "drain":      test_drain();
+      "drops":      test_drops();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_cycles(20);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,95 @@
+# khadi-qm
+
+khadi_qm is the per-flow queue manager of one 200G port of a 64-port fabric
+switch, built from Verilog RTL toward GDS in ASAP7 at 900 MHz. Packets from
+the crossbar are cut into 64-byte cells and kept in per-flow lists in a shared
+buffer of 1,024 cells (16 macros of 256x128), with cell links, flow heads and
+tails and the scheduler's ready list in seven 256x32 macros. A round-robin
+scheduler sends one cell per two cycles toward the port MAC, from flows that
+hold a cell and a credit from the downstream hop. Limits, status and counters
+are reached through a register ring on its own 250 MHz clock.
+
+![Placed base revision](doc/images/khadi_qm_placed.png)
+
+The picture is the placed base revision (run N1, commit 61b36dc): the cell
+buffer in two rows of eight macros against the north and south edges, the
+seven 256x32 macros in the west, ingress pins on the west edge, egress and
+credit-return pins on the east edge, and the egress output stage in the
+south-east corner. It is written by `flow/report_place.tcl` and scaled down.
+
+## Status
+
+The base revision is synthesized and placed. The clock tree, routing, GDS,
+scan stitching, the ECO revision and a whole sign-off run are not done yet,
+so nothing is signed off. `signoff` has judged only lock, design, bench and
+mutants, and the constraints and taps of the placed database (`--early`).
+
+The following table gives the targets against the measured results.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | placed WNS +8.3 ps, TNS 0, ideal clocks (estimate) | N1, 61b36dc |
+| Ring clock | 250 MHz, asynchronous | placed, ring paths met with over 1.8 ns | N1, 61b36dc |
+| Ingress throughput | 230 Gb/s at least | BENCH_INGRESS | bench, BENCH_COMMIT |
+| Egress throughput | 230 Gb/s at least | BENCH_EGRESS | bench, BENCH_COMMIT |
+| Idle-port latency | 11 cycles at most | BENCH_LATENCY cycles | bench, BENCH_COMMIT |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 58,351 placed at NUM_FLOWS 192 (65,600 at 256) | N1, 61b36dc |
+| Vt mix | SLVT at most 35% of cells | 5.0% after placement | N1, 61b36dc |
+| Outline | 1.2:1, set at RTL freeze from 56% | 262.28 x 218.70 um core at 56.0% (before freeze) | N1, 61b36dc |
+| Layers | signals M1 to M7, power M8 and M9 | grid and settings as required, not routed | N1, 61b36dc |
+| Static IR drop | 3% per rail | not run | open |
+| Scan | 8 chains, 100 MHz shift | flops mapped to scan-capable cells, not stitched | open |
+| Hold at FF | met | not run | open |
+| ECO revision | south egress pins, 555 ps budgets | not started | open |
+
+Figures from placement rest on the typical-only fakeram views and ideal
+clocks, so they are estimates until the routed design is signed off.
+
+## Tools
+
+The project needs the `signoff` command installed on this machine, which is
+its sign-off: only a run that ends in SIGNOFF PASS is signed off. It also uses
+Yosys (with read_slang built in), OpenROAD, Verilator, KLayout and the ASAP7
+platform in `$FLOW_HOME`, and Debian's `rumur` for the Murphi models.
+
+## Use
+
+The test command, which `.ci/run` calls on a clean checkout:
+
+    make ci
+
+It runs `signoff run signoff/khadi_qm.toml --only lock,design,bench,mutants`,
+the flow through placement (`make place`), `signoff run --early` on the
+placed database and the floorplan check (`make floorplan-check`), side by
+side on 14 cores in about 20 minutes.
+
+| Target | What it does |
+|---|---|
+| `make bench` | lock, design and bench checks of `signoff` |
+| `make mutants` | the same with mutants |
+| `make place` | synthesis, floorplan, power grid and placement in `build/flow/base` |
+| `make early` | `signoff run --early` on the placed database |
+| `make floorplan-check` | the placed design against the floorplan and scan targets |
+| `make model` | the Murphi models (outside CI, needs `rumur`) |
+
+Each flow stage keeps a hash of its inputs and is redone only when their
+content changes. `build/` may be a link to a cache folder.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | reference model and Murphi models |
+| `constraints/` | `func` and `scan` SDC |
+| `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/config.mk` |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface and register guide, design review, integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | inputs written for the project's own checks |
+
+## Open items
+
+Items that are not met stand in `signoff/pending` and `tb/pending` with their
+reasons.
