@@ -287,7 +287,9 @@ Every flow is then disabled until the ring enables it again.
 
 The core reset is also a reset of the link. The downstream hop must reset its
 own state for this port with it, and must not return credits for cells sent
-before it. Returns that still arrive find disabled flows with no cells in
+before it. Any such return must reach ``cr_`` before STATUS[0] rises, that is
+within 258 cycles after the core domain leaves reset, because a later one
+could lower the count of a flow that the ring has enabled again. Returns that still arrive find disabled flows with no cells in
 flight and change nothing (CR_DISABLED).
 
 A ring request whose crossing to the core domain has begun when the ring
@@ -302,7 +304,10 @@ after it.
 
 ``ring_rst_n`` is asynchronous at the pin and synchronized to ``ring_clk`` by
 three flops, so the ring node is in reset from the third rising edge of
-``ring_clk`` after the pin falls until the third after it rises.
+``ring_clk`` after the pin falls until the third after it rises. A ring reset
+must be held low for at least five ring cycles (20 ns), so that the
+acknowledge of a request answered before it has fallen when the ring node
+leaves reset.
 ``ring_out_valid`` is then low, and ``ring_in`` messages are not taken or
 forwarded, including the message sampled at the edge at which the reset
 starts. A request pending at the ring reset is dropped without a response.
