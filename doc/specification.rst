@@ -476,8 +476,11 @@ non-empty, enabled, not exhausted and not active flows. The search runs in two
 registered stages over 16 groups of 16 flows. The first picks a group,
 preferring groups with flows not yet served in the round and rotating from the
 group after the last pending pick, and the second takes the lowest flow of
-that group. A pick that has gone stale because the flow was disabled becomes a
-park operation.
+that group. In cycle A the first stage starts after the current candidate's
+group instead, because a take of the candidate in that cycle can leave its
+group empty, and the next candidate would then be lost for a cell time
+(finding P5 of Section 16.3). A pick that has gone stale because the flow was
+disabled becomes a park operation.
 
 Service runs in rounds. The choice at C takes, in order of priority:
 
@@ -852,11 +855,12 @@ P1    A cell taken by the scheduler as it is written must set     The RTL does s
       overtake an earlier one.                                    a two-cell packet on the same flow.
 P3    A speculative fresh operation that proves void still marks  Mark served only when the operation is valid. Open in the RTL,
       its flow served, so the flow waits a round.                 a latency loss only.
-P5    After a pending pick that empties its search group or the   The group stage must treat the flow picked in the same cycle as
-      round's unserved set, the pending candidate is empty for    taken and use the updated pointer and served flags. Open in the
-      one cell time, so service drawn only from the pending set   RTL. Test: sixteen flows, one per search group, each with a
-      runs at half rate.                                          limit of 1 and credits returned 8 cycles after each cell, with
-                                                                  ``egress_gbps`` checked at 230.4.
+P5    After a pending pick that empties its search group or the   The group stage starts after the candidate's group in cycle A.
+      round's unserved set, the pending candidate is empty for    Fixed in the RTL for the group case. The round's unserved set
+      one cell time, so service drawn only from the pending set   case is open. Test: sixteen flows, one per search group, each
+      runs at half rate.                                          with a limit of 1 and credits returned 8 cycles after a cell,
+                                                                  and ``egress_gbps`` checked at 230.4. The testbench's
+                                                                  ``core_reset`` run found the group case.
 ====  ==========================================================  ==============================================================
 
 The models also fixed choices that the plan leaves open: request and answer

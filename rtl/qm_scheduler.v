@@ -254,8 +254,11 @@ module qm_scheduler #(
     end
   endfunction
 
-  wire [4:0]  pick_fresh = rotate_first(group_fresh, pointer);
-  wire [4:0]  pick_all   = rotate_first(group_all, pointer);
+  // In A the group search starts after the candidate's group, because a take
+  // of the candidate in this cycle leaves that group empty for the next pick.
+  wire [3:0]  search_start = (~phase & candidate_valid) ? candidate[7:4] + 4'd1 : pointer;
+  wire [4:0]  pick_fresh   = rotate_first(group_fresh, search_start);
+  wire [4:0]  pick_all     = rotate_first(group_all, search_start);
   wire [15:0] group_bits = group_new ? pending_new[group*16 +: 16] : pending_all[group*16 +: 16];
   wire [4:0]  pick_bit   = lowest(group_bits);
 
