@@ -30,9 +30,9 @@ The following table gives the targets against the measured results.
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | placed WNS +8.3 ps, TNS 0, ideal clocks (estimate) | N1, 61b36dc |
 | Ring clock | 250 MHz, asynchronous | placed, ring paths met with over 1.8 ns | N1, 61b36dc |
-| Ingress throughput | 230 Gb/s at least | BENCH_INGRESS | bench, BENCH_COMMIT |
-| Egress throughput | 230 Gb/s at least | BENCH_EGRESS | bench, BENCH_COMMIT |
-| Idle-port latency | 11 cycles at most | BENCH_LATENCY cycles | bench, BENCH_COMMIT |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run) | signoff bench, ebe11a3 |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run), 230.4 with a slow-credit flow (parked run) | signoff bench, ebe11a3 |
+| Idle-port latency | 11 cycles at most | 8 cycles | signoff bench, ebe11a3 |
 | Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 58,351 placed at NUM_FLOWS 192 (65,600 at 256) | N1, 61b36dc |
 | Vt mix | SLVT at most 35% of cells | 5.0% after placement | N1, 61b36dc |
 | Outline | 1.2:1, set at RTL freeze from 56% | 262.28 x 218.70 um core at 56.0% (before freeze) | N1, 61b36dc |
