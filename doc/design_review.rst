@@ -34,8 +34,9 @@ The findings are listed in the following table.
      - ``out_ready`` drives the load enable of the egress output stage
        directly, and its path is budgeted (Specification, Section 11).
        ``in_ready`` stays a flop output with a two-beat skid buffer.
-     - ``+test=egress_ready`` with ready held high, toggled at random every
-       cycle and held low for long stretches, under a beat-exact checker.
+     - ``+test=mac_random`` (ready toggled at random every cycle) and
+       ``+test=mac_stall`` (ready held low for long stretches), under a
+       beat-exact checker.
        ``+test=workload`` at 230.4 Gb/s. The ``out_ready`` path timed in
        ``func`` at SS in the ECO sign-off, with 555 ps outside.
    * - R2
@@ -66,7 +67,7 @@ The findings are listed in the following table.
        with no cells in flight. A ring write updates every register copy of
        the word, the pass checks enable and credit before a cell is sent, and
        a ring access to a 256x32 macro takes one cell time.
-     - ``+test=limit``, which writes the tail flow's limit in every phase of a
+     - ``+test=limits``, which writes the tail flow's limit in every phase of a
        cell time, with a downstream model that checks cells in flight against
        the limit. ``model/qm_pipeline.m`` with a ring limit write at two
        flows.
@@ -115,7 +116,7 @@ The findings are listed in the following table.
        its request line during a core reset.
      - ``+test=ring_reset``, which resets the ring alone at each phase of a
        read's handshake and reads in the first ring cycle after the reset.
-       ``+test=core_reset`` does the same for the core reset, answered
+       ``+test=core_abort`` does the same for the core reset, answered
        ABORTED. ``model/qm_credit_ring.m`` with a reset of either side.
    * - M1
      - Both SCHED slots are busy under saturated traffic and a word is written
@@ -123,7 +124,7 @@ The findings are listed in the following table.
      - Minor
      - A ring access to a 256x32 macro is a read-modify-write that takes one
        cell time from the pipeline that owns the macro.
-     - ``+test=limit``, with limit writes during saturated traffic, checking
+     - ``+test=limits``, with limit writes during saturated traffic, checking
        that every listed flow is still served.
    * - M2
      - A cell is first when the previous cell served from its flow was last,
@@ -132,7 +133,7 @@ The findings are listed in the following table.
      - Minor
      - A per-flow packet-start flop, set from the last flag of each served
        cell, gives ``out_first``.
-     - ``+test=packets`` with interleaved multi-cell packets on several flows,
+     - ``+test=mac_random`` with interleaved multi-cell packets on several flows,
        ``out_first`` checked by the scoreboard.
    * - M3
      - FLOW_T was read only at the first cell of a packet on a non-empty
@@ -185,7 +186,7 @@ khadi_qm Specification and checked where the last column says.
      - ``func`` timing at SS
    * - Word widths
      - every word fits 32 bits, and a cell fits one bank row
-     - ``+test=packets``, ``+test=drain``
+     - ``+test=mac_random``, ``+test=drain``
    * - Ingress rate
      - one cell per two cycles, with a two-beat skid buffer
      - ``+test=workload``

@@ -755,18 +755,21 @@ Run                     Checks
                         for power
 ``+test=latency``       ``FIGURE idle_latency_cycles`` on an idle port (11 or
                         fewer)
-``+test=egress_ready``  ``out_ready`` held high, toggled every cycle at random,
-                        and held low for long stretches
+``+test=mac_random``    ``out_ready`` toggled every cycle at random, with
+                        interleaved multi-cell packets of odd and even beat
+                        counts, ``out_first``, ``out_last`` and ``out_bytes``
+``+test=mac_stall``     the same with ``out_ready`` low for long stretches
 ``+test=parked``        two saturated flows and one whose credits return 4
                         cycles after each cell, at full rate
-``+test=limit``         limit writes in every phase of a cell time and during
-                        saturated traffic
-``+test=core_reset``    ``rst_n`` alone in mid-traffic and at each phase of a
-                        ring handshake, with an access in the first cycle after
+``+test=limits``        limit writes in every phase of a cell time and during
+                        saturated traffic, rejected writes
+``+test=core_reset``    ``rst_n`` alone in mid-traffic with stale credit
+                        returns, a limit write in the first cycle after the
+                        sweep
 ``+test=ring_reset``    ``ring_rst_n`` alone at each phase of a ring handshake,
                         with a read in the first ring cycle after
-``+test=packets``       interleaved multi-cell packets on several flows, odd
-                        beat counts, ``out_first`` and ``out_last``
+``+test=core_abort``    ``rst_n`` at each phase of a ring read, answered
+                        ABORTED or with the value before the reset
 ``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back
 ``+test=drops``         every drop reason, cut packets and bad credit returns,
                         with their counters

@@ -91,5 +91,18 @@ content changes. `build/` may be a link to a cache folder.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` and `tb/pending` with their
-reasons.
+Items that are not met stand in `signoff/pending` with their reasons. Beyond
+those, the following are open.
+
+- The Murphi models' counterexamples (specification, Section 16.3) are not
+  yet testbench runs, and three of their RTL items are open: the ring node's
+  acknowledge flop is not reset by the core reset (C3), a void fresh
+  operation marks its flow served (P3), and the pending search can still
+  lose a cell time at the end of a round's unserved set (P5).
+- The testbench's R5 check (a four-state run with no unknown control output
+  after reset), scan insertion and the scan shift simulation are not written.
+- Clock trees, routing, power analysis, GDS and a whole `signoff run` are not
+  done, so timing, IR drop, DRC and LVS are unjudged.
+- The locked limits set `cells = 100000`, while the requirements ask for
+  about 50,000 cells. The looser figure is kept unchanged as the
+  specification's.
