@@ -482,7 +482,11 @@ begin
   core_valid := false;
   undefine core_request;
   core_old_ghost := false;
+
+  -- The acknowledge is reset with the rest of the core side. Kept through the
+  -- reset, it can answer the next request with this answer's data.
   acknowledge := false;
+
   for f : flow_t do
     limit[f]       := 0;
     in_flight[f]   := 0;

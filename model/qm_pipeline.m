@@ -1041,7 +1041,7 @@ begin
   end;
 
   -- ==========================================================================
-  -- Every cycle: read outputs expire, cooling ends, search, returns, override
+  -- Every cycle: read outputs expire, cooling ends, search, override
   -- ==========================================================================
 
   undefine st.sched_read;
@@ -1364,11 +1364,12 @@ begin
   -- Watch on one ready flow: idle cell times and time to service
   -- ==========================================================================
 
-  -- One ready flow at a time is watched, from a cell time chosen freely, until
-  -- it stops being ready. The watch counts service opportunities. It flags an
-  -- idle cell time once READY_WAIT have passed, and SERVE_WAIT without a
-  -- service of the flow. Ring ops, park ops and egress holds take their cell
-  -- time by design, so they neither count as idle nor age the watch.
+  -- One flow at a time is watched, from the cell time in which it becomes ready
+  -- or has just been served until it stops being ready. The watch counts
+  -- service opportunities. It flags an idle cell time once READY_WAIT have
+  -- passed, and SERVE_WAIT without a service of the flow. Ring ops, park ops
+  -- and egress holds take their cell time by design, so they neither count as
+  -- idle nor age the watch.
   consumed := o.s_ring | o.s_park | o.h_valid;
   idle := !o.s_serve & !consumed;
   if o.watch != NONE then
