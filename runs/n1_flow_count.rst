@@ -38,7 +38,7 @@ utilization by cells and macros, with 24,930 um2 of macros and 7,169 um2 of
 synthesized cell area. After placement and repair, utilization is 57%.
 
 3 Report excerpts
-================
+=================
 
 The placement summary of the base revision (``make place``, report
 ``4_place_summary.rpt``) is the following::

@@ -23,7 +23,8 @@ B1     tree      256         placement     -22.3     -422      \-       \-      
 B2     tree      256         placement     -3.3      -3.3      \-       \-        \-     65,542    265.90x221.67   b3_egress_corner.rst
 B3     tree      256         placement     -12.1     -15.4     \-       \-        \-     65,600    265.90x221.67   b3_egress_corner.rst
 B4     tree      256         placement     +8.2      0         +2.2     \-        \-     65,600    265.90x221.67   b3_egress_corner.rst
-N1     61b36dc   192         placement     +8.3      0         +2.2     \-        \-     58,351    262.28x218.70   n1_flow_count.rst
+N1     61b36dc   192         placement     +8.3      0         +3.1     \-        \-     58,351    262.28x218.70   n1_flow_count.rst
+N2     bc49ad4   192         placement     +22.2     0         +4.0     \-        \-     58,459    262.28x218.70   n2_search_fix.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to

@@ -11,7 +11,8 @@ are reached through a register ring on its own 250 MHz clock.
 
 ![Placed base revision](doc/images/khadi_qm_placed.png)
 
-The picture is the placed base revision (run N1, commit 61b36dc): the cell
+The picture is the placed base revision (run N1, commit 61b36dc, before the
+pending search fix of run N2): the cell
 buffer in two rows of eight macros against the north and south edges, the
 seven 256x32 macros in the west, ingress pins on the west edge, egress and
 credit-return pins on the east edge, and the egress output stage in the
@@ -28,15 +29,16 @@ The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | placed WNS +8.3 ps, TNS 0, ideal clocks (estimate) | N1, 61b36dc |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | placed WNS +22.2 ps, TNS 0, ideal clocks (estimate) | N2, bc49ad4 |
 | Ring clock | 250 MHz, asynchronous | placed, ring paths met with over 1.8 ns | N1, 61b36dc |
 | Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run) | signoff bench, ebe11a3 |
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run), 230.4 with a slow-credit flow (parked run) | signoff bench, ebe11a3 |
 | Idle-port latency | 11 cycles at most | 8 cycles | signoff bench, ebe11a3 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 58,351 placed at NUM_FLOWS 192 (65,600 at 256) | N1, 61b36dc |
-| Vt mix | SLVT at most 35% of cells | 5.0% after placement | N1, 61b36dc |
-| Outline | 1.2:1, set at RTL freeze from 56% | 262.28 x 218.70 um core at 56.0% (before freeze) | N1, 61b36dc |
-| Layers | signals M1 to M7, power M8 and M9 | grid and settings as required, not routed | N1, 61b36dc |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 58,459 placed at NUM_FLOWS 192 (65,600 at 256) | N2, bc49ad4; B4 |
+| Vt mix | SLVT at most 35% of cells | 5.3% after placement | N2, bc49ad4 |
+| Outline | 1.2:1, set at RTL freeze from 56% | 262.28 x 218.70 um core at 56.0% (before freeze) | N2, bc49ad4 |
+| Layers | signals M1 to M7, power M8 and M9 | grid and settings as required, not routed | N2, bc49ad4 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI run of bc49ad4 |
 | Static IR drop | 3% per rail | not run | open |
 | Scan | 8 chains, 100 MHz shift | flops mapped to scan-capable cells, not stitched | open |
 | Hold at FF | met | not run | open |
@@ -99,6 +101,12 @@ those, the following are open.
   acknowledge flop is not reset by the core reset (C3), a void fresh
   operation marks its flow served (P3), and the pending search can still
   lose a cell time at the end of a round's unserved set (P5).
+- Three mutants survive the bench: the reset values of the scheduler's
+  front-buffer limit and flow registers (`qm_scheduler.v`, the front buffer's
+  reset branch) and the reset term of a clock gate's enable
+  (`qm_clock_gate.v`). The bench starts from zero registers, where a lost
+  reset value of 0 shows nothing. The four-state reset run below is the test
+  that these need.
 - The testbench's R5 check (a four-state run with no unknown control output
   after reset), scan insertion and the scan shift simulation are not written.
 - Clock trees, routing, power analysis, GDS and a whole `signoff run` are not
