@@ -71,7 +71,7 @@ side on 14 cores in about 20 minutes.
 | `make mutants` | the same with mutants |
 | `make place` | synthesis, floorplan, power grid and placement in `build/flow/base` |
 | `make early` | `signoff run --early` on the placed database |
-| `make floorplan-check` | the placed design against the floorplan and scan targets |
+| `make floorplan-check` | the placed design against the floorplan and scan targets; with `FLOORPLAN_CASE=tests/cases/floorplan_check_faults.tcl` it must fail (7 items) |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 
 Each flow stage keeps a hash of its inputs and is redone only when their
