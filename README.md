@@ -12,11 +12,15 @@ are reached through a register ring on its own 250 MHz clock.
 ![Placed base revision](doc/images/khadi_qm_placed.png)
 
 The picture is the placed base revision (run N1, commit 61b36dc, before the
-pending search fix of run N2): the cell
-buffer in two rows of eight macros against the north and south edges, the
-seven 256x32 macros in the west, ingress pins on the west edge, egress and
-credit-return pins on the east edge, and the egress output stage in the
-south-east corner. It is written by `flow/report_place.tcl` and scaled down.
+pending search fix of run N2). The cell buffer stands in two rows of eight
+macros against the north and south edges and the seven 256x32 macros in the
+west. Ingress pins are on the west edge, egress and credit-return pins on the
+east edge, and the egress output stage sits in the south-east corner. The
+picture is written by `flow/report_place.tcl` and scaled down.
+
+The Murphi models, the reference model and the testbench are described in the
+specification (`doc/specification.rst`, Section 16), and the run records in
+`runs/`.
 
 ## Status
 
