@@ -63,7 +63,8 @@
       "+test=ring_reset",
       "+test=core_abort",
       "+test=drain",
-      "+test=drops"
+      "+test=drops",
+      "+test=pending"
     ]
   },
   "spec": "doc/specification.rst",

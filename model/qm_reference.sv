@@ -789,6 +789,28 @@ package qm_reference;
       change_to[f]   = cycle;
     endfunction
 
+    // a write of unknown outcome, settled by a read of the limit afterwards
+    function void limit_settle(int f, int value, longint cycle);
+      change_busy[f] = 0;
+      change_to[f]   = cycle;
+      if (value == limit[f])
+        limit_check[f] = check_old[f];
+      else if (value != 0)
+        limit_check[f] = value;
+      if (value == 0 && limit[f] != 0) begin
+        disabled_at[f] = cycle;
+        leftovers[f]   = 0;
+        enabled_flows--;
+      end
+      if (value != 0 && limit[f] == 0) begin
+        leftovers[f] = 0;
+        enabled_flows++;
+      end
+      limit[f]      = value;
+      limit_old[f]  = value;
+      limit_next[f] = value;
+    endfunction
+
     function int reserve_request(int value, longint cycle);
       int v = value & 'h3FF;
       if (v > RESERVE_MAX)

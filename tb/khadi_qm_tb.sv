@@ -27,6 +27,7 @@ module khadi_qm_tb;
   localparam int MAC_RANDOM     = 1;
   localparam int MAC_LONG_LOWS  = 2;
   localparam int MAC_LOW        = 3;
+  localparam int MAC_SCRIPT     = 4;
 
   localparam int EXPECT_FORWARD = 0;
   localparam int EXPECT_TAKEN   = 1;
@@ -190,10 +191,20 @@ module khadi_qm_tb;
   int          mac_mode;
   bit          mac_level;
   int          mac_run;
+  qm_packet    mac_mark;
+  longint      mac_base;
+  int          mac_low_from;
+  int          mac_low_to;
+
+  // egress record for order checks across flows
+  typedef struct { longint cycle; int flow; int serial; int index; } egress_record_t;
+  egress_record_t egress_log [$];
+  longint      idle_log [$];
+  bit          egress_log_on;
 
   // downstream hop
   typedef struct { longint due; int flow; } credit_due_t;
-  typedef struct { int flow; int count; } forced_return_t;
+  typedef struct { int flow; int count; bit stale; } forced_return_t;
   credit_due_t     credit_due [$];
   forced_return_t  forced_returns [$];
   int          hop_held       [256];
@@ -252,6 +263,11 @@ module khadi_qm_tb;
   longint      ring_request_edge;
   realtime     ring_request_time;
   realtime     reset_fall_time;
+  realtime     ring_response_time;
+  realtime     core_rise_time;
+  realtime     core_live_time;
+  realtime     write_taken_time;
+  int          resent_writes;
   longint      ring_request_core;
   longint      ring_response_edge;
   int          ring_latency_max;
@@ -302,6 +318,16 @@ module khadi_qm_tb;
 
   function automatic void send(int flow, int beats, int last_bytes = 0);
     send_queue.push_back(make_packet(flow, beats, last_bytes));
+  endfunction
+
+  // a packet that the test follows, sent next when up_front is set
+  function automatic qm_packet send_packet(int flow, int beats, bit up_front = 0);
+    qm_packet p = make_packet(flow, beats);
+    if (up_front)
+      send_queue.push_front(p);
+    else
+      send_queue.push_back(p);
+    return p;
   endfunction
 
   function automatic int random_beats();
@@ -438,6 +464,14 @@ module khadi_qm_tb;
       if (text != "")
         fail(text);
       found = hit != null;
+      if (egress_log_on) begin
+        egress_record_t record;
+        record.cycle  = egress_first_cycle;
+        record.flow   = egress_flow0;
+        record.serial = found ? hit.packet.serial : -1;
+        record.index  = found ? hit.index : -1;
+        egress_log.push_back(record);
+      end
       if (found && latency_check) begin
         latency = egress_first_cycle - hit.packet.beat_cycle[2 * hit.index];
         if (latency > latency_max)
@@ -494,6 +528,7 @@ module khadi_qm_tb;
     end else if (!core_rst_seen) begin
       core_rst_seen  = 1;
       core_rise_edge = cycle;
+      core_rise_time = $realtime;
     end
     if (core_phase == PHASE_GRACE && cycle >= core_fall_edge + GRACE_CYCLES) begin
       core_phase = PHASE_QUIET;
@@ -503,6 +538,7 @@ module khadi_qm_tb;
       if (core_rst_seen && cycle >= core_rise_edge + SWEEP_CYCLES) begin
         core_phase         = PHASE_LIVE;
         core_live_edge     = cycle;
+        core_live_time     = $realtime;
         first_return_armed <= 1'b0;
         present_in_quiet   = 0;
       end else
@@ -533,6 +569,8 @@ module khadi_qm_tb;
       end
       if (s_out_valid === 1'b1 && !s_out_ready)
         model.note_stall(cycle);
+      if (egress_log_on && core_phase == PHASE_LIVE && s_out_valid !== 1'b1 && s_out_ready)
+        idle_log.push_back(cycle);
       egress_prev_valid = s_out_valid === 1'b1;
       egress_prev_ready = s_out_ready;
       egress_prev_data  = s_out_data;
@@ -558,8 +596,13 @@ module khadi_qm_tb;
         fail("ingress beat taken with no beat presented");
       else begin
         sending.beat_cycle.push_back(cycle);
-        if (sending_beat == 0)
+        if (sending_beat == 0) begin
+          bit marked;
+          marked = sending == mac_mark;
+          if (marked)
+            mac_base = cycle;
           packet_started(sending);
+        end
         sending_beat++;
         if (sending_beat == sending.beats.size())
           sending = null;
@@ -629,12 +672,17 @@ module khadi_qm_tb;
         mac_run--;
         out_ready <= mac_level;
       end
+      MAC_SCRIPT: out_ready <= !(cycle + 1 - mac_base >= mac_low_from && cycle + 1 - mac_base <= mac_low_to);
       default:    out_ready <= 1'b0;
     endcase
 
     // downstream hop
     if (forced_returns.size() > 0) begin
       forced = forced_returns.pop_front();
+      if (forced.stale && forced.flow < num_flows && core_phase == PHASE_LIVE
+          && (model.limit[forced.flow] != 0 || model.change_busy[forced.flow]))
+        fail($sformatf("downstream model returned a credit of before the core reset to flow %0d after it was enabled again",
+                       forced.flow));
       cr_valid_drive <= 1'b1;
       cr_flow_drive  <= forced.flow;
       cr_count_drive <= forced.count;
@@ -742,6 +790,7 @@ module khadi_qm_tb;
     ring_got           = 1;
     ring_pending       = 0;
     ring_response_edge = ring_cycle;
+    ring_response_time = $realtime;
     if (slot_allowance_until > cycle + READY_HELD)
       slot_allowance_until = cycle + READY_HELD;
     if (ring_cycle - ring_request_edge > ring_latency_max && core_phase == PHASE_LIVE && ring_request_core > core_live_edge)
@@ -1082,6 +1131,59 @@ module khadi_qm_tb;
       @(negedge clk);
   endtask
 
+  // egress record queries
+  function automatic longint beat_of(qm_packet p, int index);
+    foreach (egress_log[i])
+      if (egress_log[i].serial == p.serial && egress_log[i].index == index)
+        return egress_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic bit packet_sent(qm_packet p);
+    return beat_of(p, (p.beats.size() + 1) / 2 - 1) >= 0;
+  endfunction
+
+  function automatic int idle_between(longint from, longint to);
+    int n = 0;
+    foreach (idle_log[i])
+      if (idle_log[i] >= from && idle_log[i] < to)
+        n++;
+    return n;
+  endfunction
+
+  function automatic void clear_egress_log();
+    egress_log.delete();
+    idle_log.delete();
+  endfunction
+
+  task automatic wait_sent(qm_packet p, string what, int timeout = 3000);
+    longint start = cycle;
+    while (!packet_sent(p)) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: packet %0d of flow %0d not sent within %0d cycles", what, p.serial, p.flow, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_flight(int f, int count, string what, int timeout = 3000);
+    longint start = cycle;
+    while (model.in_flight[f] != count) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: flow %0d has %0d cells in flight, %0d expected", what, f, model.in_flight[f], count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_idle();
+    while (model.queued_total() > 0 || model.to_evaluate.size() > 0 || cycle - last_egress_beat < 12
+           || credit_due.size() > 0 || forced_returns.size() > 0 || !source_free() || send_queue.size() > 0)
+      @(negedge clk);
+  endtask
+
   // a core reset is held low for at least 20 ns, so that the ring node sees it
   function automatic int reset_cycles();
     return $rtoi(21.0 / period_ns) + 1;
@@ -1092,6 +1194,15 @@ module khadi_qm_tb;
     rst_n = 0;
     reset_fall_time = $realtime;
     repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // rst_n is asynchronous, so the shortest legal pulse is timed in ns
+  task automatic pulse_core_reset_ns(real low_ns);
+    @(negedge clk);
+    rst_n = 0;
+    reset_fall_time = $realtime;
+    #(low_ns);
     rst_n = 1;
   endtask
 
@@ -1107,11 +1218,30 @@ module khadi_qm_tb;
     hop_delay_high[f] = high;
   endtask
 
-  task automatic hop_return(int f, int count);
+  task automatic hop_return(int f, int count, bit stale = 0);
     forced_return_t entry;
     entry.flow  = f;
     entry.count = count;
+    entry.stale = stale;
     forced_returns.push_back(entry);
+  endtask
+
+  // hand back the oldest held credits of a flow in one return
+  task automatic hop_give(int f, int count);
+    int taken = 0;
+    int index = 0;
+    while (index < credit_due.size() && taken < count) begin
+      if (credit_due[index].flow == f) begin
+        credit_due.delete(index);
+        taken++;
+      end else
+        index++;
+    end
+    if (taken != count)
+      fail($sformatf("downstream model holds %0d credits of flow %0d, %0d asked for", taken, f, count));
+    hop_held[f] -= taken;
+    if (taken > 0)
+      hop_return(f, taken);
   endtask
 
   // hand back every held credit of a flow now
@@ -1310,7 +1440,54 @@ module khadi_qm_tb;
       fail($sformatf("only %0d latency samples", latency_count));
     $display("FIGURE idle_latency_cycles %0d", latency_single_max);
     note($sformatf("largest latency over all cells %0d cycles", latency_max));
+    held_fresh_order();
+    drain();
     check_counters();
+  endtask
+
+  // A one-cell packet is held at the egress by out_ready low over a sweep of
+  // windows, and a two-cell packet of the same flow follows it at once.
+  task automatic held_fresh_order();
+    int f = 100;
+    int held = 0;
+    set_limit(f, 2);
+    hop_delays(f, 2, 6);
+    egress_log_on = 1;
+    for (int from = 3; from <= 9; from++)
+      for (int length = 2; length <= 6; length += 2) begin
+        qm_packet a;
+        qm_packet b;
+        longint   cell_a;
+        longint   cell_b0;
+        longint   cell_b1;
+        wait_port_idle();
+        wait_flight(f, 0, "held fresh order");
+        clear_egress_log();
+        mac_low_from = from;
+        mac_low_to   = from + length - 1;
+        a = make_packet(f, 2);
+        mac_mark = a;
+        mac_mode = MAC_SCRIPT;
+        send_queue.push_back(a);
+        b = send_packet(f, 4);
+        wait_sent(b, "held fresh order");
+        cell_a  = beat_of(a, 0);
+        cell_b0 = beat_of(b, 0);
+        cell_b1 = beat_of(b, 1);
+        if (cell_a - mac_base > latency_single_max)
+          held++;
+        if (!(cell_a >= 0 && cell_a < cell_b0 && cell_b0 < cell_b1))
+          fail($sformatf("out_ready low %0d to %0d cycles after the first beat: cells left at %0d (A), %0d (B0), %0d (B1)",
+                         mac_low_from, mac_low_to, cell_a, cell_b0, cell_b1));
+        mac_mode = MAC_HIGH;
+        mac_mark = null;
+        mac_base = -1000;
+      end
+    egress_log_on = 0;
+    clear_egress_log();
+    note($sformatf("%0d of 21 windows held the one-cell packet at the egress", held));
+    if (held == 0)
+      fail("no out_ready window held the one-cell packet at the egress");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1463,6 +1640,173 @@ module khadi_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // pending: every cell served from the pending set, at full rate
+  // --------------------------------------------------------------------------
+  task automatic test_pending();
+    bring_up();
+    pending_rate_case();
+    round_boundary_case();
+    check_counters();
+    check_status_register();
+  endtask
+
+  // One flow in each search group runs at a limit of 1, backlogged, with its
+  // credit returned 8 cycles after each cell, so every cell is served from
+  // the pending set.
+  task automatic pending_rate_case();
+    int     flows [$];
+    int     fewest;
+    longint start;
+    for (int g = 0; 16 * g < num_flows; g++)
+      flows.push_back(16 * g);
+    foreach (flows[i]) begin
+      if (model.limit[flows[i]] != 0)
+        set_limit(flows[i], 0);
+      set_limit(flows[i], 1);
+      hop_delays(flows[i], 8, 8);
+    end
+    hop_idle_percent = 0;
+    mac_mode         = MAC_LOW;
+    for (int i = 0; i < 8; i++)
+      foreach (flows[j])
+        send(flows[j], 2);
+    wait_ingress_idle();
+    core_cycles(40);
+    mac_mode = MAC_HIGH;
+    core_cycles(32);
+
+    // the window closes when some flow is down to its last cell
+    clear_egress_log();
+    egress_log_on = 1;
+    start_measure(0, 0);
+    start  = cycle;
+    fewest = 8;
+    while (fewest >= 2 && cycle - start < 2000) begin
+      @(negedge clk);
+      fewest = 8;
+      foreach (flows[i])
+        if (model.queued(flows[i]) < fewest)
+          fewest = model.queued(flows[i]);
+    end
+    stop_measure();
+    $display("FIGURE pending_gbps %.1f", gbps(measure_out_beats));
+    note($sformatf("%0d flows served from the pending set: %0d beats in %0d cycles", flows.size(), measure_out_beats,
+                   measure_cycles));
+    if (gbps(measure_out_beats) < 230.0) begin
+      string text = "";
+      foreach (idle_log[i])
+        if (idle_log[i] >= start)
+          text = {text, $sformatf(" %0d", idle_log[i])};
+      fail($sformatf("egress rate %.1f Gb/s with every cell served from the pending set, 230.4 expected, idle at%s",
+                     gbps(measure_out_beats), text));
+      text = "";
+      foreach (egress_log[i])
+        if (egress_log[i].cycle >= start)
+          text = {text, $sformatf(" %0d:%0d", egress_log[i].cycle, egress_log[i].flow)};
+      note({"cells (cycle:flow)", text});
+    end
+    egress_log_on = 0;
+    clear_egress_log();
+    drain();
+    hop_idle_percent = 10;
+  endtask
+
+  // Three flows of one search group run at a limit of 1. One of them opens a
+  // round alone, then all three get their credits in consecutive cycles, and
+  // their three cells must leave back to back.
+  task automatic round_boundary_case();
+    int     flows [$];
+    int     judged = 0;
+    longint burst_beats = 0;
+    longint burst_cycles = 0;
+    flows = '{0, 1, 2};
+    foreach (flows[i]) begin
+      if (model.limit[flows[i]] != 1) begin
+        if (model.limit[flows[i]] != 0)
+          set_limit(flows[i], 0);
+        set_limit(flows[i], 1);
+      end
+      hop_delays(flows[i], 8, 8);
+      hop_hold[flows[i]] = 1;
+      repeat (4)
+        send(flows[i], 2);
+    end
+    wait_ingress_idle();
+    foreach (flows[i])
+      wait_flight(flows[i], 1, "round boundary");
+    egress_log_on = 1;
+    for (int k = 0; k < 18; k++) begin
+      int     x = flows[k % 3];
+      int     y = flows[(k + 1) % 3];
+      int     z = flows[(k + 2) % 3];
+      int     delay = (k / 3) % 6;
+      longint given;
+      longint start;
+      longint first;
+      longint last;
+      bit     seen [3];
+
+      // queues stay filled
+      send(x, 2);
+      send(x, 2);
+      send(y, 2);
+      send(z, 2);
+      wait_ingress_idle();
+      core_cycles(20);
+      clear_egress_log();
+
+      // x alone, then x, y and z once more
+      hop_give(x, 1);
+      wait_flight(x, 0, "round boundary");
+      wait_flight(x, 1, "round boundary");
+      core_cycles(delay);
+      if (k % 2 == 0) begin
+        hop_give(x, 1);
+        hop_give(y, 1);
+        hop_give(z, 1);
+      end else begin
+        hop_give(y, 1);
+        hop_give(z, 1);
+        hop_give(x, 1);
+      end
+      given = cycle + 4;
+      start = cycle;
+      while (egress_log.size() < 4 && cycle - start < 400)
+        @(negedge clk);
+      if (egress_log.size() < 4) begin
+        fail($sformatf("round boundary %0d: only %0d cells left", k, egress_log.size()));
+        continue;
+      end
+      seen = '{0, 0, 0};
+      for (int i = 1; i < 4; i++)
+        if (egress_log[i].flow <= 2)
+          seen[egress_log[i].flow] = 1;
+      if (!(seen[0] && seen[1] && seen[2]))
+        fail($sformatf("round boundary %0d: cells of flows %0d, %0d, %0d left, one of each expected", k,
+                       egress_log[1].flow, egress_log[2].flow, egress_log[3].flow));
+      first = egress_log[1].cycle;
+      last  = egress_log[3].cycle;
+      if (first >= given + DECISION_SLACK) begin
+        judged++;
+        burst_beats  += 6;
+        burst_cycles += last - first + 2;
+        if (last - first != 4)
+          fail($sformatf("round boundary %0d: three cells with credit since cycle %0d left at %0d, %0d and %0d, not back to back",
+                         k, given, first, egress_log[2].cycle, last));
+      end
+    end
+    egress_log_on = 0;
+    clear_egress_log();
+    if (judged < 6)
+      fail($sformatf("only %0d of 18 round boundaries could be judged", judged));
+    else
+      $display("FIGURE round_gbps %.1f", burst_beats * 256.0 / (burst_cycles * period_ns));
+    foreach (flows[i])
+      hop_hold[flows[i]] = 0;
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // limits: LIMIT writes under saturated traffic
   // --------------------------------------------------------------------------
   task automatic test_limits();
@@ -1531,6 +1875,7 @@ module khadi_qm_tb;
       check_flow_state(flows[i], 1);
       check_enqueued(flows[i]);
     end
+    limit_credit_cases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1564,7 +1909,7 @@ module khadi_qm_tb;
 
     // stale returns during the sweep are ignored
     for (int i = 0; i < 3; i++)
-      hop_return(a, 1 + i);
+      hop_return(a, 1 + i, 1);
 
     // first beat, first return and a LIMIT write wait for the sweep
     send(b, 4);
@@ -1578,8 +1923,8 @@ module khadi_qm_tb;
 
     // stale returns after the sweep count as CR_DISABLED and change nothing
     for (int i = 0; i < 4; i++) begin
-      hop_return(b, 1 + i);
-      hop_return(c, 7 - i);
+      hop_return(b, 1 + i, 1);
+      hop_return(c, 7 - i, 1);
     end
     ring_wait(status, data);
     begin
@@ -1639,6 +1984,57 @@ module khadi_qm_tb;
     end
     check_status_register();
     check_reserve();
+    stale_return_case(0);
+    stale_return_case(1);
+  endtask
+
+  // The credit of a cell sent before a core reset comes back during the
+  // sweep, or in the first cycle after it, and the flow is then enabled at a
+  // limit of 1.
+  task automatic stale_return_case(bit after_sweep);
+    int f = 50;
+    int status;
+    wait_port_idle();
+    if (model.limit[f] != 0) begin
+      write_limit(f, 0, status);
+      expect_status("LIMIT write of 0", status, STATUS_OK);
+    end
+    set_limit(f, 3);
+    hop_delays(f, 8, 8);
+    hop_hold[f] = 1;
+    send(f, 2);
+    wait_flight(f, 1, "stale return");
+    core_cycles(10);
+    pulse_core_reset(reset_cycles());
+    wait (core_phase == PHASE_QUIET);
+    @(negedge clk);
+    hop_hold[f] = 0;
+    if (hop_stale[f] != 1)
+      fail($sformatf("downstream model holds %0d credits of flow %0d over the reset, 1 expected", hop_stale[f], f));
+
+    // during the sweep the return is ignored, right after it CR_DISABLED counts it
+    if (after_sweep) begin
+      first_return_flow  = f;
+      first_return_count = 1;
+      first_return_armed = 1;
+    end else begin
+      core_cycles(40);
+      hop_return(f, 1, 1);
+    end
+    wait_live();
+    core_cycles(DECISION_SLACK + 4);
+    check_flow_state(f, 1);
+    check_counters();
+
+    // one cell in flight at a time from now on
+    set_limit(f, 1);
+    send(f, 2);
+    send(f, 2);
+    send(f, 3);
+    drain();
+    check_counters();
+    check_flow_state(f, 1);
+    check_enqueued(f);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1715,6 +2111,91 @@ module khadi_qm_tb;
     check_reserve();
   endtask
 
+  // settle the model after a LIMIT write that a ring reset may have cut
+  task automatic settle_cut_write(int f, int value, string what);
+    string text;
+    if (ring_got) begin
+      text = model.limit_response(f, value, ring_status, ring_data, cycle);
+      if (text != "")
+        fail({what, ": ", text});
+    end else
+      model.limit_lost(f, cycle);
+  endtask
+
+  // A write of 0 to a disabled flow meets a ring reset of exactly five ring
+  // cycles at each ring cycle of its round trip, and a write of 2 follows in
+  // the first ring cycle after the reset.
+  task automatic short_ring_reset_case(int span);
+    int    f = 60;
+    int    status;
+    int    data;
+    string text;
+    for (int k = 0; k <= span + 1; k++) begin
+      if (model.limit[f] != 0) begin
+        write_limit(f, 0, status);
+        expect_status("LIMIT write of 0", status, STATUS_OK);
+      end
+      @(negedge ring_clk);
+      model.limit_request(f, 0, cycle);
+      ring_issue(1, ADDR_LIMIT + f, 0);
+      ring_cycles(k);
+      ring_rst_n = 0;
+      ring_cycles(5);
+      ring_rst_n = 1;
+      settle_cut_write(f, 0, "write of 0 cut by a ring reset");
+
+      ring_cycles(2);
+      model.limit_request(f, 2, cycle);
+      ring_access(1, ADDR_LIMIT + f, 2, status, data);
+      text = model.limit_response(f, 2, status, data, cycle);
+      if (status != STATUS_OK || data != 2)
+        fail($sformatf("LIMIT[%0d] write of 2 after a ring reset %0d ring cycles into a write of 0 answered with status %0d and data %0d",
+                       f, k, status, data));
+      else if (text != "")
+        fail(text);
+      check_limit(f);
+    end
+  endtask
+
+  // A LIMIT write cut by a ring reset at each ring cycle of its round trip
+  // leaves the flow at its old or its new limit, and every other flow as it was.
+  task automatic cut_limit_write_case(int span);
+    int f = 61;
+    int neighbours [$];
+    int status;
+    int data;
+    neighbours = '{f - 1, f + 1, f - 16, f + 16, 12, 140};
+    for (int g = 0; g < num_flows; g++)
+      if (g != f && model.limit[g] == 0)
+        set_limit(g, 1 + (g * 5) % 127);
+    for (int k = 0; k <= span + 1; k++) begin
+      int old   = model.limit[f];
+      int value = old == 0 ? 9 + k % 7 : 0;
+      @(negedge ring_clk);
+      model.limit_request(f, value, cycle);
+      ring_issue(1, ADDR_LIMIT + f, value);
+      ring_cycles(k);
+      ring_rst_n = 0;
+      ring_cycles(5);
+      ring_rst_n = 1;
+      ring_cycles(2);
+      if (ring_got)
+        settle_cut_write(f, value, "LIMIT write answered before the ring reset");
+      else begin
+        ring_access(0, ADDR_LIMIT + f, 0, status, data);
+        expect_status("LIMIT read after a cut write", status, STATUS_OK);
+        if (data != old && data != value)
+          fail($sformatf("LIMIT[%0d] reads %0d after a write of %0d was cut %0d ring cycles in, expected %0d or %0d",
+                         f, data, value, k, old, value));
+        model.limit_settle(f, data, cycle);
+      end
+      foreach (neighbours[i])
+        check_limit(neighbours[i]);
+    end
+    for (int g = 0; g < num_flows; g++)
+      check_limit(g);
+  endtask
+
   task automatic test_ring_reset();
     int flows [$];
     int status;
@@ -1781,6 +2262,8 @@ module khadi_qm_tb;
     end
     write_reserve(RESERVE_RESET);
 
+    short_ring_reset_case(span);
+    cut_limit_write_case(span);
     ring_protocol_checks();
     drain();
     check_counters();
@@ -1791,6 +2274,141 @@ module khadi_qm_tb;
   // --------------------------------------------------------------------------
   // core_abort: rst_n alone at each phase of a read
   // --------------------------------------------------------------------------
+  // the ring node sees a core reset at most three clk edges and three ring
+  // cycles after rst_n falls, and a request taken before that may be ABORTED
+  function automatic bit abort_allowed(realtime taken);
+    return taken <= reset_fall_time + 3 * period_ns + 12.5;
+  endfunction
+
+  // the write that must be carried out after the sweep, sent again once
+  // after an ABORTED answer that the timing allows
+  task automatic write_after_reset(int f, int value, string what);
+    int      status;
+    int      data;
+    realtime taken;
+    ring_issue(1, ADDR_LIMIT + f, value);
+    while (ring_tx.size() > 0)
+      @(negedge ring_clk);
+    taken = ring_request_time;
+    write_taken_time = taken;
+    ring_wait(status, data);
+    if (status == STATUS_ABORTED) begin
+      if (!abort_allowed(taken))
+        fail($sformatf("%s: LIMIT[%0d] write taken %.1f ns after rst_n fell answered ABORTED",
+                       what, f, taken - reset_fall_time));
+      resent_writes++;
+      wait_live();
+      ring_access(1, ADDR_LIMIT + f, value, status, data);
+    end
+    if (status != STATUS_OK || data != value)
+      fail($sformatf("%s: LIMIT[%0d] write of %0d answered with status %0d and data %0d", what, f, value, status, data));
+    else if (ring_response_time < core_live_time || core_phase != PHASE_LIVE)
+      fail($sformatf("%s: LIMIT[%0d] write answered before the sweep ended", what, f));
+    wait_live();
+    ring_access(0, ADDR_LIMIT + f, 0, status, data);
+    expect_status($sformatf("%s: LIMIT[%0d] read", what, f), status, STATUS_OK);
+    if (data != value)
+      fail($sformatf("%s: LIMIT[%0d] reads %0d, expected %0d", what, f, data, value));
+    model.limit_settle(f, data, cycle);
+  endtask
+
+  // A LIMIT write is answered just before a core reset of exactly 20 ns,
+  // swept over the answer window, and a second write follows at once.
+  task automatic answered_write_case();
+    int      f = 40;
+    int      status;
+    int      data;
+    int      steps;
+    int      aborted = 0;
+    int      answered = 0;
+    realtime round_trip;
+    set_limit(f, 3);
+    model.limit_request(f, 0, cycle);
+    ring_access(1, ADDR_LIMIT + f, 0, status, data);
+    round_trip = ring_response_time - ring_request_time;
+    void'(model.limit_response(f, 0, status, data, cycle));
+    steps = $rtoi(round_trip / period_ns) + 2;
+    note($sformatf("LIMIT write round trip %.1f ns", round_trip));
+    for (int k = steps > 28 ? steps - 28 : 0; k <= steps; k++) begin
+      realtime taken;
+      if (model.limit[f] != 0)
+        set_limit(f, 0);
+      set_limit(f, 3);
+      model.limit_request(f, 0, cycle);
+      ring_issue(1, ADDR_LIMIT + f, 0);
+      while (ring_tx.size() > 0 || ring_cycle < ring_request_edge)
+        @(negedge ring_clk);
+      taken = ring_request_time;
+      fork
+        begin
+          while ($realtime < taken + k * period_ns - period_ns)
+            @(negedge clk);
+          pulse_core_reset_ns(20.0);
+        end
+        begin
+          ring_wait(status, data);
+          aborted  += status == STATUS_ABORTED;
+          answered += status == STATUS_OK;
+          if (status == STATUS_OK && data != 0)
+            fail($sformatf("LIMIT write of 0 before a core reset %0d cycles after it was taken answered OK with %0d", k, data));
+          else if (status != STATUS_OK && status != STATUS_ABORTED)
+            fail($sformatf("LIMIT write of 0 before a core reset %0d cycles after it was taken answered with status %0d",
+                           k, status));
+          write_after_reset(f, 1, $sformatf("write after a reset %0d cycles into the previous write", k));
+        end
+      join
+    end
+    note($sformatf("writes before a 20 ns core reset: %0d ABORTED, %0d OK, %0d sent again after ABORTED",
+                   aborted, answered, resent_writes));
+  endtask
+
+  // LIMIT writes arrive while rst_n is low, during the sweep, and around the
+  // first ring cycle after STATUS[0] rises.
+  task automatic waiting_write_case();
+    int      f = 41;
+    int      sweep_cycles;
+    realtime first_edge;
+    int      offsets [$];
+    offsets = '{2, 3, 4, 6, 8, 11};
+    resent_writes = 0;
+    foreach (offsets[i]) begin
+      fork
+        pulse_core_reset_ns(60.0);
+        begin
+          @(negedge clk);
+          ring_cycles(offsets[i]);
+          write_after_reset(f, 3 + i, $sformatf("write %0d ring cycles into a core reset", offsets[i]));
+        end
+      join
+    end
+    note($sformatf("%0d of %0d writes during rst_n sent again after ABORTED", resent_writes, offsets.size()));
+
+    offsets = '{1, 60, 130, 200, 250, 256};
+    sweep_cycles = 0;
+    foreach (offsets[i]) begin
+      pulse_core_reset(reset_cycles());
+      wait (core_phase == PHASE_QUIET && core_rst_seen);
+      while (cycle < core_rise_edge + offsets[i])
+        @(negedge clk);
+      write_after_reset(f, 10 + i, $sformatf("write %0d cycles into the sweep", offsets[i]));
+      sweep_cycles = core_live_edge - core_rise_edge;
+    end
+
+    // the sweep always lasts as long, so the first ring edge after STATUS[0]
+    // rises is known ahead, and the write is timed to be sampled there
+    for (int j = -2; j <= 3; j++) begin
+      pulse_core_reset(reset_cycles());
+      wait (core_phase == PHASE_QUIET && core_rst_seen);
+      first_edge = core_rise_time + sweep_cycles * period_ps / 1000.0;
+      first_edge = 0.7 + 4.0 * $ceil((first_edge - 0.7) / 4.0 + 0.001) + 4.0 * j;
+      @(negedge ring_clk);
+      while ($realtime + 6.0 < first_edge - 0.01)
+        @(negedge ring_clk);
+      write_after_reset(f, 20 + j, $sformatf("write sampled %0d ring cycles after the first ring edge with STATUS[0] set", j));
+      note($sformatf("write sampled %.1f ns after in_ready rose", write_taken_time - core_live_time));
+    end
+  endtask
+
   task automatic test_core_abort();
     int status;
     int data;
@@ -1857,6 +2475,9 @@ module khadi_qm_tb;
         fail($sformatf("read of RESERVE after a ring reset during the sweep gives %h", data));
       wait_live();
     end
+
+    answered_write_case();
+    waiting_write_case();
 
     // the core still works after the resets
     set_limit(flow, 4);
@@ -2131,6 +2752,229 @@ module khadi_qm_tb;
     check_status_register();
   endtask
 
+  // --------------------------------------------------------------------------
+  // limits: counts and disabled flows beside busy flows
+  // --------------------------------------------------------------------------
+  task automatic limit_credit_cases();
+    int busy [$];
+    busy = '{21, 40, 100, 150};
+    foreach (busy[i]) begin
+      set_limit(busy[i], 16);
+      hop_delays(busy[i], 8, 16);
+    end
+    gen_flows        = busy;
+    gen_min_beats    = 2;
+    gen_max_beats    = 8;
+    gen_even         = 1;
+    gen_long_percent = 0;
+    gap_percent      = 0;
+    mac_mode         = MAC_HIGH;
+    egress_log_on    = 1;
+    gen_on           = 1;
+    core_cycles(200);
+    one_credit_case();
+    disabled_drain_case();
+    listed_disable_case();
+    drain();
+    void_fresh_case();
+    egress_log_on = 0;
+    drain();
+    check_counters();
+    foreach (busy[i])
+      check_enqueued(busy[i]);
+    check_flow_state(5, 1);
+    check_flow_state(9, 1);
+    check_enqueued(5);
+    check_enqueued(9);
+    check_status_register();
+  endtask
+
+  // Flow 5 at a limit of 1 gets a new packet while its only cell is in
+  // flight. Nothing of it may leave before the credit returns, and the busy
+  // flows keep the egress full meanwhile.
+  task automatic one_credit_case();
+    int f = 5;
+    set_limit(f, 1);
+    hop_delays(f, 8, 8);
+    for (int k = 0; k < 10; k++) begin
+      qm_packet only;
+      qm_packet next;
+      hop_hold[f] = 1;
+      clear_egress_log();
+
+      // a backlog on the busy flows first
+      mac_mode = MAC_LOW;
+      core_cycles(100);
+      only = send_packet(f, 2, 1);
+      mac_mode = MAC_HIGH;
+      wait_flight(f, 1, "one credit");
+      core_cycles(k % 5);
+      next = send_packet(f, 2 + 2 * (k % 3), 1);
+      start_measure(0, 1);
+      core_cycles(60);
+      stop_measure();
+      if (measure_ready_backlog < measure_cycles / 2)
+        fail($sformatf("busy flows had cells with credit waiting in only %0d of %0d cycles", measure_ready_backlog,
+                       measure_cycles));
+      if (beat_of(next, 0) >= 0)
+        fail($sformatf("flow %0d sent a cell of packet %0d while its only credit was in use", f, next.serial));
+
+      // the parked flow gets its credit back
+      hop_hold[f] = 0;
+      wait_sent(next, "one credit");
+      wait_flight(f, 0, "one credit");
+    end
+  endtask
+
+  // Flow 5, disabled with cells in flight, drains by returns counted in
+  // CR_DISABLED and is enabled again once the count is 0.
+  task automatic disabled_drain_case();
+    int       f = 5;
+    int       status;
+    qm_packet p;
+    set_limit(f, 0);
+    set_limit(f, 8);
+
+    // five cells in flight, nothing held
+    hop_hold[f] = 1;
+    p = send_packet(f, 10, 1);
+    wait_sent(p, "disabled drain");
+    wait_flight(f, 5, "disabled drain");
+    write_limit(f, 0, status);
+    expect_status("LIMIT write of 0 with five cells in flight", status, STATUS_OK);
+    check_flow_state(f, 1);
+    hop_give(f, 2);
+    hop_give(f, 3);
+    core_cycles(DECISION_SLACK + 8);
+    check_flow_state(f, 1);
+    write_limit(f, 8, status);
+    expect_status("LIMIT write of 8 after the returns", status, STATUS_OK);
+    check_limit(f);
+
+    // eight cells in flight and four held, enabled again at 2
+    p = send_packet(f, 24, 1);
+    wait_flight(f, 8, "disabled drain");
+    core_cycles(40);
+    if (model.queued(f) != 4)
+      fail($sformatf("flow %0d holds %0d cells at its limit, 4 expected", f, model.queued(f)));
+    write_limit(f, 0, status);
+    expect_status("LIMIT write of 0 with eight cells in flight", status, STATUS_OK);
+    hop_give(f, 3);
+    hop_give(f, 5);
+    core_cycles(DECISION_SLACK + 8);
+    check_flow_state(f, 1);
+    write_limit(f, 2, status);
+    expect_status("LIMIT write of 2 after the returns", status, STATUS_OK);
+    hop_hold[f] = 0;
+    wait_sent(p, "disabled drain");
+    wait_flight(f, 0, "disabled drain");
+  endtask
+
+  // Flow 9 waits in the ready list behind the busy flows, with cells queued
+  // and none in flight, when it is disabled. It is enabled again later.
+  task automatic listed_disable_case();
+    int f = 9;
+    int status;
+    int three = 0;
+    set_limit(f, 4);
+    hop_delays(f, 1, 2);
+    for (int k = 0; k < 12; k++) begin
+      qm_packet p;
+      int       held;
+      int       flight;
+      clear_egress_log();
+      p = send_packet(f, 16, 1);
+      while (beat_of(p, 0) < 0)
+        @(negedge clk);
+      core_cycles(2 * k);
+      write_limit(f, 0, status);
+      expect_status("LIMIT write of 0 to a listed flow", status, STATUS_OK);
+      held   = model.queued(f);
+      flight = model.in_flight[f];
+      if (held == 3 && flight == 0)
+        three++;
+      note($sformatf("write of 0 %0d cycles after the first cell: flow %0d holds %0d cells with %0d in flight",
+                     2 * k, f, held, flight));
+      wait_flight(f, 0, "listed disable");
+      core_cycles(SETTLE_CYCLES);
+      set_limit(f, 4);
+      wait_sent(p, "listed disable");
+    end
+    note($sformatf("%0d of 12 writes of 0 met flow %0d with three cells queued and none in flight", three, f));
+    if (three == 0)
+      fail("no write of 0 met the listed flow with three cells queued and none in flight");
+  endtask
+
+  // Flow 0 at a limit of 1 is parked with a cell queued, and flow 1 is
+  // enabled again with two cells queued. Flow 0's credit returns in the same
+  // cell time as the first beat of a new packet of flow 0.
+  task automatic void_fresh_case();
+    int status;
+    int judged = 0;
+    set_limit(0, 1);
+    set_limit(1, 2);
+    hop_delays(0, 8, 8);
+    hop_delays(1, 8, 8);
+    for (int k = 0; k < 21; k++) begin
+      qm_packet held;
+      qm_packet first;
+      qm_packet second;
+      qm_packet fresh;
+      longint   returned;
+      longint   sent;
+      wait_port_idle();
+      clear_egress_log();
+      hop_hold[0] = 1;
+      hop_hold[1] = 1;
+      send(0, 2);
+      held = send_packet(0, 2);
+      send(1, 2);
+      send(1, 2);
+      first  = send_packet(1, 2);
+      second = send_packet(1, 2);
+      wait_ingress_idle();
+      wait_flight(0, 1, "void fresh");
+      wait_flight(1, 2, "void fresh");
+      core_cycles(20);
+      write_limit(1, 0, status);
+      expect_status("LIMIT write of 0", status, STATUS_OK);
+      hop_give(1, 2);
+      core_cycles(DECISION_SLACK + 8);
+
+      fork
+        set_limit(1, 2);
+        begin
+          core_cycles(3 * k);
+          hop_give(0, 1);
+          returned = cycle + 2;
+          core_cycles(k % 4 == 0 ? 0 : 2 * (k % 4) - 1);
+          fresh = send_packet(0, 2);
+        end
+      join
+      hop_hold[0] = 0;
+      hop_hold[1] = 0;
+      wait_sent(fresh, "void fresh");
+      wait_sent(second, "void fresh");
+      // A return is decided within DECISION_SLACK cycles, the search takes 2
+      // more, and a pending flow reaches the egress 7 cycles after that. The
+      // order is judged only when flow 0 was a candidate before flow 1's second
+      // cell was chosen, 4 cycles ahead of the first beat of flow 1's first cell.
+      sent = beat_of(held, 0);
+      if (beat_of(first, 0) >= returned + 14) begin
+        judged++;
+        if (sent > beat_of(second, 0))
+          fail($sformatf("flow 0 got its credit at cycle %0d, but its queued cell left at %0d after both cells of flow 1 (%0d, %0d)",
+                         returned, sent, beat_of(first, 0), beat_of(second, 0)));
+      end
+      if (idle_between(returned + 17, sent) > 4)
+        fail($sformatf("flow 0 got its credit at cycle %0d and its queued cell left at %0d, with the egress idle for %0d cycles from %0d",
+                       returned, sent, idle_between(returned + 17, sent), returned + 17));
+    end
+    note($sformatf("%0d of 21 credit returns came early enough to judge the order", judged));
+    if (judged == 0)
+      fail("no credit return of flow 0 came early enough to judge the order against flow 1");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2167,6 +3011,11 @@ module khadi_qm_tb;
     mac_mode         = MAC_HIGH;
     mac_level        = 1;
     mac_run          = 0;
+    mac_mark         = null;
+    mac_base         = -1000;
+    mac_low_from     = 0;
+    mac_low_to       = -1;
+    egress_log_on    = 0;
     hop_idle_percent = 10;
     for (int f = 0; f < 256; f++) begin
       hop_held[f]       = 0;
@@ -2196,6 +3045,7 @@ module khadi_qm_tb;
     slot_allowance     = 0;
     slot_allowance_until = 0;
     ring_request_edge  = 0;
+    resent_writes      = 0;
 
     // ports
     rst_n              = 0;
@@ -2240,6 +3090,7 @@ module khadi_qm_tb;
       "core_abort": test_core_abort();
       "drain":      test_drain();
       "drops":      test_drops();
+      "pending":    test_pending();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
