@@ -5,7 +5,7 @@ SHELL     := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF   := signoff run signoff/khadi_qm.toml
 
-.PHONY: all bench mutants coverage model early ci ci-function ci-flow
+.PHONY: all bench mutants coverage model early checks checks-faults ci ci-function ci-flow
 
 all: bench
 
@@ -37,6 +37,15 @@ early: build/flow/base/4_place.odb
 	$(SIGNOFF) --early build/flow/base/4_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
+# Own checks on a flow output (scan shift, reset, Vt, utilization, skew)
+# ----------------------------------------------------------------------------
+checks:
+	$(MAKE) -f checks/checks.mk checks FLOW_OUT=$(FLOW_OUT)
+
+checks-faults:
+	$(MAKE) -f checks/checks.mk checks-faults FLOW_OUT=$(FLOW_OUT)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks and the flow run side by side, each on its own cores.
@@ -50,6 +59,7 @@ ci-flow:
 	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) early NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) floorplan-check NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) checks-faults
 
 ci:
 	$(MAKE) -k -j 2 --output-sync=target ci-function ci-flow
