@@ -754,7 +754,9 @@ Run                     Checks
                         and ``FIGURE egress_gbps`` (230 Gb/s or more), activity
                         for power
 ``+test=latency``       ``FIGURE idle_latency_cycles`` on an idle port (11 or
-                        fewer)
+                        fewer), and a one-cell packet held at the egress by
+                        ``out_ready`` with a two-cell packet of the same flow
+                        right behind it, which must leave in order
 ``+test=mac_random``    ``out_ready`` toggled every cycle at random, with
                         interleaved multi-cell packets of odd and even beat
                         counts, ``out_first``, ``out_last`` and ``out_bytes``
@@ -762,18 +764,35 @@ Run                     Checks
 ``+test=parked``        two saturated flows and one whose credits return 4
                         cycles after each cell, at full rate
 ``+test=limits``        limit writes in every phase of a cell time and during
-                        saturated traffic, rejected writes
+                        saturated traffic, rejected writes, a flow disabled
+                        with cells in flight and drained by returns, a flow at
+                        a limit of 1 that gets a packet while its only cell is
+                        in flight, a listed flow disabled with cells queued,
+                        and a parked flow whose credit meets a new packet
 ``+test=core_reset``    ``rst_n`` alone in mid-traffic with stale credit
                         returns, a limit write in the first cycle after the
-                        sweep
+                        sweep, and the credit of a cell sent before the reset
+                        returned during the sweep and in the first cycle after
 ``+test=ring_reset``    ``ring_rst_n`` alone at each phase of a ring handshake,
-                        with a read in the first ring cycle after
-``+test=core_abort``    ``rst_n`` at each phase of a ring read, answered
-                        ABORTED or with the value before the reset
+                        with a read in the first ring cycle after, and a reset
+                        of five ring cycles at each phase of a LIMIT write,
+                        after which only the written flow may change
+``+test=core_abort``    ``rst_n`` at each phase of a ring read and across the
+                        answer of a LIMIT write, a 20 ns reset, and LIMIT
+                        writes that arrive during the reset, during the sweep
+                        and around the rise of STATUS[0]
 ``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back
 ``+test=drops``         every drop reason, cut packets and bad credit returns,
                         with their counters
+``+test=pending``       one flow in each search group at a limit of 1 with its
+                        credit returned 8 cycles after each cell,
+                        ``FIGURE pending_gbps`` (230.4), and three flows of one
+                        group at the round boundary, ``FIGURE round_gbps``
+                        (230.4)
 ======================  ========================================================
+
+The downstream model also raises an error if it ever returns the credit of a
+cell sent before a core reset once the ring has enabled that flow again.
 
 16.2 Reference model
 --------------------
@@ -787,6 +806,9 @@ scheduler and the port, and the model accepts every outcome that these
 windows allow. The order of cells across flows is checked by a bound rather
 than one exact sequence. A flow that holds cells and credit must send before
 4n + 8 cells of other flows leave, with n flows enabled.
+The bound is applied only to flows with a limit of 5 or more, so flows at
+lower limits are judged by the directed phases of ``limits`` and ``pending``
+alone.
 
 16.3 Model checking
 -------------------
@@ -865,6 +887,29 @@ P5    After a pending pick that empties its search group or the   The group stag
                                                                   and ``egress_gbps`` checked at 230.4. The testbench's
                                                                   ``core_reset`` run found the group case.
 ====  ==========================================================  ==============================================================
+
+Each finding of the models is a phase of one testbench run, listed in the
+following table.
+
+====  ========================  ================================================
+Item  Run                       Test
+====  ========================  ================================================
+C1    ``+test=core_reset``      held return delivered during the sweep (ignored)
+                                and in the first cycle after it (CR_DISABLED),
+                                then a limit of 1 with two cells
+C2    ``+test=ring_reset``      write of 0, ``ring_rst_n`` for five ring cycles
+                                at each ring cycle of its round trip, write of 2
+                                in the first ring cycle after, OK with 2
+C3    ``+test=core_abort``      write of 0, ``rst_n`` for 20 ns swept over its
+                                answer window, write of 1 at once, OK with 1
+                                after the sweep and read back
+P1    ``+test=latency``         one-cell packet held by ``out_ready`` low over a
+                                sweep of windows, two-cell packet behind it
+P3    ``+test=limits``          parked flow's credit and a new packet of it in
+                                one cell time, against a flow enabled again
+P5    ``+test=pending``         one flow in each of twelve search groups, and
+                                three flows in one group, at 230.4 Gb/s
+====  ========================  ================================================
 
 The models also fixed choices that the plan leaves open: request and answer
 data fields are never reset, only their strobes, state and the tag; a ring
