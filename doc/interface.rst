@@ -104,13 +104,22 @@ Step  Condition                                                     Counter
 1     ``in_flow`` is NUM_FLOWS or more                              DROP_FLOW
 2     The flow is disabled (its credit limit is 0)                  DROP_DISABLED
 3     Fewer than 144 cells are free                                 DROP_FULL
-4     The flow has no credit and fewer than 144 + RESERVE are free  DROP_NOCREDIT
+4     The flow holds SHARE cells or more                            DROP_SHARE
+5     The flow has no credit and fewer than 144 + RESERVE are free  DROP_NOCREDIT
 ====  ============================================================  ===============
 
-A flow has credit when its count of cells in flight is below its limit. The
-beats of a dropped packet are accepted and discarded. The free count used for
-a packet includes every cell of earlier packets. Cells freed by the egress in
-the eight cycles before the first beat may or may not be counted.
+A flow has credit when its count of cells in flight is below its limit. A
+flow holds a cell from the cycle in which the cell is written to the buffer,
+when CELLS_IN counts it, until the cell is read out of the buffer toward the
+egress. A cell is read out before its first egress beat, and at most four
+cells of all flows are read out and still wait for their first egress beat.
+The beats of a dropped packet are accepted and discarded.
+
+The free count and the cells held by the flow, as used for a packet, include
+every cell of earlier packets. Cells freed by the egress in the eight cycles
+before the first beat may or may not be counted in either. With SHARE at
+1,024 step 4 never drops, because a flow that holds 1,024 cells leaves no cell
+free and step 3 drops first.
 
 A packet longer than 144 cells (9,216 bytes, 288 beats) is cut. Its 144th cell is marked last with 64 valid bytes, the rest of its beats
 are accepted and discarded, and the packet is counted once in CUT.
@@ -237,6 +246,8 @@ Address       Name            Access  Reset        Contents
                                                    [26:16] free cells
 0x0002        RESERVE         RW      128          [9:0] free-cell reserve for flows without
                                                    credit, 0 to 880
+0x0003        SHARE           RW      1024         [10:0] cells held by a flow at which its
+                                                   packets are dropped, 0 to 1,024
 0x0010        DROP_FLOW       RO      0            Packets dropped, flow ID out of range
 0x0011        DROP_DISABLED   RO      0            Packets dropped, flow disabled
 0x0012        DROP_FULL       RO      0            Packets dropped, fewer than 144 cells free
@@ -247,13 +258,21 @@ Address       Name            Access  Reset        Contents
 0x0017        CR_EXCESS       RO      0            Credit returns larger than the count in flight
 0x0018        CELLS_IN        RO      0            Cells written to the buffer
 0x0019        CELLS_OUT       RO      0            Cells sent on the egress
+0x001A        DROP_SHARE      RO      0            Packets dropped, flow holds SHARE cells or more
 0x1000 + f    LIMIT[f]        RW      0            [6:0] credit limit of flow f, 0 disables it
-0x2000 + f    FLOW_STATE[f]   RO      0            [6:0] cells in flight, [8] flow holds cells
+0x2000 + f    FLOW_STATE[f]   RO      0            [6:0] cells in flight, [8] flow holds cells,
+                                                   [26:16] cells held in the buffer
 0x3000 + f    ENQUEUED[f]     RO      0            [10:0] cells enqueued to flow f, modulo 2048
 ============  ==============  ======  ===========  ===============================================
 
-A write of a RESERVE value above 880 stores 880. The response to a write
-gives the value stored.
+A write of a RESERVE value above 880 stores 880, and a write of a SHARE value
+above 1,024 stores 1,024. The response to a write gives the value stored.
+
+The fields of a FLOW_STATE read are taken in the same core cycle, between the
+arrival of the request and its response. Bits 26:16 give the cells held by the
+flow (Section 3.2). They fall short of the cells of the flow admitted and not
+yet sent by its cells still in assembly and by its cells read out and waiting
+for their first egress beat.
 
 LIMIT[f] follows these rules. A write of 0 is always accepted, and the flow
 sends no further cell from the cycle in which the write takes effect. A
@@ -282,7 +301,8 @@ STATUS[0] is 1 once the sweep has ended, and the first cycle with
 ``in_ready`` high can transfer a beat.
 
 A core reset empties every queue, frees every cell, clears every count of
-cells in flight and every counter, sets every limit to 0 and RESERVE to 128.
+cells in flight, every count of cells held and every counter, sets every
+limit to 0, RESERVE to 128 and SHARE to 1,024.
 Every flow is then disabled until the ring enables it again.
 
 The core reset is also a reset of the link. The downstream hop must reset its
@@ -311,10 +331,10 @@ leaves reset.
 ``ring_out_valid`` is then low, and ``ring_in`` messages are not taken or
 forwarded, including the message sampled at the edge at which the reset
 starts. A request pending at the ring reset is dropped without a response.
-Traffic, limits and counters are untouched, and a write that had already
-crossed to the core domain takes effect. The first message in the first ring
-cycle after the reset is handled normally, and a response that was left over
-from before the reset is never delivered. A request taken just after a ring
+Traffic, limits, RESERVE, SHARE and counters are untouched, and a write that
+had already crossed to the core domain takes effect. The first message in the
+first ring cycle after the reset is handled normally, and a response that was
+left over from before the reset is never delivered. A request taken just after a ring
 reset can wait about four more ring cycles while the core domain finishes a
 request of before the reset.
 
@@ -337,8 +357,10 @@ word is held or about to be written               is updated. A read of LIMIT af
                                                   cell.
 Ring read of a counter in a cycle in which it     The read gives the value before or after that cycle's count.
 counts                                            No count is lost.
-Ring read of FLOW_STATE while the count changes   The read gives the value before or after the change.
+Ring read of FLOW_STATE while a count changes     The read gives the value before or after the change.
 Ring read of ENQUEUED while the flow enqueues     The read gives the value before or after the enqueue.
+Ring write of RESERVE or SHARE while a packet     The packet is admitted or dropped by the value before or
+starts                                            after the write.
 Core reset alone                                  As in Section 5.1. The ring node keeps running.
 Ring reset alone                                  As in Section 5.2. Traffic keeps running.
 Access in the first cycle after a reset ends      Handled normally: an ingress beat in the first cycle with

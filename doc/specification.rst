@@ -164,7 +164,8 @@ Register Guide, Section 5.
 State                    Core reset alone                    Ring reset alone
 =======================  ==================================  ==================================
 Queues and free cells    emptied, every cell free            untouched
-Limits, RESERVE          every limit 0, RESERVE 128          untouched
+Limits, RESERVE, SHARE   every limit 0, RESERVE 128,         untouched
+                         SHARE 1,024
 Counts and counters      cleared                             untouched
 Stream ports             ``in_ready``, ``out_valid`` low,    traffic continues
                          returns ignored, until the sweep
@@ -238,6 +239,10 @@ Free candidates        2 x 10          the next free cells, found ahead
 Successor bitmap       1,024           a cell whose LINK word holds its
                                        successor is 1
 Credit counters        NUM_FLOWS x 7   cells served and not yet returned
+Occupancy              NUM_FLOWS x 11  cells written and not yet freed, one
+                                       gated word per flow
+Occupancy registers    2 x 11 + 9      occupancy of the flow in assembly and of
+                                       the flow at S, that flow and its free
 Flow flags             NUM_FLOWS x 7   non-empty, enabled, exhausted, active,
                                        parked, served this round, packet start
 Front buffer           2 x 33          next list flows with head descriptor
@@ -285,14 +290,13 @@ SCHED     append at the tail, a parked flow's    the chosen flow's own word, for
 
 The access plan rests on three derivations.
 
-1. A per-flow occupancy counter would need a read and a write for the enqueue
-   flow and another read and write for the dequeue flow in one cell time.
-   FLOW_T and FLOW_H together give four accesses, and the first cell of an
-   empty flow needs a fifth. Occupancy is therefore not kept as one counter.
-   FLOW_T holds the count of cells enqueued and is read at the first cell of
-   every packet, so it is always written back whole. Emptiness comes from the
-   successor bitmap, and the buffer is protected by a free-cell reserve
-   (Section 9).
+1. The occupancy of a flow changes in every cell time for the enqueue flow
+   and for the served flow, which can be the same flow. Kept in FLOW_T and
+   FLOW_H it would need a read and a write for each, four accesses, and the
+   first cell of an empty flow needs a fifth. It is therefore kept in flops
+   (Section 7.7). FLOW_T holds only the count of cells enqueued, for the
+   ENQUEUED register, and is read at the first cell of every packet, so it is
+   always written back whole. Emptiness comes from the successor bitmap.
 2. The head descriptor of a listed flow travels in its predecessor's SCHED
    word. A list pop then needs no FLOW_H access, and FLOW_H is read only when
    a flow joins service from outside the list.
@@ -300,6 +304,25 @@ The access plan rests on three derivations.
    the limit in it must be written back whole. A flow therefore joins the list
    only after it has been served once, and is served from the pending set or
    by a fresh operation before that (Section 8).
+
+The occupancy costs 11 flops for each flow and a shared update path. Its
+cells at 192 flows are derived in the following table. The read multiplexer
+takes about one cell for each bit that it selects from, and a flow decoder
+one AND gate for each flow with two 4-to-16 predecoders.
+
+=====================================  ===========  ===========================
+Part                                   Cells        Derivation
+=====================================  ===========  ===========================
+Occupancy flops                        2,112        192 x 11
+Clock gates                            192          one per flow
+Read multiplexer                       about 2,000  2,112 bits
+Flow decoders, read and write          about 450    2 x (192 + 32)
+Registers, adders and forwarding       about 260    31 flops and their logic
+Total in ``qm_queue``                  5,021        synthesis
+=====================================  ===========  ===========================
+
+With SHARE, DROP_SHARE and the admission step in ``qm_regs`` and
+``qm_ingress``, the occupancy adds 5,145 cells to the block in synthesis.
 
 6.3 Ring access slot
 --------------------
@@ -379,9 +402,9 @@ whose operation is in P, and is void at P if that flow does not stay ready. A
 fresh operation serves the first cell of an empty flow while it is written,
 and is valid at P only if the cell was admitted and written in that cycle A,
 its flow is enabled, not exhausted and not active, and no earlier cell of the
-flow is still being linked. A ring operation serves no cell. When the egress
-has no room at P, the operation is held there and C does not run until it
-proceeds.
+flow is still being linked. Only a valid fresh operation marks its flow
+served in the round. A ring operation serves no cell. When the egress has no
+room at P, the operation is held there and C does not run until it proceeds.
 
 The outcome at D is one of four. The flow empties when the cell has no
 successor. It continues when the next operation is its continuation. It is
@@ -446,6 +469,8 @@ Continuation and fresh operation at P           the head is the successor chosen
                                                 cell written in this cycle A
 Free of a tail cell at the edge that sets its   the free wins, and the successor was forwarded
 successor bit                                   at D
+Occupancy read of a flow whose occupancy is     the occupancy register takes the value written
+written in the same cycle                       in that cycle instead of the read (Section 7.7)
 ==============================================  ================================================
 
 7.6 Ring operations
@@ -457,6 +482,45 @@ whose visible count is 0. The enabled and exhausted flags change at the end of
 S, and SCHED[f] is written at W. A write of 0 is answered once no egress slot
 holds a cell of the flow, so a cell of the flow never leaves after the
 response. The core answers no request while in reset or sweeping.
+
+A FLOW_STATE read takes the visible count and the occupancy at S. The
+occupancy comes from the register of the flow at S (Section 7.7). It includes
+every cell written up to cycle A of that cell time and excludes every cell
+served by an operation before the ring operation, because the free of the
+operation just before is written in that same cycle B and forwarded.
+
+7.7 Occupancy
+-------------
+
+The occupancy of each flow is an 11-bit word of flops behind the flow's own
+clock gate. One write value goes to every word, and a decoder of the written
+flow opens one gate. Cycle A writes the enqueue of the cell written to the
+buffer in that cycle, and cycle B writes the free of the cell served at D in
+the cycle A before, so the two changes of a cell time are applied in turn even
+when they hit one flow. Each write value is one of two registers plus or minus
+one. The registers are listed in the following table.
+
+==============  ===================  ==========================================
+Register        Flow                 Update
+==============  ===================  ==========================================
+Admission       the flow in          loaded from the read in the cycle A in
+                assembly             which a first beat loads, then counts its
+                                     enqueues in A and its frees in B
+Served          the flow at S        loaded from the read in every cycle B,
+                                     then counts an enqueue of that flow in
+                                     the next cycle A
+==============  ===================  ==========================================
+
+A 192-way read multiplexer takes the flow of the first beat in cycle A and the
+flow at S in cycle B. It feeds only the two registers, so the write value
+starts one adder after a flop and the reset forces it to 0 while every gate is
+open. An enqueue in cycle A writes the admission register plus one to the flow
+in assembly. The free in cycle B writes the served register minus one to the
+flow that was at S one cell time before, which is the flow whose cell D freed.
+Admission compares the admission register with SHARE in the cycle B after the
+first beat loads. It then counts every cell written up to that cycle A, which
+covers every cell of earlier packets, and every free written up to the cycle
+B before it.
 
 8 Scheduler
 ===========
@@ -476,11 +540,16 @@ non-empty, enabled, not exhausted and not active flows. The search runs in two
 registered stages over 16 groups of 16 flows. The first picks a group,
 preferring groups with flows not yet served in the round and rotating from the
 group after the last pending pick, and the second takes the lowest flow of
-that group. In cycle A the first stage starts after the current candidate's
-group instead, because a take of the candidate in that cycle can leave its
-group empty, and the next candidate would then be lost for a cell time
-(finding P5 of Section 16.3). A pick that has gone stale because the flow was
-disabled becomes a park operation.
+that group in the live flags. The first stage in cycle A forms the candidate
+for the next cell time, so it works on the state that the choice at C leaves.
+A candidate taken in that cycle is left out, the served flags are those after
+the pick or after the new round that the choice starts, and the rotation
+starts after the taken flow's group. The group picks for these outcomes are
+formed side by side and registered, and the outcome of the choice, which is
+known only late in cycle A, selects one at the start of the second stage.
+Pending flows are therefore served back to back, across groups and across the
+end of a round (finding P5 of Section 16.3). A pick that has gone stale because the flow was disabled
+becomes a park operation.
 
 Service runs in rounds. The choice at C takes, in order of priority:
 
@@ -493,11 +562,12 @@ Service runs in rounds. The choice at C takes, in order of priority:
 7. a fresh operation for a first beat that loads in this cycle A.
 
 A new round counts the flows then listed and clears the served flags. A
-served flow that stays ready is appended at the tail, so it is served in the
-next round. Every listed flow has credit, because a flow is appended only with
-credit, its count only falls while listed, and a limit changes only to 0 or
-from 0 with the count at 0. A list operation therefore checks only that the
-flow is enabled.
+pending operation marks its flow served at C and a fresh operation at P, once
+it is valid there (finding P3). A served flow that stays ready is appended at
+the tail, so it is served in the next round. Every listed flow has credit,
+because a flow is appended only with credit, its count only falls while
+listed, and a limit changes only to 0 or from 0 with the count at 0. A list
+operation therefore checks only that the flow is enabled.
 
 The rounds give the fairness property of insertion at the list tail
 (Katevenis, Section 4.3). Between two services of a flow that stays ready, no
@@ -510,14 +580,27 @@ in the round under way or the next one.
 A packet is admitted or dropped whole at its first beat, by the checks and
 counters of the khadi_qm Interface and Register Guide, Section 3.2. The
 decision is made in the cycle B after beat 0 loads, from the enabled and
-exhausted flags of the flow and the free count. Only one packet is assembled
-at a time and the last cell of the previous packet is written by then, so the
-free count covers every cell of earlier packets. The largest packet is 144
-cells, so a packet admitted with 144 cells free always finds a cell for every
-beat. A flow without credit is admitted only with 144 plus RESERVE cells free,
-which keeps RESERVE cells for flows that can send. RESERVE is at most 880,
-which is 1,024 less 144. A dropped packet is discarded one beat per cycle, and
-a packet longer than 144 cells is cut, with its 144th cell marked last.
+exhausted flags of the flow, the free count and the flow's occupancy in the
+admission register (Section 7.7). Only one packet is assembled at a time and
+the last cell of the previous packet is written by then, so the free count
+and the occupancy cover every cell of earlier packets. The largest packet is
+144 cells, so a packet admitted with 144 cells free always finds a cell for
+every beat. A flow without credit is admitted only with 144 plus RESERVE cells
+free, which keeps RESERVE cells for flows that can send. RESERVE is at most
+880, which is 1,024 less 144.
+
+SHARE bounds the cells that flows whose downstream hops have stopped can take
+from the others. A flow below SHARE can still be admitted a packet of 144
+cells, so it reaches at most SHARE + 143 cells. With RESERVE at 144, limits of
+8 and packets of 144 cells, a stalled flow is admitted without credit down to
+288 free cells, and a second one with credit at 168 free leaves 32 after its
+eight cells leave. Every packet of the other flows is then dropped. With
+SHARE at 288 the two flows hold at most 862 cells and leave 162, so flows with
+credit are still admitted. At its reset value of 1,024 SHARE never drops,
+which keeps the behaviour after reset unchanged.
+
+A dropped packet is discarded one beat per cycle, and a packet longer than 144
+cells is cut, with its 144th cell marked last.
 
 10 Idle-port latency
 ====================
@@ -872,20 +955,21 @@ C1    A credit return for a cell sent before a core reset that    The downstream
 C2    A ring reset shorter than the acknowledge's return lets     ``ring_rst_n`` must be held low for five ring cycles (Interface
       the next request be answered with the earlier result.       Guide, Section 5.2). Test: write LIMIT, pulse ``ring_rst_n``
                                                                   for five ring cycles at each phase, then write again.
-C3    The core side's acknowledge flop is not reset by the core   Safe only by one to two ring cycles with the five-cycle
-      reset, so a request raised early after a core reset can     ``rst_n`` minimum. The flop must be reset by the core reset.
-      take the answer of the request before it.                   Open in the RTL.
+C3    The core side's acknowledge flop is not reset by the core   Fixed in the RTL, where the core reset clears the flop
+      reset, so a request raised early after a core reset can     (``qm_ring_node``). Before, the five-cycle ``rst_n`` minimum
+      take the answer of the request before it.                   kept it safe by one to two ring cycles only.
 P1    A cell taken by the scheduler as it is written must set     The RTL does so (``qm_queue``), and Section 7.1 states it.
       its flow non-empty, or a later cell of the same flow can    Test: a one-cell packet held at the egress followed at once by
       overtake an earlier one.                                    a two-cell packet on the same flow.
-P3    A speculative fresh operation that proves void still marks  Mark served only when the operation is valid. Open in the RTL,
-      its flow served, so the flow waits a round.                 a latency loss only.
-P5    After a pending pick that empties its search group or the   The group stage starts after the candidate's group in cycle A.
-      round's unserved set, the pending candidate is empty for    Fixed in the RTL for the group case. The round's unserved set
-      one cell time, so service drawn only from the pending set   case is open. Test: sixteen flows, one per search group, each
-      runs at half rate.                                          with a limit of 1 and credits returned 8 cycles after a cell,
-                                                                  and ``egress_gbps`` checked at 230.4. The testbench's
-                                                                  ``core_reset`` run found the group case.
+P3    A speculative fresh operation that proves void still marks  Fixed in the RTL. A fresh operation marks its flow served
+      its flow served, so the flow waits a round.                 only once it is valid at P (Section 8).
+P5    After a pending pick that empties its search group or the   Fixed in the RTL for both cases. In cycle A the group stage
+      round's unserved set, the pending candidate is empty for    sees the pick as taken, with the served flags after it and
+      one cell time, so service drawn only from the pending set   the rotation after its group (Section 8). Test: one flow in
+      runs at half rate.                                          each search group, each with a limit of 1 and credits
+                                                                  returned 8 cycles after a cell, and ``egress_gbps`` checked
+                                                                  at 230.4. The testbench's ``core_reset`` run found the group
+                                                                  case.
 ====  ==========================================================  ==============================================================
 
 Each finding of the models is a phase of one testbench run, listed in the

@@ -66,6 +66,7 @@ module khadi_qm #(
   wire                 sweep_active;
   wire [7:0]           sweep_address;
   wire [10:0]          reserve_threshold;
+  wire [10:0]          share;
 
   wire                 core_req_valid;
   wire                 core_req_write;
@@ -143,10 +144,13 @@ module khadi_qm #(
   wire                 count_request;
   wire                 count_done;
   wire [10:0]          count_value;
+  wire [10:0]          admit_occupancy;
+  wire [10:0]          served_occupancy;
 
   wire                 drop_flow;
   wire                 drop_disabled;
   wire                 drop_full;
+  wire                 drop_share;
   wire                 drop_nocredit;
   wire                 cut;
   wire                 cell_in;
@@ -192,10 +196,12 @@ module khadi_qm #(
     .sweep_active      (sweep_active),
     .sweep_address     (sweep_address),
     .reserve_threshold (reserve_threshold),
+    .share             (share),
     .free_count        (free_count),
     .drop_flow         (drop_flow),
     .drop_disabled     (drop_disabled),
     .drop_full         (drop_full),
+    .drop_share        (drop_share),
     .drop_nocredit     (drop_nocredit),
     .cut               (cut),
     .cr_bad_flow       (cr_bad_flow),
@@ -214,7 +220,8 @@ module khadi_qm #(
     .count_done        (count_done),
     .count_value       (count_value),
     .slot_valid        (slot_valid),
-    .slot_flow         (slot_flow)
+    .slot_flow         (slot_flow),
+    .flow_occupancy    (served_occupancy)
   );
 
   // ==========================================================================
@@ -237,6 +244,8 @@ module khadi_qm #(
     .flow_exhausted    (flow_exhausted),
     .free_count        (free_count),
     .reserve_threshold (reserve_threshold),
+    .share             (share),
+    .admit_occupancy   (admit_occupancy),
     .cell_available    (free_cell_valid),
     .flow_t_need       (flow_t_need),
     .flow_t_flow       (flow_t_flow),
@@ -253,6 +262,7 @@ module khadi_qm #(
     .drop_flow         (drop_flow),
     .drop_disabled     (drop_disabled),
     .drop_full         (drop_full),
+    .drop_share        (drop_share),
     .drop_nocredit     (drop_nocredit),
     .cut               (cut),
     .cell_in           (cell_in)
@@ -324,7 +334,12 @@ module khadi_qm #(
     .flow_update          (flow_update),
     .flow_update_flow     (flow_update_flow),
     .flow_update_nonempty (flow_update_nonempty),
-    .flow_nonempty        (flow_nonempty)
+    .flow_nonempty        (flow_nonempty),
+    .first_load           (first_load),
+    .first_flow           (first_flow),
+    .service_flow         (service_flow),
+    .admit_occupancy      (admit_occupancy),
+    .served_occupancy     (served_occupancy)
   );
 
   qm_credit #(.NUM_FLOWS(NUM_FLOWS)) u_credit (

@@ -75,8 +75,11 @@ module qm_egress (
         .gated_clk (gated_clk)
       );
 
+      // Data is cleared too, so that no flop behind a gate is unknown after
+      // reset (review finding R5)
       always @(posedge gated_clk) begin
         if (reset) begin
+          data <= 512'd0;
           meta <= 16'd0;
         end else begin
           data <= read_data;
@@ -126,7 +129,11 @@ module qm_egress (
   );
 
   always @(posedge high_clk) begin
-    high_data <= slot_data[read_pointer][511:256];
+    if (reset) begin
+      high_data <= 256'd0;
+    end else begin
+      high_data <= slot_data[read_pointer][511:256];
+    end
   end
 
   always @(posedge clk) begin

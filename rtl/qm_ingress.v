@@ -20,6 +20,8 @@ module qm_ingress #(
   input  [NUM_FLOWS-1:0] flow_exhausted,
   input      [10:0]      free_count,
   input      [10:0]      reserve_threshold,
+  input      [10:0]      share,
+  input      [10:0]      admit_occupancy,
   input                  cell_available,
   output                 flow_t_need,
   output     [7:0]       flow_t_flow,
@@ -36,6 +38,7 @@ module qm_ingress #(
   output reg             drop_flow,
   output reg             drop_disabled,
   output reg             drop_full,
+  output reg             drop_share,
   output reg             drop_nocredit,
   output reg             cut,
   output                 cell_in
@@ -190,8 +193,9 @@ module qm_ingress #(
   wire       bad_flow  = {1'b0, cell_flow} >= NUM_FLOWS[8:0];
   wire       disabled  = ~bad_flow & ~flow_enabled[cell_flow];
   wire       full      = free_count < PACKET_CELLS;
+  wire       held      = admit_occupancy >= share;
   wire       no_credit = ~bad_flow & flow_exhausted[cell_flow] & (free_count < reserve_threshold);
-  wire       admit     = ~bad_flow & ~disabled & ~full & ~no_credit;
+  wire       admit     = ~bad_flow & ~disabled & ~full & ~held & ~no_credit;
   wire       reject    = admission_pending & ~admit;
 
   always @(posedge clk) begin
@@ -199,13 +203,15 @@ module qm_ingress #(
       drop_flow     <= 1'b0;
       drop_disabled <= 1'b0;
       drop_full     <= 1'b0;
+      drop_share    <= 1'b0;
       drop_nocredit <= 1'b0;
       cut           <= 1'b0;
     end else begin
       drop_flow     <= admission_pending & bad_flow;
       drop_disabled <= admission_pending & disabled;
       drop_full     <= admission_pending & ~bad_flow & ~disabled & full;
-      drop_nocredit <= admission_pending & ~bad_flow & ~disabled & ~full & no_credit;
+      drop_share    <= admission_pending & ~bad_flow & ~disabled & ~full & held;
+      drop_nocredit <= admission_pending & ~bad_flow & ~disabled & ~full & ~held & no_credit;
       cut           <= cut_now;
     end
   end

@@ -43,7 +43,12 @@ module qm_queue #(
   input                      flow_update,
   input      [7:0]           flow_update_flow,
   input                      flow_update_nonempty,
-  output     [NUM_FLOWS-1:0] flow_nonempty
+  output     [NUM_FLOWS-1:0] flow_nonempty,
+  input                      first_load,
+  input      [7:0]           first_flow,
+  input      [7:0]           service_flow,
+  output reg [10:0]          admit_occupancy,
+  output reg [10:0]          served_occupancy
 );
 
   // ==========================================================================
@@ -403,5 +408,131 @@ module qm_queue #(
 
   assign staged      = link_stage;
   assign staged_flow = link_stage_flow;
+
+  // ==========================================================================
+  // Occupancy: cells of each flow written and not yet freed
+  // ==========================================================================
+
+  // One shared read and one shared write value serve every flow. Cycle A
+  // writes an enqueue and cycle B the free of the previous A, so the two
+  // events of a cell time are applied in turn even on the same flow. Both
+  // write values count from registers, which keeps the read off the path
+  // that fans out to every flow.
+  wire [10:0] occupancy [0:NUM_FLOWS-1];
+
+  reg         free_pending;
+  reg  [7:0]  served_flow;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free_pending <= 1'b0;
+      served_flow  <= 8'd0;
+    end else begin
+      free_pending <= release_valid;
+      if (phase) begin
+        served_flow <= service_flow;
+      end
+    end
+  end
+
+  // Shared read of the first-beat flow in A or the flow at S in B
+  wire [7:0]   lookup_flow = phase ? service_flow : first_flow;
+  wire [255:0] lookup_select;
+
+  qm_flow_select u_lookup_select (
+    .valid  (1'b1),
+    .flow   (lookup_flow),
+    .select (lookup_select)
+  );
+
+  reg  [10:0] lookup;
+  integer     index;
+
+  always @(*) begin
+    lookup = 11'd0;
+    for (index = 0; index < NUM_FLOWS; index = index + 1) begin
+      lookup = lookup | (occupancy[index] & {11{lookup_select[index]}});
+    end
+  end
+
+  // Shared write
+  wire         change       = phase ? free_pending : cell_write;
+  wire [7:0]   change_flow  = phase ? served_flow : cell_flow;
+  wire [10:0]  change_value = reset ? 11'd0 :
+                              (phase ? served_occupancy - 11'd1 : admit_occupancy + 11'd1);
+  wire [255:0] change_select;
+
+  qm_flow_select u_change_select (
+    .valid  (change),
+    .flow   (change_flow),
+    .select (change_select)
+  );
+
+  genvar flow;
+  generate
+    for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin : g_occupancy
+      reg  [10:0] cells;
+      wire        gated_clk;
+
+      qm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (change_select[flow]),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        cells <= change_value;
+      end
+
+      assign occupancy[flow] = cells;
+    end
+  endgenerate
+
+  // Occupancy of the flow in assembly, read at its first beat
+  wire write_to_first = cell_write & (cell_flow == first_flow);
+  wire free_to_cell   = free_pending & (served_flow == cell_flow);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      admit_occupancy <= 11'd0;
+    end else if (~phase) begin
+      if (first_load & ~write_to_first) begin
+        admit_occupancy <= lookup;
+      end else if (cell_write) begin
+        admit_occupancy <= admit_occupancy + 11'd1;
+      end
+    end else if (free_to_cell) begin
+      admit_occupancy <= admit_occupancy - 11'd1;
+    end
+  end
+
+  // Occupancy of the flow at S, whose cell is freed at D and counted off in
+  // the next B. A ring op at S leaves it here for FLOW_STATE.
+  wire free_to_served  = free_pending & (served_flow == service_flow);
+  wire write_to_served = cell_write & (cell_flow == served_flow);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      served_occupancy <= 11'd0;
+    end else if (phase) begin
+      served_occupancy <= free_to_served ? served_occupancy - 11'd1 : lookup;
+    end else if (write_to_served) begin
+      served_occupancy <= served_occupancy + 11'd1;
+    end
+  end
+
+  // Invariants
+  always @(posedge clk) begin
+    if (~reset) begin
+      assert (~release_valid | (flow_update_flow == served_flow));
+      assert (~(phase & free_pending & (served_occupancy != occupancy[served_flow])));
+      assert (~(phase & free_pending & (served_occupancy == 11'd0)));
+      if ({1'b0, cell_flow} < NUM_FLOWS[8:0]) begin
+        assert (admit_occupancy == occupancy[cell_flow]);
+      end
+    end
+  end
 
 endmodule

@@ -19,10 +19,12 @@ module qm_regs #(
   output            sweep_active,
   output     [7:0]  sweep_address,
   output reg [10:0] reserve_threshold,
+  output reg [10:0] share,
   input      [10:0] free_count,
   input             drop_flow,
   input             drop_disabled,
   input             drop_full,
+  input             drop_share,
   input             drop_nocredit,
   input             cut,
   input             cr_bad_flow,
@@ -41,7 +43,8 @@ module qm_regs #(
   input             count_done,
   input      [10:0] count_value,
   input      [3:0]  slot_valid,
-  input      [31:0] slot_flow
+  input      [31:0] slot_flow,
+  input      [10:0] flow_occupancy
 );
 
   localparam [1:0]  KIND_LIMIT_READ  = 2'd0;
@@ -54,6 +57,7 @@ module qm_regs #(
 
   localparam [9:0]  RESERVE_MAX   = 10'd880;
   localparam [9:0]  RESERVE_RESET = 10'd128;
+  localparam [10:0] SHARE_MAX     = 11'd1024;
 
   // ==========================================================================
   // Initialization sweep and phase
@@ -86,14 +90,14 @@ module qm_regs #(
   // Counters
   // ==========================================================================
 
-  wire [9:0] events = {cell_out, cell_in, cr_excess, cr_disabled, cr_bad_flow,
-                       cut, drop_nocredit, drop_full, drop_disabled, drop_flow};
-  reg  [31:0] counter [0:9];
+  wire [10:0] events = {drop_share, cell_out, cell_in, cr_excess, cr_disabled, cr_bad_flow,
+                        cut, drop_nocredit, drop_full, drop_disabled, drop_flow};
+  reg  [31:0] counter [0:10];
 
   integer index;
 
   always @(posedge clk) begin
-    for (index = 0; index < 10; index = index + 1) begin
+    for (index = 0; index < 11; index = index + 1) begin
       if (reset) begin
         counter[index] <= 32'd0;
       end else if (events[index]) begin
@@ -112,8 +116,9 @@ module qm_regs #(
   wire [7:0] flow       = core_req_address[7:0];
   wire       flow_area  = (area != 4'd0) & (area <= 4'd3) & (core_req_address[11:8] == 4'd0) &
                           ({1'b0, flow} < NUM_FLOWS);
-  wire       counter_hit = (core_req_address[15:4] == 12'h001) & (core_req_address[3:0] <= 4'd9);
+  wire       counter_hit = (core_req_address[15:4] == 12'h001) & (core_req_address[3:0] <= 4'd10);
   wire [9:0] reserve_in  = (core_req_data[9:0] > RESERVE_MAX) ? RESERVE_MAX : core_req_data[9:0];
+  wire [10:0] share_in   = (core_req_data[10:0] > SHARE_MAX) ? SHARE_MAX : core_req_data[10:0];
 
   reg  [31:0] plain_data;
   reg         plain_bad;
@@ -127,6 +132,9 @@ module qm_regs #(
       plain_data = {5'd0, free_count, 15'd0, core_ready};
     end else if (core_req_address == 16'h0002) begin
       plain_data = {22'd0, core_req_write ? reserve_in : reserve};
+      plain_bad  = 1'b0;
+    end else if (core_req_address == 16'h0003) begin
+      plain_data = {21'd0, core_req_write ? share_in : share};
       plain_bad  = 1'b0;
     end else if (counter_hit) begin
       plain_data = counter[core_req_address[3:0]];
@@ -171,6 +179,7 @@ module qm_regs #(
       status            <= STATUS_OK;
       reserve           <= RESERVE_RESET;
       reserve_threshold <= 11'd144 + {1'b0, RESERVE_RESET};
+      share             <= SHARE_MAX;
       flow_request      <= 1'b0;
       flow_kind         <= KIND_LIMIT_READ;
       flow_index        <= 8'd0;
@@ -196,8 +205,11 @@ module qm_regs #(
               result <= plain_bad ? 32'd0 : plain_data;
               status <= plain_bad ? STATUS_BAD : STATUS_OK;
               state  <= STATE_DONE;
-              if (~plain_bad & core_req_write) begin
+              if (~plain_bad & core_req_write & (core_req_address == 16'h0002)) begin
                 reserve <= reserve_in;
+              end
+              if (~plain_bad & core_req_write & (core_req_address == 16'h0003)) begin
+                share <= share_in;
               end
             end else if (core_req_write & (area != 4'd1)) begin
               result <= 32'd0;
@@ -219,6 +231,11 @@ module qm_regs #(
           if (flow_done) begin
             flow_request <= 1'b0;
             result       <= {23'd0, flow_result};
+            // The queue read the occupancy at the ring op's S stage, and it
+            // holds there until the next cycle B.
+            if (flow_kind == KIND_STATE_READ) begin
+              result[26:16] <= flow_occupancy;
+            end
             status       <= flow_accept ? STATUS_OK : STATUS_REJECTED;
             if ((flow_kind == KIND_LIMIT_WRITE) & flow_accept & (flow_limit == 7'd0)) begin
               state <= STATE_DRAIN;

@@ -215,9 +215,14 @@ module qm_ring_node (
   // Acknowledge line
   // Raised only while the request line is high. An answer to a request already
   // withdrawn would otherwise pulse it, and the ring side could sample the tag
-  // set by the next request beside this answer's data.
+  // set by the next request beside this answer's data. The core reset clears
+  // it, so a request raised right after the reset never meets the acknowledge
+  // of the request before it.
   always @(posedge clk) begin
-    acknowledge <= request_sync & (acknowledge | core_rsp_valid);
+    if (core_reset)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= request_sync & (acknowledge | core_rsp_valid);
   end
 
 endmodule

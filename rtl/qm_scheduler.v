@@ -195,9 +195,6 @@ module qm_scheduler #(
 
   wire [255:0] pending_all;
   wire [255:0] pending_new;
-  reg  [3:0]   group;
-  reg          group_new;
-  reg          group_valid;
   reg  [3:0]   pointer;
   reg          candidate_valid;
   reg          candidate_new;
@@ -215,12 +212,28 @@ module qm_scheduler #(
 
   wire [15:0] group_all;
   wire [15:0] group_fresh;
+  wire [15:0] group_left_all;
+  wire [15:0] group_left_fresh;
+
+  // Pending flows less the candidate, as they stand once it is taken
+  wire [255:0] candidate_select;
+
+  qm_flow_select u_candidate_select (
+    .valid  (candidate_valid),
+    .flow   (candidate),
+    .select (candidate_select)
+  );
+
+  wire [255:0] left_all   = pending_all & ~candidate_select;
+  wire [255:0] left_fresh = pending_new & ~candidate_select;
 
   genvar gi;
   generate
     for (gi = 0; gi < 16; gi = gi + 1) begin : g_group
-      assign group_all[gi]   = |pending_all[gi*16 +: 16];
-      assign group_fresh[gi] = |pending_new[gi*16 +: 16];
+      assign group_all[gi]        = |pending_all[gi*16 +: 16];
+      assign group_fresh[gi]      = |pending_new[gi*16 +: 16];
+      assign group_left_all[gi]   = |left_all[gi*16 +: 16];
+      assign group_left_fresh[gi] = |left_fresh[gi*16 +: 16];
     end
   endgenerate
 
@@ -254,26 +267,60 @@ module qm_scheduler #(
     end
   endfunction
 
-  // In A the group search starts after the candidate's group, because a take
-  // of the candidate in this cycle leaves that group empty for the next pick.
-  wire [3:0]  search_start = (~phase & candidate_valid) ? candidate[7:4] + 4'd1 : pointer;
-  wire [4:0]  pick_fresh   = rotate_first(group_fresh, search_start);
-  wire [4:0]  pick_all     = rotate_first(group_all, search_start);
+  // Group stage, one set of picks for each outcome of this cycle's choice
+  wire [3:0]  after_candidate  = candidate[7:4] + 4'd1;
+  wire [4:0]  pick_fresh       = rotate_first(group_fresh, pointer);
+  wire [4:0]  pick_all         = rotate_first(group_all, pointer);
+  wire [4:0]  pick_left_fresh  = rotate_first(group_left_fresh, after_candidate);
+  wire [4:0]  pick_left_all    = rotate_first(group_left_all, after_candidate);
+
+  wire        take_new;
+  wire        take_round;
+  wire        take_old;
+
+  reg  [4:0]  kept_fresh;
+  reg  [4:0]  kept_all;
+  reg  [4:0]  left_fresh_pick;
+  reg  [4:0]  left_all_pick;
+  reg         took_new;
+  reg         took_round;
+  reg         took_old;
+
+  // The choice of A is known only late in the cycle, so its outcome selects
+  // among the registered picks in the flow stage instead. The candidate taken
+  // in A is then never found again and the next pending flow is ready for
+  // the next cell time.
+  wire [4:0]  next_fresh  = took_round ? kept_all :
+                            (took_old ? left_all_pick :
+                            (took_new ? left_fresh_pick : kept_fresh));
+  wire [4:0]  next_all    = (took_new | took_old) ? left_all_pick : kept_all;
+  wire        group_valid = ~next_all[4];
+  wire        group_new   = ~next_fresh[4];
+  wire [3:0]  group       = next_fresh[4] ? next_all[3:0] : next_fresh[3:0];
+
   wire [15:0] group_bits = group_new ? pending_new[group*16 +: 16] : pending_all[group*16 +: 16];
   wire [4:0]  pick_bit   = lowest(group_bits);
 
   always @(posedge clk) begin
     if (reset) begin
-      group           <= 4'd0;
-      group_new       <= 1'b0;
-      group_valid     <= 1'b0;
+      kept_fresh      <= 5'd16;
+      kept_all        <= 5'd16;
+      left_fresh_pick <= 5'd16;
+      left_all_pick   <= 5'd16;
+      took_new        <= 1'b0;
+      took_round      <= 1'b0;
+      took_old        <= 1'b0;
       candidate_valid <= 1'b0;
       candidate_new   <= 1'b0;
       candidate       <= 8'd0;
     end else begin
-      group_valid     <= ~pick_all[4];
-      group_new       <= ~pick_fresh[4];
-      group           <= pick_fresh[4] ? pick_all[3:0] : pick_fresh[3:0];
+      kept_fresh      <= pick_fresh;
+      kept_all        <= pick_all;
+      left_fresh_pick <= pick_left_fresh;
+      left_all_pick   <= pick_left_all;
+      took_new        <= take_new;
+      took_round      <= take_round;
+      took_old        <= take_old;
       candidate_valid <= group_valid & ~pick_bit[4];
       candidate_new   <= group_new;
       candidate       <= {group, pick_bit[3:0]};
@@ -373,9 +420,9 @@ module qm_scheduler #(
 
   wire        take_ring    = choose & ring_request & ~ring_busy;
   wire        take_list    = choose & ~take_ring & (round_left != 9'd0) & front_valid;
-  wire        take_new     = choose & ~take_ring & ~take_list & candidate_valid & candidate_new;
-  wire        take_round   = choose & ~take_ring & ~take_list & ~take_new & front_valid;
-  wire        take_old     = choose & ~take_ring & ~take_list & ~take_new & ~take_round & candidate_valid;
+  assign      take_new     = choose & ~take_ring & ~take_list & candidate_valid & candidate_new;
+  assign      take_round   = choose & ~take_ring & ~take_list & ~take_new & front_valid;
+  assign      take_old     = choose & ~take_ring & ~take_list & ~take_new & ~take_round & candidate_valid;
   wire        take_cont    = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
                              p_serve;
   wire        take_fresh   = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
@@ -527,14 +574,6 @@ module qm_scheduler #(
     .select (take_select)
   );
 
-  wire [255:0] fresh_select;
-
-  qm_flow_select u_fresh_select (
-    .valid  (take_fresh),
-    .flow   (first_flow),
-    .select (fresh_select)
-  );
-
   wire [255:0] leave_select;
 
   qm_flow_select u_leave_select (
@@ -559,9 +598,8 @@ module qm_scheduler #(
     .select (start_select)
   );
 
-
+  // A fresh op counts as served only once it proves valid at P
   wire [NUM_FLOWS-1:0] enter  = pick_select[NUM_FLOWS-1:0] | take_select[NUM_FLOWS-1:0];
-  wire [NUM_FLOWS-1:0] chosen = pick_select[NUM_FLOWS-1:0] | fresh_select[NUM_FLOWS-1:0];
   wire [NUM_FLOWS-1:0] starts = start_select[NUM_FLOWS-1:0];
 
   always @(posedge clk) begin
@@ -573,11 +611,11 @@ module qm_scheduler #(
       pointer      <= 4'd0;
     end else if (~phase) begin
       if (take_pending) begin
-        pointer <= candidate[7:4] + 4'd1;
+        pointer <= after_candidate;
       end
       active <= enter | (active & ~leave_select[NUM_FLOWS-1:0]);
       parked <= (parked & ~pick_select[NUM_FLOWS-1:0]) | park_select[NUM_FLOWS-1:0];
-      served <= chosen | (served & {NUM_FLOWS{~new_round}});
+      served <= enter | (served & {NUM_FLOWS{~new_round}});
     end else begin
       packet_start <= (packet_start & ~starts) | (starts & {NUM_FLOWS{s_desc[6]}});
     end
