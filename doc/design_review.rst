@@ -145,7 +145,88 @@ The findings are listed in the following table.
      - ``+test=drain`` with a drain and refill, ENQUEUED compared with the
        reference model through the ring.
 
-2 Budgets found sound
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave six further
+cases. Each held for the plan as written. Each was then run as a directed
+test on the design as built, and the outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case in the plan
+     - Severity
+     - Design as built
+     - Covered by
+   * - S1
+     - A flow is disabled with cells in flight. Its returns are counted and
+       ignored, so the count stays above 0, every later nonzero limit is
+       rejected, and only a core reset enables the flow again.
+     - Serious
+     - A return to a disabled flow lowers its count (Interface and Register
+       Guide, Section 3.4), so the flow drains to 0 and takes a new limit.
+       Held as built, no change.
+     - ``+test=limits``, a flow disabled with five cells in flight, drained
+       by returns and enabled again, then the same with cells held.
+   * - S2
+     - The per-flow flops cannot tell whether a waiting flow has credit. A
+       flow at a limit of 1 that gets a packet while its only cell is in
+       flight looks pending, and a parked flow that gets a credit has no
+       mark of where its head descriptor is.
+     - Serious
+     - A per-flow exhausted flag is set when the count reaches the limit and
+       cleared by a return, and the pending set excludes exhausted flows. The
+       parked flag means that the head descriptor is in the flow's own SCHED
+       word. Held as built, no change.
+     - ``+test=limits``, a flow at a limit of 1 that gets a packet with its
+       cell in flight, and a parked flow whose credit meets a new packet.
+   * - S3
+     - A listed flow is disabled with cells queued. The pass skips it, and its
+       head descriptor, held only in the front buffer, is lost. When enabled
+       again it is served from a stale FLOW_H word.
+     - Serious
+     - A list operation, pending pick or front-buffer entry that finds its
+       flow disabled becomes a park operation, which writes the head
+       descriptor to the flow's own SCHED word. Queued cells are kept and
+       sent after the flow is enabled again. Held as built, no change.
+     - ``+test=limits``, a listed flow with three queued cells disabled and
+       enabled again, checked for order and flags.
+   * - S4
+     - The plan keeps no per-flow occupancy. Two flows whose downstream hops
+       stop are admitted down to the reserve, and then every packet of the
+       other flows is dropped for as long as both are stalled.
+     - Serious
+     - Fixed. An occupancy count per flow (Specification, Section 7.7), a
+       SHARE register and an admission step that drops a packet of a flow
+       holding SHARE cells or more (DROP_SHARE).
+     - ``+test=drops``, two flows without returns at a SHARE of 1,024, which
+       leave 32 cells free, and at 288, where the other flows are still
+       admitted and sent.
+   * - S5
+     - A ring request that arrives during a core reset, or one already
+       crossing when the reset starts, is lost without a response and the
+       ring master waits forever.
+     - Serious
+     - A request that arrives during the reset or sweep waits in the ring
+       node and is carried out after the sweep. A request whose crossing has
+       begun is answered ABORTED. Held as built, no change.
+     - ``+test=core_abort``, LIMIT writes during the reset, during the sweep
+       and around the rise of STATUS[0], and across the answer of a write.
+   * - S6
+     - A ring reset clears the request data while the core still sees the
+       request as valid, so the core can write a wrong limit to a wrong flow.
+     - Serious
+     - Request and response data flops have no reset and load only when a
+       request is taken or answered. No request is taken until the reset
+       has ended, at least five ring cycles after the request line fell.
+       Held as built, no change.
+     - ``+test=ring_reset``, a ring reset of five ring cycles at each phase of
+       a LIMIT write, with every flow's limit read back.
+
+3 Budgets found sound
 =====================
 
 The budgets below were recomputed and found sound. Each is derived in the

@@ -116,8 +116,9 @@ cells of all flows are read out and still wait for their first egress beat.
 The beats of a dropped packet are accepted and discarded.
 
 The free count and the cells held by the flow, as used for a packet, include
-every cell of earlier packets. Cells freed by the egress in the eight cycles
-before the first beat may or may not be counted in either. With SHARE at
+every cell of earlier packets. Cells freed by the egress from eight cycles
+before the first beat to two cycles after it may or may not be counted in
+either, because the decision is made in the cycle B after the beat loads. With SHARE at
 1,024 step 4 never drops, because a flow that holds 1,024 cells leaves no cell
 free and step 3 drops first.
 

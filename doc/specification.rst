@@ -854,19 +854,30 @@ Run                     Checks
                         and a parked flow whose credit meets a new packet
 ``+test=core_reset``    ``rst_n`` alone in mid-traffic with stale credit
                         returns, a limit write in the first cycle after the
-                        sweep, and the credit of a cell sent before the reset
-                        returned during the sweep and in the first cycle after
+                        sweep, SHARE back at 1,024 after each reset, and the
+                        credit of a cell sent before the reset returned
+                        during the sweep and in the first cycle after
 ``+test=ring_reset``    ``ring_rst_n`` alone at each phase of a ring handshake,
                         with a read in the first ring cycle after, and a reset
                         of five ring cycles at each phase of a LIMIT write,
-                        after which only the written flow may change
+                        after which only the written flow may change. SHARE
+                        keeps its value over ring resets, and a RESERVE or
+                        SHARE write cut by one leaves the old or new value
 ``+test=core_abort``    ``rst_n`` at each phase of a ring read and across the
                         answer of a LIMIT write, a 20 ns reset, and LIMIT
                         writes that arrive during the reset, during the sweep
                         and around the rise of STATUS[0]
 ``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back
 ``+test=drops``         every drop reason, cut packets and bad credit returns,
-                        with their counters
+                        with their counters. Two flows whose downstream hops
+                        return no credit get 144-cell packets at a RESERVE of
+                        144 and limits of 8. At a SHARE of 1,024 they leave
+                        32 cells free and every packet of the other flows is
+                        dropped (DROP_FULL). At 288 each stops at 424 cells
+                        and its further packets count in DROP_SHARE, while
+                        empty flows with credit are admitted and sent. SHARE
+                        is also met exactly and set to 0, and FLOW_STATE of
+                        every flow is read back
 ``+test=pending``       one flow in each search group at a limit of 1 with its
                         credit returned 8 cycles after each cell,
                         ``FIGURE pending_gbps`` (230.4), and three flows of one
@@ -888,10 +899,13 @@ to 8 cycles after the port event and may hold up to four cells between the
 scheduler and the port, and the model accepts every outcome that these
 windows allow. The order of cells across flows is checked by a bound rather
 than one exact sequence. A flow that holds cells and credit must send before
-4n + 8 cells of other flows leave, with n flows enabled.
-The bound is applied only to flows with a limit of 5 or more, so flows at
-lower limits are judged by the directed phases of ``limits`` and ``pending``
-alone.
+4n + 8 cells of other flows leave, with n flows enabled. The bound is
+applied only to flows with a limit of 5 or more, so flows at lower limits are
+judged by the directed phases of ``limits`` and ``pending`` alone.
+
+The model also keeps SHARE and the cells each flow holds. A cell counts from
+at most eight cycles after its last ingress beat until its first egress beat,
+and up to four cells may leave the count earlier.
 
 16.3 Model checking
 -------------------

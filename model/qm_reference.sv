@@ -11,6 +11,8 @@ package qm_reference;
   localparam int MAX_CELLS       = 144;
   localparam int RESERVE_RESET   = 128;
   localparam int RESERVE_MAX     = 880;
+  localparam int SHARE_RESET     = 1024;
+  localparam int SHARE_MAX       = 1024;
   localparam int ENQUEUED_MODULO = 2048;
 
   // The block decides a packet or a return within DECISION_SLACK cycles of
@@ -26,6 +28,7 @@ package qm_reference;
   localparam int ADDR_ID         = 'h0000;
   localparam int ADDR_STATUS     = 'h0001;
   localparam int ADDR_RESERVE    = 'h0002;
+  localparam int ADDR_SHARE      = 'h0003;
   localparam int ADDR_COUNTERS   = 'h0010;
   localparam int ADDR_LIMIT      = 'h1000;
   localparam int ADDR_FLOW_STATE = 'h2000;
@@ -41,10 +44,13 @@ package qm_reference;
   localparam int CR_EXCESS       = 7;
   localparam int CELLS_IN        = 8;
   localparam int CELLS_OUT       = 9;
-  localparam int COUNTERS        = 10;
+  localparam int DROP_SHARE      = 10;
+  localparam int COUNTERS        = 11;
 
-  // outcome bits: drop reasons 0 to 3, then admission
-  localparam int ADMIT           = 4;
+  // outcome bits: one per drop reason at its counter index, then admission
+  localparam int DROP_REASONS    = (1 << DROP_FLOW) | (1 << DROP_DISABLED) | (1 << DROP_FULL)
+                                 | (1 << DROP_SHARE) | (1 << DROP_NOCREDIT);
+  localparam int ADMIT           = 16;
   localparam int ADMIT_ONLY      = 1 << ADMIT;
 
   localparam int STATUS_OK       = 0;
@@ -65,8 +71,13 @@ package qm_reference;
       CR_EXCESS:     return "CR_EXCESS";
       CELLS_IN:      return "CELLS_IN";
       CELLS_OUT:     return "CELLS_OUT";
+      DROP_SHARE:    return "DROP_SHARE";
       default:       return "?";
     endcase
+  endfunction
+
+  function automatic bit drop_reason(int index);
+    return ((DROP_REASONS >> index) & 1) == 1;
   endfunction
 
   function automatic string outcome_text(int outcomes);
@@ -75,6 +86,7 @@ package qm_reference;
     if (outcomes[DROP_FLOW])     text = {text, " DROP_FLOW"};
     if (outcomes[DROP_DISABLED]) text = {text, " DROP_DISABLED"};
     if (outcomes[DROP_FULL])     text = {text, " DROP_FULL"};
+    if (outcomes[DROP_SHARE])    text = {text, " DROP_SHARE"};
     if (outcomes[DROP_NOCREDIT]) text = {text, " DROP_NOCREDIT"};
     return text;
   endfunction
@@ -82,6 +94,8 @@ package qm_reference;
   // ==========================================================================
   // Packet and cell records
   // ==========================================================================
+  typedef class qm_cell;
+
   class qm_packet;
     int          serial;
     int          flow;
@@ -96,6 +110,11 @@ package qm_reference;
     bit          evaluated;
     bit          maybe;
     int          decided = -1;
+
+    // cells of the flow ahead of this packet, as admission may count them
+    qm_cell      held_cells [$];
+    bit          held_out   [$];
+    int          held_recent;
 
     function new(int serial, int flow, int beat_count, int last_bytes);
       this.serial     = serial;
@@ -114,6 +133,19 @@ package qm_reference;
     int          valid_bytes;
     bit          first;
     bit          last;
+
+    // the beat that completes the cell, after which it is written
+    function int last_beat();
+      int beat = 2 * index + 1;
+      if (beat >= packet.beats.size())
+        beat = packet.beats.size() - 1;
+      return beat;
+    endfunction
+
+    function bit complete_by(longint cycle);
+      int beat = last_beat();
+      return packet.beat_cycle.size() > beat && packet.beat_cycle[beat] <= cycle;
+    endfunction
 
     function int bytes_field();
       if (!last)
@@ -143,6 +175,13 @@ package qm_reference;
     longint      reserve_from;
     longint      reserve_to;
 
+    int          share;
+    int          share_old;
+    int          share_next;
+    bit          share_busy;
+    longint      share_from;
+    longint      share_to;
+
     int          limit       [256];
     int          limit_old   [256];
     int          limit_next  [256];
@@ -162,6 +201,8 @@ package qm_reference;
     int          enqueued_maybe [256];
     int          wait_cells  [256];
     longint      last_sent   [256];
+    longint      sent_log    [256][$];
+    bit          started     [256];
 
     // in-flight history, for windows around port events
     longint      log_cycle   [256][$];
@@ -199,6 +240,12 @@ package qm_reference;
       reserve_busy = 0;
       reserve_from = cycle - 4096;
       reserve_to   = cycle - 4096;
+      share        = SHARE_RESET;
+      share_old    = SHARE_RESET;
+      share_next   = SHARE_RESET;
+      share_busy   = 0;
+      share_from   = cycle - 4096;
+      share_to     = cycle - 4096;
       enabled_flows = 0;
       for (int f = 0; f < 256; f++) begin
         limit[f]          = 0;
@@ -217,6 +264,8 @@ package qm_reference;
         enqueued_maybe[f] = 0;
         wait_cells[f]     = 0;
         last_sent[f]      = cycle;
+        sent_log[f].delete();
+        started[f]        = 0;
         log_cycle[f].delete();
         log_value[f].delete();
         log_base[f]       = 0;
@@ -341,21 +390,44 @@ package qm_reference;
       end
     endfunction
 
+    function void share_options(longint cycle, output int low, output int high);
+      if (share_busy || (cycle >= share_from - DECISION_SLACK && cycle < share_to)) begin
+        low  = share_old < share_next ? share_old : share_next;
+        high = share_old < share_next ? share_next : share_old;
+      end else begin
+        low  = share;
+        high = share;
+      end
+    endfunction
+
+    // 1 admitted, 0 dropped, 2 not known yet
+    function int packet_state(qm_packet p);
+      if (p.decided >= 0)
+        return p.decided;
+      if (!p.evaluated || p.maybe)
+        return 2;
+      return p.outcomes[ADMIT] ? 1 : 0;
+    endfunction
+
     // cells of the flow that the block may have taken from the buffer
     // without their first beat having left yet; a flow at its limit over
     // the whole window can have none
     function int ahead(int f, longint cycle);
+      return ahead_over(f, cycle, cycle);
+    endfunction
+
+    function int ahead_over(int f, longint from, longint to);
       int held = 0;
       int room;
       foreach (queue[f][i]) begin
-        if (queue[f][i].packet.first_cycle >= cycle || held == EGRESS_AHEAD)
+        if (queue[f][i].packet.first_cycle >= to || held == EGRESS_AHEAD)
           break;
         held++;
       end
-      if (limit[f] == 0 && !in_change(f, cycle) && cycle - disabled_at[f] >= SETTLE_CYCLES
-          && cycle - last_stall >= SETTLE_CYCLES)
+      if (limit[f] == 0 && !in_change(f, from) && !in_change(f, to) && from - disabled_at[f] >= SETTLE_CYCLES
+          && from - last_stall >= SETTLE_CYCLES)
         return 0;
-      room = limit_check[f] - flight_min(f, cycle - DECISION_SLACK, cycle);
+      room = limit_check[f] - flight_min(f, from - DECISION_SLACK, to);
       if (room < held)
         held = room;
       if (held < 0)
@@ -392,6 +464,7 @@ package qm_reference;
       p.maybe       = 0;
       p.decided     = -1;
       if (p.flow < num_flows) begin
+        hold_snapshot(p, cycle);
         for (int k = 0; k < p.cells; k++) begin
           qm_cell c = new;
           c.packet         = p;
@@ -412,6 +485,40 @@ package qm_reference;
       to_evaluate.push_back(p);
     endfunction
 
+    // Every cell of earlier packets counts. A cell whose first egress beat
+    // came in the last eight cycles, or that the block may have read out
+    // already, may be missing.
+    function void hold_snapshot(qm_packet p, longint cycle);
+      int f    = p.flow;
+      int room = ahead(f, cycle);
+      p.held_cells.delete();
+      p.held_out.delete();
+      p.held_recent = 0;
+      foreach (sent_log[f][i])
+        if (sent_log[f][i] >= cycle - DECISION_SLACK)
+          p.held_recent++;
+      foreach (queue[f][i]) begin
+        if (i == 0 && started[f])
+          continue;
+        p.held_cells.push_back(queue[f][i]);
+        p.held_out.push_back(i < room);
+      end
+    endfunction
+
+    function void held_at_admission(qm_packet p, output int low, output int high);
+      int state;
+      low  = 0;
+      high = p.held_recent;
+      foreach (p.held_cells[i]) begin
+        state = packet_state(p.held_cells[i].packet);
+        if (state == 0)
+          continue;
+        high++;
+        if (state == 1 && !p.held_out[i])
+          low++;
+      end
+    endfunction
+
     function int admission(qm_packet p);
       longint t = p.first_cycle;
       int     f = p.flow;
@@ -425,6 +532,10 @@ package qm_reference;
       int     reserve_high;
       int     count_low_value;
       int     count_high_value;
+      int     share_low;
+      int     share_high;
+      int     held_low;
+      int     held_high;
       if (f >= num_flows)
         return 1 << DROP_FLOW;
       limit_options(f, t, may_off, may_on, on_limit);
@@ -446,6 +557,14 @@ package qm_reference;
       if (free_low < MAX_CELLS)
         free_low = MAX_CELLS;
 
+      // share of the buffer
+      share_options(t, share_low, share_high);
+      held_at_admission(p, held_low, held_high);
+      if (held_high >= share_low)
+        outcomes |= 1 << DROP_SHARE;
+      if (held_low >= share_high)
+        return outcomes;
+
       // credit and reserve
       reserve_options(t, reserve_low, reserve_high);
       flight_range(f, t - DECISION_SLACK, t + DECISION_SLACK, count_low_value, count_high_value);
@@ -466,7 +585,7 @@ package qm_reference;
     endfunction
 
     function void apply(qm_packet p, bit admitted);
-      int reasons = p.outcomes & 'hF;
+      int reasons = p.outcomes & DROP_REASONS;
       if (admitted) begin
         admitted_sure += p.cells;
         count_low[CELLS_IN]  += p.cells;
@@ -478,8 +597,8 @@ package qm_reference;
         enqueued_sure[p.flow] += p.cells;
       end else begin
         drops_sure++;
-        for (int r = 0; r < 4; r++) begin
-          if (reasons[r]) begin
+        for (int r = 0; r < COUNTERS; r++) begin
+          if (drop_reason(r) && reasons[r]) begin
             count_high[r]++;
             if (reasons == (1 << r))
               count_low[r]++;
@@ -492,6 +611,8 @@ package qm_reference;
     function void evaluate(qm_packet p);
       p.outcomes  = admission(p);
       p.evaluated = 1;
+      p.held_cells.delete();
+      p.held_out.delete();
       if (p.decided == 1 && !p.outcomes[ADMIT])
         error($sformatf("packet %0d to flow %0d was sent although it had to be dropped (%s )",
                         p.serial, p.flow, outcome_text(p.outcomes)));
@@ -513,8 +634,8 @@ package qm_reference;
         if (p.cut)
           count_high[CUT]++;
         enqueued_maybe[p.flow] += p.cells;
-        for (int r = 0; r < 4; r++)
-          if (p.outcomes[r])
+        for (int r = 0; r < COUNTERS; r++)
+          if (drop_reason(r) && p.outcomes[r])
             count_high[r]++;
         unsettled.push_back(p);
       end
@@ -537,8 +658,8 @@ package qm_reference;
       if (p.cut)
         count_high[CUT]--;
       enqueued_maybe[p.flow] -= p.cells;
-      for (int r = 0; r < 4; r++)
-        if (p.outcomes[r])
+      for (int r = 0; r < COUNTERS; r++)
+        if (drop_reason(r) && p.outcomes[r])
           count_high[r]--;
       foreach (unsettled[i])
         if (unsettled[i] == p) begin
@@ -601,6 +722,10 @@ package qm_reference;
       end
       in_flight[f]++;
       log_flight(f, cycle);
+      sent_log[f].push_back(cycle);
+      while (sent_log[f][0] < cycle - 4096)
+        void'(sent_log[f].pop_front());
+      started[f] = 1;
       sent_total++;
       sent_cycle.push_back(cycle);
       count_low[CELLS_OUT]++;
@@ -647,6 +772,7 @@ package qm_reference;
         decide(c.packet, 0);
       end
       c = queue[f].pop_front();
+      started[f] = 0;
       hit = c;
       if (c.first != first)
         text = {text, $sformatf(" first %0d expected %0d", first, c.first)};
@@ -828,6 +954,23 @@ package qm_reference;
       reserve_to   = cycle;
     endfunction
 
+    function int share_request(int value, longint cycle);
+      int v = value & 'h7FF;
+      if (v > SHARE_MAX)
+        v = SHARE_MAX;
+      share_old  = share;
+      share_next = v;
+      share_busy = 1;
+      share_from = cycle;
+      return v;
+    endfunction
+
+    function void share_response(longint cycle);
+      share      = share_next;
+      share_busy = 0;
+      share_to   = cycle;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Register reads
     // ------------------------------------------------------------------------
@@ -843,6 +986,27 @@ package qm_reference;
         low -= to_evaluate[i].cells;
       if (high > BUFFER_CELLS)
         high = BUFFER_CELLS;
+    endfunction
+
+    // Cells held over a read taken between two cycles. A cell counts from its
+    // write, a few cycles after its last beat, until it is read out, which
+    // is at its first egress beat or up to four cells earlier.
+    function void held_range(int f, longint from, longint to, output int low, output int high);
+      int room = ahead_over(f, from, to);
+      low  = 0;
+      high = 0;
+      foreach (sent_log[f][i])
+        if (sent_log[f][i] >= from)
+          high++;
+      foreach (queue[f][i]) begin
+        qm_cell c = queue[f][i];
+        if (i == 0 && started[f])
+          continue;
+        if (c.complete_by(to))
+          high++;
+        if (i >= room && packet_state(c.packet) == 1 && c.complete_by(from - DECISION_SLACK))
+          low++;
+      end
     endfunction
 
     function void enqueued_range(int f, output int low, output int high);

@@ -271,6 +271,8 @@ module khadi_qm_tb;
   longint      ring_request_core;
   longint      ring_response_edge;
   int          ring_latency_max;
+  int          last_status;
+  int          last_flow_state;
 
   // ==========================================================================
   // Reporting
@@ -968,6 +970,7 @@ module khadi_qm_tb;
     longint from = cycle;
     ring_access(0, ADDR_STATUS, 0, status, data);
     expect_status("STATUS read", status, STATUS_OK);
+    last_status = data;
     model.free_range(from, cycle, low, high);
     if (data[0] != 1 || data[15:1] != 0 || data[31:27] != 0)
       fail($sformatf("STATUS reads %h", data));
@@ -995,6 +998,26 @@ module khadi_qm_tb;
       fail($sformatf("RESERVE write of %h answered %0d, expected %0d", value, data, stored));
   endtask
 
+  task automatic check_share();
+    int status;
+    int data;
+    ring_access(0, ADDR_SHARE, 0, status, data);
+    expect_status("SHARE read", status, STATUS_OK);
+    if (data != model.share)
+      fail($sformatf("SHARE reads %0d, expected %0d", data, model.share));
+  endtask
+
+  task automatic write_share(int value);
+    int status;
+    int data;
+    int stored = model.share_request(value, cycle);
+    ring_access(1, ADDR_SHARE, value, status, data);
+    model.share_response(cycle);
+    expect_status("SHARE write", status, STATUS_OK);
+    if (data != stored)
+      fail($sformatf("SHARE write of %h answered %0d, expected %0d", value, data, stored));
+  endtask
+
   task automatic check_counters();
     longint low  [COUNTERS];
     longint high;
@@ -1009,7 +1032,7 @@ module khadi_qm_tb;
       model.counter_range(i, unused, high);
       if (longint'(unsigned'(data)) < low[i] || longint'(unsigned'(data)) > high)
         fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(i), unsigned'(data), low[i], high));
-      if (i < 4)
+      if (drop_reason(i))
         drops += unsigned'(data);
     end
     if (model.unsettled.size() == 0 && model.to_evaluate.size() == 0 && drops != model.drops_sure)
@@ -1035,6 +1058,8 @@ module khadi_qm_tb;
     int     data;
     int     low;
     int     high;
+    int     held_low;
+    int     held_high;
     longint from = cycle;
     ring_access(0, ADDR_FLOW_STATE + f, 0, status, data);
     if (f >= num_flows) begin
@@ -1042,11 +1067,16 @@ module khadi_qm_tb;
       return;
     end
     expect_status($sformatf("FLOW_STATE[%0d] read", f), status, STATUS_OK);
+    last_flow_state = data;
     low  = model.flight_min(f, from - DECISION_SLACK, cycle);
     high = model.flight_max(f, from - DECISION_SLACK, cycle) + model.ahead(f, cycle);
     if (data[6:0] < low || data[6:0] > high)
       fail($sformatf("FLOW_STATE[%0d] gives %0d cells in flight, expected %0d to %0d", f, data[6:0], low, high));
-    if (data[7] != 0 || data[31:9] != 0)
+    model.held_range(f, from, cycle, held_low, held_high);
+    if (data[26:16] < held_low || data[26:16] > held_high)
+      fail($sformatf("FLOW_STATE[%0d] gives %0d cells held, expected %0d to %0d", f, data[26:16], held_low,
+                     held_high));
+    if (data[7] != 0 || data[15:9] != 0 || data[31:27] != 0)
       fail($sformatf("FLOW_STATE[%0d] reads %h", f, data));
     if (quiet && model.to_evaluate.size() == 0) begin
       if (model.queued(f) == 0 && data[8])
@@ -1357,6 +1387,7 @@ module khadi_qm_tb;
     replay_deferred();
     check_status_register();
     check_reserve();
+    check_share();
   endtask
 
   // ==========================================================================
@@ -1889,6 +1920,9 @@ module khadi_qm_tb;
     int     c = flows[2];
     longint start;
 
+    // SHARE returns to 1,024 with the reset
+    write_share(512 + low_cycles);
+
     // every flow holds cells in flight, and the reset comes mid-packet
     for (int f = 0; f < num_flows; f++)
       hop_hold[f] = 1;
@@ -1933,6 +1967,7 @@ module khadi_qm_tb;
         fail({"LIMIT write in the first cycle after the sweep: ", text});
     end
     check_limit(a);
+    check_share();
     core_cycles(20);
     check_flow_state(b, 1);
     check_flow_state(c, 1);
@@ -2083,7 +2118,7 @@ module khadi_qm_tb;
       fail("response was inserted into a filled ring slot");
 
     // bad addresses
-    bad = '{'h0003, 'h000F, 'h001A, 'h0100, 'h0FFF, 'h1100, 'h2100, 'h3100, 'h4000, 'h8000, 'hFFFF};
+    bad = '{'h0004, 'h000F, 'h001B, 'h0100, 'h0FFF, 'h1100, 'h2100, 'h3100, 'h4000, 'h8000, 'hFFFF};
     if (num_flows < 256)
       bad = {bad, 'h1000 + num_flows, 'h2000 + num_flows, 'h3000 + 255};
     foreach (bad[i]) begin
@@ -2109,6 +2144,16 @@ module khadi_qm_tb;
     write_reserve(0);
     write_reserve(RESERVE_RESET);
     check_reserve();
+
+    // SHARE stores at most 1,024 and ignores the unused bits
+    write_share('h7FF);
+    check_share();
+    write_share('hFFFF_F900);
+    check_share();
+    write_share(SHARE_RESET + 1);
+    write_share(SHARE_RESET - 1);
+    check_share();
+    write_share(SHARE_RESET);
   endtask
 
   // settle the model after a LIMIT write that a ring reset may have cut
@@ -2219,7 +2264,9 @@ module khadi_qm_tb;
     gap_percent = 60;
     gen_on      = 1;
 
-    // reset the ring at every ring cycle of a read's round trip
+    // reset the ring at every ring cycle of a read's round trip, with SHARE
+    // away from its reset value
+    write_share(600);
     ring_latency_max = 0;
     for (int i = 0; i < 4; i++)
       check_limit(flows[i % 2]);
@@ -2249,6 +2296,7 @@ module khadi_qm_tb;
       int earlier = model.reserve;
       int value  = 300 + d;
       @(negedge ring_clk);
+      void'(model.reserve_request(value, cycle));
       ring_issue(1, ADDR_RESERVE, value);
       ring_cycles(2 + 3 * d);
       pulse_ring_reset(2);
@@ -2257,10 +2305,29 @@ module khadi_qm_tb;
       expect_status("RESERVE read after a ring reset", status, STATUS_OK);
       if (data != earlier && data != value)
         fail($sformatf("RESERVE reads %0d after a write of %0d was cut, expected %0d or %0d", data, value, earlier, value));
-      void'(model.reserve_request(data, cycle));
+      model.reserve_next = data;
       model.reserve_response(cycle);
     end
     write_reserve(RESERVE_RESET);
+    check_share();
+
+    // the same for SHARE
+    for (int d = 0; d < 4; d++) begin
+      int earlier = model.share;
+      int value  = 700 + d;
+      @(negedge ring_clk);
+      void'(model.share_request(value, cycle));
+      ring_issue(1, ADDR_SHARE, value);
+      ring_cycles(3 + 4 * d);
+      pulse_ring_reset(2);
+      ring_cycles(2);
+      ring_access(0, ADDR_SHARE, 0, status, data);
+      expect_status("SHARE read after a ring reset", status, STATUS_OK);
+      if (data != earlier && data != value)
+        fail($sformatf("SHARE reads %0d after a write of %0d was cut, expected %0d or %0d", data, value, earlier, value));
+      model.share_next = data;
+      model.share_response(cycle);
+    end
 
     short_ring_reset_case(span);
     cut_limit_write_case(span);
@@ -2749,6 +2816,185 @@ module khadi_qm_tb;
     drain();
     check_counters();
     check_enqueued(b);
+    check_status_register();
+    share_case();
+  endtask
+
+  task automatic read_register(int address, output int data);
+    int status;
+    ring_access(0, address, 0, status, data);
+    expect_status($sformatf("read of %h", address), status, STATUS_OK);
+  endtask
+
+  task automatic read_drops(output int counts [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++)
+      if (drop_reason(i))
+        read_register(ADDR_COUNTERS + i, counts[i]);
+  endtask
+
+  // each drop counter rises by exactly the given count
+  task automatic expect_drops(string what, int at_start [COUNTERS], int full, int share, int nocredit);
+    int after [COUNTERS];
+    int expected [COUNTERS];
+    read_drops(after);
+    foreach (expected[i])
+      expected[i] = 0;
+    expected[DROP_FULL]     = full;
+    expected[DROP_SHARE]    = share;
+    expected[DROP_NOCREDIT] = nocredit;
+    for (int i = 0; i < COUNTERS; i++)
+      if (drop_reason(i) && after[i] - at_start[i] != expected[i])
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(i), after[i] - at_start[i],
+                       expected[i]));
+  endtask
+
+  task automatic expect_held(string what, int f, int held, int free_cells);
+    check_flow_state(f, 1);
+    if (last_flow_state[26:16] != held)
+      fail($sformatf("%s: FLOW_STATE[%0d] gives %0d cells held, expected %0d", what, f, last_flow_state[26:16],
+                     held));
+    check_status_register();
+    if (last_status[26:16] != free_cells)
+      fail($sformatf("%s: STATUS gives %0d free cells, expected %0d", what, last_status[26:16], free_cells));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // drops: two flows whose downstream has stopped, with and without SHARE
+  // --------------------------------------------------------------------------
+  // Flows x and y get 144-cell packets and return no credit, at a RESERVE of
+  // 144 and limits of 8. At a SHARE of 1,024 they take the buffer and every
+  // packet of the other flows is dropped. At 288 they are dropped by
+  // DROP_SHARE, and the other flows are admitted and sent.
+  task automatic share_case();
+    int       x = 40;
+    int       y = 170;
+    int       others [$];
+    int       at_start [COUNTERS];
+    qm_packet p;
+    others = '{3, 77, 130, num_flows - 1};
+    write_reserve(144);
+    check_share();
+    set_limit(x, 8);
+    set_limit(y, 8);
+    hop_hold[x] = 1;
+    hop_hold[y] = 1;
+    foreach (others[i]) begin
+      set_limit(others[i], 8);
+      hop_delays(others[i], 2, 6);
+    end
+
+    // x is admitted without credit down to 288 free cells
+    read_drops(at_start);
+    repeat (7)
+      send(x, 288);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("x at a SHARE of 1024", at_start, 0, 0, 1);
+    expect_held("x at a SHARE of 1024", x, 856, 168);
+
+    // y takes the buffer down to 32 free cells, every other flow is dropped
+    read_drops(at_start);
+    send(y, 288);
+    send(y, 288);
+    foreach (others[i]) begin
+      send(others[i], 288);
+      send(others[i], 2);
+    end
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("other flows at a SHARE of 1024", at_start, 1 + 2 * others.size(), 0, 0);
+    expect_held("y at a SHARE of 1024", y, 136, 32);
+    check_counters();
+
+    // both drain
+    hop_release(x);
+    hop_release(y);
+    drain(30000);
+    check_flow_state(x, 1);
+    check_status_register();
+    foreach (others[i])
+      hop_delays(others[i], 2, 6);
+
+    // x below SHARE, at it, and one cell under it
+    write_share(288);
+    hop_hold[x] = 1;
+    hop_hold[y] = 1;
+    read_drops(at_start);
+    send(x, 288);
+    send(x, 288);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_held("x below SHARE", x, 280, 744);
+    write_share(280);
+    send(x, 2);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("x holding SHARE cells", at_start, 0, 1, 0);
+    write_share(281);
+    send(x, 288);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("x one cell below SHARE", at_start, 0, 1, 0);
+    write_share(288);
+
+    // x and y reach 424 cells each and leave 176 free
+    read_drops(at_start);
+    send(x, 288);
+    send(x, 1);
+    repeat (4)
+      send(y, 288);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("x and y at a SHARE of 288", at_start, 0, 3, 0);
+    expect_held("x at a SHARE of 288", x, 424, 176);
+    expect_held("y at a SHARE of 288", y, 424, 176);
+
+    // every other flow is admitted and sent, x and y stay dropped
+    read_drops(at_start);
+    egress_log_on = 1;
+    foreach (others[i]) begin
+      p = send_packet(others[i], 288);
+      wait_sent(p, "other flow at a SHARE of 288");
+      send(x, 2);
+      send(y, 288);
+      p = send_packet(others[i], 3);
+      wait_sent(p, "other flow at a SHARE of 288");
+      clear_egress_log();
+      core_cycles(20);
+    end
+    egress_log_on = 0;
+    expect_drops("other flows at a SHARE of 288", at_start, 0, 2 * others.size(), 0);
+    expect_held("x beside the other flows", x, 424, 176);
+    check_counters();
+
+    // only x and y hold cells, each count in its own register
+    for (int f = 0; f < num_flows; f++) begin
+      check_flow_state(f, 1);
+      if (last_flow_state[26:16] != (f == x || f == y ? 424 : 0))
+        fail($sformatf("FLOW_STATE[%0d] gives %0d cells held while only flows %0d and %0d hold cells", f,
+                       last_flow_state[26:16], x, y));
+    end
+
+    // at a SHARE of 0 even an empty flow is dropped
+    write_share(0);
+    read_drops(at_start);
+    send(others[0], 2);
+    wait_ingress_idle();
+    core_cycles(40);
+    expect_drops("empty flow at a SHARE of 0", at_start, 0, 1, 0);
+    write_share('hFFFF_FFFF);
+    check_share();
+
+    // both drain again
+    hop_release(x);
+    hop_release(y);
+    drain(30000);
+    write_reserve(RESERVE_RESET);
+    check_counters();
+    check_flow_state(x, 1);
+    check_flow_state(y, 1);
+    check_enqueued(x);
+    check_enqueued(y);
     check_status_register();
   endtask
 
