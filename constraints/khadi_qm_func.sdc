@@ -100,6 +100,10 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
 if {$scan_enable_free} {
   set_input_delay {*}$core -max 444 [get_ports scan_en]
   set_input_delay {*}$core -min 0   [get_ports scan_en]
+
+  # The ring flops take scan_en only in shift, where both clocks run at the
+  # shift rate, so the core to ring crossing bound is lifted from it here.
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ============================================================================
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
-set flow_out $::env(FLOW_OUT)
+source flow/open.tcl
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -213,13 +213,6 @@ judge pin_sides [expr {![llength $bad]}] [join [lrange $bad 0 9] {, }]
 # Egress output stage
 # ----------------------------------------------------------------------------
 # Trace each egress output back through buffers and inverters to its flop
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
 proc input_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { return $iterm }
@@ -237,7 +230,7 @@ foreach bterm [$block getBTerms] {
   while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
     set inst [driver_of [[input_of $inst] getNet]]
   }
-  if {$inst eq "NULL" || ![string match DFF* [[$inst getMaster] getName]]} continue
+  if {$inst eq "NULL" || ![regexp {^S?DFF?} [[$inst getMaster] getName]]} continue
   incr flops
   set box [$inst getBBox]
   if {[$box xMin] < $corner_x || [$box yMax] > $corner_y} { lappend outside [$inst getName] }
@@ -308,48 +301,6 @@ foreach inst [$block getInsts] {
 judge scan_flops [expr {![llength $other]}] \
   "$plain flops with a scan twin, $scan scan flops [join [lsort -unique $other] {, }]"
 
-# Each chain runs from scan_in[i] to scan_out[i] through the scan input and
-# output of every flop on it
-proc chain_from {bterm} {
-  set visited {}
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin  [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ([$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]])} {
-        if {$pin eq "SI"} { lappend visited $inst }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} { set next [$out getNet] }
-        }
-        break
-      }
-    }
-    foreach out [$net getBTerms] {
-      if {[string match scan_out* [$out getName]]} { return [list [$out getName] $visited] }
-    }
-    set net $next
-    if {[llength $visited] > 1000000} break
-  }
-  return [list "" $visited]
-}
-
-# The clock port that a flop's clock comes from, through buffers and gates
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} break
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
-    }
-  }
-  return ""
-}
-
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"
@@ -358,19 +309,30 @@ foreach bterm [$block getBTerms] {
 if {!$scan || !$stitched} {
   judge scan_chains 0 "scan chains are not stitched yet: $scan scan flops, $stitched of $scan_chains scan inputs connected"
 } else {
+  # Each chain runs from scan_in[i] to scan_out[i] in one clock domain, the
+  # core chains within two flops of each other, and no chain ends on a
+  # synchronizer's first stage
   set bad {}
   set covered 0
+  set lengths {}
   for {set index 0} {$index < $scan_chains} {incr index} {
-    lassign [chain_from [$block findBTerm "scan_in\[$index\]"]] end members
+    lassign [trace_scan_chain $block $index] end members
     if {$end ne "scan_out\[$index\]"} { lappend bad "chain $index ends at '$end'" }
     incr covered [llength $members]
+    if {$index != $ring_chain} { lappend lengths [llength $members] }
     foreach inst $members {
       set ring [expr {[clock_port $inst] eq "ring_clk"}]
       if {($index == $ring_chain) != $ring} { lappend bad "chain $index holds [$inst getName]" }
     }
+    if {[regexp {first_stage|reset_sync\.stage\\\[0\\\]} [[lindex $members end] getName]]} {
+      lappend bad "chain $index ends on [[lindex $members end] getName]"
+    }
   }
   if {$covered != $scan} { lappend bad "$covered of $scan scan flops on chains" }
-  judge scan_chains [expr {![llength $bad]}] [join [lrange $bad 0 5] {, }]
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    lappend bad "core chains of $lengths flops"
+  }
+  judge scan_chains [expr {![llength $bad]}] [join [concat [list "lengths [join $lengths /]"] [lrange $bad 0 5]] {, }]
 }
 
 # ----------------------------------------------------------------------------

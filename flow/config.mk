@@ -20,6 +20,12 @@ LIB_SS           := $(foreach vt,$(VT_FLAVORS),\
                       $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+LIB_FF           := $(foreach vt,$(VT_FLAVORS),\
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib)
 FLOP_LIB         := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVORS))VT_SS_nldm_220123.lib
 MACRO_LIBS       := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 TECH_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -30,6 +36,10 @@ MACRO_LEFS       := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 # asynchronous and latch cells have no scan twin.
 DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* \
                     DFFASRHQN* DHL* DLL*
+
+# From the floorplan on, scan flops and clock gates are in the netlist and
+# may be sized
+LAYOUT_DONT_USE  := $(filter-out SDF* ICG*,$(DONT_USE_CELLS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,6 +65,16 @@ PIN_LAYER_EDGE   := M5
 TAP_DISTANCE     := 25
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 6 hold the core_clk flops and chain 7 the ring_clk flops. The
+# band height (16 rows) is about sqrt(3 x core area / flops), which gives the
+# shortest serpentine.
+SCAN_CHAINS      := 8
+SCAN_BAND        := 4.32
+SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 MIN_ROUTING_LAYER     := M2
@@ -70,3 +90,39 @@ PLACE_DENSITY    := 0.60
 # Setup is repaired 20 ps past zero, since legalization after repair took
 # back about 13 ps
 SETUP_MARGIN_PS  := 20
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The builder times its wires as M5, where the trees run
+CTS_WIRE_LAYER   := M5
+CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
+CTS_BUFFERS      := BUFx12_ASAP7_75t_L
+
+# SRAMs are clocked this far ahead of the registers' mean latency, which
+# covers their 50 ps input hold
+SRAM_CLOCK_ADVANCE_PS := 60
+
+# First guess of an SRAM clock buffer's delay and of its wire to the pin
+SRAM_CLOCK_BUFFER_PS  := 25
+SRAM_CLOCK_WIRE_PS_UM := 0.6
+
+# Hold is repaired 10 ps past zero at FF, for the step from estimated to
+# extracted parasitics
+HOLD_MARGIN_PS   := 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ROUTE_ADJUSTMENT      := 0.25
+ROUTE_SETUP_MARGIN_PS := 10
+ROUTE_ITERATIONS      := 64
+
+# ----------------------------------------------------------------------------
+# ECO, fill and views
+# ----------------------------------------------------------------------------
+ECO_MARGIN_PS    := 5
+# Every flavour needs fillers of its own, as a gap takes its neighbours' implant
+FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS   := TAPCELL* FILLER*
+CELL_GDS         := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -2,7 +2,7 @@
 # detail_place.tcl : legal placement of khadi_qm
 # ============================================================================
 source flow/open.tcl
-open_stage 4_2_repair.odb
+open_stage 4_3_repair.odb
 
 detailed_placement
 optimize_mirroring

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : khadi_qm synthesis, floorplan, power grid and placement
+# flow.mk : khadi_qm stages from synthesis to GDS
 # ============================================================================
 include flow/config.mk
 
@@ -24,13 +24,17 @@ endif
 YOSYS        := yosys -q -c
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-export DESIGN_NAME PLATFORM_DIR VT_FLAVORS SLVT_MAX_PCT MACRO_MASTERS DONT_USE_CELLS
-export LIB_SS FLOP_LIB MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export DESIGN_NAME PLATFORM_DIR VT_FLAVORS SLVT_MAX_PCT MACRO_MASTERS DONT_USE_CELLS LAYOUT_DONT_USE
+export LIB_SS LIB_FF FLOP_LIB MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BUF_CHANNEL TABLE_CHANNEL
 export INGRESS_STRIP EGRESS_CORNER EGRESS_KEEPOUT PIN_LAYER_SIDE PIN_LAYER_EDGE TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POWER_LAYERS
+export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS
+export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
+export ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -55,13 +59,14 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth floorplan pdn place floorplan-check flow-clean
+.PHONY: FLOW_FORCE synth floorplan scan pdn place cts route final gds floorplan-check signoff flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CORNER_VIEWS   := $(KIT_VIEWS) $(LIB_FF)
 SYNTH_SETTINGS := DESIGN_NAME VT_FLAVORS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL \
                   ABC_LOAD_FF FLOP_LIB LIB_SS MACRO_LIBS RTL_FILES
-KIT_SETTINGS   := DESIGN_NAME DONT_USE_CELLS LIB_SS MACRO_LIBS TECH_LEF CELL_LEFS \
+KIT_SETTINGS   := DESIGN_NAME LAYOUT_DONT_USE LIB_SS MACRO_LIBS TECH_LEF CELL_LEFS \
                   MACRO_LEFS MACRO_MASTERS SDC_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                   MIN_CLK_ROUTING_LAYER
 
@@ -89,12 +94,22 @@ $(FLOW_OUT)/2_floorplan.hash: $(FLOW_OUT)/1_synth.v FLOW_FORCE
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
+# Every flop becomes its scan twin before the grid and placement
+scan: $(FLOW_OUT)/2_scan.odb
+
+$(FLOW_OUT)/2_scan.hash: $(FLOW_OUT)/2_floorplan.odb FLOW_FORCE
+	$(call stage_hash,$< flow/scan_replace.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS))
+
+$(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/2_scan.hash
+	$(call run_stage,2_scan,$(OPENROAD) flow/scan_replace.tcl)
+
 # ----------------------------------------------------------------------------
 # 3 Power grid
 # ----------------------------------------------------------------------------
 pdn: $(FLOW_OUT)/3_pdn.odb
 
-$(FLOW_OUT)/3_pdn.hash: $(FLOW_OUT)/2_floorplan.odb FLOW_FORCE
+$(FLOW_OUT)/3_pdn.hash: $(FLOW_OUT)/2_scan.odb FLOW_FORCE
 	$(call stage_hash,$< flow/pdn.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
 	  $(KIT_SETTINGS) POWER_LAYERS)
 
@@ -113,19 +128,27 @@ $(FLOW_OUT)/4_1_global.hash: $(FLOW_OUT)/3_pdn.odb FLOW_FORCE
 $(FLOW_OUT)/4_1_global.odb: $(FLOW_OUT)/4_1_global.hash
 	$(call run_stage,4_1_global,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_OUT)/4_2_repair.hash: $(FLOW_OUT)/4_1_global.odb FLOW_FORCE
+# Chains are stitched by location once the flops are placed
+$(FLOW_OUT)/4_2_scan.hash: $(FLOW_OUT)/4_1_global.odb FLOW_FORCE
+	$(call stage_hash,$< flow/scan_stitch.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER)
+
+$(FLOW_OUT)/4_2_scan.odb: $(FLOW_OUT)/4_2_scan.hash
+	$(call run_stage,4_2_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(FLOW_OUT)/4_3_repair.hash: $(FLOW_OUT)/4_2_scan.odb FLOW_FORCE
 	$(call stage_hash,$< flow/repair_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
 	  $(KIT_SETTINGS) SETUP_MARGIN_PS)
 
-$(FLOW_OUT)/4_2_repair.odb: $(FLOW_OUT)/4_2_repair.hash
-	$(call run_stage,4_2_repair,$(OPENROAD) flow/repair_place.tcl)
+$(FLOW_OUT)/4_3_repair.odb: $(FLOW_OUT)/4_3_repair.hash
+	$(call run_stage,4_3_repair,$(OPENROAD) flow/repair_place.tcl)
 
-$(FLOW_OUT)/4_place.hash: $(FLOW_OUT)/4_2_repair.odb FLOW_FORCE
+$(FLOW_OUT)/4_place.hash: $(FLOW_OUT)/4_3_repair.odb FLOW_FORCE
 	$(call stage_hash,$< flow/detail_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
 	  $(KIT_SETTINGS))
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.hash
-	$(call run_stage,4_3_detail,$(OPENROAD) flow/detail_place.tcl)
+	$(call run_stage,4_4_detail,$(OPENROAD) flow/detail_place.tcl)
 
 $(FLOW_OUT)/4_report.hash: $(FLOW_OUT)/4_place.odb FLOW_FORCE
 	$(call stage_hash,$< flow/report_place.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
@@ -133,6 +156,73 @@ $(FLOW_OUT)/4_report.hash: $(FLOW_OUT)/4_place.odb FLOW_FORCE
 
 $(FLOW_REPORTS)/4_place_timing.rpt: $(FLOW_OUT)/4_report.hash
 	$(call run_stage,4_report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_place.tcl)
+
+# ----------------------------------------------------------------------------
+# 5 Clock trees
+# ----------------------------------------------------------------------------
+cts: $(FLOW_OUT)/5_cts.odb
+
+$(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_place.odb FLOW_FORCE | $(FLOW_REPORTS)/4_place_timing.rpt
+	$(call stage_hash,$< flow/cts.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_ADVANCE_PS \
+	  SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM \
+	  SETUP_MARGIN_PS HOLD_MARGIN_PS)
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# 6 Routing
+# ----------------------------------------------------------------------------
+route: $(FLOW_OUT)/6_route.odb
+
+$(FLOW_OUT)/6_1_groute.hash: $(FLOW_OUT)/5_cts.odb FLOW_FORCE
+	$(call stage_hash,$< flow/global_route.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS)
+
+$(FLOW_OUT)/6_1_groute.odb: $(FLOW_OUT)/6_1_groute.hash
+	$(call run_stage,6_1_groute,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_OUT)/6_2_droute.hash: $(FLOW_OUT)/6_1_groute.odb FLOW_FORCE
+	$(call stage_hash,$< flow/detail_route.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) ROUTE_ITERATIONS)
+
+$(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
+	$(call run_stage,6_2_droute,$(OPENROAD) flow/detail_route.tcl)
+
+# What routing leaves (timing at extraction, router markers) is repaired here
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
+	$(call stage_hash,$< flow/eco.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF ROUTE_ITERATIONS ECO_MARGIN_PS)
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
+	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Fill and views
+# ----------------------------------------------------------------------------
+final: $(FLOW_OUT)/6_final.odb
+
+$(FLOW_OUT)/6_final.hash: $(FLOW_OUT)/6_route.odb FLOW_FORCE
+	$(call stage_hash,$< flow/final.tcl $(OPEN_TCL) $(SDC_FILES) $(KIT_VIEWS),\
+	  $(KIT_SETTINGS) FILL_CELLS PHYSICAL_CELLS)
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.hash
+	$(call run_stage,6_final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
+
+# The layout view reads its LEFs relative to the DEF's folder. Fakerams have
+# no layout and stay empty cells.
+gds: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_OUT)/6_final.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_OUT)
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@.partial -rd tech_file=$(FLOW_OUT)/6_final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	mv -f $@.partial $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -143,6 +233,17 @@ FLOORPLAN_CASE ?=
 
 floorplan-check:
 	FLOORPLAN_CASE=$(FLOORPLAN_CASE) $(OPENROAD) flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage of the revision to GDS, then the whole sign-off run, whose
+# file names follow FLOW_OUT. It takes hours and runs outside CI.
+SIGNOFF_OUT ?= build/signoff/$(FLOW_VARIANT)
+
+signoff: $(FLOW_OUT)/6_final.gds
+	signoff run signoff/khadi_qm.toml -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
+	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

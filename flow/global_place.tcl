@@ -2,6 +2,7 @@
 # global_place.tcl : timing-driven global placement of khadi_qm
 # ============================================================================
 source flow/open.tcl
+set scan_chains_open 1
 open_stage 3_pdn.odb
 
 # Synthesis buffers go, and repair buffers again by distance once placed.

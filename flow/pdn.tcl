@@ -2,7 +2,8 @@
 # pdn.tcl : khadi_qm power grid, rails to the M8 and M9 mesh
 # ============================================================================
 source flow/open.tcl
-open_stage 2_floorplan.odb
+set scan_chains_open 1
+open_stage 2_scan.odb
 
 # ----------------------------------------------------------------------------
 # Supply nets

@@ -2,7 +2,7 @@
 # repair_place.tcl : design rule and setup repair at placement
 # ============================================================================
 source flow/open.tcl
-open_stage 4_1_global.odb
+open_stage 4_2_scan.odb
 
 estimate_parasitics -placement
 repair_design
@@ -10,4 +10,4 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 
 report_worst_slack -max
 report_tns
-write_stage 4_2_repair.odb
+write_stage 4_3_repair.odb

@@ -21,3 +21,7 @@ set layer [$box getTechLayer]
 set die [[ord::get_db_block] getDieArea]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 10000 [expr {[$die yMax] - 192}] 10024 [$die yMax]
+
+# Chain 3 cut after its tenth flop
+lassign [trace_scan_chain [ord::get_db_block] 3] end flops
+[[lindex $flops 10] findITerm SI] disconnect

@@ -1,0 +1,179 @@
+# ============================================================================
+# cts.tcl : core and ring clock trees, setup and hold repair
+# ============================================================================
+source flow/open.tcl
+open_stage 4_place.odb {ss ff}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, whose insertion delay
+# lands far from the registers'. The SRAM clock pins are taken off the clock
+# net for the build and hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst findITerm clk] disconnect
+  lappend srams $inst
+}
+utl::info FLW 80 "[llength $srams] SRAM clock pins taken off the clock net"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The platform's clock wire figure (51 ohm/um) is for the lower layers, and
+# the trees route from M4 up. M5's values give the builder a true delay.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a clock buffer of its own, hung on the net of the register
+# tree that clocks it SRAM_CLOCK_ADVANCE_PS ahead of the registers' mean. The
+# SRAM inputs need 50 ps of hold, which the advance gives them, and the 218 ps
+# clock to output covers it on the SRAM outputs, whose paths to the registers
+# gain it. The clock pins sit at the outer end of each macro, up to 90 um
+# from the tree, so the first choice counts the wire by distance and the
+# second corrects it by the latency measured.
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set total 0.0
+set count 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match SDFH* [get_property [$pin instance] ref_name]]} continue
+  if {[get_property [lindex [get_property $pin clocks] 0] full_name] ne "core_clk"} continue
+  set total [expr {$total + [arrival $pin]}]
+  incr count
+}
+set mean   [expr {$total / $count}]
+set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE_PS)}]
+utl::info FLW 83 [format "core registers: mean clock latency %.1f ps, SRAM target %.1f ps" $mean $target]
+
+# Tree nets of the core clock ahead of any clock gate
+set taps {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![ungated $net]} continue
+  lassign [$driver getLocation] x y
+  lappend taps [list $net $driver $x $y [arrival [get_pins [$driver getName]/Y]]]
+}
+if {![llength $taps]} {
+  utl::error FLW 81 "no tree net of the core clock ahead of the clock gates"
+}
+
+proc choose_tap {pin goal} {
+  global taps block
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net driver x y latency
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    set estimate [expr {$latency + $::env(SRAM_CLOCK_BUFFER_PS) + $::env(SRAM_CLOCK_WIRE_PS_UM) * $distance}]
+    if {$best eq "" || abs($estimate - $goal) < $best_error} {
+      set best $tap
+      set best_error [expr {abs($estimate - $goal)}]
+    }
+  }
+  return $best
+}
+
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set sram_buffers {}
+foreach inst $srams {
+  set name   [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
+  set clock  [odb::dbNet_create $block clknet_$name]
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_$name]
+  [$buffer findITerm Y] connect $clock
+  [$inst findITerm clk] connect $clock
+  $clock setSigType CLOCK
+  lappend sram_buffers $inst $buffer
+}
+
+proc hang {buffer tap} {
+  lassign $tap net driver x y
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+foreach {inst buffer} $sram_buffers {
+  hang $buffer [choose_tap [$inst findITerm clk] $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach {inst buffer} $sram_buffers {
+  set error [expr {[arrival [get_pins [$inst getName]/clk]] - $target}]
+  hang $buffer [choose_tap [$inst findITerm clk] [expr {$target - $error}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+# The constraints are read again with the tree built, so that port delays
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+set handle [open $flow_reports/5_cts_sram_clock.rpt w]
+puts $handle [format "%-52s %10s %10s" "SRAM" "latency" "advance"]
+foreach inst $srams {
+  set latency [arrival [get_pins [$inst getName]/clk]]
+  puts $handle [format "%-52s %10.1f %10.1f" [$inst getName] $latency [expr {$mean - $latency}]]
+}
+close $handle
+report_clock_latency -include_internal_latency > $flow_reports/5_cts_latency.rpt
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Setup is judged at SS and hold at FF, both loaded in this session
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $flow_reports/5_cts_check.rpt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set timing $flow_reports/5_cts_timing.rpt
+report_worst_slack -max                                          > $timing
+report_worst_slack -min                                         >> $timing
+report_tns -max                                                 >> $timing
+report_tns -min                                                 >> $timing
+report_clock_skew                                               >> $timing
+report_checks -path_delay max -scenes ss -group_path_count 5 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing
+report_checks -path_delay min -scenes ff -group_path_count 5 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area
+
+write_stage 5_cts.odb
