@@ -130,6 +130,85 @@ foreach {inst buffer} $sram_buffers {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed. Neighbours
+# on different leaf nets differ by tens of ps in clock arrival at FF, and
+# their direct QN-to-SI hops then take hold buffers (6,880 of 11,016 in run
+# F2). Each chain keeps its flops and is stitched again with the flops of
+# one leaf net side by side, leaves in the order in which the old chain
+# first reaches them. A synchronizer's first stage moves with the flop that
+# follows it, which is its second stage.
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc first_stage {inst} {
+  set name [$inst getName]
+  return [expr {[regexp {\.first_stage(\\\[\d+\\\])?_reg$} $name] || [regexp {reset_sync\.stage\\\[0\\\]_reg$} $name]}]
+}
+
+set moved 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  lassign [trace_scan_chain $block $index] end flops inversions
+  if {$end ne "scan_out\[$index\]"} {
+    utl::error FLW 84 "chain $index ends at '$end' before restitching"
+  }
+
+  set groups [dict create]
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set inst [lindex $flops $position]
+    set unit [list $inst]
+    if {[first_stage $inst]} {
+      incr position
+      lappend unit [lindex $flops $position]
+    }
+    dict lappend groups [leaf_of $inst] {*}$unit
+  }
+  set order [concat {*}[dict values $groups]]
+  if {[llength $order] != [llength $flops]} {
+    utl::error FLW 85 "chain $index: [llength $order] flops after restitching, [llength $flops] before"
+  }
+
+  set net [[[lindex $flops 0] findITerm SI] getNet]
+  foreach inst $flops { [$inst findITerm SI] disconnect }
+  set previous ""
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    if {$previous ne "" && [leaf_of $previous] ne [leaf_of $inst]} { incr moved }
+    set net [[$inst findITerm QN] getNet]
+    set previous $inst
+  }
+
+  set tail [$block findInst scan_out_buffer_$index]
+  [$tail findITerm A] disconnect
+  [$tail findITerm A] connect $net
+  utl::info FLW 86 "chain $index: [llength $order] flops on [dict size $groups] leaf nets"
+}
+utl::info FLW 87 "$moved hops between leaf nets after restitching"
+
+# Buffers that fed only the old scan hops now drive nothing
+set removed 1
+set buffers_removed 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr buffers_removed
+    set removed 1
+  }
+}
+utl::info FLW 88 "$buffers_removed buffers left without loads removed"
+write_scan_chains $block $flow_out/scan_chains.json
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 # The constraints are read again with the tree built, so that port delays
