@@ -788,6 +788,9 @@ List refill             SCHED output through the choice at C into the next read
 Flag lookups            256-way enabled and exhausted lookups at P and at
                         admission, from flops
 Pending search          two registered stages of 16 ways each
+Occupancy update        192-way read of the held count into the two update
+                        registers, and the shared write value to every word,
+                        each in one cycle
 Free-cell search        1,024 bits in two registered levels, with two candidates
                         found ahead
 Bank read multiplexer   512 bits from four banks into the cell slots, placed in
@@ -811,11 +814,20 @@ testbench assertion.
 
 In the ``scan`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. The
 flops form 8 chains, with chains 0 to 6 in the core domain and chain 7 holding
-the ring-domain flops alone, so no chain crosses a clock domain. The state of
-Section 5.3 with the ingress, egress and register flops comes to about 9,500
-core flops (estimate), so a core chain holds about 1,360 flops and loads in
-about 14 us. The ring chain holds about 230 flops. Chains are inserted after
-synthesis, and the RTL drives ``scan_out`` with 0.
+the ring-domain flops alone, so no chain crosses a clock domain. Synthesis
+gives 11,160 core flops and 206 ring flops, so a core chain holds 1,594 or
+1,595 flops and loads in about 16 us.
+
+The RTL drives ``scan_out`` with 0. After the floorplan every flop is
+replaced by its scan twin (SDFH, which has only QN, so every flop inverts
+the shifted bit). After global placement the chains are stitched by
+location, in bands from south to north, and each port gets a buffer beside
+it. A synchronizer's first stage always sits directly ahead of its second
+stage, so no chain ends on one. Once the clock trees are built, each chain
+is stitched again with the flops of one leaf clock net side by side, because
+direct hops between leaves that differ in clock arrival need hold buffers.
+The flow writes the chains, in shift order, to ``scan_chains.json``, which
+the scan shift simulation reads.
 
 16 Verification
 ===============

@@ -6,57 +6,67 @@ the crossbar are cut into 64-byte cells and kept in per-flow lists in a shared
 buffer of 1,024 cells (16 macros of 256x128), with cell links, flow heads and
 tails and the scheduler's ready list in seven 256x32 macros. A round-robin
 scheduler sends one cell per two cycles toward the port MAC, from flows that
-hold a cell and a credit from the downstream hop. Limits, status and counters
-are reached through a register ring on its own 250 MHz clock.
+hold a cell and a credit from the downstream hop. Each flow's occupancy is
+counted, and a programmable share keeps stalled flows from holding the whole
+buffer. Limits, status and counters are reached through a register ring on its
+own 250 MHz clock.
 
 ![Placed base revision](doc/images/khadi_qm_placed.png)
 
-The picture is the placed base revision (run N1, commit 61b36dc, before the
-pending search fix of run N2). The cell buffer stands in two rows of eight
-macros against the north and south edges and the seven 256x32 macros in the
-west. Ingress pins are on the west edge, egress and credit-return pins on the
-east edge, and the egress output stage sits in the south-east corner. The
-picture is written by `flow/report_place.tcl` and scaled down.
+The picture is the placed base revision of run F2 (commit 53963e4). The cell
+buffer stands in two rows of eight macros against the north and south edges
+and the seven 256x32 macros in the west. Ingress pins are on the west edge,
+egress and credit-return pins on the east edge, and the egress output stage
+sits in the south-east corner. The logic fills the central band between the
+macro rows, where detailed routing meets its densest bins. The picture is
+written by `flow/report_place.tcl` and scaled down. No routed picture exists
+yet.
 
 The Murphi models, the reference model and the testbench are described in the
-specification (`doc/specification.rst`, Section 16), and the run records in
-`runs/`.
+specification (`doc/specification.rst`, Section 16), the review findings and
+their tests in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The base revision is synthesized and placed. The clock tree, routing, GDS,
-scan stitching, the ECO revision and a whole sign-off run are not done yet,
-so nothing is signed off. `signoff` has judged only lock, design, bench and
-mutants, and the constraints and taps of the placed database (`--early`).
+The RTL is complete for the base revision, with the Murphi models' fixes and
+the second review's occupancy count and buffer share. The testbench passes
+all 12 runs, and mutants and coverage meet their bars. The flow now inserts
+scan, builds the clock trees and routes globally with timing met. Detailed
+routing has not converged yet (run F1), so there is no routed database, no
+GDS and no whole `signoff run`, and nothing is signed off. RTL freeze is not
+declared.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | placed WNS +22.2 ps, TNS 0, ideal clocks (estimate) | N2, bc49ad4 |
-| Ring clock | 250 MHz, asynchronous | placed, ring paths met with over 1.8 ns | N1, 61b36dc |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run) | signoff bench, ebe11a3 |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (workload run), 230.4 with a slow-credit flow (parked run) | signoff bench, ebe11a3 |
-| Idle-port latency | 11 cycles at most | 8 cycles | signoff bench, ebe11a3 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 58,459 placed at NUM_FLOWS 192 (65,600 at 256) | N2, bc49ad4; B4 |
-| Vt mix | SLVT at most 35% of cells | 5.3% after placement | N2, bc49ad4 |
-| Outline | 1.2:1, set at RTL freeze from 56% | 262.28 x 218.70 um core at 56.0% (before freeze) | N2, bc49ad4 |
-| Layers | signals M1 to M7, power M8 and M9 | grid and settings as required, not routed | N2, bc49ad4 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI run of bc49ad4 |
-| Static IR drop | 3% per rail | not run | open |
-| Scan | 8 chains, 100 MHz shift | flops mapped to scan-capable cells, not stitched | open |
-| Hold at FF | met | not run | open |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS +3.1 ps after the clock tree, TNS 0 (placement parasitics) | F2, 53963e4 |
+| Ring clock | 250 MHz, asynchronous | ring paths met with over 1.8 ns at placement | N1, 61b36dc |
+| Hold at FF | met | -4.3 ps after the clock tree (TNS -5.5 ps); +6.3 ps at global route on the trial netlist | F2, 53963e4; F1 |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of 53963e4 |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of 53963e4 |
+| Idle-port latency | 11 cycles at most | 8 cycles | CI run of 53963e4 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; about 75,000 after hold repair | F2, 53963e4 |
+| Vt mix | SLVT at most 35% of cells | 5.9% after placement | F2, 53963e4 |
+| Outline | 1.2:1, set at RTL freeze from 56% | 266.06 x 221.94 um core at 55.9% (before freeze) | F2, 53963e4 |
+| Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F1 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, stitched | F2, 53963e4 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of 53963e4 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage`, d2733ed |
+| Static IR drop | 3% per rail | bump sources given, not run | open |
+| DRC, LVS | as a stock block | not run | open |
 | ECO revision | south egress pins, 555 ps budgets | not started | open |
 
-Figures from placement rest on the typical-only fakeram views and ideal
-clocks, so they are estimates until the routed design is signed off.
+Figures before routing rest on placement parasitics and the typical-only
+fakeram views, so they are estimates until the routed design is signed off.
 
 ## Tools
 
 The project needs the `signoff` command installed on this machine, which is
 its sign-off: only a run that ends in SIGNOFF PASS is signed off. It also uses
-Yosys (with read_slang built in), OpenROAD, Verilator, KLayout and the ASAP7
-platform in `$FLOW_HOME`, and Debian's `rumur` for the Murphi models.
+Yosys (with read_slang built in), OpenROAD, Verilator, Icarus Verilog 13,
+KLayout and the ASAP7 platform in `$FLOW_HOME`, and Debian's `rumur` for the
+Murphi models.
 
 ## Use
 
@@ -66,20 +76,27 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs `signoff run signoff/khadi_qm.toml --only lock,design,bench,mutants`,
 the flow through placement (`make place`), `signoff run --early` on the
-placed database and the floorplan check (`make floorplan-check`), side by
-side on 14 cores in about 20 minutes.
+placed database, the floorplan check (`make floorplan-check`) and the own
+checks' fault cases (`make checks-faults`), side by side on 14 cores in about
+28 minutes.
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make mutants` | the same with mutants |
-| `make place` | synthesis, floorplan, power grid and placement in `build/flow/base` |
+| `make coverage` | line and branch coverage of the testbench runs |
+| `make place` | synthesis, floorplan, scan replacement, power grid, placement and chain stitching in `build/flow/base` |
+| `make cts`, `make route`, `make final`, `make gds` | the clock trees, routing with its ECO stage, fill and views, and GDS |
+| `make signoff` | every stage to GDS, then the whole `signoff run` (outside CI, hours) |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets; with `FLOORPLAN_CASE=tests/cases/floorplan_check_faults.tcl` it must fail (7 items) |
+| `make checks` | the own checks on a flow output: scan shift simulation, four-state reset simulation, Vt mix, utilization, clock skew and insertion delay |
+| `make checks-faults` | each own check on its bad input from `tests/cases/`, where it must fail |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 
 Each flow stage keeps a hash of its inputs and is redone only when their
-content changes. `build/` may be a link to a cache folder.
+content changes. `build/` may be a link to a cache folder. Another flow
+output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Contents
 
@@ -90,31 +107,53 @@ content changes. `build/` may be a link to a cache folder.
 | `model/` | reference model and Murphi models |
 | `constraints/` | `func` and `scan` SDC |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/config.mk` |
+| `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface and register guide, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs written for the project's own checks |
 
+## Own checks
+
+The own checks cover what `signoff` does not measure. On the inputs that
+exist so far they gave the following results.
+
+| Check | Input | Result |
+|---|---|---|
+| Four-state reset (Icarus) | synthesized netlist of 9be9ec2 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
+| Scan shift | netlist and chains of the trial netlist's placement | pass: 8 chains, 9,160 flops, exact length and inversion |
+| Vt mix | placed database of F2 | 5.9% SLVT (3,755 of 63,323 cells) |
+| Utilization | placed database of F2 | 58.0% (cells and macros over the core, 55.9% at the floorplan) |
+| Skew and insertion delay | a trial tree on the trial netlist | reported; the specification sets no limit yet |
+
+Each check fails on its bad input in `make checks-faults` (CI run of
+53963e4). The scan shift simulation has not run on a routed netlist, and the
+skew check has no limit to judge against.
+
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their reasons. Beyond
-those, the following are open.
+`signoff/pending` is empty, because no whole sign-off run has been made that
+could list misses. The following are open.
 
-- The Murphi models' counterexamples (specification, Section 16.3) are not
-  yet testbench runs, and three of their RTL items are open: the ring node's
-  acknowledge flop is not reset by the core reset (C3), a void fresh
-  operation marks its flow served (P3), and the pending search can still
-  lose a cell time at the end of a round's unserved set (P5).
-- Three mutants survive the bench: the reset values of the scheduler's
-  front-buffer limit and flow registers (`qm_scheduler.v`, the front buffer's
-  reset branch) and the reset term of a clock gate's enable
-  (`qm_clock_gate.v`). The bench starts from zero registers, where a lost
-  reset value of 0 shows nothing. The four-state reset run below is the test
-  that these need.
-- The testbench's R5 check (a four-state run with no unknown control output
-  after reset), scan insertion and the scan shift simulation are not written.
-- Clock trees, routing, power analysis, GDS and a whole `signoff run` are not
-  done, so timing, IR drop, DRC and LVS are unjudged.
-- The locked limits set `cells = 100000`, while the requirements ask for
-  about 50,000 cells. The looser figure is kept unchanged as the
-  specification's.
+- Detailed routing of the trial netlist left 24,485 violations after its
+  first pass, mostly end-of-line and short violations on M2 and M3 in the
+  densest bins (run F1). The hold buffers on scan hops are now removed by
+  restitching the chains by clock leaf; cell padding and a higher global
+  route adjustment on M2 and M3 are the next changes.
+- The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
+  whole `signoff run` in both modes at every corner have not run.
+  `make signoff` has not yet run from a clean checkout to its end.
+- RTL freeze and the outline's die area are not declared.
+- The block has about 75,000 cells after hold repair, against the
+  requirements' figure of about 50,000. The locked limits set
+  `cells = 100000`, and that figure is kept unchanged as the specification's.
+- Two mutants survive the bench, both in the scheduler's front buffer: the
+  reset value of an entry's limit, and an entry's flow loaded outside its
+  enable. Both change only an entry that is not valid, whose value reaches
+  nothing but idle SRAM pins, so no port test can kill them. This is an
+  argument, not a proof.
+- The reference model's bound on waiting applies only to flows with a limit
+  of 5 or more, so flows at lower limits are judged only by the directed
+  phases of `limits` and `pending`.
+- The ingress skid buffer is never seen holding two beats in the testbench
+  (the uncovered lines of `qm_ingress.v`).
