@@ -187,7 +187,9 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 }
 utl::info FLW 87 "$moved hops between leaf nets after restitching"
 
-# Buffers that fed only the old scan hops now drive nothing
+# Buffers that fed only the old scan hops now drive nothing. The tree's
+# dummy loads (clkload) drive nothing by design and sit on clock nets, so
+# cells on a clock net are kept.
 set removed 1
 set buffers_removed 0
 while {$removed} {
@@ -195,9 +197,12 @@ while {$removed} {
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     set net "NULL"
+    set clocked 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
     }
+    if {$clocked} continue
     if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
