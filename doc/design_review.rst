@@ -98,10 +98,11 @@ The findings are listed in the following table.
      - Serious
      - The enable of every clock gate includes the synchronized reset of its
        domain as well as ``scan_en``.
-     - The four-state reset simulation, in which no flop or control output is
-       unknown after reset. The netlist runs of the testbench from random and
-       all-ones starts. The scan shift simulation followed by a reset and
-       traffic.
+     - The four-state reset simulation of the synthesized netlist
+       (``make checks``), in which every control output and every flop behind
+       a clock gate must be known after reset. Its first run found the egress
+       data registers unknown, and they are now reset. A scan shift followed
+       by a reset and traffic is not yet run.
    * - R6
      - The core raises its response to read A, and the ring domain is reset
        before the response is synchronized. The next read B is answered with

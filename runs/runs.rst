@@ -27,6 +27,7 @@ N1     61b36dc   192         placement     +8.3      0         +3.1     \-      
 N2     bc49ad4   192         placement     +22.2     0         +4.0     \-        \-     58,459    262.28x218.70   n2_search_fix.rst
 F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0         24,485 70,772    262.28x218.70   f1_trial_route.rst
 F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-     78,651    266.06x221.94   f2_final_rtl.rst
+F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-     71,835    266.06x221.94   f2_final_rtl.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -36,4 +37,6 @@ From F1 on, timing after the clock tree uses propagated clocks, setup at SS
 and hold at FF, and cells include clock and hold buffers. F1 is the trial
 netlist (the RTL of af66877) run with the flow of 53963e4, and its figures
 before the DRC count are from global routing. F2 is the RTL and flow of
-53963e4, whose placement the CI run of that commit reproduced exactly.
+53963e4, whose placement the CI run of that commit reproduced exactly. F2's
+and F3's setup figures include the flow-only paths from ``scan_en`` to the
+clock gates, which sign-off's modes do not time (f2_final_rtl.rst).

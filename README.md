@@ -40,17 +40,17 @@ The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS +3.1 ps after the clock tree, TNS 0 (placement parasitics) | F2, 53963e4 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS +6.4 ps, TNS 0 at global route with `scan_en` held at 0 as in sign-off's `func` mode | F2, 53963e4 |
 | Ring clock | 250 MHz, asynchronous | ring paths met with over 1.8 ns at placement | N1, 61b36dc |
-| Hold at FF | met | -4.3 ps after the clock tree (TNS -5.5 ps); +6.3 ps at global route on the trial netlist | F2, 53963e4; F1 |
+| Hold at FF | met | -6.8 ps at global route, three write-data pins of one SRAM | F2, 53963e4 |
 | Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of 53963e4 |
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of 53963e4 |
 | Idle-port latency | 11 cycles at most | 8 cycles | CI run of 53963e4 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; about 75,000 after hold repair | F2, 53963e4 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; 71,835 after the clock tree and hold repair (77,908 before the chains were stitched by leaf) | F3, 9f931c9; F2 |
 | Vt mix | SLVT at most 35% of cells | 5.9% after placement | F2, 53963e4 |
 | Outline | 1.2:1, set at RTL freeze from 56% | 266.06 x 221.94 um core at 55.9% (before freeze) | F2, 53963e4 |
 | Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F1 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, stitched | F2, 53963e4 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F3, 9f931c9 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of 53963e4 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage`, d2733ed |
 | Static IR drop | 3% per rail | bump sources given, not run | open |
@@ -121,14 +121,15 @@ exist so far they gave the following results.
 | Check | Input | Result |
 |---|---|---|
 | Four-state reset (Icarus) | synthesized netlist of 9be9ec2 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
-| Scan shift | netlist and chains of the trial netlist's placement | pass: 8 chains, 9,160 flops, exact length and inversion |
+| Scan shift | netlist written from F3's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion (7 min) |
 | Vt mix | placed database of F2 | 5.9% SLVT (3,755 of 63,323 cells) |
 | Utilization | placed database of F2 | 58.0% (cells and macros over the core, 55.9% at the floorplan) |
 | Skew and insertion delay | a trial tree on the trial netlist | reported; the specification sets no limit yet |
 
 Each check fails on its bad input in `make checks-faults` (CI run of
 53963e4). The scan shift simulation has not run on a routed netlist, and the
-skew check has no limit to judge against.
+skew check has not run on the flow's own trees and has no limit to judge
+against.
 
 ## Open items
 
@@ -137,14 +138,14 @@ could list misses. The following are open.
 
 - Detailed routing of the trial netlist left 24,485 violations after its
   first pass, mostly end-of-line and short violations on M2 and M3 in the
-  densest bins (run F1). The hold buffers on scan hops are now removed by
-  restitching the chains by clock leaf; cell padding and a higher global
-  route adjustment on M2 and M3 are the next changes.
+  densest bins (run F1). Restitching the chains by clock leaf has since
+  halved the hold buffers (F3); cell padding and a higher global route
+  adjustment on M2 and M3 are the next changes.
 - The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
   whole `signoff run` in both modes at every corner have not run.
   `make signoff` has not yet run from a clean checkout to its end.
 - RTL freeze and the outline's die area are not declared.
-- The block has about 75,000 cells after hold repair, against the
+- The block has 71,835 cells after hold repair (F3), against the
   requirements' figure of about 50,000. The locked limits set
   `cells = 100000`, and that figure is kept unchanged as the specification's.
 - Two mutants survive the bench, both in the scheduler's front buffer: the
