@@ -92,16 +92,30 @@ Run    WNS (ps)  Hold FF   Hold bufs  Hold endpoints  Cells
 =====  ========  ========  =========  ==============  ========
 F2     +3.1      -4.3      11,016     6,089           77,908
 F3     -22.2     -1.9      5,987      2,665           71,835
+F4     +9.4      -3.1      5,974      2,681           72,893
 =====  ========  ========  =========  ==============  ========
 
 F3's only setup miss was ``scan_en`` to a clock gate's SE pin, as in
 Section 2. The removal of buffers left without loads in that version also
 took 1,051 of the tree's 1,091 dummy loads (``clkload``), which drive nothing
 by design, so F3's tree is not the one that the builder balanced. The stage
-now keeps every cell on a clock net, and F4 is the same run with that fix.
+now keeps every cell on a clock net, and F4 is the same run with that fix
+(commit f17cf04). F4's tree holds all 1,091 dummy loads, and the cleanup
+removed 38 buffers.
+
+The own skew check on F4's database, with placement parasitics, gave the
+following arrivals at SS (ps)::
+
+   core_clk  registers  11160  527.7  655.3  skew 127.6  mean 603.3
+   core_clk  srams         23  457.1  601.7  skew 144.6  mean 527.2  offset -76.1
+   ring_clk  registers    206   99.5  104.3  skew   4.8
+
+At FF the SRAM mean is 2.1 ps behind the register mean, which leaves the
+SRAM inputs' 50 ps of hold to the data paths. F4's hold misses (-3.1 ps)
+are at such inputs.
 
 5 Not checked
 =============
 
 Detailed routing, extraction, IR drop and every check of a whole sign-off
-run are not run on F2 or F3.
+run are not run on F2, F3 or F4.

@@ -28,6 +28,7 @@ N2     bc49ad4   192         placement     +22.2     0         +4.0     \-      
 F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0         24,485 70,772    262.28x218.70   f1_trial_route.rst
 F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-     78,651    266.06x221.94   f2_final_rtl.rst
 F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-     71,835    266.06x221.94   f2_final_rtl.rst
+F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-     72,893    266.06x221.94   f2_final_rtl.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to

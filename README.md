@@ -46,7 +46,7 @@ The following table gives the targets against the measured results.
 | Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of 53963e4 |
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of 53963e4 |
 | Idle-port latency | 11 cycles at most | 8 cycles | CI run of 53963e4 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; 71,835 after the clock tree and hold repair (77,908 before the chains were stitched by leaf) | F3, 9f931c9; F2 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; 72,893 after the clock tree and hold repair (77,908 before the chains were stitched by leaf) | F4, f17cf04; F2 |
 | Vt mix | SLVT at most 35% of cells | 5.9% after placement | F2, 53963e4 |
 | Outline | 1.2:1, set at RTL freeze from 56% | 266.06 x 221.94 um core at 55.9% (before freeze) | F2, 53963e4 |
 | Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F1 |
@@ -124,12 +124,11 @@ exist so far they gave the following results.
 | Scan shift | netlist written from F3's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion (7 min) |
 | Vt mix | placed database of F2 | 5.9% SLVT (3,755 of 63,323 cells) |
 | Utilization | placed database of F2 | 58.0% (cells and macros over the core, 55.9% at the floorplan) |
-| Skew and insertion delay | a trial tree on the trial netlist | reported; the specification sets no limit yet |
+| Skew and insertion delay | F4's clock-tree database, placement parasitics | core registers 528 to 655 ps at SS (skew 128 ps), SRAMs 76 ps ahead of the register mean at SS and 2 ps behind at FF, ring registers 5 ps of skew; no limit is set yet |
 
 Each check fails on its bad input in `make checks-faults` (CI run of
 53963e4). The scan shift simulation has not run on a routed netlist, and the
-skew check has not run on the flow's own trees and has no limit to judge
-against.
+skew check has no limit to judge against.
 
 ## Open items
 
@@ -139,13 +138,13 @@ could list misses. The following are open.
 - Detailed routing of the trial netlist left 24,485 violations after its
   first pass, mostly end-of-line and short violations on M2 and M3 in the
   densest bins (run F1). Restitching the chains by clock leaf has since
-  halved the hold buffers (F3); cell padding and a higher global route
-  adjustment on M2 and M3 are the next changes.
+  halved the hold buffers (F4: 5,974 against 11,016 in F2); cell padding and
+  a higher global route adjustment on M2 and M3 are the next changes.
 - The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
   whole `signoff run` in both modes at every corner have not run.
   `make signoff` has not yet run from a clean checkout to its end.
 - RTL freeze and the outline's die area are not declared.
-- The block has 71,835 cells after hold repair (F3), against the
+- The block has 72,893 cells after hold repair (F4), against the
   requirements' figure of about 50,000. The locked limits set
   `cells = 100000`, and that figure is kept unchanged as the specification's.
 - Two mutants survive the bench, both in the scheduler's front buffer: the
