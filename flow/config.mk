@@ -87,6 +87,11 @@ POWER_LAYERS          := M8 M9
 # ----------------------------------------------------------------------------
 PLACE_DENSITY    := 0.60
 
+# Every legalization keeps one free site on each side of a cell, so that the
+# router reaches M1 pins without end-of-line and short conflicts on M2, which
+# were most of the first detailed route's violations (run F1)
+CELL_PAD_SITES   := 1
+
 # Setup is repaired 20 ps past zero, since legalization after repair took
 # back about 13 ps
 SETUP_MARGIN_PS  := 20
@@ -114,6 +119,9 @@ HOLD_MARGIN_PS   := 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Capacity kept back from the global router: more on M2 and M3, where pin
+# access and local wiring crowd the detailed router (run F1), less above
+ROUTE_ADJUSTMENT_LOW  := 0.45
 ROUTE_ADJUSTMENT      := 0.25
 ROUTE_SETUP_MARGIN_PS := 10
 ROUTE_ITERATIONS      := 64

@@ -31,10 +31,10 @@ export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BUF_CHANNEL TABLE_CH
 export INGRESS_STRIP EGRESS_CORNER EGRESS_KEEPOUT PIN_LAYER_SIDE PIN_LAYER_EDGE TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POWER_LAYERS
 export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
-export PLACE_DENSITY SETUP_MARGIN_PS
+export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOW ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -59,7 +59,7 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth floorplan scan pdn place cts route final gds floorplan-check signoff flow-clean
+.PHONY: FLOW_FORCE synth floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -68,7 +68,7 @@ SYNTH_SETTINGS := DESIGN_NAME VT_FLAVORS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIV
                   ABC_LOAD_FF FLOP_LIB LIB_SS MACRO_LIBS RTL_FILES
 KIT_SETTINGS   := DESIGN_NAME LAYOUT_DONT_USE LIB_SS MACRO_LIBS TECH_LEF CELL_LEFS \
                   MACRO_LEFS MACRO_MASTERS SDC_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                  MIN_CLK_ROUTING_LAYER
+                  MIN_CLK_ROUTING_LAYER CELL_PAD_SITES
 
 # ----------------------------------------------------------------------------
 # 1 Synthesis
@@ -115,6 +115,13 @@ $(FLOW_OUT)/3_pdn.hash: $(FLOW_OUT)/2_scan.odb FLOW_FORCE
 
 $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_pdn.hash
 	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Bump feed points on the top straps, the power sources of sign-off. The
+# copy in signoff/ must equal this one.
+power-sources: $(FLOW_OUT)/power_sources.toml
+
+$(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/3_pdn.odb flow/power_sources.tcl
+	$(call run_stage,3_power_sources,$(OPENROAD) flow/power_sources.tcl)
 
 # ----------------------------------------------------------------------------
 # 4 Placement
@@ -178,7 +185,7 @@ route: $(FLOW_OUT)/6_route.odb
 
 $(FLOW_OUT)/6_1_groute.hash: $(FLOW_OUT)/5_cts.odb FLOW_FORCE
 	$(call stage_hash,$< flow/global_route.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS)
+	  $(KIT_SETTINGS) LIB_FF ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOW ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS)
 
 $(FLOW_OUT)/6_1_groute.odb: $(FLOW_OUT)/6_1_groute.hash
 	$(call run_stage,6_1_groute,$(OPENROAD) flow/global_route.tcl)
@@ -241,7 +248,7 @@ floorplan-check:
 # file names follow FLOW_OUT. It takes hours and runs outside CI.
 SIGNOFF_OUT ?= build/signoff/$(FLOW_VARIANT)
 
-signoff: $(FLOW_OUT)/6_final.gds
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml
 	signoff run signoff/khadi_qm.toml -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
 	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
 

@@ -7,6 +7,7 @@ open_stage 5_cts.odb {ss ff}
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M3 $::env(ROUTE_ADJUSTMENT_LOW)
 
 # ----------------------------------------------------------------------------
 # First route

@@ -71,6 +71,8 @@ proc open_stage {database {corners {}}} {
   read_constraints
   set_flow_layers
   set_dont_use $::env(LAYOUT_DONT_USE)
+  # Legalization keeps free sites beside each cell for pin access
+  set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
 }
 
 # A stage's database appears only once it is complete
