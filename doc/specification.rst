@@ -750,7 +750,10 @@ to touch 300 to 600 cells.
 
 The power grid is a mesh on M8 and M9 of 1.6 um straps at a pitch of
 21.6 um, whose M9 straps are the block's supply pins, fed at the chip's bump
-positions. The cell rails run on M1 and M2, and narrow M5 straps (0.12 um at
+positions. The bumps stand in a staggered array with a bump of each rail
+every 43.2 um both ways, on every other M9 strap of its own net, and with the
+VDD and VSS rows 21.6 um apart. Each bump feeds its strap through a 16 um
+pad. The cell rails run on M1 and M2, and narrow M5 straps (0.12 um at
 5.4 um) pass over the rows and the macros. M5 reaches M8 through stacked vias,
 so M6 and M7 stay free for signals, and the M4 supply stripes of every SRAM
 join the M5 straps above them. Signals route on M1 to M7. Static IR drop must
@@ -770,6 +773,9 @@ activity of the sustained workload.
 
 14 Timing plan
 ==============
+
+14.1 Paths
+----------
 
 Placed timing at SS with scan flops, clock gates, 5% OCV and 30 ps setup
 uncertainty must come within about 5% of the period (55 ps) before routing
@@ -808,6 +814,27 @@ setup of 50 ps bounds only a wire, and at FF each such input needs about
 30 ps of hold padding (estimate). Every timing exception has a written reason
 in the SDC, and a multicycle or false path inside one clock has a proof or a
 testbench assertion.
+
+14.2 Clock trees
+----------------
+
+The core tree and the ring tree are built from their clock pins with
+``BUFx12`` buffers on M5. The SRAM clock pins hang on buffers of their own,
+60 ps ahead of the registers' mean insertion delay at SS, because every SRAM
+input has 50 ps of hold and comes straight from a flop. An SRAM clocked after
+the registers would need the whole 50 ps as hold padding on each of its
+inputs, and one clocked more than 100 ps ahead would take that time from the
+paths into the macros. Register skew is held to about 13% of the period,
+since a wider spread shows gated branches left unbalanced and costs hold
+buffers. The limits are given in the following table, and hold in both
+modes.
+
+=========================================  ==========================================
+Figure                                     Limit
+=========================================  ==========================================
+Register skew, each clock                  150 ps at most, at SS and FF
+SRAM mean less register mean, core clock   0 to -100 ps at SS, 0 ps at most at FF
+=========================================  ==========================================
 
 15 Scan plan
 ============

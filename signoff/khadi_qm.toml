@@ -1,7 +1,7 @@
 # ============================================================================
 # khadi_qm.toml : sign-off configuration of the base revision
 # ============================================================================
-include = "signoff/khadi_qm.limits.toml"
+include = ["signoff/khadi_qm.limits.toml", "signoff/khadi_qm.power.toml"]
 design = "design.json"
 
 # A variant's flow output, for example -D variant=dev -D flow=build/flowdev
@@ -72,77 +72,11 @@ reason = "response fields are held while the acknowledge line is high and taken 
 # ----------------------------------------------------------------------------
 # Power sources
 # ----------------------------------------------------------------------------
-# Flip-chip bumps over the block in a staggered array: rows 21.6 um apart
-# that alternate VDD and VSS, bumps 43.2 um apart in a row, every other row
-# offset by 21.6 um. Neighbouring bumps are 30.5 um apart and each rail has
-# a bump every 43.2 um both ways, which is twice the M8 and M9 strap pitch,
-# so every bump sits over an M9 strap of its own net. A bump is fed through
-# a 16 um pad, taken as three points along its strap, 6 um apart.
-[power]
-sources.VDD = [
-  ["M9", 7.360, 6.900], ["M9", 7.360, 12.900], ["M9", 7.360, 18.900],
-  ["M9", 50.560, 6.900], ["M9", 50.560, 12.900], ["M9", 50.560, 18.900],
-  ["M9", 93.760, 6.900], ["M9", 93.760, 12.900], ["M9", 93.760, 18.900],
-  ["M9", 136.960, 6.900], ["M9", 136.960, 12.900], ["M9", 136.960, 18.900],
-  ["M9", 180.160, 6.900], ["M9", 180.160, 12.900], ["M9", 180.160, 18.900],
-  ["M9", 223.360, 6.900], ["M9", 223.360, 12.900], ["M9", 223.360, 18.900],
-  ["M9", 7.360, 50.100], ["M9", 7.360, 56.100], ["M9", 7.360, 62.100],
-  ["M9", 50.560, 50.100], ["M9", 50.560, 56.100], ["M9", 50.560, 62.100],
-  ["M9", 93.760, 50.100], ["M9", 93.760, 56.100], ["M9", 93.760, 62.100],
-  ["M9", 136.960, 50.100], ["M9", 136.960, 56.100], ["M9", 136.960, 62.100],
-  ["M9", 180.160, 50.100], ["M9", 180.160, 56.100], ["M9", 180.160, 62.100],
-  ["M9", 223.360, 50.100], ["M9", 223.360, 56.100], ["M9", 223.360, 62.100],
-  ["M9", 7.360, 93.300], ["M9", 7.360, 99.300], ["M9", 7.360, 105.300],
-  ["M9", 50.560, 93.300], ["M9", 50.560, 99.300], ["M9", 50.560, 105.300],
-  ["M9", 93.760, 93.300], ["M9", 93.760, 99.300], ["M9", 93.760, 105.300],
-  ["M9", 136.960, 93.300], ["M9", 136.960, 99.300], ["M9", 136.960, 105.300],
-  ["M9", 180.160, 93.300], ["M9", 180.160, 99.300], ["M9", 180.160, 105.300],
-  ["M9", 223.360, 93.300], ["M9", 223.360, 99.300], ["M9", 223.360, 105.300],
-  ["M9", 7.360, 136.500], ["M9", 7.360, 142.500], ["M9", 7.360, 148.500],
-  ["M9", 50.560, 136.500], ["M9", 50.560, 142.500], ["M9", 50.560, 148.500],
-  ["M9", 93.760, 136.500], ["M9", 93.760, 142.500], ["M9", 93.760, 148.500],
-  ["M9", 136.960, 136.500], ["M9", 136.960, 142.500], ["M9", 136.960, 148.500],
-  ["M9", 180.160, 136.500], ["M9", 180.160, 142.500], ["M9", 180.160, 148.500],
-  ["M9", 223.360, 136.500], ["M9", 223.360, 142.500], ["M9", 223.360, 148.500],
-  ["M9", 7.360, 179.700], ["M9", 7.360, 185.700], ["M9", 7.360, 191.700],
-  ["M9", 50.560, 179.700], ["M9", 50.560, 185.700], ["M9", 50.560, 191.700],
-  ["M9", 93.760, 179.700], ["M9", 93.760, 185.700], ["M9", 93.760, 191.700],
-  ["M9", 136.960, 179.700], ["M9", 136.960, 185.700], ["M9", 136.960, 191.700],
-  ["M9", 180.160, 179.700], ["M9", 180.160, 185.700], ["M9", 180.160, 191.700],
-  ["M9", 223.360, 179.700], ["M9", 223.360, 185.700], ["M9", 223.360, 191.700],
-]
-sources.VSS = [
-  ["M9", 25.760, 28.500], ["M9", 25.760, 34.500], ["M9", 25.760, 40.500],
-  ["M9", 68.960, 28.500], ["M9", 68.960, 34.500], ["M9", 68.960, 40.500],
-  ["M9", 112.160, 28.500], ["M9", 112.160, 34.500], ["M9", 112.160, 40.500],
-  ["M9", 155.360, 28.500], ["M9", 155.360, 34.500], ["M9", 155.360, 40.500],
-  ["M9", 198.560, 28.500], ["M9", 198.560, 34.500], ["M9", 198.560, 40.500],
-  ["M9", 241.760, 28.500], ["M9", 241.760, 34.500], ["M9", 241.760, 40.500],
-  ["M9", 25.760, 71.700], ["M9", 25.760, 77.700], ["M9", 25.760, 83.700],
-  ["M9", 68.960, 71.700], ["M9", 68.960, 77.700], ["M9", 68.960, 83.700],
-  ["M9", 112.160, 71.700], ["M9", 112.160, 77.700], ["M9", 112.160, 83.700],
-  ["M9", 155.360, 71.700], ["M9", 155.360, 77.700], ["M9", 155.360, 83.700],
-  ["M9", 198.560, 71.700], ["M9", 198.560, 77.700], ["M9", 198.560, 83.700],
-  ["M9", 241.760, 71.700], ["M9", 241.760, 77.700], ["M9", 241.760, 83.700],
-  ["M9", 25.760, 114.900], ["M9", 25.760, 120.900], ["M9", 25.760, 126.900],
-  ["M9", 68.960, 114.900], ["M9", 68.960, 120.900], ["M9", 68.960, 126.900],
-  ["M9", 112.160, 114.900], ["M9", 112.160, 120.900], ["M9", 112.160, 126.900],
-  ["M9", 155.360, 114.900], ["M9", 155.360, 120.900], ["M9", 155.360, 126.900],
-  ["M9", 198.560, 114.900], ["M9", 198.560, 120.900], ["M9", 198.560, 126.900],
-  ["M9", 241.760, 114.900], ["M9", 241.760, 120.900], ["M9", 241.760, 126.900],
-  ["M9", 25.760, 158.100], ["M9", 25.760, 164.100], ["M9", 25.760, 170.100],
-  ["M9", 68.960, 158.100], ["M9", 68.960, 164.100], ["M9", 68.960, 170.100],
-  ["M9", 112.160, 158.100], ["M9", 112.160, 164.100], ["M9", 112.160, 170.100],
-  ["M9", 155.360, 158.100], ["M9", 155.360, 164.100], ["M9", 155.360, 170.100],
-  ["M9", 198.560, 158.100], ["M9", 198.560, 164.100], ["M9", 198.560, 170.100],
-  ["M9", 241.760, 158.100], ["M9", 241.760, 164.100], ["M9", 241.760, 170.100],
-  ["M9", 25.760, 201.300], ["M9", 25.760, 207.300], ["M9", 25.760, 213.300],
-  ["M9", 68.960, 201.300], ["M9", 68.960, 207.300], ["M9", 68.960, 213.300],
-  ["M9", 112.160, 201.300], ["M9", 112.160, 207.300], ["M9", 112.160, 213.300],
-  ["M9", 155.360, 201.300], ["M9", 155.360, 207.300], ["M9", 155.360, 213.300],
-  ["M9", 198.560, 201.300], ["M9", 198.560, 207.300], ["M9", 198.560, 213.300],
-  ["M9", 241.760, 201.300], ["M9", 241.760, 207.300], ["M9", 241.760, 213.300],
-]
+# The bump feed points on the M9 straps are generated from the power grid by
+# flow/power_sources.tcl, and the committed copy must equal the one built.
+[[rebuilt]]
+committed = "signoff/khadi_qm.power.toml"
+built     = "$flow/$variant/power_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Macros
