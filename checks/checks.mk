@@ -30,6 +30,10 @@ SKEW_SPEF       ?= $(patsubst %.odb,%.spef,$(filter %.odb,$(SKEW_DB)))
 SKEW_MODES      ?= func constraints/khadi_qm_func.sdc scan constraints/khadi_qm_scan.sdc
 SKEW_TIMEOUT    ?= 1800
 
+# Clock tree limits of the specification, Section 14.2
+SKEW_MAX_PS         ?= 150
+SRAM_ADVANCE_MAX_PS ?= 100
+
 CHECKS := scan reset vt utilization skew
 
 .PHONY: checks checks-faults $(CHECKS:%=check-%)
@@ -63,6 +67,7 @@ check-utilization:
 check-skew:
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) SKEW_MODES="$(SKEW_MODES)" \
 	SKEW_TIMEOUT=$(SKEW_TIMEOUT) SKEW_WORK=$(CHECKS_OUT)/skew \
+	SKEW_MAX_PS=$(SKEW_MAX_PS) SRAM_ADVANCE_MAX_PS=$(SRAM_ADVANCE_MAX_PS) \
 	  timeout $$(( $(SKEW_TIMEOUT) + 60 )) $(OPENROAD) checks/clock_skew.tcl
 
 # ----------------------------------------------------------------------------
@@ -86,7 +91,7 @@ define expect_failure
 endef
 
 FAULTS := fault-scan-order fault-scan-cut fault-reset-gate fault-vt-slvt fault-utilization-rows \
-          fault-skew-clock
+          fault-skew-clock fault-skew-late
 
 .PHONY: $(FAULTS) fault-scan-good
 
@@ -138,3 +143,10 @@ fault-skew-clock:
 	$(call expect_failure,skew_clock,clock core_clk is not defined,check-skew \
 	  SKEW_DB=$(CASES)/checks_scan_netlist.v SKEW_MODES="func $(CASES)/checks_skew_ring_only.sdc" \
 	  CHECKS_OUT=$(FAULTS_OUT)/skew_clock)
+
+fault-skew-late:
+	@mkdir -p $(FAULTS_OUT)
+	@sed -f $(CASES)/checks_skew_late_flop.sed $(CASES)/checks_scan_netlist.v > $(FAULTS_OUT)/skew_late.v
+	$(call expect_failure,skew_late,core_clk register skew .* is above,check-skew \
+	  SKEW_DB=$(FAULTS_OUT)/skew_late.v SKEW_MODES="func $(CASES)/checks_skew_clocks.sdc" \
+	  CHECKS_OUT=$(FAULTS_OUT)/skew_late)

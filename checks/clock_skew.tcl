@@ -127,8 +127,10 @@ if {[info exists ::env(SKEW_MODE)]} {
 # ============================================================================
 # Every mode and corner, side by side
 # ============================================================================
-set work    $::env(SKEW_WORK)
-set timeout $::env(SKEW_TIMEOUT)
+set work        $::env(SKEW_WORK)
+set timeout     $::env(SKEW_TIMEOUT)
+set skew_max    $::env(SKEW_MAX_PS)
+set advance_max $::env(SRAM_ADVANCE_MAX_PS)
 file mkdir $work
 if {![file isfile $::env(SKEW_DB)]} {
   fail_check "$::env(SKEW_DB) is missing"
@@ -177,8 +179,16 @@ foreach run $runs {
         }
         set skew [format %.1f [expr {$maximum - $minimum}]]
         dict set means $clock $group $mean
+        if {$group eq "registers" && $skew > $skew_max} {
+          lappend failures "$mode $corner: $clock register skew $skew ps is above $skew_max ps"
+        }
         if {$group eq "srams" && [dict exists $means $clock registers]} {
           set offset [format %+.1f [expr {$mean - [dict get $means $clock registers]}]]
+          if {$offset > 0} {
+            lappend failures "$mode $corner: $clock SRAMs are clocked $offset ps after the register mean"
+          } elseif {$corner eq "ss" && -$offset > $advance_max} {
+            lappend failures "$mode $corner: $clock SRAMs are clocked [expr {-$offset}] ps ahead of the register mean, above $advance_max ps"
+          }
         }
       } elseif {$group eq "registers"} {
         lappend failures "$mode $corner: $clock reaches no registers"
@@ -200,7 +210,7 @@ foreach run $runs {
 puts "clock arrival of $::env(SKEW_DB)"
 print_table $rows
 puts "note  late rising arrival at each clock pin, parasitics from [join [dict keys $sources] {, }]"
-puts "note  offset is the SRAM mean less the register mean, and the specification states no limit"
+puts "note  offset is the SRAM mean less the register mean; limits: register skew $skew_max ps, SRAMs ahead by 0 to $advance_max ps at SS and not behind at FF"
 foreach failure $failures {
   puts "FAIL  $failure"
 }
