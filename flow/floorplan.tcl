@@ -20,14 +20,18 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized cell area and the macro area, and
-# both dimensions are rounded up to whole sites and rows
+# The core is sized from the synthesized cell area with scan and the macro
+# area, and both dimensions are rounded up to whole sites and rows. Each
+# plain flop counts as the scan twin that replaces it after the floorplan.
 set site_width 0.054
 set row_height 0.270
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavor]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavor]
+  }
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
