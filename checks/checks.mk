@@ -19,7 +19,7 @@ export PLATFORM_DIR SLVT_MAX_PCT MACRO_MASTERS LIB_SS MACRO_LIBS TECH_LEF CELL_L
 # Inputs
 # ----------------------------------------------------------------------------
 SCAN_NETLIST      ?= $(FLOW_OUT)/6_final.v
-SCAN_CHAINS       ?= $(FLOW_OUT)/scan_chains.json
+SCAN_CHAIN_FILE   ?= $(FLOW_OUT)/scan_chains.json
 RESET_NETLIST     ?= $(FLOW_OUT)/1_synth.v
 VT_INPUT          ?= $(FLOW_OUT)/6_final.odb
 UTILIZATION_INPUT ?= $(FLOW_OUT)/6_final.odb
@@ -34,7 +34,7 @@ SKEW_TIMEOUT    ?= 1800
 SKEW_MAX_PS         ?= 150
 SRAM_ADVANCE_MAX_PS ?= 100
 
-CHECKS := scan reset vt utilization skew
+CHECKS := scan scan-reset reset vt utilization skew
 
 .PHONY: checks checks-faults $(CHECKS:%=check-%)
 
@@ -51,8 +51,12 @@ checks:
 	echo "checks passed"
 
 check-scan:
-	$(PYTHON) -B checks/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	$(PYTHON) -B checks/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
 	  --work $(CHECKS_OUT)/scan --timeout $(SIM_TIMEOUT)
+
+check-scan-reset:
+	$(PYTHON) -B checks/scan_reset.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --work $(CHECKS_OUT)/scan_reset --timeout $(SIM_TIMEOUT)
 
 check-reset:
 	$(PYTHON) -B checks/reset_x.py --netlist $(RESET_NETLIST) --work $(CHECKS_OUT)/reset \
@@ -90,14 +94,14 @@ define expect_failure
 	fi
 endef
 
-FAULTS := fault-scan-order fault-scan-cut fault-reset-gate fault-vt-slvt fault-utilization-rows \
-          fault-skew-clock fault-skew-late
+FAULTS := fault-scan-order fault-scan-cut fault-scan-reset fault-reset-gate fault-vt-slvt \
+          fault-utilization-rows fault-skew-clock fault-skew-late
 
-.PHONY: $(FAULTS) fault-scan-good
+.PHONY: $(FAULTS) fault-scan-good fault-scan-reset-good
 
 checks-faults:
 	@failed=""; \
-	for fault in fault-scan-good $(FAULTS); do \
+	for fault in fault-scan-good fault-scan-reset-good $(FAULTS); do \
 	  $(MAKE) -f checks/checks.mk --no-print-directory $$fault || failed="$$failed $$fault"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "faults not shown:$$failed"; exit 1; fi; \
@@ -106,7 +110,7 @@ checks-faults:
 fault-scan-good:
 	@mkdir -p $(FAULTS_OUT)
 	@if $(MAKE) -f checks/checks.mk --no-print-directory check-scan SCAN_NETLIST=$(CASES)/checks_scan_netlist.v \
-	    SCAN_CHAINS=$(CASES)/checks_scan_chains.json CHECKS_OUT=$(FAULTS_OUT)/scan_good \
+	    SCAN_CHAIN_FILE=$(CASES)/checks_scan_chains.json CHECKS_OUT=$(FAULTS_OUT)/scan_good \
 	    > $(FAULTS_OUT)/scan_good.log 2>&1; then \
 	  echo "ok    scan case netlist passes with its own chain file"; \
 	else \
@@ -115,15 +119,33 @@ fault-scan-good:
 
 fault-scan-order:
 	$(call expect_failure,scan_order,is listed at position,check-scan \
-	  SCAN_NETLIST=$(CASES)/checks_scan_netlist.v SCAN_CHAINS=$(CASES)/checks_scan_swapped.json \
+	  SCAN_NETLIST=$(CASES)/checks_scan_netlist.v SCAN_CHAIN_FILE=$(CASES)/checks_scan_swapped.json \
 	  CHECKS_OUT=$(FAULTS_OUT)/scan_order)
 
 fault-scan-cut:
 	@mkdir -p $(FAULTS_OUT)
 	@sed -f $(CASES)/checks_scan_cut.sed $(CASES)/checks_scan_netlist.v > $(FAULTS_OUT)/scan_cut.v
 	$(call expect_failure,scan_cut,does not repeat scan_in,check-scan \
-	  SCAN_NETLIST=$(FAULTS_OUT)/scan_cut.v SCAN_CHAINS=$(CASES)/checks_scan_chains.json \
+	  SCAN_NETLIST=$(FAULTS_OUT)/scan_cut.v SCAN_CHAIN_FILE=$(CASES)/checks_scan_chains.json \
 	  CHECKS_OUT=$(FAULTS_OUT)/scan_cut)
+
+fault-scan-reset-good:
+	@mkdir -p $(FAULTS_OUT)
+	@if $(MAKE) -f checks/checks.mk --no-print-directory check-scan-reset SCAN_NETLIST=$(CASES)/checks_scan_netlist.v \
+	    SCAN_CHAIN_FILE=$(CASES)/checks_scan_chains.json CHECKS_OUT=$(FAULTS_OUT)/scan_reset_good \
+	    > $(FAULTS_OUT)/scan_reset_good.log 2>&1; then \
+	  echo "ok    scan case netlist clears its shifted pattern in reset"; \
+	else \
+	  echo "FAIL  scan case netlist fails the scan reset check, see $(FAULTS_OUT)/scan_reset_good.log"; exit 1; \
+	fi
+
+fault-scan-reset:
+	@mkdir -p $(FAULTS_OUT)
+	@sed -f $(CASES)/checks_scan_reset_gate.sed $(CASES)/checks_scan_netlist.v > $(FAULTS_OUT)/scan_reset_gate.v
+	@cmp -s $(CASES)/checks_scan_netlist.v $(FAULTS_OUT)/scan_reset_gate.v && { echo "FAIL  the scan reset case changed nothing"; exit 1; } || true
+	$(call expect_failure,scan_reset,keep the scan pattern through reset:.*u_core\.state\[1\]_reg,check-scan-reset \
+	  SCAN_NETLIST=$(FAULTS_OUT)/scan_reset_gate.v SCAN_CHAIN_FILE=$(CASES)/checks_scan_chains.json \
+	  CHECKS_OUT=$(FAULTS_OUT)/scan_reset_gate)
 
 fault-reset-gate:
 	@mkdir -p $(FAULTS_OUT)

@@ -2,26 +2,14 @@
 # ============================================================================
 # reset_x.py : four-state reset simulation of the netlist
 # ============================================================================
-import argparse
 import os
 import re
 
-from netlist import CheckError, Netlist, check_icarus, finish, prepare_models, reference, run
+from netlist import (CLOCK_PORTS, CONTROL_OUTPUTS, RESET_PORTS, CheckError, Netlist, bench_end,
+                     compile_bench, declarations, finish, functional_clocks, idle_inputs, instance,
+                     parse_arguments, read_simulation, reference, require_ports, reset_sweep, run)
 
-CORE_HALF_PS = 555.5
-RING_HALF_PS = 2000
-RING_PHASE_PS = 700
-RESET_PS = 20000
-READY_LIMIT = 400
-SETTLE_CYCLES = 8
-CONTROL_OUTPUTS = ["in_ready", "out_valid", "out_first", "out_last", "out_bytes", "out_beat",
-                   "ring_out_valid", "scan_out"]
-
-parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", required=True)
-parser.add_argument("--work", required=True)
-parser.add_argument("--timeout", type=int, default=900)
-arguments = parser.parse_args()
+arguments = parse_arguments(900)
 
 
 def register_of(flop):
@@ -32,123 +20,64 @@ rows = []
 failures = []
 try:
     design = Netlist(arguments.netlist)
-    missing = [port for port in CONTROL_OUTPUTS + ["clk", "ring_clk", "rst_n", "ring_rst_n"]
-               if port not in design.ports]
-    if missing:
-        raise CheckError(f"{arguments.netlist} has no port {', '.join(missing)}")
+    require_ports(design, CONTROL_OUTPUTS + list(CLOCK_PORTS + RESET_PORTS))
 
-    flops = sorted(design.masters(r"(DFF|SDF)"))
-    if not flops:
-        raise CheckError(f"{arguments.netlist} holds no flops")
-    gated = [flop for flop in flops if design.clock_gate_of(flop)]
-    ungated = sorted(set(flops) - set(gated))
-
-    # Every clock gate must lead to flops, or a gated flop was missed
+    gated, ungated = design.flops_by_gate()
     gates = design.masters(r"ICG")
-    idle_gates = set(gates) - {design.clock_gate_of(flop) for flop in gated}
-    if idle_gates:
-        raise CheckError(f"no flop is traced to clock gate {sorted(idle_gates)[0]}"
-                         f" and {len(idle_gates) - 1} more")
 
     # ------------------------------------------------------------------------
     # Testbench
     # ------------------------------------------------------------------------
-    lines = ["`timescale 1ps/100fs", "module reset_tb;"]
-    for name in design.port_order:
-        direction, width, msb, lsb = design.ports[name]
-        vector = f"[{msb}:{lsb}] " if width > 1 or msb else ""
-        kind = "reg" if direction == "input" else "wire"
-        lines.append(f"  {kind} {vector}{reference(name)};")
+    lines = declarations(design, "reset_tb", "1ps/100fs")
 
     # Inputs idle, egress ready, resets asserted
     lines.append("  initial begin")
-    for name in design.port_order:
-        if design.ports[name][0] == "input":
-            value = 1 if name == "out_ready" else 0
-            lines.append(f"    {reference(name)} = {value};")
+    lines.extend(idle_inputs(design, ["out_ready"]))
     lines.append("  end")
     lines.append("")
-    lines.append(f"  always #{CORE_HALF_PS} clk = ~clk;")
-    lines.append(f"  initial begin #{RING_PHASE_PS}; forever #{RING_HALF_PS} ring_clk = ~ring_clk; end")
+    lines.extend(functional_clocks())
     lines.append("")
-    connections = ", ".join(f".{reference(name)}({reference(name)})" for name in design.port_order)
-    lines.append(f"  khadi_qm dut ({connections});")
+    lines.append(instance(design))
     lines.append("")
 
     # Reset, then wait for the end of the sweep
     lines.append("  integer cycles;")
     lines.append("  integer data_unknown;")
     lines.append("  initial begin")
-    lines.append(f"    #{RESET_PS};")
-    lines.append("    rst_n = 1;")
-    lines.append("    ring_rst_n = 1;")
-    lines.append("    cycles = 0;")
-    lines.append(f"    while (in_ready !== 1'b1 && cycles < {READY_LIMIT}) begin")
-    lines.append("      @(posedge clk);")
-    lines.append("      cycles = cycles + 1;")
-    lines.append("    end")
-    lines.append("    $display(\"READY %0d %b\", cycles, in_ready);")
-    lines.append(f"    repeat ({SETTLE_CYCLES}) @(posedge clk);")
-    lines.append("    @(negedge clk);")
-    lines.append("")
+    lines.extend(reset_sweep(design))
 
-    # Outputs and flops
-    for name in design.port_order:
-        if design.ports[name][0] == "output":
-            lines.append(f"    $display(\"PORT {name} %b\", {reference(name)});")
+    # Flops
     for index, flop in enumerate(gated):
         lines.append(f"    if (^dut.{reference(flop)}.QN === 1'bx) $display(\"GATED %0d\", {index});")
     lines.append("    data_unknown = 0;")
     for flop in ungated:
         lines.append(f"    if (^dut.{reference(flop)}.QN === 1'bx) data_unknown = data_unknown + 1;")
     lines.append("    $display(\"DATA %0d\", data_unknown);")
-    lines.append("    $display(\"END\");")
-    lines.append("    $finish(0);")
-    lines.append("  end")
-    lines.append("endmodule")
-
-    work = arguments.work
-    files = prepare_models(design, work)
-    bench = os.path.join(work, "reset_tb.v")
-    open(bench, "w").write("\n".join(lines) + "\n")
+    lines.extend(bench_end())
 
     # ------------------------------------------------------------------------
     # Icarus
     # ------------------------------------------------------------------------
-    check_icarus()
-    simulation = os.path.join(work, "reset_tb.vvp")
-    run(["iverilog", "-g2012", "-o", simulation, "-s", "reset_tb", bench] + files,
-        arguments.timeout, os.path.join(work, "iverilog.log"))
+    work = arguments.work
+    simulation = compile_bench(design, lines, "reset_tb", work, arguments.timeout)
     output = run(["vvp", "-n", simulation], arguments.timeout, os.path.join(work, "vvp.log"))
 
     # ------------------------------------------------------------------------
     # Results
     # ------------------------------------------------------------------------
-    ready = None
-    ports = {}
-    gated_unknown = []
-    data_unknown = None
-    macro_warnings = 0
-    ended = False
-    for line in output.splitlines():
-        if match := re.fullmatch(r"READY (\d+) (\S)", line):
-            ready = (int(match.group(1)), match.group(2))
-        elif match := re.fullmatch(r"PORT (\S+) ([01xz]+)", line):
-            ports[match.group(1)] = match.group(2)
-        elif match := re.fullmatch(r"GATED (\d+)", line):
-            gated_unknown.append(gated[int(match.group(1))])
-        elif match := re.fullmatch(r"DATA (\d+)", line):
-            data_unknown = int(match.group(1))
-        elif re.fullmatch(r"warning: ce_in=1, we_in is \S+, addr_in = \S+ in fakeram\w+", line):
-            macro_warnings += 1
-        elif line == "END":
-            ended = True
-        elif line.strip():
-            raise CheckError(f"unparsed simulator line '{line[:80]}'")
-    if not ended or ready is None or data_unknown is None:
+    found, macro_warnings, ended = read_simulation(output, {
+        "ready": r"READY (\d+) (\S)",
+        "port":  r"PORT (\S+) ([01xz]+)",
+        "gated": r"GATED (\d+)",
+        "data":  r"DATA (\d+)",
+    })
+    if not ended or not found["ready"] or not found["data"]:
         raise CheckError("the simulation ended before its checks")
+    cycles, ready_level = int(found["ready"][-1][0]), found["ready"][-1][1]
+    ports = dict(found["port"])
+    gated_unknown = [gated[int(index)] for index, in found["gated"]]
+    data_unknown = int(found["data"][-1][0])
 
-    cycles, ready_level = ready
     if ready_level != "1":
         failures.append(f"in_ready is {ready_level} after {cycles} core cycles, the sweep never ended")
     rows.append(["core ready after reset", f"{cycles} cycles", "", "PASS" if ready_level == "1" else "FAIL"])

@@ -2,24 +2,17 @@
 # ============================================================================
 # scan_shift.py : shift simulation through every scan chain
 # ============================================================================
-import argparse
-import json
 import os
 import random
-import re
 
-from netlist import CheckError, Netlist, check_icarus, finish, plain, prepare_models, reference, run
+from netlist import (CLOCK_PORTS, RESET_PORTS, SHIFT_HALF_PS, CheckError, Netlist, bench_end,
+                     compile_bench, declarations, finish, idle_inputs, instance, parse_arguments,
+                     read_chains, read_simulation, reference, run)
 
-SHIFT_HALF_NS = 5
 SNAPSHOTS = 64
-CLOCKS = {"core_clk": "clk", "ring_clk": "ring_clk"}
+CLOCKS = ("core_clk", "ring_clk")
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", required=True)
-parser.add_argument("--chains", required=True)
-parser.add_argument("--work", required=True)
-parser.add_argument("--timeout", type=int, default=1800)
-arguments = parser.parse_args()
+arguments = parse_arguments(1800, chains=True)
 
 
 def follows(seen, pattern, delay, start):
@@ -46,38 +39,16 @@ try:
     # ------------------------------------------------------------------------
     # Chain file
     # ------------------------------------------------------------------------
-    if not os.path.isfile(arguments.chains):
-        raise CheckError(f"chain file {arguments.chains} is missing")
-    try:
-        chains = json.load(open(arguments.chains))["chains"]
-        fields = ("index", "clock", "scan_in", "scan_out", "length", "inverting_stages", "cells")
-        chains = [{field: chain[field] for field in fields} for chain in chains]
-    except (ValueError, KeyError, TypeError) as error:
-        raise CheckError(f"cannot read {arguments.chains}: {error!r}")
-    if not chains:
-        raise CheckError(f"{arguments.chains} lists no chains")
-    if len({chain["index"] for chain in chains}) != len(chains):
-        raise CheckError(f"{arguments.chains} repeats a chain index")
-
-    scan_flops = set(design.masters(r"SDF"))
-    listed = set()
+    chains = read_chains(arguments.chains, design, ("index", "clock", "scan_in", "scan_out", "length",
+                                                    "inverting_stages", "cells"))
     for chain in chains:
         index = chain["index"]
-        chain["cells"] = [plain(cell) for cell in chain["cells"]]
         if chain["clock"] not in CLOCKS:
             raise CheckError(f"chain {index} has an unknown clock {chain['clock']}")
-        for end in ("scan_in", "scan_out"):
-            port = re.sub(r"\[\d+\]$", "", chain[end])
-            if not re.fullmatch(r"\w+(\[\d+\])?", chain[end]) or port not in design.ports:
-                raise CheckError(f"chain {index}: port {chain[end]} is not in the netlist")
         if chain["length"] != len(chain["cells"]) or chain["length"] < 1:
             raise CheckError(f"chain {index}: length {chain['length']} with {len(chain['cells'])} cells")
-        for cell in chain["cells"]:
-            if cell not in scan_flops:
-                raise CheckError(f"chain {index}: {cell} is not a scan flop of the netlist")
-            if cell in listed:
-                raise CheckError(f"chain {index}: {cell} is listed twice")
-            listed.add(cell)
+    scan_flops = set(design.masters(r"SDF"))
+    listed = {cell for chain in chains for cell in chain["cells"]}
     if "scan_en" not in design.ports:
         raise CheckError("the netlist has no scan_en port")
 
@@ -96,20 +67,10 @@ try:
     # ------------------------------------------------------------------------
     # Testbench
     # ------------------------------------------------------------------------
-    lines = ["`timescale 1ns/1ps", "module scan_tb;"]
-    for name in design.port_order:
-        direction, width, msb, lsb = design.ports[name]
-        vector = f"[{msb}:{lsb}] " if width > 1 or msb else ""
-        kind = "reg" if direction == "input" else "wire"
-        if name not in CLOCKS.values():
-            lines.append(f"  {kind} {vector}{reference(name)};")
+    lines = declarations(design, "scan_tb", "1ns/1ps", CLOCK_PORTS)
     lines.append("  reg shift_clock = 1'b0;")
-    lines.append(f"  always #{SHIFT_HALF_NS} shift_clock = ~shift_clock;")
-    connections = []
-    for name in design.port_order:
-        signal = "shift_clock" if name in CLOCKS.values() else reference(name)
-        connections.append(f".{reference(name)}({signal})")
-    lines.append(f"  khadi_qm dut ({', '.join(connections)});")
+    lines.append(f"  always #{SHIFT_HALF_PS // 1000} shift_clock = ~shift_clock;")
+    lines.append(instance(design, {name: "shift_clock" for name in CLOCK_PORTS}))
     lines.append("")
 
     for chain in chains:
@@ -128,10 +89,7 @@ try:
     # Every input idle but scan enable, resets released
     lines.append("  integer step;")
     lines.append("  initial begin")
-    for name in design.port_order:
-        if design.ports[name][0] == "input" and name not in CLOCKS.values():
-            value = "1" if name in ("scan_en", "rst_n", "ring_rst_n") else "0"
-            lines.append(f"    {reference(name)} = {value};")
+    lines.extend(idle_inputs(design, ("scan_en",) + RESET_PORTS, CLOCK_PORTS))
     for chain in chains:
         lines.append(f"    {chain['scan_in']} = pattern_{chain['index']}[0];")
     lines.append(f"    for (step = 1; step < {steps}; step = step + 1) begin")
@@ -148,45 +106,28 @@ try:
     lines.append("    end")
     for chain in chains:
         lines.append(f"    $display(\"SEEN {chain['index']} %b\", seen_{chain['index']});")
-    lines.append("    $display(\"END\");")
-    lines.append("    $finish(0);")
-    lines.append("  end")
-    lines.append("endmodule")
-
-    work = arguments.work
-    files = prepare_models(design, work)
-    bench = os.path.join(work, "scan_tb.v")
-    open(bench, "w").write("\n".join(lines) + "\n")
+    lines.extend(bench_end())
 
     # ------------------------------------------------------------------------
     # Icarus
     # ------------------------------------------------------------------------
-    check_icarus()
-    simulation = os.path.join(work, "scan_tb.vvp")
-    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_tb", bench] + files,
-        arguments.timeout, os.path.join(work, "iverilog.log"))
+    work = arguments.work
+    simulation = compile_bench(design, lines, "scan_tb", work, arguments.timeout)
     output = run(["vvp", "-n", simulation], arguments.timeout, os.path.join(work, "vvp.log"))
 
     # ------------------------------------------------------------------------
     # Results
     # ------------------------------------------------------------------------
-    seen = {}
-    snapshots = {}
-    macro_warnings = 0
-    ended = False
-    for line in output.splitlines():
-        if match := re.fullmatch(r"SEEN (\d+) ([01xz]+)", line):
-            seen[int(match.group(1))] = match.group(2)[::-1]
-        elif match := re.fullmatch(r"CELLS (\d+) (\d+) ([01xz]+)", line):
-            snapshots.setdefault(int(match.group(1)), []).append((int(match.group(2)), match.group(3)[::-1]))
-        elif re.fullmatch(r"warning: ce_in=1, we_in is \S+, addr_in = \S+ in fakeram\w+", line):
-            macro_warnings += 1
-        elif line == "END":
-            ended = True
-        elif line.strip():
-            raise CheckError(f"unparsed simulator line '{line[:80]}'")
+    found, macro_warnings, ended = read_simulation(output, {
+        "seen":  r"SEEN (\d+) ([01xz]+)",
+        "cells": r"CELLS (\d+) (\d+) ([01xz]+)",
+    })
     if not ended:
         raise CheckError("the simulation ended before its checks")
+    seen = {int(index): bits[::-1] for index, bits in found["seen"]}
+    snapshots = {}
+    for index, step, bits in found["cells"]:
+        snapshots.setdefault(int(index), []).append((int(step), bits[::-1]))
 
     for chain in chains:
         index = chain["index"]

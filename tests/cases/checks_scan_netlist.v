@@ -1,7 +1,8 @@
 // ============================================================================
 // checks_scan_netlist.v : two stitched scan chains for the checks
 // ============================================================================
-module khadi_qm(clk, rst_n, ring_clk, ring_rst_n, scan_en, scan_in, scan_out, in_valid, in_data, in_ready);
+module khadi_qm(clk, rst_n, ring_clk, ring_rst_n, scan_en, scan_in, scan_out, in_valid, in_data, in_ready,
+  out_valid, out_first, out_last, out_bytes, out_beat, ring_out_valid);
   input clk;
   input rst_n;
   input ring_clk;
@@ -12,6 +13,14 @@ module khadi_qm(clk, rst_n, ring_clk, ring_rst_n, scan_en, scan_in, scan_out, in
   input in_valid;
   input [2:0] in_data;
   output in_ready;
+  output out_valid;
+  output out_first;
+  output out_last;
+  output out_bytes;
+  output out_beat;
+  output ring_out_valid;
+  wire core_reset;
+  wire core_gate_enable;
   wire core_gated_clk;
   wire scan_in_buffered;
   wire \u_core.state[0] ;
@@ -22,15 +31,27 @@ module khadi_qm(clk, rst_n, ring_clk, ring_rst_n, scan_en, scan_in, scan_out, in
   wire count_next;
   wire \u_ring.request ;
   wire \u_ring.answer ;
+  wire tie_low;
 
   // Chain 0, core clock, through a clock gate and an inverter
   BUFx2_ASAP7_75t_L scan_in_buffer (
     .A(scan_in[0]),
     .Y(scan_in_buffered)
   );
+
+  // Clock gate opened by reset
+  INVx1_ASAP7_75t_R reset_inverter (
+    .A(rst_n),
+    .Y(core_reset)
+  );
+  OR2x2_ASAP7_75t_R \u_core.u_gate.enable_or  (
+    .A(in_valid),
+    .B(core_reset),
+    .Y(core_gate_enable)
+  );
   ICGx1_ASAP7_75t_L \u_core.u_gate.u_icg  (
     .CLK(clk),
-    .ENA(in_valid),
+    .ENA(core_gate_enable),
     .GCLK(core_gated_clk),
     .SE(scan_en)
   );
@@ -92,5 +113,16 @@ module khadi_qm(clk, rst_n, ring_clk, ring_rst_n, scan_en, scan_in, scan_out, in
     .SI(\u_ring.request )
   );
   assign scan_out[1] = \u_ring.answer ;
+
+  // Status outputs
+  TIELOx1_ASAP7_75t_R output_tie (
+    .L(tie_low)
+  );
   assign in_ready = \u_core.state[0] ;
+  assign out_valid = \u_core.count[1] ;
+  assign out_first = tie_low;
+  assign out_last = tie_low;
+  assign out_bytes = tie_low;
+  assign out_beat = tie_low;
+  assign ring_out_valid = \u_ring.answer ;
 endmodule
