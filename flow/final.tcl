@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers only: decap cells carry M1 that a routed wire may pass over
+# Plain fillers only: decap cells carry M1 that a routed wire may pass over.
+# The free sites beside each cell are filled too, so the padding goes.
+set_placement_padding -global -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
