@@ -53,7 +53,7 @@ CI_FUNCTION_CORES ?= 6
 CI_FLOW_CORES     ?= 8
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci
 
 ci-flow:
 	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)
