@@ -21,9 +21,9 @@ proc judge {item passed detail} {
   puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
 }
 
-# Floorplan database: utilization as sized, before taps and repair
+# Scan database: utilization as sized, with the scan twins and before repair
 set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $flow_out/2_floorplan.odb
+odb::read_db $floorplan_db $flow_out/2_scan.odb
 set floorplan [[$floorplan_db getChip] getBlock]
 
 read_db $flow_out/4_place.odb
