@@ -27,6 +27,9 @@ write_def $flow_out/6_final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $flow_out/6_final.v
 write_scan_chains $block $flow_out/scan_chains.json
 
+# Fillers carry no signal, so the routed extraction serves the final database
+file copy -force $flow_out/6_route.spef $flow_out/6_final.spef
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
