@@ -241,7 +241,7 @@ khadi_qm Specification and checked where the last column says.
      - Figure
      - Checked by
    * - Macro area and outline
-     - 24,930 um\ :sup:`2` of macros, core about 257 by 214 um at 56%
+     - 24,930 um\ :sup:`2` of macros, core 269.41 by 224.64 um at 56% with scan
      - ``make floorplan-check``
    * - Pins per edge
      - 272 west, 287 east, 132 north, 19 south, with 275 egress pins moved

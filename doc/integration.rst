@@ -10,9 +10,10 @@ khadi_qm Integration Notes
 ==================
 
 khadi_qm is a hard block with a rectangular core of width to height 1.2 to 1,
-about 257 by 214 um, and a margin of 2.16 um on each side. The core is sized
-at RTL freeze from 56% utilization, and the LEF view gives the final
-outline. Data flows from west to east. The
+269.406 by 224.64 um, and a margin of 2.16 um on each side, which gives a die
+of 273.726 by 228.96 um (62,672 um\ :sup:`2`). The core is sized from 56%
+utilization and set at RTL freeze (khadi_qm Specification, Section 12.1). Data
+flows from west to east. The
 ingress stream enters on the west edge, the egress stream and the credit
 return leave and enter on the east edge, and the register ring passes through
 the north edge.

@@ -667,21 +667,31 @@ beats already in flight when it falls.
 12.1 Outline
 ------------
 
-The outline is a rectangle of width to height 1.2 to 1, set at RTL freeze
-from 56% utilization, counting standard cells and macros over the core area.
-It is derived in the following table. The cell area is the estimate for about
-50,000 cells and is replaced by the synthesized area at RTL freeze.
+The outline is a rectangle of width to height 1.2 to 1, sized from the
+synthesized netlist with scan at 56% utilization, which counts standard cells
+and macros over the core area. It is set at RTL freeze, and the figures below
+are those of the base revision's netlist.
+Each plain flop is counted as the scan flop that replaces it after the
+floorplan. The core is rounded up to whole sites (0.054 um) and rows
+(0.27 um), and a margin of 2.16 um on each side gives the die. The derivation
+is given in the following table.
 
 ======================================  ========================================
 Item                                    Value
 ======================================  ========================================
 BUF macros                              16 x 16.72 x 84 um = 22,472 um\ :sup:`2`
 256x32 macros                           7 x 8.36 x 42 um = 2,458 um\ :sup:`2`
-Macro area                              24,930 um\ :sup:`2`
-Standard-cell area (estimate)           6,000 um\ :sup:`2`
-Core area at 56%                        30,930 / 0.56 = 55,232 um\ :sup:`2`
-Core, 1.2 to 1                          257.4 x 214.5 um
+Macro area                              24,929.5 um\ :sup:`2`
+Standard cells with scan                8,931.5 um\ :sup:`2` (60,597 cells)
+Core area at 56%                        33,861 / 0.56 = 60,466 um\ :sup:`2`
+Core, 1.2 to 1                          269.37 x 224.47 um
+Core on the site and row grid           269.406 x 224.64 um, 60,519 um\ :sup:`2`
+Die with 2.16 um margins                273.726 x 228.96 um
+Die area                                62,672 um\ :sup:`2`
 ======================================  ========================================
+
+Placement, the clock trees and hold repair add cells after sizing, so the
+placed utilization is higher than 56%.
 
 12.2 Macros
 -----------
@@ -693,8 +703,8 @@ pin edges share a vertical channel of 10.8 um. Each column of a north pair and
 a south pair holds one 128-bit slice, with banks 0 and 1 in the north pair and
 banks 2 and 3 in the south pair. A column takes 2 x 16.72 + 10.8 + 2 x 2.16 =
 48.56 um with its halos, so the four columns span about 190 um. The two rows
-take 2 x 84 = 168 um of the 214.5 um core height, which leaves a central band
-of 46 um between them, about 42 um inside the halos. The band carries the
+take 2 x 84 = 168 um of the 224.64 um core height, which leaves a central
+band of 56.6 um between them, about 52 um inside the halos. The band carries the
 512-bit write bus from the segmenter in the west and the 512-bit read bus to
 the egress in the east, and each slice's bank multiplexer sits in the band
 next to its column.

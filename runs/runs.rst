@@ -29,6 +29,7 @@ F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0       
 F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-     78,651    266.06x221.94   f2_final_rtl.rst
 F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-     71,835    266.06x221.94   f2_final_rtl.rst
 F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-     72,893    266.06x221.94   f2_final_rtl.rst
+F5     d2023d4   192         droute, 2nd   -27.1     -329      -25.2    0         29,588 74,403    269.41x224.64   f5_frozen_outline.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -40,4 +41,7 @@ netlist (the RTL of af66877) run with the flow of 53963e4, and its figures
 before the DRC count are from global routing. F2 is the RTL and flow of
 53963e4, whose placement the CI run of that commit reproduced exactly. F2's
 and F3's setup figures include the flow-only paths from ``scan_en`` to the
-clock gates, which sign-off's modes do not time (f2_final_rtl.rst).
+clock gates, which sign-off's modes do not time (f2_final_rtl.rst). F5 is
+the first run with the outline sized from the netlist with scan, and its
+figures before the DRC count, which is the router's first pass, are from
+global routing after repair.

@@ -13,14 +13,14 @@ own 250 MHz clock.
 
 ![Placed base revision](doc/images/khadi_qm_placed.png)
 
-The picture is the placed base revision of run F2 (commit 53963e4). The cell
+The picture is the placed base revision of run F5 (commit d2023d4). The cell
 buffer stands in two rows of eight macros against the north and south edges
 and the seven 256x32 macros in the west. Ingress pins are on the west edge,
 egress and credit-return pins on the east edge, and the egress output stage
 sits in the south-east corner. The logic fills the central band between the
-macro rows, where detailed routing meets its densest bins. The picture is
-written by `flow/report_place.tcl` and scaled down. No routed picture exists
-yet.
+macro rows, and the region east of the cell buffer holds little of it (run
+F5's record, Section 5). The picture is written by `flow/report_place.tcl`
+and scaled down. No routed picture exists yet.
 
 The Murphi models, the reference model and the testbench are described in the
 specification (`doc/specification.rst`, Section 16), the review findings and
@@ -30,30 +30,33 @@ their tests in `doc/design_review.rst`, and the run records in `runs/`.
 
 The RTL is complete for the base revision, with the Murphi models' fixes and
 the second review's occupancy count and buffer share. The testbench passes
-all 12 runs, and mutants and coverage meet their bars. The flow now inserts
-scan, builds the clock trees and routes globally with timing met. Detailed
-routing has not converged yet (run F1), so there is no routed database, no
-GDS and no whole `signoff run`, and nothing is signed off. RTL freeze is not
-declared.
+all 12 runs, and mutants and coverage meet their bars, and CI now judges
+coverage too. The flow inserts scan, builds the clock trees and routes
+globally with no overflow, on the outline that 56% utilization gives for the
+synthesized netlist with scan. Detailed routing has not converged yet: run
+F5 left 29,588 violations after the router's first pass and 17,482 at 60% of
+its second, after more than an hour each. There is therefore no routed
+database, no GDS and no whole `signoff run`, and nothing is signed off. RTL
+freeze is not declared, since the whole sign-off run has not been made.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS +6.4 ps, TNS 0 at global route with `scan_en` held at 0 as in sign-off's `func` mode | F2, 53963e4 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS -27.1 ps, TNS -329 ps at global route after repair, 164 ps of the worst path being clock skew on the routed tree | F5, d2023d4 |
 | Ring clock | 250 MHz, asynchronous | ring paths met with over 1.8 ns at placement | N1, 61b36dc |
-| Hold at FF | met | -6.8 ps at global route, three write-data pins of one SRAM | F2, 53963e4 |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of 53963e4 |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of 53963e4 |
-| Idle-port latency | 11 cycles at most | 8 cycles | CI run of 53963e4 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,323 placed at NUM_FLOWS 192; 72,893 after the clock tree and hold repair (77,908 before the chains were stitched by leaf) | F4, f17cf04; F2 |
-| Vt mix | SLVT at most 35% of cells | 5.9% after placement | F2, 53963e4 |
-| Outline | 1.2:1, set at RTL freeze from 56% | 266.06 x 221.94 um core at 55.9% (before freeze) | F2, 53963e4 |
-| Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F1 |
+| Hold at FF | met | -25.2 ps at global route, a scan hop from a gated to a free branch | F5, d2023d4 |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of d2023d4 |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of d2023d4 |
+| Idle-port latency | 11 cycles at most | 8 cycles | CI run of d2023d4 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,039 placed at NUM_FLOWS 192; 74,403 after the clock tree and repair at global route | F5, d2023d4 |
+| Vt mix | SLVT at most 35% of cells | 5.5% after placement | F5, d2023d4 |
+| Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2), 55.95% with scan | F5, d2023d4 |
+| Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F5, d2023d4 |
 | Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F3, 9f931c9 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of 53963e4 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage`, d2733ed |
-| Static IR drop | 3% per rail | bump sources given, not run | open |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of d2023d4 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | CI run of d2023d4 |
+| Static IR drop | 3% per rail | bump sources generated from the grid (`flow/power_sources.tcl`), not run | open |
 | DRC, LVS | as a stock block | not run | open |
 | ECO revision | south egress pins, 555 ps budgets | not started | open |
 
@@ -74,7 +77,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/khadi_qm.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/khadi_qm.toml --only lock,design,bench,mutants,coverage`,
 the flow through placement (`make place`), `signoff run --early` on the
 placed database, the floorplan check (`make floorplan-check`) and the own
 checks' fault cases (`make checks-faults`), side by side on 14 cores in about
@@ -86,11 +89,12 @@ checks' fault cases (`make checks-faults`), side by side on 14 cores in about
 | `make mutants` | the same with mutants |
 | `make coverage` | line and branch coverage of the testbench runs |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and chain stitching in `build/flow/base` |
+| `make power-sources` | the bump feed points on the grid's M9 straps, which must equal `signoff/khadi_qm.power.toml` |
 | `make cts`, `make route`, `make final`, `make gds` | the clock trees, routing with its ECO stage, fill and views, and GDS |
 | `make signoff` | every stage to GDS, then the whole `signoff run` (outside CI, hours) |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets; with `FLOORPLAN_CASE=tests/cases/floorplan_check_faults.tcl` it must fail (7 items) |
-| `make checks` | the own checks on a flow output: scan shift simulation, four-state reset simulation, Vt mix, utilization, clock skew and insertion delay |
+| `make checks` | the own checks on a flow output: scan shift simulation, scan pattern through reset, four-state reset simulation, Vt mix, utilization, clock skew and insertion delay |
 | `make checks-faults` | each own check on its bad input from `tests/cases/`, where it must fail |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 
@@ -120,32 +124,40 @@ exist so far they gave the following results.
 
 | Check | Input | Result |
 |---|---|---|
-| Four-state reset (Icarus) | synthesized netlist of 9be9ec2 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
+| Four-state reset (Icarus) | synthesized netlist of F5 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
 | Scan shift | netlist written from F3's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion (7 min) |
-| Vt mix | placed database of F2 | 5.9% SLVT (3,755 of 63,323 cells) |
-| Utilization | placed database of F2 | 58.0% (cells and macros over the core, 55.9% at the floorplan) |
-| Skew and insertion delay | F4's clock-tree database, placement parasitics | core registers 528 to 655 ps at SS (skew 128 ps), SRAMs 76 ps ahead of the register mean at SS and 2 ps behind at FF, ring registers 5 ps of skew; no limit is set yet |
+| Vt mix | F5's globally routed database | 6.5% SLVT (4,840 of 74,403 cells) |
+| Utilization | F5's globally routed database | 58.5% (cells and macros over the core, 55.95% at the floorplan) |
+| Skew and insertion delay | F5's clock-tree database, placement parasitics | fail: core registers 530 to 676 ps at SS (skew 145 ps, limit 150), SRAMs 82.8 ps ahead of the register mean at SS but 2.8 ps behind at FF, where the limit is 0; ring registers 4 ps of skew |
 
 Each check fails on its bad input in `make checks-faults` (CI run of
-53963e4). The scan shift simulation has not run on a routed netlist, and the
-skew check has no limit to judge against.
+d2023d4). The skew limits are those of the specification, Section 14.2. The
+scan shift and scan-reset simulations have not run on a routed netlist.
 
 ## Open items
 
 `signoff/pending` is empty, because no whole sign-off run has been made that
 could list misses. The following are open.
 
-- Detailed routing of the trial netlist left 24,485 violations after its
-  first pass, mostly end-of-line and short violations on M2 and M3 in the
-  densest bins (run F1). Restitching the chains by clock leaf has since
-  halved the hold buffers (F4: 5,974 against 11,016 in F2); cell padding and
-  a higher global route adjustment on M2 and M3 are the next changes.
+- Detailed routing has not converged. F5's router left 29,588 violations
+  after its first pass, nearly the same kinds and counts as F1's (M2
+  eolKeepOut 8,253), so cell padding and the higher global-route adjustment
+  on M2 and M3 did not change what it meets first. The logic is packed into
+  the central band at the placer's target density while the region east of
+  the cell buffer stays nearly empty; the next run gives global placement the
+  padding and a lower target density (F5's record, Section 5).
+- At global route, setup misses by 27.1 ps and hold by 25.2 ps (F5), the
+  first mostly from clock skew on the routed tree.
+- The SRAM clock pins are 2.8 ps behind the register mean at FF (F5's clock
+  tree), against the limit of 0 in the specification, Section 14.2, since
+  their advance is set from the SS latencies.
 - The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
   whole `signoff run` in both modes at every corner have not run.
   `make signoff` has not yet run from a clean checkout to its end.
-- RTL freeze and the outline's die area are not declared.
-- The block has 72,893 cells after hold repair (F4), against the
-  requirements' figure of about 50,000. The locked limits set
+- RTL freeze is not declared. The outline is already sized from the
+  synthesized netlist with scan (specification, Section 12.1).
+- The block has 74,403 cells after the clock tree and repair (F5), against
+  the requirements' figure of about 50,000. The locked limits set
   `cells = 100000`, and that figure is kept unchanged as the specification's.
 - Two mutants survive the bench, both in the scheduler's front buffer: the
   reset value of an entry's limit, and an entry's flow loaded outside its
