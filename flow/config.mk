@@ -85,7 +85,11 @@ POWER_LAYERS          := M8 M9
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_DENSITY    := 0.60
+# Standard cells with their padding, the clock tree and hold buffers need
+# about 47% of the core outside the macros and halos, so a target density of
+# 0.50 spreads them over the whole free area. At 0.60 the placer packed the
+# central band and left the region east of the cell buffer empty (run F5).
+PLACE_DENSITY    := 0.50
 
 # Every legalization keeps one free site on each side of a cell, so that the
 # router reaches M1 pins without end-of-line and short conflicts on M2, which

@@ -10,7 +10,9 @@ open_stage 3_pdn.odb
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The placer sees the free sites that legalization keeps beside each cell
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 
 # The output stage fence steers global placement only. Repair and clock
 # buffers join no group and would be pushed out of it, so it is lifted here.
