@@ -101,8 +101,11 @@ The findings are listed in the following table.
      - The four-state reset simulation of the synthesized netlist
        (``make checks``), in which every control output and every flop behind
        a clock gate must be known after reset. Its first run found the egress
-       data registers unknown, and they are now reset. A scan shift followed
-       by a reset and traffic is not yet run.
+       data registers unknown, and they are now reset. The scan-reset
+       simulation (``make checks``) shifts two random patterns and their
+       complements into every chain, resets, and requires every gated flop
+       and control output to agree. It passed on the clock-tree netlist of
+       run F5. Traffic after such a reset is not run.
    * - R6
      - The core raises its response to read A, and the ring domain is reset
        before the response is synchronized. The next read B is answered with

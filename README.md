@@ -53,7 +53,7 @@ The following table gives the targets against the measured results.
 | Vt mix | SLVT at most 35% of cells | 5.5% after placement | F5, d2023d4 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2), 55.95% with scan | F5, d2023d4 |
 | Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F5, d2023d4 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F3, 9f931c9 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F5, d2023d4 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of d2023d4 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | CI run of d2023d4 |
 | Static IR drop | 3% per rail | bump sources generated from the grid (`flow/power_sources.tcl`), not run | open |
@@ -125,14 +125,16 @@ exist so far they gave the following results.
 | Check | Input | Result |
 |---|---|---|
 | Four-state reset (Icarus) | synthesized netlist of F5 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
-| Scan shift | netlist written from F3's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion (7 min) |
+| Scan shift | netlist written from F5's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion |
+| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
 | Vt mix | F5's globally routed database | 6.5% SLVT (4,840 of 74,403 cells) |
 | Utilization | F5's globally routed database | 58.5% (cells and macros over the core, 55.95% at the floorplan) |
 | Skew and insertion delay | F5's clock-tree database, placement parasitics | fail: core registers 530 to 676 ps at SS (skew 145 ps, limit 150), SRAMs 82.8 ps ahead of the register mean at SS but 2.8 ps behind at FF, where the limit is 0; ring registers 4 ps of skew |
 
 Each check fails on its bad input in `make checks-faults` (CI run of
 d2023d4). The skew limits are those of the specification, Section 14.2. The
-scan shift and scan-reset simulations have not run on a routed netlist.
+scan shift and scan-reset simulations have not run on a routed netlist, and
+no traffic is run after the scan-reset simulation's reset.
 
 ## Open items
 
