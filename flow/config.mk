@@ -96,6 +96,11 @@ PLACE_DENSITY    := 0.50
 # were most of the first detailed route's violations (run F1)
 CELL_PAD_SITES   := 1
 
+# Legalization after repair may move a cell this far (sites, rows), twice the
+# placer's default, because a hold buffer beside the SRAM pins found no site
+# within the default once the padding was in place (run F6)
+REPAIR_DISPLACEMENT := 1000 200
+
 # Setup is repaired 20 ps past zero, since legalization after repair took
 # back about 13 ps
 SETUP_MARGIN_PS  := 20

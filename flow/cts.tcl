@@ -239,7 +239,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
-detailed_placement
+detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose -report_file_name $flow_reports/5_cts_check.rpt
 estimate_parasitics -placement

@@ -29,7 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-detailed_placement
+detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $flow_reports/6_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose -report_file_name $flow_reports/6_1_groute_check.rpt
