@@ -55,7 +55,7 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
   repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
-  detailed_placement
+  detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
 
   set changed {}
   foreach inst [$block getInsts] {
