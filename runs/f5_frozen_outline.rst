@@ -83,20 +83,26 @@ be set from the FF latencies.
 4 Detailed route
 ================
 
-The following table gives the violations of each pass of the router. The
-first pass took 53 minutes on 8 threads and 30 GB.
+The following table gives the violations after each pass of the router,
+numbered from 0 as the router counts them, with each pass's elapsed time on
+8 threads. The router held 30 to 36 GB.
 
-======  ==========  ==============================================
-Pass    Violations  Largest kinds
-======  ==========  ==============================================
-0       29,588      M2 eolKeepOut 8,253, M2 recheck 4,216,
-                    M3 recheck 2,893, M3 spacing 1,754, M2 short 1,551
-1       17,482      at 60% of the pass, after 47 minutes
-======  ==========  ==============================================
+======  ==========  =======  ==============================================
+Pass    Violations  Minutes  Largest kinds
+======  ==========  =======  ==============================================
+0       29,588      53       M2 eolKeepOut 8,253, M2 recheck 4,216,
+                             M3 recheck 2,893, M3 spacing 1,754
+1       6,351       88       M2 eolKeepOut 1,737, M3 spacing 860,
+                             M4 eolKeepOut 589, M2 EOL 382
+2       5,422       79       M2 eolKeepOut 1,440, M3 spacing 692,
+                             M4 eolKeepOut 565, M2 EOL 333
+======  ==========  =======  ==============================================
 
 The first pass looks like F1's (8,220 M2 eolKeepOut in F1), so the padding
 and the higher adjustment did not change what the router meets first. The
-second pass ran slower than the first.
+second pass removed most violations, but the third removed only 929 of them
+in over an hour, so the route is not converging at a rate that ends it in a
+session.
 
 5 Placement density
 ===================
@@ -110,13 +116,13 @@ legalization adds afterwards. The band is therefore near 0.60 of cell area
 plus two free sites per cell. F1's violations lay in the densest bins of
 the same band (F1's record), and F5's have not been mapped, since the router
 writes its marker file only every tenth pass. The next run gives global placement the same padding and a target
-density closer to the utilization, so that the east region takes logic, and
-is judged by the density map at placement and by the first pass of the
-router on a trial.
+density closer to the utilization, so that the east region takes logic.
+Trial F6 made that change and is judged in its own record.
 
 6 Not checked
 =============
 
-Detailed routing had not ended when this record was written, so the ECO
+Detailed routing had not ended when this record was written (its fourth
+pass was running), so the ECO
 stage, fill, GDS, extraction, IR drop, DRC, LVS and the whole sign-off run
 are not run on F5.

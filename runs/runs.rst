@@ -29,7 +29,8 @@ F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0       
 F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-     78,651    266.06x221.94   f2_final_rtl.rst
 F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-     71,835    266.06x221.94   f2_final_rtl.rst
 F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-     72,893    266.06x221.94   f2_final_rtl.rst
-F5     d2023d4   192         droute, 2nd   -27.1     -329      -25.2    0         29,588 74,403    269.41x224.64   f5_frozen_outline.rst
+F5     d2023d4   192         droute, 3rd   -27.1     -329      -25.2    0         5,422  74,403    269.41x224.64   f5_frozen_outline.rst
+F6     e1e4910   192         groute        -28.3     -543      +1.9     0         \-     76,235    269.41x224.64   f6_density.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -42,6 +43,8 @@ before the DRC count are from global routing. F2 is the RTL and flow of
 53963e4, whose placement the CI run of that commit reproduced exactly. F2's
 and F3's setup figures include the flow-only paths from ``scan_en`` to the
 clock gates, which sign-off's modes do not time (f2_final_rtl.rst). F5 is
-the first run with the outline sized from the netlist with scan, and its
-figures before the DRC count, which is the router's first pass, are from
-global routing after repair.
+the first run with the outline sized from the netlist with scan. Its
+figures before the DRC count are from global routing after repair, and the
+DRC count is the router's after its third pass (29,588 after the first), with
+the route still running. F6 is a trial of the placement density to global
+routing, on F5's floorplan.

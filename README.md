@@ -33,24 +33,27 @@ the second review's occupancy count and buffer share. The testbench passes
 all 12 runs, and mutants and coverage meet their bars, and CI now judges
 coverage too. The flow inserts scan, builds the clock trees and routes
 globally with no overflow, on the outline that 56% utilization gives for the
-synthesized netlist with scan. Detailed routing has not converged yet: run
-F5 left 29,588 violations after the router's first pass and 17,482 at 60% of
-its second, after more than an hour each. There is therefore no routed
-database, no GDS and no whole `signoff run`, and nothing is signed off. RTL
-freeze is not declared, since the whole sign-off run has not been made.
+synthesized netlist with scan. Detailed routing has not converged: run F5's
+router went from 29,588 violations after its first pass to 6,351 and 5,422
+after the next two, at 80 to 90 minutes a pass. Trial F6 spreads the logic
+with a lower placement density and meets hold at global route, and its setup
+misses by 28.3 ps, mostly on SRAM write paths behind late SRAM clock pins.
+There is therefore no routed database, no GDS and no whole `signoff run`,
+and nothing is signed off. RTL freeze is not declared, since the whole
+sign-off run has not been made.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS -27.1 ps, TNS -329 ps at global route after repair, 164 ps of the worst path being clock skew on the routed tree | F5, d2023d4 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS -28.3 ps, TNS -543 ps at global route after repair (F6); -27.1 ps, TNS -329 ps with the denser placement (F5) | F6, e1e4910; F5, d2023d4 |
 | Ring clock | 250 MHz, asynchronous | ring paths met with over 1.8 ns at placement | N1, 61b36dc |
-| Hold at FF | met | -25.2 ps at global route, a scan hop from a gated to a free branch | F5, d2023d4 |
+| Hold at FF | met | +1.9 ps at global route after repair (F6); -25.2 ps with the denser placement (F5) | F6, e1e4910; F5, d2023d4 |
 | Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of d2023d4 |
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of d2023d4 |
 | Idle-port latency | 11 cycles at most | 8 cycles | CI run of d2023d4 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 63,039 placed at NUM_FLOWS 192; 74,403 after the clock tree and repair at global route | F5, d2023d4 |
-| Vt mix | SLVT at most 35% of cells | 5.5% after placement | F5, d2023d4 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 64,609 placed at NUM_FLOWS 192; 76,235 after the clock tree and repair at global route | F6, e1e4910 |
+| Vt mix | SLVT at most 35% of cells | 6.7% after placement | F6, e1e4910 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2), 55.95% with scan | F5, d2023d4 |
 | Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F5, d2023d4 |
 | Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F5, d2023d4 |
@@ -143,22 +146,26 @@ could list misses. The following are open.
 
 - Detailed routing has not converged. F5's router left 29,588 violations
   after its first pass, nearly the same kinds and counts as F1's (M2
-  eolKeepOut 8,253), so cell padding and the higher global-route adjustment
-  on M2 and M3 did not change what it meets first. The logic is packed into
-  the central band at the placer's target density while the region east of
-  the cell buffer stays nearly empty; the next run gives global placement the
-  padding and a lower target density (F5's record, Section 5).
-- At global route, setup misses by 27.1 ps and hold by 25.2 ps (F5), the
-  first mostly from clock skew on the routed tree.
-- The SRAM clock pins are 2.8 ps behind the register mean at FF (F5's clock
-  tree), against the limit of 0 in the specification, Section 14.2, since
-  their advance is set from the SS latencies.
+  eolKeepOut 8,253), then 6,351 and 5,422, at 80 to 90 minutes a pass on 8
+  threads. F5 packed the logic into the central band at the placer's target
+  density; the flow now gives global placement the padding and a target of
+  0.50 (trial F6: densest 10 um bin 0.58 against 0.74), which has not yet
+  been routed in detail.
+- At global route, setup misses by 28.3 ps (F6). The worst paths are SRAM
+  write paths that carry hold buffers, because an SRAM clock buffer stands at
+  its tree net and drives up to 90 um of wire to the SRAM clock pin, which
+  does not speed up at FF as the registers' tree does. A buffer at the pin
+  was tried and taken back, since the long wires then loaded the register
+  tree (F6's record, Section 3). A branch of its own for each SRAM is next.
+- Register skew is 171.5 ps at SS on F6's tree, above the limit of 150 ps in
+  the specification, Section 14.2. F5's tree, on the denser placement, had
+  145.4 ps but clocked the SRAMs 2.8 ps after the registers at FF.
 - The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
   whole `signoff run` in both modes at every corner have not run.
   `make signoff` has not yet run from a clean checkout to its end.
 - RTL freeze is not declared. The outline is already sized from the
   synthesized netlist with scan (specification, Section 12.1).
-- The block has 74,403 cells after the clock tree and repair (F5), against
+- The block has 76,235 cells after the clock tree and repair (F6), against
   the requirements' figure of about 50,000. The locked limits set
   `cells = 100000`, and that figure is kept unchanged as the specification's.
 - Two mutants survive the bench, both in the scheduler's front buffer: the
