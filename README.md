@@ -37,7 +37,7 @@ synthesized netlist with scan. Detailed routing has not converged: run F5's
 router went from 29,588 violations after its first pass to 6,351 and 5,422
 after the next two, at 80 to 90 minutes a pass. Trial F6 spreads the logic
 with a lower placement density and meets hold at global route, and its setup
-misses by 28.3 ps, mostly on SRAM write paths behind late SRAM clock pins.
+misses by 28.3 ps, worst on an SRAM write path behind a late SRAM clock pin.
 There is therefore no routed database, no GDS and no whole `signoff run`,
 and nothing is signed off. RTL freeze is not declared, since the whole
 sign-off run has not been made.
@@ -151,8 +151,8 @@ could list misses. The following are open.
   density; the flow now gives global placement the padding and a target of
   0.50 (trial F6: densest 10 um bin 0.58 against 0.74), which has not yet
   been routed in detail.
-- At global route, setup misses by 28.3 ps (F6). The worst paths are SRAM
-  write paths that carry hold buffers, because an SRAM clock buffer stands at
+- At global route, setup misses by 28.3 ps (F6). The worst path, and the
+  fifth, are SRAM write paths that carry hold buffers, because an SRAM clock buffer stands at
   its tree net and drives up to 90 um of wire to the SRAM clock pin, which
   does not speed up at FF as the registers' tree does. A buffer at the pin
   was tried and taken back, since the long wires then loaded the register
