@@ -122,7 +122,7 @@ Trial F6 made that change and is judged in its own record.
 6 Not checked
 =============
 
-Detailed routing had not ended when this record was written (its fourth
-pass was running), so the ECO
+Detailed routing was stopped during its fourth pass, to give the machine to
+a first pass on F6's placement, so the ECO
 stage, fill, GDS, extraction, IR drop, DRC, LVS and the whole sign-off run
 are not run on F5.

@@ -45,6 +45,6 @@ and F3's setup figures include the flow-only paths from ``scan_en`` to the
 clock gates, which sign-off's modes do not time (f2_final_rtl.rst). F5 is
 the first run with the outline sized from the netlist with scan. Its
 figures before the DRC count are from global routing after repair, and the
-DRC count is the router's after its third pass (29,588 after the first), with
-the route still running. F6 is a trial of the placement density to global
+DRC count is the router's after its third pass (29,588 after the first),
+after which the route was stopped. F6 is a trial of the placement density to global
 routing, on F5's floorplan.
