@@ -14,7 +14,8 @@ F6 is a trial to global routing beside F5, in its own build folder, on 5 and
 scan and power grid, and changes placement in two ways (commit 9c143d7). The
 global placer sees the padding that legalization adds, and its target
 density falls from 0.60 to 0.50. The clock tree and global route are those of
-commit e1e4910. The following table compares the bin densities of the
+commit e1e4910, whose CI run reproduced F6's placement exactly on 4 threads.
+The following table compares the bin densities of the
 placement summary, counted in 10 um bins of free area with each cell's
 padding.
 
