@@ -105,8 +105,28 @@ the cause of the worst setup path, so the next change is a clock buffer near
 each SRAM pin fed by a tree branch of its own rather than by a register
 tree net.
 
-5 Not checked
+5 First router pass
+===================
+
+Once F5's route was stopped, the router's first pass ran on F6's globally
+routed database, on 11 threads with the pass count set to one. The router
+prints its running count at each tenth of the pass, which is compared with
+F5's in the following table. The pass had not ended when this record was
+written.
+
+==========  ==========  ==========
+Progress    F5          F6
+==========  ==========  ==========
+50%         6,841       5,850
+70%         12,541      10,975
+90%         17,288      14,779
+==========  ==========  ==========
+
+F6 runs about 15% below F5 at each step, so the lower density helps but does
+not change the kinds of violation or the scale of the route.
+
+6 Not checked
 =============
 
-F6 was not routed in detail, since F5's router held 35 GB of the 48 GB
-machine. No extraction, IR drop, DRC, LVS or sign-off check was run on it.
+F6 was not routed to the end. No extraction, IR drop, DRC, LVS or sign-off
+check was run on it.

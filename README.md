@@ -149,8 +149,9 @@ could list misses. The following are open.
   eolKeepOut 8,253), then 6,351 and 5,422, at 80 to 90 minutes a pass on 8
   threads. F5 packed the logic into the central band at the placer's target
   density; the flow now gives global placement the padding and a target of
-  0.50 (trial F6: densest 10 um bin 0.58 against 0.74), which has not yet
-  been routed in detail.
+  0.50 (trial F6: densest 10 um bin 0.58 against 0.74). F6's first router
+  pass ran about 15% below F5's at each tenth (14,779 against 17,288 at
+  90%) and was not run to its end.
 - At global route, setup misses by 28.3 ps (F6). The worst path, and the
   fifth, are SRAM write paths that carry hold buffers, because an SRAM clock buffer stands at
   its tree net and drives up to 90 um of wire to the SRAM clock pin, which
