@@ -129,11 +129,18 @@ HOLD_MARGIN_PS   := 10
 # Routing
 # ----------------------------------------------------------------------------
 # Capacity kept back from the global router: more on M2 and M3, where pin
-# access and local wiring crowd the detailed router (run F1), less above
-ROUTE_ADJUSTMENT_LOW  := 0.45
+# access and local wiring crowd the detailed router, less above. At 0.45 on
+# both, M2 held 54% of the first router pass's violations, mostly end-of-line
+# keep-out and spacing, and the passes took 53 to 88 minutes (run F5), so M2
+# keeps back most and leaves its tracks to pin access
+ROUTE_ADJUSTMENT_M2   := 0.65
+ROUTE_ADJUSTMENT_M3   := 0.50
 ROUTE_ADJUSTMENT      := 0.25
 ROUTE_SETUP_MARGIN_PS := 10
-ROUTE_ITERATIONS      := 64
+# Router passes. A pass over this design takes 40 to 90 minutes on 8 to 14
+# threads and F5's third pass removed only 15% of what its second left (run
+# F5), so routing stops after three and the ECO stage takes the rest
+ROUTE_ITERATIONS      := 3
 
 # ----------------------------------------------------------------------------
 # ECO, fill and views

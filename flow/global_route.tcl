@@ -7,7 +7,8 @@ open_stage 5_cts.odb {ss ff}
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment M2-M3 $::env(ROUTE_ADJUSTMENT_LOW)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
 
 # ----------------------------------------------------------------------------
 # First route
