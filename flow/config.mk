@@ -146,6 +146,9 @@ ROUTE_ITERATIONS      := 3
 # ECO, fill and views
 # ----------------------------------------------------------------------------
 ECO_MARGIN_PS    := 5
+# Router passes in the ECO stage. A pass on the routed database still visits
+# the whole block, at about the time of a first pass, so the ECO takes one
+ECO_ROUTE_ITERATIONS := 1
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*

@@ -79,7 +79,7 @@ if {$setup < 0 || $hold < 0} {
 # Routing round
 # ----------------------------------------------------------------------------
 if {$markers} {
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -output_drc $flow_reports/6_3_eco_drc.rpt -verbose 1
   set markers [router_markers $flow_reports/6_3_eco_drc.rpt]
   extract $flow_out/6_route.spef

@@ -34,7 +34,7 @@ export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES REPAIR_DISPLACEMENT
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -201,7 +201,7 @@ $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 # What routing leaves (timing at extraction, router markers) is repaired here
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
 	$(call stage_hash,$< flow/eco.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ROUTE_ITERATIONS ECO_MARGIN_PS REPAIR_DISPLACEMENT)
+	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_MARGIN_PS REPAIR_DISPLACEMENT)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
 	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
@@ -246,12 +246,17 @@ floorplan-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every stage of the revision to GDS, then the whole sign-off run, whose
-# file names follow FLOW_OUT. It takes hours and runs outside CI.
+# file names follow FLOW_OUT, and the own checks on the same output. Both
+# run even if the first fails, and the target fails if either does. It takes
+# hours and runs outside CI.
 SIGNOFF_OUT ?= build/signoff/$(FLOW_VARIANT)
 
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml
+	status=0; \
 	signoff run signoff/khadi_qm.toml -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
-	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -f checks/checks.mk checks FLOW_OUT=$(FLOW_OUT) || status=1; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
