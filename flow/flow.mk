@@ -250,11 +250,13 @@ floorplan-check:
 # run even if the first fails, and the target fails if either does. It takes
 # hours and runs outside CI.
 SIGNOFF_OUT ?= build/signoff/$(FLOW_VARIANT)
+# For example --record, which writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml
 	status=0; \
 	signoff run signoff/khadi_qm.toml -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
-	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f checks/checks.mk checks FLOW_OUT=$(FLOW_OUT) || status=1; \
 	exit $$status
 
