@@ -137,18 +137,19 @@ ROUTE_ADJUSTMENT_M2   := 0.65
 ROUTE_ADJUSTMENT_M3   := 0.50
 ROUTE_ADJUSTMENT      := 0.25
 ROUTE_SETUP_MARGIN_PS := 10
-# Router passes. A pass over this design takes 40 to 90 minutes on 8 to 14
-# threads and F5's third pass removed only 15% of what its second left (run
-# F5), so routing stops after three and the ECO stage takes the rest
+# Last router pass, counted from 0. Passes 0 to 2 took 29 to 51 minutes on 14
+# threads and pass 3 took 21 (run F7); the ECO stage repairs what remains
 ROUTE_ITERATIONS      := 3
 
 # ----------------------------------------------------------------------------
 # ECO, fill and views
 # ----------------------------------------------------------------------------
 ECO_MARGIN_PS    := 5
-# Router passes in the ECO stage. A pass on the routed database still visits
-# the whole block, at about the time of a first pass, so the ECO takes one
-ECO_ROUTE_ITERATIONS := 1
+# Last router pass of the ECO stage. On a routed database the router's
+# passes 0 to 2 route only the nets without wires (those that repair
+# touched), and from pass 3 on it repairs the violations left (run F7's
+# pass 3 took 1,953 to 66 in 21 minutes)
+ECO_ROUTE_ITERATIONS := 8
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*
