@@ -145,6 +145,11 @@ ROUTE_ITERATIONS      := 3
 # ECO, fill and views
 # ----------------------------------------------------------------------------
 ECO_MARGIN_PS    := 5
+# Repair in the ECO stage, 1 or 0. Off: in run F7 the router, given the routed
+# database with 321 nets rerouted by timing repair, routed every net again
+# over the wires in place (1,129,217 violations at 30% of its first pass)
+# and was stopped, so the routed database is taken as it stands
+ECO_REPAIR       := 0
 # Last router pass of the ECO stage. On a routed database the router's
 # passes 0 to 2 route only the nets without wires (those that repair
 # touched), and from pass 3 on it repairs the violations left (run F7's

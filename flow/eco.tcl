@@ -44,9 +44,11 @@ utl::info FLW 90 [format "as routed: setup %.1f ps, hold %.1f ps, %d router mark
 # ----------------------------------------------------------------------------
 # Timing round
 # ----------------------------------------------------------------------------
+# With ECO_REPAIR at 0 the stage only extracts and reports, and the routed
+# database passes on unchanged.
 # Only cells that repair adds, resizes or moves lose their wires. The router
 # then reroutes those nets and leaves the rest as they are.
-if {$setup < 0 || $hold < 0} {
+if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -78,7 +80,7 @@ if {$setup < 0 || $hold < 0} {
 # ----------------------------------------------------------------------------
 # Routing round
 # ----------------------------------------------------------------------------
-if {$markers} {
+if {$::env(ECO_REPAIR) && $markers} {
   detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -output_drc $flow_reports/6_3_eco_drc.rpt -verbose 1
   set markers [router_markers $flow_reports/6_3_eco_drc.rpt]
