@@ -228,9 +228,9 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_OUT)
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@.partial -rd tech_file=$(FLOW_OUT)/6_final.lyt -rd layer_map="" \
+	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_OUT)/6_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	mv -f $@.partial $@
+	mv -f $(@:.gds=.partial.gds) $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
