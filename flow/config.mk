@@ -53,6 +53,10 @@ ABC_LOAD_FF      := 3.898
 # ----------------------------------------------------------------------------
 CORE_UTILIZATION := 0.56
 ASPECT_RATIO     := 1.2
+# Core width and height in um, derived by floorplan.tcl from the two figures
+# above and the synthesized netlist with scan of the RTL at freeze (run F7),
+# and held from then on (Specification, Section 12.1)
+CORE_SIZE        := 269.406 224.64
 CORE_MARGIN      := 2.16
 MACRO_HALO       := 2.16
 BUF_CHANNEL      := 8.64

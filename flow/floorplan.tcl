@@ -40,11 +40,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
-set core_width  [expr {$core_height * $::env(ASPECT_RATIO)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline is derived once, at RTL freeze, and then held (CORE_SIZE), so
+# that a later synthesis of the same RTL does not move the die by a site
+if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+  set core_height [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
+  set core_width  [expr {$core_height * $::env(ASPECT_RATIO)}]
+  set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+}
 set margin      $::env(CORE_MARGIN)
 
 set core_x0 $margin

@@ -24,10 +24,20 @@ hierarchy -check -top $top
 # Assertions are for simulation and formal proof only
 chformal -remove
 
+# Register arrays become flops here, one word at a time. Left to synth, two
+# words written under one condition merge into one wide word that takes the
+# first word's name, so that the second word's flops no longer bear the
+# RTL's names and the RTL equivalence check cannot pair them.
+yosys proc
+yosys memory -nowiden
+
 # The units under the top keep their hierarchy, and the wrappers and other
 # modules below them are flattened into their unit
 setattr -mod -set keep_hierarchy 1 "*\$$top.*" "*\$$top.*.*" %d
-synth -top $top -flatten -run :fine
+# State registers keep the RTL's encoding. Recoded (run F7's synthesis took
+# the scheduler's 3-bit request type to five one-hot flops under the RTL's
+# name), they can no longer be paired with the RTL's bits by name.
+synth -top $top -flatten -nofsm -run :fine
 synth -top $top -run fine:check -noabc
 
 # ----------------------------------------------------------------------------
