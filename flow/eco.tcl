@@ -7,11 +7,13 @@ open_stage 6_2_droute.odb {ss ff}
 
 set block [ord::get_db_block]
 
-# Parasitics from the routed wires, one rule set for both corners
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Parasitics from the routed wires, one rule set for both corners. The
+# extraction runs in a session of its own (flow/extract.tcl), since it drops
+# the router's patch wires from the database it runs on: run F7's database,
+# extracted here before it was written, lost every patch.
+proc extract {database spef} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
@@ -28,7 +30,7 @@ proc router_markers {report} {
 # ----------------------------------------------------------------------------
 # As routed
 # ----------------------------------------------------------------------------
-extract $flow_out/6_2_droute.spef
+extract 6_2_droute.odb $flow_out/6_2_droute.spef
 set setup   [sta::worst_slack_cmd max]
 set hold    [sta::worst_slack_cmd min]
 set markers [router_markers $flow_reports/6_2_droute_drc.rpt]
@@ -84,8 +86,10 @@ if {$::env(ECO_REPAIR) && $markers} {
   detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -output_drc $flow_reports/6_3_eco_drc.rpt -verbose 1
   set markers [router_markers $flow_reports/6_3_eco_drc.rpt]
-  extract $flow_out/6_route.spef
+  write_stage 6_route.odb
+  extract 6_route.odb $flow_out/6_route.spef
 } else {
+  write_stage 6_route.odb
   file copy -force $flow_out/6_2_droute.spef $flow_out/6_route.spef
 }
 
@@ -104,5 +108,3 @@ report_checks -path_delay min -scenes ff -group_path_count 10 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 utl::info FLW 92 [format "after the ECO: setup %.1f ps, hold %.1f ps, %d router markers" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $markers]
-
-write_stage 6_route.odb

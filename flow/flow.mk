@@ -200,7 +200,7 @@ $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 
 # What routing leaves (timing at extraction, router markers) is repaired here
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	$(call stage_hash,$< flow/eco.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
 	  $(KIT_SETTINGS) LIB_FF ECO_REPAIR ECO_ROUTE_ITERATIONS ECO_MARGIN_PS REPAIR_DISPLACEMENT)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
