@@ -671,6 +671,14 @@ The outline is a rectangle of width to height 1.2 to 1, sized from the
 synthesized netlist with scan at 56% utilization, which counts standard cells
 and macros over the core area. It is set at RTL freeze, and the figures below
 are those of the base revision's netlist.
+
+RTL freeze is declared for the base revision at the RTL of commit 9be9ec2,
+after its first whole sign-off run on a routed database (run F7). The
+outline below, derived from that RTL's synthesized netlist with scan, is
+held from then on (``CORE_SIZE`` in the flow settings), so that a later
+synthesis of the frozen RTL does not move the die. The die area is
+62,672 um\ :sup:`2`. Any later RTL change needs a reason from a report, a
+review or a failing test.
 Each plain flop is counted as the scan flop that replaces it after the
 floorplan. The core is rounded up to whole sites (0.054 um) and rows
 (0.27 um), and a margin of 2.16 um on each side gives the die. The derivation

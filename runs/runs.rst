@@ -31,6 +31,8 @@ F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-      
 F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-     72,893    266.06x221.94   f2_final_rtl.rst
 F5     d2023d4   192         droute, 3rd   -27.1     -329      -25.2    0         5,422  74,403    269.41x224.64   f5_frozen_outline.rst
 F6     e1e4910   192         groute        -28.3     -543      +1.9     0         \-     76,235    269.41x224.64   f6_density.rst
+F7     d72a0a7   192         GDS           -13.9     -13.9     -24.2    0         66     76,147    269.41x224.64   f7_first_route.rst
+F8     99f54ee   192         placement     +8.8      0         +11.5    \-        \-     64,670    269.41x224.64   f7_first_route.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -47,4 +49,11 @@ the first run with the outline sized from the netlist with scan. Its
 figures before the DRC count are from global routing after repair, and the
 DRC count is the router's after its third pass (29,588 after the first),
 after which the route was stopped. F6 is a trial of the placement density to global
-routing, on F5's floorplan.
+routing, on F5's floorplan. F7 routes F6's clock-tree database again, to GDS and a whole
+sign-off run; its figures are from the extracted route, and its DRC count is
+the router's after its pass 3. F7b is F7's route through the ECO stage,
+fill and GDS again with the extraction in a session of its own (74698a6),
+with the same timing. F8 is the synthesis of 99f54ee, which keeps
+register arrays word by word and state encodings, on the outline held at
+its freeze figure; its clock-tree stage was stopped, and its hold figure is
+at placement with ideal clocks.

@@ -11,16 +11,17 @@ counted, and a programmable share keeps stalled flows from holding the whole
 buffer. Limits, status and counters are reached through a register ring on its
 own 250 MHz clock.
 
-![Placed base revision](doc/images/khadi_qm_placed.png)
+![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture is the placed base revision of run F5 (commit d2023d4). The cell
-buffer stands in two rows of eight macros against the north and south edges
-and the seven 256x32 macros in the west. Ingress pins are on the west edge,
-egress and credit-return pins on the east edge, and the egress output stage
-sits in the south-east corner. The logic fills the central band between the
-macro rows, and the region east of the cell buffer holds little of it (run
-F5's record, Section 5). The picture is written by `flow/report_place.tcl`
-and scaled down. No routed picture exists yet.
+The picture is the routed base revision of run F7 (flow of commit d72a0a7),
+without the power grid and fill, written by `flow/final.tcl` and scaled
+down. The cell buffer stands in two rows of eight macros against the north
+and south edges and the seven 256x32 macros in the west. Ingress pins are on
+the west edge, egress and credit-return pins on the east edge, and the
+egress output stage sits in the south-east corner. The dense patch in the
+north-east holds the per-flow occupancy counters with their 187 clock gates
+and the trees below them, where most of the routing violations lie (run
+F7's record, Section 2).
 
 The Murphi models, the reference model and the testbench are described in the
 specification (`doc/specification.rst`, Section 16), the review findings and
@@ -28,43 +29,56 @@ their tests in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The RTL is complete for the base revision, with the Murphi models' fixes and
-the second review's occupancy count and buffer share. The testbench passes
-all 12 runs, and mutants and coverage meet their bars, and CI now judges
-coverage too. The flow inserts scan, builds the clock trees and routes
-globally with no overflow, on the outline that 56% utilization gives for the
-synthesized netlist with scan. Detailed routing has not converged: run F5's
-router went from 29,588 violations after its first pass to 6,351 and 5,422
-after the next two, at 80 to 90 minutes a pass. Trial F6 spreads the logic
-with a lower placement density and meets hold at global route, and its setup
-misses by 28.3 ps, worst on an SRAM write path behind a late SRAM clock pin.
-There is therefore no routed database, no GDS and no whole `signoff run`,
-and nothing is signed off. RTL freeze is not declared, since the whole
-sign-off run has not been made.
+RTL freeze is declared for the base revision at the RTL of commit 9be9ec2.
+The outline derived from its synthesized netlist with scan, core 269.406 x
+224.64 um and die 273.726 x 228.96 um (62,672 um2), is held from then on
+(specification, Section 12.1).
+
+Run F7 took the base revision from F6's clock-tree database through
+detailed routing, the ECO stage, fill, the final database and GDS, and
+`make signoff` ran the whole `signoff run` in `func` and `scan` at SS, TT
+and FF on it, then the own checks. That run showed that the ECO stage's
+extraction had dropped the router's patch wires from the database; the
+stage now extracts in a session of its own, and F7b is the same route
+through the ECO stage, fill and GDS again (commit 74698a6). On F7b the
+whole sign-off run passes 21 checks, and rtl, routing, ir, drc, lvs, slack,
+clocks and electrical miss. Every miss stands in `signoff/pending` with its
+figure, so nothing is signed off; the best verdict the design can now reach
+is SIGNOFF OPEN. F7b's figures are recorded in `runs/signoff.csv`
+(`--record`).
+
+The router left 66 violations after its pass 3, but the ECO stage's repair
+had to be switched off: given the routed database after timing repair, the
+router routed every net again over the wires in place. The final database is
+therefore the route as it stands, with setup 13.9 ps and hold 24.2 ps short
+after extraction. The rtl check fails on a naming effect of synthesis that
+commit 99f54ee removes; that synthesis (run F8) is placed but not yet
+routed, since its clock-tree stage was stopped.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS -28.3 ps, TNS -543 ps at global route after repair (F6); -27.1 ps, TNS -329 ps with the denser placement (F5) | F6, e1e4910; F5, d2023d4 |
-| Ring clock | 250 MHz, asynchronous | ring paths met with over 1.8 ns at placement | N1, 61b36dc |
-| Hold at FF | met | +1.9 ps at global route after repair (F6); -25.2 ps with the denser placement (F5) | F6, e1e4910; F5, d2023d4 |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | CI run of d2023d4 |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | CI run of d2023d4 |
-| Idle-port latency | 11 cycles at most | 8 cycles | CI run of d2023d4 |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,628 synthesized, 64,609 placed at NUM_FLOWS 192; 76,235 after the clock tree and repair at global route | F6, e1e4910 |
-| Vt mix | SLVT at most 35% of cells | 6.7% after placement | F6, e1e4910 |
-| Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2), 55.95% with scan | F5, d2023d4 |
-| Layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow | F5, d2023d4 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the clock-tree netlist | F5, d2023d4 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of d2023d4 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | CI run of d2023d4 |
-| Static IR drop | 3% per rail | bump sources generated from the grid (`flow/power_sources.tcl`), not run | open |
-| DRC, LVS | as a stock block | not run | open |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | WNS -13.9 ps on 1 endpoint after extraction (sign-off `slack`) | F7, d72a0a7 |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F7, d72a0a7 |
+| Hold | met at every corner | -24.2 ps at FF on 17 endpoints, -1.3 ps at TT on 1 (sign-off `slack`) | F7, d72a0a7 |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F7 sign-off run; CI run of 99f54ee |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F7 sign-off run; CI run of 99f54ee |
+| Idle-port latency | 11 cycles at most | 8 cycles | F7 sign-off run; CI run of 99f54ee |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,605 synthesized (sign-off `size`), 76,147 in the final netlist at NUM_FLOWS 192, of them 7,750 hold buffers | F7, d72a0a7 |
+| Vt mix | SLVT at most 35% of cells | 7.2% in the final database (own check) | F7, d72a0a7 |
+| Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F7, d72a0a7 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,594-1,595 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F7, d72a0a7 |
+| Power | at the signed-off period | 154.3 mW on the simulated workload (sign-off `power`) | F7, d72a0a7 |
+| Static IR drop | 3% per rail | 4.63% VDD, 8.81% VSS at the west SRAMs (fails) | F7, d72a0a7 |
+| DRC, LVS | clean | router: 66 after pass 3; sign-off `routing`: 45 rule violations and 5 shorted nets; DRC deck: M6.W.2 250 and V7.M7.EN.1 31 at the grid's straps, M4.S.2 2; LVS: the 5 shorted nets (listed in `signoff/pending`) | F7b, 74698a6 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | CI run of 99f54ee |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | CI run of 99f54ee |
 | ECO revision | south egress pins, 555 ps budgets | not started | open |
 
-Figures before routing rest on placement parasitics and the typical-only
-fakeram views, so they are estimates until the routed design is signed off.
+The SRAM views are typical only, so paths through the macros are estimates
+at every corner (a note of the sign-off run).
 
 ## Tools
 
@@ -93,8 +107,8 @@ checks' fault cases (`make checks-faults`), side by side on 14 cores in about
 | `make coverage` | line and branch coverage of the testbench runs |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and chain stitching in `build/flow/base` |
 | `make power-sources` | the bump feed points on the grid's M9 straps, which must equal `signoff/khadi_qm.power.toml` |
-| `make cts`, `make route`, `make final`, `make gds` | the clock trees, routing with its ECO stage, fill and views, and GDS |
-| `make signoff` | every stage to GDS, then the whole `signoff run` (outside CI, hours) |
+| `make cts`, `make route`, `make final`, `make gds` | the clock trees, routing with its ECO stage (repair off, `ECO_REPAIR`), fill and views, and GDS |
+| `make signoff` | every stage to GDS, then the whole `signoff run` and the own checks (outside CI, hours); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets; with `FLOORPLAN_CASE=tests/cases/floorplan_check_faults.tcl` it must fail (7 items) |
 | `make checks` | the own checks on a flow output: scan shift simulation, scan pattern through reset, four-state reset simulation, Vt mix, utilization, clock skew and insertion delay |
@@ -122,52 +136,63 @@ output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Own checks
 
-The own checks cover what `signoff` does not measure. On the inputs that
-exist so far they gave the following results.
+The own checks cover what `signoff` does not measure. `make signoff` ran
+them on F7's final outputs after the whole sign-off run, with the following
+results.
 
 | Check | Input | Result |
 |---|---|---|
-| Four-state reset (Icarus) | synthesized netlist of F5 | pass: every control output and all 7,840 gated flops known 263 cycles after reset |
-| Scan shift | netlist written from F5's clock-tree database, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion |
-| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
-| Vt mix | F5's globally routed database | 6.5% SLVT (4,840 of 74,403 cells) |
-| Utilization | F5's globally routed database | 58.5% (cells and macros over the core, 55.95% at the floorplan) |
-| Skew and insertion delay | F5's clock-tree database, placement parasitics | fail: core registers 530 to 676 ps at SS (skew 145 ps, limit 150), SRAMs 82.8 ps ahead of the register mean at SS but 2.8 ps behind at FF, where the limit is 0; ring registers 4 ps of skew |
+| Scan shift | F7's final netlist, with its chain file | pass: 8 chains, 11,366 flops, exact length and inversion |
+| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 16 control output bits agree after reset for two patterns and their complements |
+| Four-state reset (Icarus) | F7's synthesized netlist | pass: every control output and all 7,840 gated flops behind 455 clock gates known 263 cycles after reset |
+| Vt mix | F7's final database | pass: 7.2% SLVT (5,479 of 76,147 cells) |
+| Utilization | F7's final database | 58.9% (cells and macros over the core, 55.95% at the floorplan) |
+| Skew and insertion delay | F7's final database with its extracted parasitics | fail: core registers 472.6 to 609.9 ps at SS (skew 137.3 ps, limit 150) and 103.3 ps of skew at FF; SRAMs 158.6 ps ahead of the register mean at SS, where the limit is 100, and 63.8 ps ahead at FF; ring registers 5 ps of skew |
 
 Each check fails on its bad input in `make checks-faults` (CI run of
-d2023d4). The skew limits are those of the specification, Section 14.2. The
-scan shift and scan-reset simulations have not run on a routed netlist, and
-no traffic is run after the scan-reset simulation's reset.
+99f54ee). The skew limits are those of the specification, Section 14.2. No
+traffic is run after the scan-reset simulation's reset.
 
 ## Open items
 
-`signoff/pending` is empty, because no whole sign-off run has been made that
-could list misses. The following are open.
+Every miss of F7's whole sign-off run stands in `signoff/pending` with its
+figure and reason. The following are open.
 
-- Detailed routing has not converged. F5's router left 29,588 violations
-  after its first pass, nearly the same kinds and counts as F1's (M2
-  eolKeepOut 8,253), then 6,351 and 5,422, at 80 to 90 minutes a pass on 8
-  threads. F5 packed the logic into the central band at the placer's target
-  density; the flow now gives global placement the padding and a target of
-  0.50 (trial F6: densest 10 um bin 0.58 against 0.74). F6's first router
-  pass ran about 15% below F5's at each tenth (14,779 against 17,288 at
-  90%) and was not run to its end.
-- At global route, setup misses by 28.3 ps (F6). The worst path, and the
-  fifth, are SRAM write paths that carry hold buffers, because an SRAM clock buffer stands at
-  its tree net and drives up to 90 um of wire to the SRAM clock pin, which
-  does not speed up at FF as the registers' tree does. A buffer at the pin
-  was tried and taken back, since the long wires then loaded the register
-  tree (F6's record, Section 3). A branch of its own for each SRAM is next.
-- Register skew is 171.5 ps at SS on F6's tree, above the limit of 150 ps in
-  the specification, Section 14.2. F5's tree, on the denser placement, had
-  145.4 ps but clocked the SRAMs 2.8 ps after the registers at FF.
-- The ECO stage, fill, GDS, IR drop with the bump sources, DRC, LVS and the
-  whole `signoff run` in both modes at every corner have not run.
-  `make signoff` has not yet run from a clean checkout to its end.
-- RTL freeze is not declared. The outline is already sized from the
-  synthesized netlist with scan (specification, Section 12.1).
-- The block has 76,235 cells after the clock tree and repair (F6), against
-  the requirements' figure of about 50,000. The locked limits set
+- The ECO stage's repair is off. Given F7's routed database after timing
+  repair (37 hold buffers, 4 Vt swaps, 321 nets without wires), the router
+  routed every net again over the wires in place (1,129,217 violations at
+  30% of its first pass) and was stopped. So setup misses by 13.9 ps on one
+  endpoint, hold by 24.2 ps at FF on 17, and slews are not repaired after
+  routing. Why the router did not route only the 321 nets was not traced.
+- Routing: the router left 66 violations after its pass 3, where it stops,
+  and sign-off's routing check finds 45 rule violations and 5 shorted nets
+  on F7b. Many lie in the clock-gate cluster of the occupancy counters east
+  of the cell buffer's north row, whose 187 gates each got a two-level tree
+  of three BUFx12. The DRC deck finds M6.W.2 (250) and V7.M7.EN.1 (31) at
+  the power grid's straps, not yet traced. F7's first sign-off run had far
+  more (24,315 minimum-area and 6,613 corner-spacing violations, 27,980
+  V1.M2.EN.2), because the ECO stage's extraction had dropped the router's
+  patch wires; the stage now extracts in a session of its own
+  (`flow/extract.tcl`).
+- Static IR drop is 4.63% on VDD and 8.81% on VSS at the west SRAMs, against
+  3%, with the bump sources of `signoff/khadi_qm.power.toml`.
+- The rtl check fails on F7's netlist, because synthesis merged two-word
+  register arrays and recoded a state register under the RTL's names. The
+  synthesis of commit 99f54ee passes the check on its own netlist, but has
+  not been routed: F8's clock-tree stage was stopped after about 95 minutes in
+  setup repair without a progress line (F7's record, Section 7).
+- The SRAMs are clocked 158.6 ps ahead of the registers' mean at SS on F7's
+  routed tree, above the 100 ps of the specification, Section 14.2. The
+  clock-tree stage sets each SRAM's branch with M5's wire values, and the
+  routed tree came out faster toward the SRAMs than that estimate. Register
+  skew is 137.3 ps, within its limit of 150 ps, with the extracted
+  parasitics (171.5 ps with placement parasitics).
+- `make signoff` ran its stages to GDS, the whole sign-off run and the own
+  checks on F6's build folder (run F7), not from a clean checkout. F7b's
+  ECO stage, fill and GDS were run outside make in that folder, since the change
+  of synthesis script in commit 99f54ee voids its stage hashes.
+- The block has 76,147 cells in F7's final netlist, against the
+  requirements' figure of about 50,000. The locked limits set
   `cells = 100000`, and that figure is kept unchanged as the specification's.
 - Two mutants survive the bench, both in the scheduler's front buffer: the
   reset value of an entry's limit, and an entry's flow loaded outside its
