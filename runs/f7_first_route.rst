@@ -194,7 +194,11 @@ these:
 Its verdict was SIGNOFF FAIL with rtl, ir, slack, clocks and electrical
 open, and routing, drc and lvs failing only on pending rows under which
 nothing failed any more. Those rows were removed, and the others narrowed
-to F7b's figures.
+to F7b's figures. A last whole run on F7b's outputs with that list (commit
+9fcd9f6, without ``--record``, 30 minutes on 14 cores) ended in SIGNOFF
+OPEN: 22 checks passed, the record among them (24 figures within 2% of
+``runs/signoff.csv``), and rtl, routing, ir, drc, lvs, slack, clocks and
+electrical were open.
 
 The misses stand in ``signoff/pending``, each with its figure and reason.
 The own checks ran after the first sign-off run, on F7's final netlist and

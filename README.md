@@ -43,9 +43,10 @@ stage now extracts in a session of its own, and F7b is the same route
 through the ECO stage, fill and GDS again (commit 74698a6). On F7b the
 whole sign-off run passes 21 checks, and rtl, routing, ir, drc, lvs, slack,
 clocks and electrical miss. Every miss stands in `signoff/pending` with its
-figure, so nothing is signed off; the best verdict the design can now reach
-is SIGNOFF OPEN. F7b's figures are recorded in `runs/signoff.csv`
-(`--record`).
+figure, so nothing is signed off. F7b's figures are recorded in
+`runs/signoff.csv` (`--record`), and a last whole run on the same outputs
+with the narrowed list (commit 9fcd9f6) ended in SIGNOFF OPEN: 22 checks
+pass, the record among them, and those eight are open.
 
 The router left 66 violations after its pass 3, but the ECO stage's repair
 had to be switched off: given the routed database after timing repair, the
