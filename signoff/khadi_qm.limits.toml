@@ -85,3 +85,13 @@ min = 230.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 62673
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
