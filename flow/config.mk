@@ -150,16 +150,19 @@ ROUTE_ITERATIONS      := 3
 # ECO, fill and views
 # ----------------------------------------------------------------------------
 ECO_MARGIN_PS    := 5
-# Repair in the ECO stage, 1 or 0. Off: in run F7 the router, given the routed
-# database with 321 nets rerouted by timing repair, routed every net again
-# over the wires in place (1,129,217 violations at 30% of its first pass)
-# and was stopped, so the routed database is taken as it stands
-ECO_REPAIR       := 0
-# Last router pass of the ECO stage. On a routed database the router's
-# passes 0 to 2 route only the nets without wires (those that repair
-# touched), and from pass 3 on it repairs the violations left (run F7's
-# pass 3 took 1,953 to 66 in 21 minutes)
+# The ECO stage repairs slew, capacitance, setup and hold on the extracted
+# routed database, legalizes only new and changed cells, and routes only the
+# nets that it touched and those at the router's markers
+ECO_REPAIR       := 1
+ECO_INPUT        := 6_2_droute.odb
+# Tcl files of edits, sourced in turn ahead of repair
+ECO_EDITS        :=
+# Last router pass of the ECO stage. Passes 0 to 2 cover the whole die with
+# only the released nets to lay; later passes work at the markers left.
 ECO_ROUTE_ITERATIONS := 8
+# Each DRT-1231 (a kept net at a cell without pin access) releases that
+# cell's nets and starts the router again, at most this many times
+ECO_ROUTE_ATTEMPTS   := 4
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*

@@ -1,110 +1,193 @@
 # ============================================================================
-# eco.tcl : timing and routing repair on the routed database
+# eco.tcl : edits and repair on the routed database
 # ============================================================================
 source flow/open.tcl
 set clock_tree_built 1
-open_stage 6_2_droute.odb {ss ff}
+set input $::env(ECO_INPUT)
+open_stage $input {ss ff}
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Parasitics from the routed wires, one rule set for both corners. The
 # extraction runs in a session of its own (flow/extract.tcl), since it drops
-# the router's patch wires from the database it runs on: run F7's database,
-# extracted here before it was written, lost every patch.
+# the router's patch wires from the database that it runs on.
 proc extract {database spef} {
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
 }
 
-proc router_markers {report} {
-  if {![file exists $report]} { return 0 }
+# Signal nets named at the router's markers
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
   set handle [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} { dict set nets $name 1 }
+    }
+  }
   close $handle
-  return $markers
+  return [dict keys $nets]
+}
+
+proc timing_summary {label} {
+  utl::info FLW 90 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance violators" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # ----------------------------------------------------------------------------
 # As routed
 # ----------------------------------------------------------------------------
-extract 6_2_droute.odb $flow_out/6_2_droute.spef
-set setup   [sta::worst_slack_cmd max]
-set hold    [sta::worst_slack_cmd min]
-set markers [router_markers $flow_reports/6_2_droute_drc.rpt]
+# Nets that repair changes get placement estimates, and every other net keeps
+# its extracted parasitics: the estimate comes first, so that the resizer
+# updates only the nets it touches, and the extraction is read over it.
+# Incremental global routing is not used here. The global routes that it
+# rebuilds from a routed database miss pins (EST-0026), and repair on them
+# stopped with RSZ-0074 as an estimate and GRT-0703 as an update.
+estimate_parasitics -placement
 
+set input_spef $flow_out/[file rootname $input].spef
+extract $input $input_spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $input_spef
+}
+
+set input_drc $flow_reports/[file rootname $input]_drc.rpt
 set timing $flow_reports/6_3_eco_timing.rpt
 report_worst_slack -max  > $timing
 report_worst_slack -min >> $timing
 report_tns -max         >> $timing
 report_tns -min         >> $timing
-utl::info FLW 90 [format "as routed: setup %.1f ps, hold %.1f ps, %d router markers" \
-  [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $markers]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+timing_summary "as routed, [llength [marker_nets $input_drc]] nets at router markers"
 
 # ----------------------------------------------------------------------------
-# Timing round
+# Edits and repair
 # ----------------------------------------------------------------------------
-# With ECO_REPAIR at 0 the stage only extracts and reports, and the routed
-# database passes on unchanged.
-# Only cells that repair adds, resizes or moves lose their wires. The router
-# then reroutes those nets and leaves the rest as they are.
-if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
-  repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
-  detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net 1 }
+# Each file in ECO_EDITS is sourced here in turn. With ECO_REPAIR at 1,
+# repair follows at the margin ECO_MARGIN_PS: slew and capacitance, setup at
+# SS, hold at FF.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach bterm [$block getBTerms] {
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  foreach net [dict keys $changed] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set pins_before [$bterm getName] $boxes
+}
+
+# Unchanged cells stay where they are: they are locked for each legalization,
+# and only new, resized and edited cells move.
+proc legalize_changed {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  global_route -end_incremental -congestion_report_file $flow_reports/6_3_congestion.rpt
-  utl::info FLW 91 "[dict size $changed] nets rerouted after timing repair"
-  set markers -1
+  detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Routing round
-# ----------------------------------------------------------------------------
-if {$::env(ECO_REPAIR) && $markers} {
-  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -output_drc $flow_reports/6_3_eco_drc.rpt -verbose 1
-  set markers [router_markers $flow_reports/6_3_eco_drc.rpt]
-  write_stage 6_route.odb
-  extract 6_route.odb $flow_out/6_route.spef
-} else {
-  write_stage 6_route.odb
-  file copy -force $flow_out/6_2_droute.spef $flow_out/6_route.spef
+# The resizer's legalizer needs the placement grid first
+legalize_changed $block $before
+
+foreach edits $::env(ECO_EDITS) {
+  utl::info FLW 91 "edits from $edits"
+  source $edits
 }
+if {$::env(ECO_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
+  repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
+}
+legalize_changed $block $before
 
 # ----------------------------------------------------------------------------
-# Reports
+# Nets to route again
 # ----------------------------------------------------------------------------
+# Every net of a new, resized, moved or edited cell, of a moved pin, and at
+# a marker of the router loses its wires, and the router lays only those.
+set added 0
+set changed 0
+set released {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set released [$net getName] 1 }
+  }
+}
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set name [$bterm getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $boxes} continue
+  incr moved_pins
+  if {[$bterm getNet] ne "NULL"} { dict set released [[$bterm getNet] getName] 1 }
+}
+set from_markers 0
+foreach name [marker_nets $input_drc] {
+  if {![dict exists $released $name]} { incr from_markers }
+  dict set released $name 1
+}
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# Guides for the released nets. The router keeps the wires of every other
+# net and lays only these.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
+global_route -congestion_iterations 100 -congestion_report_file $flow_reports/6_3_congestion.rpt
+
+set counts $flow_reports/6_3_eco_cells.rpt
+set handle [open $counts w]
+puts $handle [format "%-28s %8d" "cells added"         $added]
+puts $handle [format "%-28s %8d" "cells resized or moved" $changed]
+puts $handle [format "%-28s %8d" "cells removed"       $removed]
+puts $handle [format "%-28s %8d" "pins moved"          $moved_pins]
+puts $handle [format "%-28s %8d" "nets routed again"   [dict size $released]]
+puts $handle [format "%-28s %8d" "of them at markers only" $from_markers]
+close $handle
+utl::info FLW 92 "$added cells added, $changed resized or moved, $removed removed, $moved_pins pins moved, [dict size $released] nets to route"
+
+timing_summary "repaired, placement estimates on changed nets"
 report_worst_slack -max >> $timing
 report_worst_slack -min >> $timing
-report_tns -max         >> $timing
-report_tns -min         >> $timing
-report_clock_skew       >> $timing
-report_checks -path_delay max -scenes ss -group_path_count 10 \
-  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing
-report_checks -path_delay min -scenes ff -group_path_count 10 \
-  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-utl::info FLW 92 [format "after the ECO: setup %.1f ps, hold %.1f ps, %d router markers" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $markers]
+check_placement -verbose -report_file_name $flow_reports/6_3_eco_check.rpt
+write_stage 6_3_eco_placed.odb
+
+set handle [open $flow_out/6_3_eco_released.txt w]
+puts $handle [join [dict keys $released] \n]
+close $handle

@@ -34,7 +34,7 @@ export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES REPAIR_DISPLACEMENT
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_REPAIR ECO_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -198,13 +198,23 @@ $(FLOW_OUT)/6_2_droute.hash: $(FLOW_OUT)/6_1_groute.odb FLOW_FORCE
 $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 	$(call run_stage,6_2_droute,$(OPENROAD) flow/detail_route.tcl)
 
-# What routing leaves (timing at extraction, router markers) is repaired here
-$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_REPAIR ECO_ROUTE_ITERATIONS ECO_MARGIN_PS REPAIR_DISPLACEMENT)
+# What routing leaves (timing at extraction, router markers) is repaired on
+# the routed database, and the edits of ECO_EDITS applied there
+$(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_2_droute_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
+	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_EDITS),\
+	  $(KIT_SETTINGS) LIB_FF ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS REPAIR_DISPLACEMENT \
+	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
+
+$(FLOW_OUT)/6_3_eco_placed.odb: $(FLOW_OUT)/6_3_eco_placed.hash
+	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
+	$(call stage_hash,$< flow/eco_route.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
-	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,6_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Fill and views
