@@ -59,7 +59,7 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
+.PHONY: FLOW_FORCE synth cell-breakdown floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -80,6 +80,15 @@ $(FLOW_OUT)/1_synth.hash: FLOW_FORCE
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) flow/synth.tcl -l $(FLOW_LOGS)/1_synth.yosys.log)
+
+# Synthesized cells by unit, from a synthesis of its own that leaves the
+# flow's outputs untouched (report cell_breakdown.rpt)
+CELLS_OUT ?= build/cells
+
+cell-breakdown:
+	@mkdir -p $(CELLS_OUT)
+	FLOW_OUT=$(CELLS_OUT) FLOW_REPORTS=$(CELLS_OUT) \
+	  $(YOSYS) flow/cell_breakdown.tcl -l $(CELLS_OUT)/cell_breakdown.log
 
 # ----------------------------------------------------------------------------
 # 2 Floorplan
