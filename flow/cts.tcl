@@ -234,7 +234,23 @@ report_clock_latency -include_internal_latency > $flow_reports/5_cts_latency.rpt
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# Setup is judged at SS and hold at FF, both loaded in this session
+# Setup is judged at SS and hold at FF, both loaded in this session.
+# SRAM inputs take no hold repair here, only after the SRAM clocks are
+# trimmed at global route. On placement estimates an SRAM's long clock
+# branch can look late at FF: run F9's tree stage padded SRAM inputs with up
+# to 12 hold buffers for an estimated 188 ps, and on routed wires those SRAMs
+# were clocked up to 283 ps early, so the padding cost 158 ps of setup. The
+# exception lives in this session only and is not in the sign-off
+# constraints.
+set sram_inputs {}
+foreach inst $srams {
+  foreach pin [get_pins -filter "direction == input" [$inst getName]/*] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend sram_inputs $pin }
+  }
+}
+set_false_path -hold -to $sram_inputs
+utl::info FLW 89 "[llength $sram_inputs] SRAM inputs left to hold repair at global route"
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
