@@ -142,9 +142,10 @@ ROUTE_ADJUSTMENT_M2   := 0.65
 ROUTE_ADJUSTMENT_M3   := 0.50
 ROUTE_ADJUSTMENT      := 0.25
 ROUTE_SETUP_MARGIN_PS := 10
-# Last router pass, counted from 0. Passes 0 to 2 took 29 to 51 minutes on 14
-# threads and pass 3 took 21 (run F7); the ECO stage repairs what remains
-ROUTE_ITERATIONS      := 3
+# Last router pass, counted from 0. Passes 0 to 3 took 30, 38, 26 and 15
+# minutes on 14 threads and left 42 markers (run F9). Later passes work only
+# around the markers left, and the router stops early once none is left.
+ROUTE_ITERATIONS      := 8
 
 # ----------------------------------------------------------------------------
 # ECO, fill and views
