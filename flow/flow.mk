@@ -59,7 +59,7 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth cell-breakdown floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
+.PHONY: FLOW_FORCE synth cell-breakdown tree-report floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -250,6 +250,14 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
 	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_OUT)/6_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 	mv -f $(@:.gds=.partial.gds) $@
+
+# Clock tree, clock gates and hold buffers of a stage database, by level
+# and endpoint class (TREE_DB, and TREE_SPEF for extracted parasitics)
+TREE_DB   ?= 6_final.odb
+TREE_SPEF ?=
+
+tree-report:
+	TREE_DB=$(TREE_DB) $(if $(TREE_SPEF),TREE_SPEF=$(TREE_SPEF)) $(OPENROAD) flow/report_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
