@@ -694,19 +694,21 @@ block is the period less the external delay and the 30 ps setup uncertainty.
 An input path also loses the setup of its flop (about 30 ps for a scan flop at
 SS), and 5% OCV takes a twentieth of what is left. On an output the launch
 clock's insertion delay counts against the figure, and on an input the capture
-clock's counts for it. The budgets are derived in the following table, in ps,
-with base and ECO figures where they differ.
+clock's counts for it. The budgets of the base and the ECO revision are
+derived in the following table, in ps. Inside is the budget after
+uncertainty, setup and OCV.
 
-================================  ======  ===========  ===========  ============
-Ports                             Period  Outside      After        After setup
-                                                       uncertainty  and OCV
-================================  ======  ===========  ===========  ============
-Ingress inputs, ``out_ready``     1,111   444 / 555    637 / 526    578 / 472
-``in_ready``, egress outputs      1,111   444 / 555    637 / 526    607 / 501
-Credit return                     1,111   500          581          525
-Ring inputs                       4,000   2,000        1,970        1,848
-Ring outputs                      4,000   2,000        1,970        1,876
-================================  ======  ===========  ===========  ============
+================================  ======  =======  =======  ===========  ===========  ======  ======
+Ports                             Period  Outside  Outside  After        After        Inside  Inside
+                                          base     ECO      uncertainty  uncertainty  base    ECO
+                                                            base         ECO
+================================  ======  =======  =======  ===========  ===========  ======  ======
+Ingress inputs, ``out_ready``     1,111   444      555      637          526          578     472
+``in_ready``, egress outputs      1,111   444      555      637          526          607     501
+Credit return                     1,111   500      500      581          581          525     525
+Ring inputs                       4,000   2,000    2,000    1,970        1,970        1,848   1,848
+Ring outputs                      4,000   2,000    2,000    1,970        1,970        1,876   1,876
+================================  ======  =======  =======  ===========  ===========  ======  ======
 
 A registered ``out_ready`` would either send a beat twice or halve the rate,
 so ``out_ready`` drives the load enable of the egress output stage directly.
@@ -807,18 +809,148 @@ ring pins sit at the east end of the north edge (0.384 um), and the clock,
 reset and scan pins at the west end of the south edge (0.96 um). The core
 clock tree is built from the ``clk`` pin there.
 
-12.4 ECO provision
-------------------
+12.4 ECO plan
+-------------
 
-The ECO moves the 275 egress pins from the east edge to the east part of the
-south edge, and raises the ingress and egress external delays from 444 to
-555 ps. It runs on the routed base database with the clock tree, macros,
-power grid and every other pin frozen. It may add or move at most 3% of the
-standard cells (about 1,500) and adds no flops, and it is proved equivalent
-to the frozen netlist. The boundary registers, the egress output stage in the
-south-east corner and free space along the south edge are kept from the first
-floorplan, so the ECO needs only buffering and rerouting, which is expected
-to touch 300 to 600 cells.
+The ECO revision is built on the routed base database. It moves the 275 egress
+pins from the east edge to the south edge and meets the ECO budgets of
+Section 11. The clock tree, macros, power grid, outline and every other pin
+stay as they are in the base. The ECO adds no flop and adds or moves at most
+3% of the base's standard cells, that is 2,322 of the 77,425 in the final
+netlist of run F9, and its netlist is proved equivalent to the frozen base
+netlist. The base's RTL and scripts are not changed. The ECO is a script on
+the base database, and any RTL or test change is a patch in ``eco/``.
+
+12.4.1 Pin order
+~~~~~~~~~~~~~~~~
+
+The egress pins are placed on M5 at the south die edge, each a 0.024
+by 0.192 um shape like the base's south pins. They take every third M5 track
+(0.144 um) from x = 222.012 um eastward. A track whose wire would come within
+0.072 um of an M5 strap of the frozen grid, the spacing of a wide M5 wire, is
+skipped, so that no pin's route must leave M5 under a strap. With the strap
+settings of Section 13 this skips nine strap pairs, and the row ends at x =
+268.572 um. The order from west to east is given in the following table.
+
+==========  ==================================================  ==================
+Order       Pins                                                x (um)
+==========  ==================================================  ==================
+1 to 256    ``out_data[0]`` to ``out_data[255]``, in bit order  222.012 to 265.020
+257 to 261  ``out_valid``, ``out_ready``, ``out_beat``,         265.164 to 265.740
+            ``out_first``, ``out_last``
+262 to 267  ``out_bytes[0]`` to ``out_bytes[5]``                265.884 to 266.604
+268 to 275  ``out_flow[0]`` to ``out_flow[7]``                  266.748 to 268.572
+==========  ==================================================  ==================
+
+The order follows the output stage, which the floorplan holds in the
+south-east corner (x 221.76 to 271.566 um, up to 34.56 um above the core's
+south edge). In run F9 the flops of ``out_data[0]`` to ``out_data[127]`` stand
+at x 222 to 237 um and those of ``out_data[128]`` to ``out_data[255]`` at 231
+to 270 um, and the control flops and the root buffer of the ``out_ready`` tree
+stand at x 257 to 264 um. With this order every output flop lies within 23 um
+in x of its pin, and the flop to pin distance is 38 um on average and 56 um at
+most, against 52 and 78 um to the east pins of the base. ``out_ready`` comes
+within 5 um in x of its tree's root buffer.
+
+The south edge is 273.726 um long. The clock, reset and scan pins take x 3.18
+to 20.46 um at its west end, so 201.5 um of edge lies free between
+``scan_out[7]`` and ``out_data[0]``, in front of the flow tables and the south
+row of BUF macros. The egress row needs 46.56 um, lies in front of the egress
+corner and ends 3.0 um inside the core's east edge. The strip of 6.48 um along
+the corner's south edge, kept free by the floorplan (4 cells in F9), takes the
+274 output buffers beside their new pins. The east edge keeps only the 12
+credit-return pins, in their places.
+
+12.4.2 Timing
+~~~~~~~~~~~~~
+
+The ECO's margins are taken from the sign-off timing of run F9, which is the
+base at 444 ps, less the 111 ps by which the external delays rise. The results
+are given in the following table, in ps, at SS in ``func`` for setup and at FF
+for hold, with extracted parasitics and 5% OCV.
+
+=============================  ==========  ===========  ================================
+Path                           F9 at 444   At 555,      ECO change
+                                           before ECO
+=============================  ==========  ===========  ================================
+``out_ready``, setup           +71.0       -40.0        trunk hold buffer taken off,
+                                                        enable gates sized up
+Egress outputs, setup          +361.9      +250.9       south pins, buffers beside them
+Ingress inputs, setup          +233.4      +122.4       none
+``in_ready``, setup            +395.6      +284.6       none
+``out_ready``, hold            +12.4       +12.4        padding on the short branches
+Egress outputs, hold           +50.6       +50.6        output buffers kept
+Ingress inputs, hold           +8.8        +8.8         none
+=============================  ==========  ===========  ================================
+
+The ``out_ready`` path gets 526 ps (1,111 less 555 and 30 of uncertainty),
+counted from the reference register's clock arrival to the capture flop's. The
+flop's setup (about 30 ps) and 5% OCV leave 472 ps of nominal delay. The input
+delay counts from the register nearest the mean arrival of the core clock,
+523.4 ps at SS in F9, and the 278 flops at its ends are clocked at 516.9 to
+552.2 ps, so the worst endpoint (``out_data[14]``, 520.1 ps) loses another
+3.3 ps and the derate on the clock branches that it does not share with the
+reference. The F9 path runs from the pin through a hold buffer (BUFx2, RVT), a
+root buffer, a gate of the advance term and up to three more gates into the
+hold multiplexers, six cells in all, which is deeper than the estimate of
+Section 11. At 555 ps it misses by 40.0 ps. The pin's move changes little,
+because it goes from the south end of the east edge to x 265.3 um on the south
+edge, about as far from the root buffer (x 260.8, y 35.6 um).
+
+The ECO takes the hold buffer off the trunk (about 50 ps at SS, estimate) and
+sizes up or swaps to SLVT the root buffer and the gates that carry only the
+enable (about 20 ps for each RVT stage, estimate), until the path has 10 ps
+after extraction. The hold that the trunk buffer gave (about 20 ps at FF) is
+put back on the short branches alone. ``high_valid`` has 12.4 ps and
+``out_beat`` 34.2 ps at FF through the trunk buffer, so ``high_valid`` gets
+hold buffers of its own, and ``out_beat`` too if it comes below 10 ps. The
+multiplexers in front of ``out_data`` keep their cells, because their data
+inputs come from the egress slots with 15 ps of hold at FF.
+
+The output paths get the same 526 ps, less the launch flop's clock arrival
+over the reference's, and keep about 250 ps at 555 ps. The shorter wires to
+the south pins take a few ps of hold at FF from the outputs (estimate). The
+ingress, credit-return and ring ports are not touched, and their ``-min``
+delays stay 0, so their hold is that of the base.
+
+The clock tree is frozen. The ECO adds, moves and resizes no clock buffer or
+clock gate and adds no sink, and the latencies stay those of the base (core
+registers at 508.5 to 616.6 ps at SS in the own skew check), so no path can be
+met by useful skew. Every path is met by data-path buffering, sizing and Vt
+swaps alone. The output-stage flops are neither moved nor resized, so their
+clock wires and clock pin loads stay as they are. The port registers stand
+within 54.1 ps of the mean arrival in F9, against the sign-off's bound of 5%
+of the period (55.6 ps), and the ECO leaves that spread unchanged.
+
+12.4.3 Size and frozen items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells that the ECO is expected to touch are counted in the following table
+(estimate).
+
+======================================================  ==========  ============
+Change                                                  Cells       Counted as
+======================================================  ==========  ============
+Output buffers beside the south pins                    274         moved
+Trunk hold buffer of ``out_ready``                      1           removed
+Root buffer, advance and enable gates                   up to 60    resized,
+                                                                    some moved
+Hold buffers on ``high_valid`` and ``out_beat``         2 to 4      added
+Neighbours shifted by legalization                      about 200   moved
+Added and moved                                         about 540   of 2,322
+======================================================  ==========  ============
+
+The ECO's sign-off configuration compares the final database with the base's
+final database. It holds the ports, the logic (only sizes, buffers and
+inverter pairs may differ, and no register is added), the clock tree with its
+cells, places and sinks, the outline, every pin but the egress stream's with
+its edge and order, and the wires of V7 to M9. The credit-return pin
+``cr_valid`` keeps its place but loses ``out_data[255]`` as its neighbour, so
+its order entry is excused. The macros' places, the grid's wires below V7 and
+the clock nets' wires share layers or tables with what the ECO changes, so
+they need own checks on the two databases, which are not yet written. The
+cells added and moved are reported by the same configuration and handed over
+with the views.
 
 13 Power plan
 =============
