@@ -5,7 +5,7 @@ SHELL     := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF   := signoff run signoff/khadi_qm.toml
 
-.PHONY: all bench mutants coverage model early checks checks-faults ci ci-function ci-flow
+.PHONY: all bench mutants coverage formal model early checks checks-faults ci ci-function ci-flow
 
 all: bench
 
@@ -20,6 +20,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage -j $(NUM_CORES) --out build/signoff/coverage
+
+# Equivalence of the surviving front-buffer mutants, and its fault case
+formal:
+	$(MAKE) -C formal all
 
 # Murphi models, outside CI
 model:
@@ -54,6 +58,7 @@ CI_FLOW_CORES     ?= 8
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci
+	$(MAKE) formal
 
 ci-flow:
 	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)

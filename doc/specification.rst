@@ -1122,7 +1122,12 @@ Run                     Checks
                         answer of a LIMIT write, a 20 ns reset, and LIMIT
                         writes that arrive during the reset, during the sweep
                         and around the rise of STATUS[0]
-``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back
+``+test=drain``         drain and refill, ENQUEUED and FLOW_STATE read back,
+                        and single-cell packets back to back while ENQUEUED
+                        reads take the FLOW_T slots of first cells, so the skid
+                        buffer holds two beats. Two cycles running with
+                        ``in_ready`` low mean two beats held (Section 7.1), and
+                        the run counts them and fails on none
 ``+test=drops``         every drop reason, cut packets and bad credit returns,
                         with their counters. Two flows whose downstream hops
                         return no credit get 144-cell packets at a RESERVE of
@@ -1154,9 +1159,18 @@ to 8 cycles after the port event and may hold up to four cells between the
 scheduler and the port, and the model accepts every outcome that these
 windows allow. The order of cells across flows is checked by a bound rather
 than one exact sequence. A flow that holds cells and credit must send before
-4n + 8 cells of other flows leave, with n flows enabled. The bound is
-applied only to flows with a limit of 5 or more, so flows at lower limits are
-judged by the directed phases of ``limits`` and ``pending`` alone.
+4n + 8 cells of other flows leave, with n flows enabled, and the bound holds
+at every limit. In a round each other flow is served at most twice, once from
+the list and once from the pending set, and a flow that becomes ready is
+served in the round under way or the next (Section 8), which gives 4(n - 1)
+cells. At most four more are between S and the port (Section 7.3), and the
+return stages and the pending search delay the choice by at most four cell
+times, so at most 4n + 4 cells leave first. The model sees cells in flight
+only from their first egress beat. A flow whose credit is taken by a cell
+still on its way therefore looks ready until that cell leaves, with at most
+three cells of other flows ahead of it, which stays within the bound. Each run
+prints the most cells seen leaving ahead of a ready flow, below a limit of 5
+and at 5 or more.
 
 The model also keeps SHARE and the cells each flow holds. A cell counts from
 at most eight cycles after its last ingress beat until its first egress beat,
@@ -1270,3 +1284,44 @@ reset also clears the ring master's request, which is sent again; a request
 that arrives while the ring side sees the core reset waits and is raised
 after it; and a refilled front-buffer entry knows its limit only when it is
 the list tail, so that other entries read their own SCHED word when popped.
+
+16.4 Mutant equivalence
+-----------------------
+
+Two mutants drawn by the sign-off mutant check survive the testbench, both in
+the scheduler's front buffer. One drops the reset of entry 0's limit, and the
+other loads entry 1's flow in every cycle instead of only in cycle A. Each
+is proved equivalent to the design by ``make -C formal prove``. Yosys builds a
+miter of ``qm_scheduler`` and its mutant at NUM_FLOWS 192, the block's value,
+and ABC proves it with ``dprove``. Its signal correspondence by k-induction
+(k = 2) already shows every property constant, so neither interpolation nor
+PDR is needed. Every other unit of the block is the same on
+both sides, so outputs equal at the scheduler's ports give outputs equal at
+the block's ports. The proof rests on the following choices.
+
+- Every scheduler input is free, except the core-ready flag and the cell-time
+  phase, which follow ``qm_regs`` with a sweep that may end in any cycle.
+- Both sides start from zeros with reset in the first cycle, and reset is free
+  afterwards.
+- The SCHED macro is cut out. Both sides get the same read data, and its pins
+  are compared only while they are used (the address and write enable while
+  the macro is enabled, the write data while it writes). The limit mutant
+  changes the write data in cycles in which the macro is idle, so a
+  comparison of every pin in every cycle fails in the twelfth cycle.
+- A flow index of 192 or more reads 0 from a per-flow vector on both sides.
+
+The results of the last run are listed in the following table.
+
+==============================  ==========================  ===========  =========
+Mutant                          Change                      Result       ABC time
+==============================  ==========================  ===========  =========
+``qm_scheduler.v:524``          entry 0 keeps its limit     proved       12 s
+                                over reset
+``qm_scheduler.v:515``          entry 1 loads its flow in   proved       28 s
+                                every cycle
+==============================  ==========================  ===========  =========
+
+``make -C formal faults`` runs the same proof on a scheduler whose front
+buffer leaves reset holding entry 0 (``tests/cases/``), which must and does
+fail with a counterexample in the third cycle.
+

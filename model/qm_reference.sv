@@ -200,6 +200,8 @@ package qm_reference;
     int          enqueued_sure  [256];
     int          enqueued_maybe [256];
     int          wait_cells  [256];
+    int          wait_most   [2];
+    int          wait_bound  [2];
     longint      last_sent   [256];
     longint      sent_log    [256][$];
     bit          started     [256];
@@ -226,7 +228,11 @@ package qm_reference;
     string       errors      [$];
 
     function new();
-      num_flows = 0;
+      num_flows     = 0;
+      wait_most[0]  = 0;
+      wait_most[1]  = 0;
+      wait_bound[0] = 0;
+      wait_bound[1] = 0;
       reset(0);
     endfunction
 
@@ -686,7 +692,9 @@ package qm_reference;
     // ------------------------------------------------------------------------
     // Egress
     // ------------------------------------------------------------------------
-    function bit flow_ready(int f, longint cycle);
+    // With a margin of EGRESS_AHEAD the block surely has credit for the flow.
+    // With none, cells between its scheduler and the port may still use it up.
+    function bit flow_ready(int f, longint cycle, int margin = EGRESS_AHEAD);
       qm_cell head;
       int     last_beat;
       if (limit[f] == 0 || in_change(f, cycle) || queue[f].size() == 0)
@@ -701,7 +709,7 @@ package qm_reference;
         return 0;
       if (cycle - head.packet.beat_cycle[last_beat] < READY_AGE)
         return 0;
-      return flight_max(f, cycle - READY_AGE, cycle) + EGRESS_AHEAD < limit[f];
+      return flight_max(f, cycle - READY_AGE, cycle) + margin < limit[f];
     endfunction
 
     // first beat of a cell: the count of cells in flight rises
@@ -731,13 +739,20 @@ package qm_reference;
       count_low[CELLS_OUT]++;
       count_high[CELLS_OUT]++;
 
-      // a ready flow is served before many cells of others leave
+      // A ready flow is served before many cells of others leave. A flow is
+      // judged with no margin, so this holds at every limit. A flow whose
+      // credit is taken by a cell not yet at the port only looks ready until
+      // that cell leaves, with at most three cells of others ahead of it.
       bound = 4 * enabled_flows + 8;
       for (int g = 0; g < num_flows; g++) begin
         if (g == f)
           wait_cells[g] = 0;
-        else if (flow_ready(g, cycle)) begin
+        else if (flow_ready(g, cycle, 0)) begin
           wait_cells[g]++;
+          if (wait_cells[g] > wait_most[limit[g] >= 5]) begin
+            wait_most[limit[g] >= 5]  = wait_cells[g];
+            wait_bound[limit[g] >= 5] = bound;
+          end
           if (wait_cells[g] == bound + 1)
             error($sformatf("flow %0d holds cells and credit but %0d cells of other flows left before it",
                             g, bound + 1));

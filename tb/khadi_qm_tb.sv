@@ -274,6 +274,11 @@ module khadi_qm_tb;
   int          last_status;
   int          last_flow_state;
 
+  // ingress skid buffer
+  bit          skid_watch;
+  bit          ready_low_before;
+  int          skid_two_beats;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -298,6 +303,8 @@ module khadi_qm_tb;
 
   task automatic finish_run();
     take_model_errors();
+    note($sformatf("ready flow passed by at most %0d cells below a limit of 5 (bound %0d), %0d at 5 or more (bound %0d)",
+                   model.wait_most[0], model.wait_bound[0], model.wait_most[1], model.wait_bound[1]));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -613,6 +620,13 @@ module khadi_qm_tb;
       if (measure_on)
         measure_in_beats++;
     end
+
+    // in_ready is high only when the beats held after the cycle before plus
+    // that cycle's in_ready come to at most one, so two low cycles in a row
+    // with the core live mean that the skid buffer holds two beats
+    if (skid_watch && core_phase == PHASE_LIVE && s_in_ready !== 1'b1 && ready_low_before)
+      skid_two_beats++;
+    ready_low_before = s_in_ready !== 1'b1;
 
     // the transfers of this edge were taken before the reset pin fell
     if (reset_fell_now)
@@ -2563,6 +2577,44 @@ module khadi_qm_tb;
     check_enqueued(flow);
   endtask
 
+  // Single-cell packets arrive back to back while ENQUEUED reads wait for a
+  // FLOW_T slot. After 16 cycles a read takes the slot of a first cell, whose
+  // write then waits a cell time with two beats of the next packet in flight.
+  task automatic ingress_skid_case();
+    int flows [$];
+    int reads = 0;
+    for (int i = 1; i <= 4; i++)
+      flows.push_back(spread_flow(i, 6));
+    foreach (flows[i]) begin
+      set_limit(flows[i], 16);
+      hop_delays(flows[i], 4, 12);
+    end
+    gen_flows        = flows;
+    gen_min_beats    = 2;
+    gen_max_beats    = 2;
+    gen_even         = 1;
+    gen_long_percent = 0;
+    gap_percent      = 0;
+    mac_mode         = MAC_HIGH;
+    skid_two_beats   = 0;
+    gen_on           = 1;
+    core_cycles(40);
+    skid_watch = 1;
+    for (int i = 0; i < 12; i++) begin
+      check_enqueued(flows[i % flows.size()]);
+      reads++;
+    end
+    skid_watch = 0;
+    gen_on     = 0;
+    wait_ingress_idle();
+    note($sformatf("skid buffer held two beats in %0d cycles over %0d ENQUEUED reads", skid_two_beats, reads));
+    if (skid_two_beats == 0)
+      fail("the ingress skid buffer never held two beats");
+    core_cycles(100);
+    foreach (flows[i])
+      check_enqueued(flows[i]);
+  endtask
+
   // --------------------------------------------------------------------------
   // drain: drain and refill of flows, ENQUEUED and counters
   // --------------------------------------------------------------------------
@@ -2613,6 +2665,9 @@ module khadi_qm_tb;
     core_cycles(100);
     check_enqueued(a);
     check_enqueued(b);
+
+    // skid buffer full behind a first cell that waits for FLOW_T
+    ingress_skid_case();
 
     // disabled with cells held, then enabled again
     hop_hold[a] = 1;
@@ -3262,6 +3317,9 @@ module khadi_qm_tb;
     mac_low_from     = 0;
     mac_low_to       = -1;
     egress_log_on    = 0;
+    skid_watch       = 0;
+    ready_low_before = 0;
+    skid_two_beats   = 0;
     hop_idle_percent = 10;
     for (int f = 0; f < 256; f++) begin
       hop_held[f]       = 0;
