@@ -34,6 +34,10 @@ SKEW_TIMEOUT    ?= 1800
 SKEW_MAX_PS         ?= 150
 SRAM_ADVANCE_MAX_PS ?= 100
 
+# The ECO revision against its base (FROZEN_BASE_DEF), with check frozen
+FROZEN_BASE_DEF ?=
+FROZEN_DEF      ?= $(FLOW_OUT)/6_final.def
+
 CHECKS := scan scan-reset reset vt utilization skew
 
 .PHONY: checks checks-faults $(CHECKS:%=check-%)
@@ -74,6 +78,10 @@ check-skew:
 	SKEW_MAX_PS=$(SKEW_MAX_PS) SRAM_ADVANCE_MAX_PS=$(SRAM_ADVANCE_MAX_PS) \
 	  timeout $$(( $(SKEW_TIMEOUT) + 60 )) $(OPENROAD) checks/clock_skew.tcl
 
+check-frozen:
+	$(PYTHON) -B checks/frozen_layout.py --base "$(FROZEN_BASE_DEF)" --eco $(FROZEN_DEF) \
+	  --macros "$(MACRO_MASTERS)"
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
@@ -95,13 +103,14 @@ define expect_failure
 endef
 
 FAULTS := fault-scan-order fault-scan-cut fault-scan-reset fault-reset-gate fault-vt-slvt \
-          fault-utilization-rows fault-skew-clock fault-skew-late
+          fault-utilization-rows fault-skew-clock fault-skew-late fault-frozen-macro \
+          fault-frozen-grid fault-frozen-clock
 
-.PHONY: $(FAULTS) fault-scan-good fault-scan-reset-good
+.PHONY: $(FAULTS) fault-scan-good fault-scan-reset-good fault-frozen-good
 
 checks-faults:
 	@failed=""; \
-	for fault in fault-scan-good fault-scan-reset-good $(FAULTS); do \
+	for fault in fault-scan-good fault-scan-reset-good fault-frozen-good $(FAULTS); do \
 	  $(MAKE) -f checks/checks.mk --no-print-directory $$fault || failed="$$failed $$fault"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "faults not shown:$$failed"; exit 1; fi; \
@@ -172,3 +181,36 @@ fault-skew-late:
 	$(call expect_failure,skew_late,core_clk register skew .* is above,check-skew \
 	  SKEW_DB=$(FAULTS_OUT)/skew_late.v SKEW_MODES="func $(CASES)/checks_skew_clocks.sdc" \
 	  CHECKS_OUT=$(FAULTS_OUT)/skew_late)
+
+# A signal net rerouted and an M8 strap moved are allowed, since the sign-off
+# holds V7 and up itself
+FROZEN_CASE := $(CASES)/checks_frozen_base.def
+
+fault-frozen-good:
+	@mkdir -p $(FAULTS_OUT)
+	@sed -f $(CASES)/checks_frozen_allowed.sed $(FROZEN_CASE) > $(FAULTS_OUT)/frozen_allowed.def
+	@cmp -s $(FROZEN_CASE) $(FAULTS_OUT)/frozen_allowed.def && { echo "FAIL  the allowed frozen case changed nothing"; exit 1; } || true
+	@if $(MAKE) -f checks/checks.mk --no-print-directory check-frozen FROZEN_BASE_DEF=$(FROZEN_CASE) \
+	    FROZEN_DEF=$(FAULTS_OUT)/frozen_allowed.def > $(FAULTS_OUT)/frozen_good.log 2>&1; then \
+	  echo "ok    frozen case passes with a signal net rerouted and an M8 strap moved"; \
+	else \
+	  echo "FAIL  frozen case fails on allowed changes, see $(FAULTS_OUT)/frozen_good.log"; exit 1; \
+	fi
+
+# $(1): fault, $(2): line that the failure must print
+define frozen_fault
+	@mkdir -p $(FAULTS_OUT)
+	@sed -f $(CASES)/checks_frozen_$(1).sed $(FROZEN_CASE) > $(FAULTS_OUT)/frozen_$(1).def
+	@cmp -s $(FROZEN_CASE) $(FAULTS_OUT)/frozen_$(1).def && { echo "FAIL  the frozen $(1) case changed nothing"; exit 1; } || true
+	$(call expect_failure,frozen_$(1),$(2),check-frozen FROZEN_BASE_DEF=$(FROZEN_CASE) \
+	  FROZEN_DEF=$(FAULTS_OUT)/frozen_$(1).def)
+endef
+
+fault-frozen-macro:
+	$(call frozen_fault,macro_moved,macro .*u_macro differs from the base)
+
+fault-frozen-grid:
+	$(call frozen_fault,grid_moved,grid net VDD differs from the base)
+
+fault-frozen-clock:
+	$(call frozen_fault,clock_rerouted,clock net clknet_leaf_0_clk differs from the base)

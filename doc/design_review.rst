@@ -255,8 +255,9 @@ khadi_qm Specification and checked where the last column says.
        the halos
      - ``make floorplan-check``
    * - ECO size
-     - 300 to 600 cells added or moved against 1,500 (3%), no flops
-     - ECO sign-off
+     - about 540 cells added or moved against 2,322 (3% of run F9's 77,425),
+       no flops
+     - ECO sign-off (``eco_cells_touched_pct``)
    * - Scheduler loops from an SRAM output to the next read address
      - about 770 ps of logic after the SRAM output (estimate)
      - ``func`` timing at SS
@@ -289,3 +290,99 @@ khadi_qm Specification and checked where the last column says.
      - about 30 ps of padding on each macro input driven from a flop
        (estimate)
      - hold timing at FF
+
+4 ECO plan review
+=================
+
+The ECO plan (khadi_qm Specification, Section 12.4, with the budgets of
+Section 11) was reviewed against the requirements alone, with the cases
+worked in numbers from the plan's own figures, which are those of run F9.
+The review found eight faults, and each has been answered in the plan or in
+the ECO scripts as the table says. The ECO revision has not yet been run, so
+the last column names the check that will show each one, and none is closed
+by a run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case in the plan
+     - Severity
+     - Answer
+     - Covered by
+   * - E1
+     - Taking the hold buffer off the ``out_ready`` trunk gives back about
+       50 ps at SS, exactly the 10 ps target at 555 ps, but takes about
+       20 ps of hold at FF from all 278 endpoints of the tree, not only
+       from the two short branches. ``high_valid`` falls from +12.4 to about
+       -15.6 ps, and a 26 ps hold pad costs about 65 ps at SS on its branch.
+     - Serious
+     - The plan no longer prescribes cells. The ECO stage repairs setup at
+       SS and hold at FF on the extracted database endpoint by endpoint, with
+       cloning and pin swaps allowed, since the frozen logic rule admits
+       them, and reports every ``out_ready`` endpoint.
+     - ECO sign-off timing in ``func`` at SS and FF, and the ECO run record
+       with every ``out_ready`` endpoint before and after.
+   * - E2
+     - Legalization of about 200 neighbours could move flops and clock cells
+       in the corner, which moves clock sinks. Port register skew stands at
+       54.1 of 55.6 ps, and no clock change may repair it.
+     - Serious
+     - Every cell that the ECO does not add or resize is locked for
+       legalization. Registers and clock-tree cells are set dont_touch, so
+       repair neither sizes nor moves them. A clock net that the router
+       touches is counted in the ECO's report.
+     - ``[frozen]`` keep ``clock_tree`` and ``placement`` figures, and the
+       sign-off port skew check on the ECO database.
+   * - E3
+     - The macros' places, the grid below V7 and the clock nets' wires are
+       held by no check, and the ``cr_valid`` order entry is excused.
+     - Moderate
+     - ``[frozen]`` holds pins by shape, which covers the 12 credit-return
+       pins in place. An own comparison of macros, grid shapes and clock
+       wires between the two databases is to be written and run by
+       ``make signoff``.
+     - The own comparison, open until written.
+   * - E4
+     - The ``-min`` delays of ``out_ready`` and the egress outputs, hold at
+       SS and the scan shift mode are not given.
+     - Moderate
+     - ``-min`` is 0 on every port in both revisions (the base constraints,
+       which the ECO's source). The ECO sign-off runs both modes at every
+       corner.
+     - ECO sign-off timing in ``func`` and ``scan`` at SS, TT and FF.
+   * - E5
+     - The count of about 540 has no control. A whole-design legalization or
+       a global hold repair could move thousands of cells.
+     - Moderate
+     - Unchanged cells are locked for every legalization. Repair acts only
+       on violating endpoints, with a 5 ps margin, below the ingress inputs'
+       8.8 ps of hold, so those paths are not padded. Fill is counted by the
+       sign-off's own figures.
+     - ``eco_cells_touched_pct`` in the ECO sign-off, and the stage's own
+       count in ``6_3_eco_cells.rpt``.
+   * - E6
+     - The plan's figures come from run F9, while ``make signoff`` rebuilds
+       the base, so a script written from F9 could act on the wrong cell.
+     - Moderate
+     - The ECO script names no cell. It places the pins from the straps in
+       the database and leaves every cell choice to repair on the rebuilt
+       base. The run record gives the base run it started from.
+     - ``make signoff`` from a clean checkout, base then ECO.
+   * - E7
+     - The skipped strap tracks and the 23 um distance cannot be checked from
+       the plan, and no congestion figure is given for the corner.
+     - Minor
+     - The pin positions are computed from the M5 straps in the database and
+       written to ``6_3_eco_pins.rpt``. The 23 um figure is withdrawn, since
+       the flop and pin ranges allow up to 34 um.
+     - The pin report, the ECO global route's congestion report and the
+       routing and DRC checks of the ECO sign-off.
+   * - E8
+     - Section 11 estimates 200 ps for the ``out_ready`` tree, where F9 uses
+       about 507 ps, and describes OCV as a twentieth while the table
+       divides by 1.05.
+     - Minor
+     - Section 11 gives F9's figure and the division by 1.05.
+     - This review of the corrected specification.

@@ -692,7 +692,7 @@ Every data and control port is registered at the boundary with no logic
 between the pin and its flop, except ``out_ready``. The budget left inside the
 block is the period less the external delay and the 30 ps setup uncertainty.
 An input path also loses the setup of its flop (about 30 ps for a scan flop at
-SS), and 5% OCV takes a twentieth of what is left. On an output the launch
+SS), and what is left is divided by 1.05 for the 5% OCV derate. On an output the launch
 clock's insertion delay counts against the figure, and on an input the capture
 clock's counts for it. The budgets of the base and the ECO revision are
 derived in the following table, in ps. Inside is the budget after
@@ -714,8 +714,12 @@ A registered ``out_ready`` would either send a beat twice or halve the rate,
 so ``out_ready`` drives the load enable of the egress output stage directly.
 Its path runs from the pin through a buffer tree to the select of the hold
 multiplexer in front of about 280 flops, and in the ECO it has 472 ps. A tree
-of three levels of fan-out seven and the multiplexer take about 200 ps at SS
-(estimate), which leaves about 270 ps. The output stage and its tree are
+of three levels of fan-out seven and the multiplexer were estimated at about
+200 ps at SS. As built in run F9 the path is six cells deep and takes about
+507 ps of the base's 578, with 71 ps to spare at 444 ps, so at 555 ps it
+misses by about 40 ps until the ECO repairs it (Section 12.4.2). The derate
+on clock branches that the port's reference register does not share comes
+on top of the table. The output stage and its tree are
 placed in the south-east corner, within reach of both the east and the south
 edge. ``in_ready`` comes from a flop, and a two-beat skid buffer takes the
 beats already in flight when it falls.
@@ -830,7 +834,8 @@ by 0.192 um shape like the base's south pins. They take every third M5 track
 0.072 um of an M5 strap of the frozen grid, the spacing of a wide M5 wire, is
 skipped, so that no pin's route must leave M5 under a strap. With the strap
 settings of Section 13 this skips nine strap pairs, and the row ends at x =
-268.572 um. The order from west to east is given in the following table.
+268.572 um. The ECO script finds the straps in the database and writes the
+positions that it takes to its pin report. The order from west to east is given in the following table.
 
 ==========  ==================================================  ==================
 Order       Pins                                                x (um)
@@ -847,9 +852,9 @@ south-east corner (x 221.76 to 271.566 um, up to 34.56 um above the core's
 south edge). In run F9 the flops of ``out_data[0]`` to ``out_data[127]`` stand
 at x 222 to 237 um and those of ``out_data[128]`` to ``out_data[255]`` at 231
 to 270 um, and the control flops and the root buffer of the ``out_ready`` tree
-stand at x 257 to 264 um. With this order every output flop lies within 23 um
-in x of its pin, and the flop to pin distance is 38 um on average and 56 um at
-most, against 52 and 78 um to the east pins of the base. ``out_ready`` comes
+stand at x 257 to 264 um. With this order the flop to pin distance is 38 um
+on average and 56 um at most in F9's placement, against 52 and 78 um to the
+east pins of the base, and the ranges allow up to 34 um in x. ``out_ready`` comes
 within 5 um in x of its tree's root buffer.
 
 The south edge is 273.726 um long. The clock, reset and scan pins take x 3.18
@@ -897,15 +902,15 @@ Section 11. At 555 ps it misses by 40.0 ps. The pin's move changes little,
 because it goes from the south end of the east edge to x 265.3 um on the south
 edge, about as far from the root buffer (x 260.8, y 35.6 um).
 
-The ECO takes the hold buffer off the trunk (about 50 ps at SS, estimate) and
-sizes up or swaps to SLVT the root buffer and the gates that carry only the
-enable (about 20 ps for each RVT stage, estimate), until the path has 10 ps
-after extraction. The hold that the trunk buffer gave (about 20 ps at FF) is
-put back on the short branches alone. ``high_valid`` has 12.4 ps and
-``out_beat`` 34.2 ps at FF through the trunk buffer, so ``high_valid`` gets
-hold buffers of its own, and ``out_beat`` too if it comes below 10 ps. The
-multiplexers in front of ``out_data`` keep their cells, because their data
-inputs come from the egress slots with 15 ps of hold at FF.
+The ECO does not name the cells to change, because the base is rebuilt from
+its scripts and its cells differ from run to run. The ECO stage repairs setup
+at SS and hold at FF on the extracted database endpoint by endpoint, by
+sizing, Vt swaps, buffer removal and insertion, gate cloning and swaps of
+like pins, which the frozen logic rule admits. Taking a hold buffer off the
+trunk takes its hold from every endpoint of the tree (about 20 ps at FF for
+about 50 ps at SS in F9's case), so the repair must leave every endpoint at
+least 5 ps clear in both checks, not only the worst. The run record lists
+every ``out_ready`` endpoint's setup at SS and hold at FF before and after.
 
 The output paths get the same 526 ps, less the launch flop's clock arrival
 over the reference's, and keep about 250 ps at 555 ps. The shorter wires to
@@ -917,8 +922,9 @@ The clock tree is frozen. The ECO adds, moves and resizes no clock buffer or
 clock gate and adds no sink, and the latencies stay those of the base (core
 registers at 508.5 to 616.6 ps at SS in the own skew check), so no path can be
 met by useful skew. Every path is met by data-path buffering, sizing and Vt
-swaps alone. The output-stage flops are neither moved nor resized, so their
-clock wires and clock pin loads stay as they are. The port registers stand
+swaps alone. Registers and clock-tree cells are set dont_touch for the ECO,
+and every cell that the ECO does not add or resize is locked for
+legalization, so no clock sink moves and no clock pin load changes. The port registers stand
 within 54.1 ps of the mean arrival in F9, against the sign-off's bound of 5%
 of the period (55.6 ps), and the ECO leaves that spread unchanged.
 

@@ -74,15 +74,18 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set pins_before {}
-foreach bterm [$block getBTerms] {
+proc pin_boxes {bterm} {
   set boxes {}
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  dict set pins_before [$bterm getName] $boxes
+  return $boxes
+}
+set pins_before {}
+foreach bterm [$block getBTerms] {
+  dict set pins_before [$bterm getName] [pin_boxes $bterm]
 }
 
 # Unchanged cells stay where they are: they are locked for each legalization,
@@ -109,6 +112,15 @@ legalize_changed $block $before
 foreach edits $::env(ECO_EDITS) {
   utl::info FLW 91 "edits from $edits"
   source $edits
+}
+
+# A moved pin's net keeps the extracted parasitics of its old route until it
+# is estimated again
+set moved_pins {}
+foreach bterm [$block getBTerms] {
+  if {[dict get $pins_before [$bterm getName]] eq [pin_boxes $bterm]} continue
+  lappend moved_pins $bterm
+  if {[$bterm getNet] ne "NULL"} { est::estimate_parasitic_net [get_nets [[$bterm getNet] getName]] }
 }
 if {$::env(ECO_REPAIR)} {
   repair_design
@@ -140,17 +152,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
-set moved_pins 0
-foreach bterm [$block getBTerms] {
-  set boxes {}
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set name [$bterm getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $boxes} continue
-  incr moved_pins
+foreach bterm $moved_pins {
   if {[$bterm getNet] ne "NULL"} { dict set released [[$bterm getNet] getName] 1 }
 }
 set from_markers 0
@@ -176,11 +178,11 @@ set handle [open $counts w]
 puts $handle [format "%-28s %8d" "cells added"         $added]
 puts $handle [format "%-28s %8d" "cells resized or moved" $changed]
 puts $handle [format "%-28s %8d" "cells removed"       $removed]
-puts $handle [format "%-28s %8d" "pins moved"          $moved_pins]
+puts $handle [format "%-28s %8d" "pins moved"          [llength $moved_pins]]
 puts $handle [format "%-28s %8d" "nets routed again"   [dict size $released]]
 puts $handle [format "%-28s %8d" "of them at markers only" $from_markers]
 close $handle
-utl::info FLW 92 "$added cells added, $changed resized or moved, $removed removed, $moved_pins pins moved, [dict size $released] nets to route"
+utl::info FLW 92 "$added cells added, $changed resized or moved, $removed removed, [llength $moved_pins] pins moved, [dict size $released] nets to route"
 
 timing_summary "repaired, placement estimates on changed nets"
 report_worst_slack -max >> $timing

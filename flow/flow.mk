@@ -17,6 +17,14 @@ json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 ifndef RTL_FILES
 RTL_FILES    := $(call json_list,["files"])
 endif
+# The late I/O change (FLOW_VARIANT eco) has constraints of its own, and
+# starts from the base revision's routed database with its pin edits
+ifeq ($(FLOW_VARIANT),eco)
+SDC_FILES    ?= constraints/khadi_qm_eco_func.sdc
+BASE_OUT     ?= build/flow/base
+ECO_INPUT    := base_route.odb
+ECO_EDITS    := eco/frozen_clock.tcl eco/io_south.tcl
+endif
 ifndef SDC_FILES
 SDC_FILES    := $(call json_list,["flow"]["sdc"])
 endif
@@ -59,7 +67,7 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth cell-breakdown tree-report floorplan scan pdn power-sources place cts route final gds floorplan-check signoff flow-clean
+.PHONY: FLOW_FORCE synth cell-breakdown tree-report floorplan scan pdn power-sources place cts route final gds floorplan-check signoff signoff-revision flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -75,11 +83,13 @@ KIT_SETTINGS   := DESIGN_NAME LAYOUT_DONT_USE LIB_SS MACRO_LIBS TECH_LEF CELL_LE
 # ----------------------------------------------------------------------------
 synth: $(FLOW_OUT)/1_synth.v
 
+ifneq ($(FLOW_VARIANT),eco)
 $(FLOW_OUT)/1_synth.hash: FLOW_FORCE
 	$(call stage_hash,$(RTL_FILES) flow/synth.tcl $(LIB_SS) $(MACRO_LIBS),$(SYNTH_SETTINGS))
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) flow/synth.tcl -l $(FLOW_LOGS)/1_synth.yosys.log)
+endif
 
 # Synthesized cells by unit, from a synthesis of its own that leaves the
 # flow's outputs untouched (report cell_breakdown.rpt)
@@ -129,8 +139,10 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_pdn.hash
 # copy in signoff/ must equal this one.
 power-sources: $(FLOW_OUT)/power_sources.toml
 
+ifneq ($(FLOW_VARIANT),eco)
 $(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/3_pdn.odb flow/power_sources.tcl
 	$(call run_stage,3_power_sources,$(OPENROAD) flow/power_sources.tcl)
+endif
 
 # ----------------------------------------------------------------------------
 # 4 Placement
@@ -209,8 +221,8 @@ $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 
 # What routing leaves (timing at extraction, router markers) is repaired on
 # the routed database, and the edits of ECO_EDITS applied there
-$(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
-	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_2_droute_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
+$(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/$(ECO_INPUT) FLOW_FORCE
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/$(basename $(ECO_INPUT))_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
 	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_EDITS),\
 	  $(KIT_SETTINGS) LIB_FF ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS REPAIR_DISPLACEMENT \
 	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
@@ -224,6 +236,22 @@ $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
 	$(call run_stage,6_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The late I/O change starts from a copy of the base revision's routed
+# database. Its netlist is the base's synthesized netlist, and the base's
+# grid and bump feed points hold.
+ifeq ($(FLOW_VARIANT),eco)
+$(FLOW_OUT)/base_route.odb: $(BASE_OUT)/6_route.odb
+	@mkdir -p $(@D)
+	cp $< $@.partial && mv -f $@.partial $@
+
+$(FLOW_OUT)/1_synth.v $(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/%: $(BASE_OUT)/%
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 # ----------------------------------------------------------------------------
 # Fill and views
@@ -279,12 +307,27 @@ floorplan-check:
 SIGNOFF_OUT ?= build/signoff/$(FLOW_VARIANT)
 # For example --record, which writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+ifeq ($(FLOW_VARIANT),eco)
+SIGNOFF_TOML := signoff/khadi_qm_eco.toml
+CHECK_MODES  := SKEW_MODES="func constraints/khadi_qm_eco_func.sdc scan constraints/khadi_qm_eco_scan.sdc" \
+                CHECKS="scan scan-reset reset vt utilization skew frozen" FROZEN_BASE_DEF=$(BASE_OUT)/6_final.def
+else
+SIGNOFF_TOML := signoff/khadi_qm.toml
+CHECK_MODES  :=
+endif
 
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml
+# Both revisions, base then ECO, each run to the end even if the other fails
+signoff:
 	status=0; \
-	signoff run signoff/khadi_qm.toml -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
+	$(MAKE) signoff-revision FLOW_VARIANT=base || status=1; \
+	$(MAKE) signoff-revision FLOW_VARIANT=eco || status=1; \
+	exit $$status
+
+signoff-revision: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml $(FLOW_OUT)/1_synth.v
+	status=0; \
+	signoff run $(SIGNOFF_TOML) -D flow=$(patsubst %/,%,$(dir $(FLOW_OUT))) \
 	  -D variant=$(notdir $(FLOW_OUT)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -f checks/checks.mk checks FLOW_OUT=$(FLOW_OUT) || status=1; \
+	$(MAKE) -f checks/checks.mk checks FLOW_OUT=$(FLOW_OUT) $(CHECK_MODES) || status=1; \
 	exit $$status
 
 flow-clean:
