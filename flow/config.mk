@@ -117,6 +117,10 @@ CTS_WIRE_LAYER   := M5
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 CTS_BUFFERS      := BUFx12_ASAP7_75t_L
 
+# Registers behind one clock gate, at most. Larger gates are copied before
+# the tree, so that no gated branch needs more than two buffer levels.
+CTS_GATE_GROUP   := 64
+
 # SRAMs are clocked this far ahead of the registers' mean latency, which
 # covers their 50 ps input hold
 SRAM_CLOCK_ADVANCE_PS := 60

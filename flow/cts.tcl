@@ -21,6 +21,59 @@ foreach inst [$block getInsts] {
 utl::info FLW 80 "[llength $srams] SRAM clock pins taken off the clock net"
 
 # ----------------------------------------------------------------------------
+# Large clock gates
+# ----------------------------------------------------------------------------
+# A gate whose registers spread over the die (u_egress.g_slot, 528 flops in
+# 164 x 149 um) needs four or five buffer levels of its own, and the builder
+# can only pad the other branches to match. Such a gate is copied once for
+# every CTS_GATE_GROUP registers, split by halves of their extent, and each
+# copy stands at its group's centroid with the same clock, enable and test
+# enable.
+proc halves {pins limit} {
+  if {[llength $pins] <= $limit} { return [list $pins] }
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $pins]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 [expr {$middle - 1}]] $limit] [halves [lrange $sorted $middle end] $limit]]
+}
+
+proc centre {inst pins} {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $pins] <= $::env(CTS_GATE_GROUP)} continue
+  set groups [halves $pins $::env(CTS_GATE_GROUP)]
+  centre $inst [lindex $groups 0]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "[$gated getName]_part$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm [lindex $groups $index] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    centre $copy [lindex $groups $index]
+    incr copies
+  }
+}
+detailed_placement
+utl::info FLW 82 "$copies clock gate copies for groups of at most $::env(CTS_GATE_GROUP) registers"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # The platform's clock wire figure (51 ohm/um) is for the lower layers, and
