@@ -12,17 +12,67 @@ khadi_qm Integration Notes
 khadi_qm is a hard block with a rectangular core of width to height 1.2 to 1,
 269.406 by 224.64 um, and a margin of 2.16 um on each side, which gives a die
 of 273.726 by 228.96 um (62,672 um\ :sup:`2`). The core is sized from 56%
-utilization and set at RTL freeze (khadi_qm Specification, Section 12.1). Data
-flows from west to east. The
-ingress stream enters on the west edge, the egress stream and the credit
-return leave and enter on the east edge, and the register ring passes through
-the north edge.
+utilization and set at RTL freeze (khadi_qm Specification, Section 12.1).
+Data flows from west to east. The block ships in two revisions with the same
+outline, macros, power grid and clock tree. In the base revision the egress
+stream leaves on the east edge, and in the ECO revision it leaves on the south
+edge, toward a port MAC placed below the block.
 
-The pins of each edge, 710 in all, are counted in the khadi_qm Specification,
-Section 12.3. The clock, reset and scan pins sit at the west end of the south
-edge. In the ECO revision the 275 egress pins (``out_*``) move to the east
-part of the south edge, and every other pin stays where it is. The pin order
-of each revision is handed over with the views (Section 8).
+The signal pins of each edge are counted in the following table (khadi_qm
+Specification, Section 12.3).
+
+=====  =====  ===============================================  ====  ====
+Edge   Layer  Ports                                            Base  ECO
+=====  =====  ===============================================  ====  ====
+West   M4     ``in_*``                                         272   272
+East   M4     ``out_*`` (base only), ``cr_*``                  287   12
+North  M5     ``ring_in_*``, ``ring_clk``, ``ring_rst_n``,     132   132
+              ``ring_out_*``
+South  M5     ``clk``, ``rst_n``, ``scan_*``, and ``out_*``    19    294
+              in the ECO
+=====  =====  ===============================================  ====  ====
+
+Every signal pin is a shape of 0.192 by 0.024 um on the west and east edges
+and 0.024 by 0.192 um on the north and south edges, at the die edge. The
+base revision's order is given in the following table, as written from run
+F9's final database. West and east pins run south to north, north and south
+pins west to east, and every bus runs from bit 0 upward.
+
+=====  ==========================================================  ==================  =======
+Edge   Pins in order                                               Span (um)           Pitch
+                                                                                       (um)
+=====  ==========================================================  ==================  =======
+West   ``in_valid``, ``in_ready``, ``in_last``, ``in_bytes``,      y 3.180 to 224.316  0.816
+       ``in_flow``, ``in_data``
+East   ``out_valid``, ``out_ready``, ``out_beat``, ``out_first``,  y 3.180 to 82.092   0.288
+       ``out_last``, ``out_bytes``, ``out_flow``, ``out_data``
+East   ``cr_valid``, ``cr_count``, ``cr_flow``                     y 87.180 to 92.460  0.480
+North  ``ring_in_valid``, ``ring_in_data``, ``ring_clk``,          x 219.900 to        0.384
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data``       270.204
+South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  x 3.180 to 20.460   0.960
+=====  ==========================================================  ==================  =======
+
+In the ECO revision the 275 egress pins leave the east edge and take every
+third M5 track (0.144 um) on the south edge from x = 222.012 um eastward,
+skipping the tracks that pass within 0.072 um of an M5 strap. The planned
+order is given in the following table (khadi_qm Specification, Section
+12.4.1). Every other pin keeps its base place, and the credit-return pins
+stay at y 87.180 to 92.460 um on the east edge.
+
+==========  ==================================================  ==================
+Order       Pins                                                x (um)
+==========  ==================================================  ==================
+1 to 256    ``out_data[0]`` to ``out_data[255]``                222.012 to 265.020
+257 to 261  ``out_valid``, ``out_ready``, ``out_beat``,         265.164 to 265.740
+            ``out_first``, ``out_last``
+262 to 267  ``out_bytes[0]`` to ``out_bytes[5]``                265.884 to 266.604
+268 to 275  ``out_flow[0]`` to ``out_flow[7]``                  266.748 to 268.572
+==========  ==================================================  ==================
+
+The ECO database has not been built yet, so these positions are the plan.
+The pin order of record for each revision is the file written from its own
+database with the views (Section 9), which lists every pin with its edge,
+order, layer and centre.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
 with a 5 fF load. The chip's drivers must be at least that strong, and its
@@ -40,25 +90,74 @@ clk         core_clk    1.111 ns  Core clock of the port, 900 MHz
 ring_clk    ring_clk    4.0 ns    Register ring clock, 250 MHz, asynchronous to ``clk``
 ==========  ==========  ========  ===================================================
 
-``ring_clk`` must be the clock of the neighbouring ring nodes as well, because
-the ring ports are timed to it at the boundary with 2 ns outside. The core
-clock tree is built from the ``clk`` pin at the south-west corner, and the
-chip must balance its own tree to that pin. In the ``scan`` mode both clocks
-are driven at 100 MHz from the tester.
+Each tree is built from its clock pin with ``BUFx12`` buffers on M5, and both
+revisions share it, because the ECO freezes the clock tree. The latest routed
+figures are those of run F9 (``make signoff`` on a clean checkout of commit
+b99cd91), measured by the own skew check on F9's final database with its
+extracted parasitics as the late rising arrival at each clock pin. They are
+given in the following table for the ``func`` mode.
 
-The block's hold timing assumes an external minimum delay of 0 ns on every
-input. An input must therefore not change before the clock edge at the
-block's pin.
+=====================================  =================  =================
+Figure                                 SS                 FF
+=====================================  =================  =================
+Core register insertion delay          508.5 to 616.6 ps  321.3 to 408.1 ps
+Core register skew                     108.1 ps           86.8 ps
+SRAMs ahead of the core register mean  159.0 ps           62.4 ps
+Ring register insertion delay          95.5 to 99.6 ps    56.2 to 60.5 ps
+=====================================  =================  =================
 
-3 Reset sequencing
+Every port budget counts from the clock as it reaches the register nearest
+the mean arrival of the block's registers, not from the clock pin. The chip
+must therefore clock the registers at the block's ports together with the
+block's registers, that is, later than the block's clock pin by its
+insertion delay. The Liberty models give that delay as the clock pins'
+minimum and maximum clock-tree paths. The minimum external delay
+of every input and output is 0 ps against that reference, so an input must
+not change before the clock edge reaches the block's registers.
+
+``ring_clk`` must be the clock of the neighbouring ring nodes as well,
+because the ring ports are timed to it at the boundary with 2 ns outside. In
+the ``scan`` mode both clocks are driven at 100 MHz from the tester.
+
+3 Port budgets
+==============
+
+The external delays and the budgets left inside the block are given in the
+following table, in ps, for the ``func`` mode (khadi_qm Specification,
+Section 11). Inside is the budget after the 30 ps setup uncertainty, the
+setup of the capturing flop on an input, and the 5% OCV derate.
+
+================================  ========  =======  =======  ======  ======
+Ports                             Clock     Outside  Outside  Inside  Inside
+                                            base     ECO      base    ECO
+================================  ========  =======  =======  ======  ======
+Ingress inputs, ``out_ready``     core_clk  444      555      578     472
+``in_ready``, egress outputs      core_clk  444      555      607     501
+Credit return                     core_clk  500      500      525     525
+Ring inputs                       ring_clk  2,000    2,000    1,848   1,848
+Ring outputs                      ring_clk  2,000    2,000    1,876   1,876
+================================  ========  =======  =======  ======  ======
+
+Only ``out_ready`` has logic between its pin and its flops, as it drives the
+load enable of the egress output stage. In F9 that path takes about 507 ps
+of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
+repairs it (khadi_qm Specification, Section 12.4.2).
+
+The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
+1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
+4,000 ps outside, 40% of the 10 ns shift period, in both revisions. Both
+reset pins are bounded to 1,000 ps into their synchronizers and have no hold
+check.
+
+4 Reset sequencing
 ==================
 
 Both resets are active low and asynchronous at the pin, and each is
 synchronized inside the block to its own clock, because every flop is reset
 synchronously. Each reset takes effect three cycles of its clock after the
-pin falls, so the clock must run while the pin is low. ``ring_rst_n`` must
-stay low for at least two ring cycles, and ``rst_n`` for at least 20 ns (five
-ring cycles), so that the ring side of the crossing sees the core reset.
+pin falls, so the clock must run while the pin is low. Each pin must stay
+low for at least 20 ns (five ring cycles), for the reasons given in the
+khadi_qm Interface and Register Guide, Section 5.
 
 The core reset (``rst_n``) is also a reset of the link. The downstream hop
 must reset its state for this port together with it, and must not return
@@ -72,7 +171,7 @@ running. The two resets may be released in either order. After scan shift,
 both resets must be applied before functional traffic. What each reset does at
 the ports is given in the khadi_qm Interface and Register Guide, Section 5.
 
-4 Ring master
+5 Ring master
 =============
 
 The ring master must follow these rules:
@@ -91,7 +190,7 @@ The ring master must follow these rules:
   the ring reset is dropped without a response. A request pending at a core
   reset is answered ABORTED.
 
-5 Credit return
+6 Credit return
 ===============
 
 The credit return follows the hop-by-hop permit scheme of Katevenis, Fast
@@ -109,45 +208,128 @@ in groups of n needs n - 1 more cells of limit. The limit is at most
 127, so a flow at full rate needs a round trip of 126 cell times (280 ns) or
 less.
 
-6 ECO revision
+7 ECO revision
 ==============
 
-The ECO revision moves the 275 egress pins from the east edge to the south
-edge, for a port MAC placed below the block. The ingress and egress external
-delays rise from 444 to 555 ps, and the credit-return delay stays at 500 ps.
-The outline, macros, power grid, clock tree and every other pin are those of
-the base revision. The egress output stage sits in the south-east corner in
-both revisions, so the move changes only buffering and routing.
+The ECO revision is built on the routed base database. It moves the 275
+egress pins to the south edge (Section 1) and raises the ingress and egress
+external delays from 444 to 555 ps (Section 3). The outline, macros, power
+grid, clock tree and every other pin are those of the base revision. The
+egress output stage sits in the south-east corner in both revisions, so the
+move changes only buffering and routing. The ECO adds no flop and may add or
+move at most 3% of the base's standard cells. Its count of cells added and
+moved is reported by its sign-off configuration and handed over with its
+views.
 
-7 Power feed
+8 Power feed
 ============
 
-The block's supply pins are the VDD and VSS straps of its M9 mesh, 1.6 um
-wide at a pitch of 21.6 um, which the chip feeds at its bump positions over
-the block. Signals use M1 to M7 only. The block's static IR drop is at most
-3% on each rail, measured from the M9 straps to the cell rails. The chip's own
-drop to those straps adds to it and must be budgeted at the chip level.
+The block's supply pins are its M9 straps, 1.6 um wide. There are 13 of
+each rail, in pairs with VSS 3.2 um west of VDD, and the pairs stand every
+21.6 um from x = 4.16 um (VSS) and 7.36 um (VDD), each running the height
+of the core. The chip feeds them at its bumps over the block, which stand in a
+staggered array with a bump of each rail every 43.2 um both ways, on every
+other strap of its own net, with the VDD and VSS rows 21.6 um apart. Each
+bump feeds its strap through a 16 um pad. The feed points that the IR-drop
+analysis assumes are those of the block's sign-off power configuration,
+which ``make power-sources`` writes from the grid. Signals use M1 to M7 only.
 
-The macro power assumed for the IR-drop analysis is 74.5 mW (16 macros of
-256x128 at 4 mW and 7 of 256x32 at 1.5 mW). The standard-cell power comes
-from the activity of the sustained workload and is reported with sign-off.
+The block takes 3% of each rail as its static IR-drop limit, 19 mV at
+0.63 V, counted from the bump feed points on M9 to the cell rails (khadi_qm
+Specification, Section 13). The block is one level, so that share is not
+divided further inside it. The chip's own drop from its supply to those bumps
+adds to the block's and must be budgeted from the rest of the chip's limit.
+The block does not meet its share yet. Run F9's sign-off analysis read 4.63%
+on VDD (29.2 mV) and 8.95% on VSS (56.4 mV) at the west SRAMs. The grid of
+commit 42a8a2c read 1.22% and 2.50% in OpenROAD's analysis of run F7's
+database with F7's cell powers, and has not been routed, so those figures
+are estimates.
 
-8 Hand-off views
+The macro power assumed for the analysis is 74.5 mW (16 macros of 256x128
+at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 154.4 mW on the
+simulated workload in run F9's sign-off power check.
+
+9 Hand-off views
 ================
 
-The Makefile builds the following views for each revision from the routed
-database.
+The views of one revision are written by ``make views FLOW_VARIANT=base``
+or ``make views FLOW_VARIANT=eco`` from that revision's final outputs, and
+``make views-all`` writes both. The target reads the final database, GDS,
+netlist and parasitics of ``FLOW_OUT`` as they stand and rebuilds nothing,
+so ``make gds`` must have run. It writes into ``build/views/<variant>``
+(``VIEWS_OUT``) and fails when any view is missing or empty. The files are
+listed in the following table.
 
-=========  ====================================================================
-View       Contents
-=========  ====================================================================
-GDS        Layout of the block, with the macro layouts merged
-LEF        Abstract view: outline, pins and routing obstructions
-Liberty    Timing model of the block at the slow and fast corners
-Netlist    Verilog netlist after routing, with the scan chains
-SPEF       Extracted parasitics of the routed block
-SDC        Constraints of the ``func`` and ``scan`` modes
-=========  ====================================================================
+====================  ====================================================================
+File                  Contents
+====================  ====================================================================
+khadi_qm.gds          Layout, a copy of the final GDS with the standard cells merged
+khadi_qm.lef          Abstract: outline, pins, and every used layer blocked over the outline
+khadi_qm.v            Netlist after routing, with the scan chains, without taps and fill
+ss.lib, tt.lib,       Timing models of the ``func`` mode at SS (0.63 V, 100 C), TT
+ff.lib                (0.70 V, 25 C) and FF (0.77 V, 0 C)
+ss.spef, tt.spef,     Extracted parasitics of the routed block
+ff.spef
+func.sdc, scan.sdc    Constraints of each mode, with the project's constraint files
+                      that they source written in place
+timing_model.sdc      The ``func`` constraints without port drivers, read for the models
+pin_order.txt         Every pin by edge in order, with direction, layer, centre and size,
+                      and the M9 supply straps from west to east
+====================  ====================================================================
 
-The pin order and, for the ECO revision, the count of cells added and moved
-are handed over with them.
+Each timing model is written in an OpenROAD session of its own, with only
+its corner's cell libraries and the extracted parasitics loaded, because
+with several corners loaded OpenROAD gives every model the slow corner's
+clock-to-output. The models are written without port drivers, because each
+would otherwise carry the clock port's driver delay in every arc, which the
+chip's timing counts again. ``scan_en`` is held at 0, so the models cover functional
+operation only. The SRAM views are typical only, so arcs through the macros
+are estimates at every corner. The kit's SRAM macros have no layout, so
+they are empty cells in the GDS.
+
+The kit has one RC rule set, so the flow extracts the routed block once, and
+the three SPEF files hold the same extraction. The SDC files source the
+sign-off's clock arrival procedures, which pick the reference register from
+the layout, so they are read with the block's netlist and parasitics.
+
+The base views were written from run F9's final database on two threads in
+4.6 minutes. The clock-to-output arc of ``out_valid`` at a 5.76 fF load
+reads 702.0 ps rising in ss.lib, 523.4 ps in tt.lib and 422.0 ps in ff.lib,
+so each model carries its own corner's delays. The ECO views have not been
+written, because no ECO database exists yet.
+
+10 Open items
+=============
+
+Nothing is signed off. The whole sign-off run on F9's outputs (F9b) ended in
+SIGNOFF OPEN, with routing, ir, drc, lvs, slack and electrical open. The
+misses that stand for the base revision are listed in the following table,
+all from run F9 (commit b99cd91), and apply to its views.
+
+=========================  =====================================================================
+Item                       Figure
+=========================  =====================================================================
+Setup                      -158.3 ps at SS on 19 SRAM write inputs, whose SRAMs are clocked
+                           up to 283 ps ahead of their registers
+Hold                       -7.9 ps at FF on 12 endpoints, -0.1 ps at TT on one, and -6.3 ps
+                           at SS on ``scan_in[2]``
+Slew                       9 pins over 0.32 ns at SS, the worst 0.365 ns, on ingress data nets
+Clock skew (own check)     SRAMs 159.0 ps ahead of the register mean at SS, against 100
+Routing and LVS            42 router violations after its pass 3. Sign-off finds 19 rule
+                           violations and 4 shorts, and LVS the 3 groups of shorted nets
+DRC                        M6.W.2 256 and V7.M7.EN.1 30 at the grid's M5 to M8 stacks,
+                           M4.AUX.3 2 at (24.0, 124.2) um
+Static IR drop             4.63% on VDD and 8.95% on VSS, against 3%
+Size                       77,425 cells in the final netlist, against the target of about
+                           50,000 (the locked limit is 100,000)
+=========================  =====================================================================
+
+The routed setup and hold misses are not repaired after routing while the
+ECO stage's repair is off. The SRAM clock trim (commit c7aa735) and the
+denser grid (commit 42a8a2c) address the setup, skew, IR-drop and DRC
+misses, and neither has been routed.
+
+The ECO revision has not been built. Its database, views, pin order of
+record and count of cells added and moved do not exist yet, and its
+``out_ready`` path misses by about 40 ps at 555 ps until the ECO repairs it
+(Section 3).

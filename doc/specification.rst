@@ -807,8 +807,9 @@ South  ``clk``, ``rst_n``, ``scan_*``, and ``out_*``    19    294
 
 Pins lie on M4 on the west and east edges and on M5 on the north and south
 edges, at pitches that are whole multiples of the 0.048 um track pitch. The
-ingress pins spread over the whole west edge (about 0.77 um apart), the egress
-and credit pins start at the south end of the east edge (0.48 um apart), the
+ingress pins spread over the whole west edge (0.816 um apart), the egress
+pins start at the south end of the east edge (0.288 um apart) and the credit
+pins follow them 4.8 um further north (0.48 um apart), the
 ring pins sit at the east end of the north edge (0.384 um), and the clock,
 reset and scan pins at the west end of the south edge (0.96 um). The core
 clock tree is built from the ``clk`` pin there.

@@ -288,6 +288,54 @@ tree-report:
 	TREE_DB=$(TREE_DB) $(if $(TREE_SPEF),TREE_SPEF=$(TREE_SPEF)) $(OPENROAD) flow/report_tree.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views are written from the revision's final outputs as they stand, and
+# nothing is rebuilt here, so make gds must have run first. Each timing model
+# is written in a session of its own with only its corner's libraries.
+VIEWS_OUT     ?= build/views/$(FLOW_VARIANT)
+VIEWS_CORNERS := ss tt ff
+ifeq ($(FLOW_VARIANT),eco)
+VIEWS_MODES   := func constraints/khadi_qm_eco_func.sdc scan constraints/khadi_qm_eco_scan.sdc
+else
+VIEWS_MODES   := func constraints/khadi_qm_func.sdc scan constraints/khadi_qm_scan.sdc
+endif
+VIEWS_INPUTS  := 6_final.odb 6_final.gds 6_final.v 6_final.spef
+VIEWS         := khadi_qm.gds khadi_qm.lef khadi_qm.v pin_order.txt func.sdc scan.sdc timing_model.sdc \
+                 $(foreach corner,$(VIEWS_CORNERS),$(corner).lib $(corner).spef)
+
+export LIB_TT
+
+.PHONY: views views-all
+
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	  test -s $(FLOW_OUT)/$$file || { echo "views: $(FLOW_OUT)/$$file is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_OUT)/logs
+	rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS))
+	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/khadi_qm.gds
+	cp $(FLOW_OUT)/6_final.v $(VIEWS_OUT)/khadi_qm.v
+	for corner in $(VIEWS_CORNERS); do cp $(FLOW_OUT)/6_final.spef $(VIEWS_OUT)/$$corner.spef || exit 1; done
+	set -o pipefail; FLOW_VARIANT=$(FLOW_VARIANT) VIEWS_STEP=layout VIEWS_OUT=$(VIEWS_OUT) \
+	  VIEWS_MODES="$(VIEWS_MODES)" $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_OUT)/logs/layout.log
+	set -o pipefail; for corner in $(VIEWS_CORNERS); do \
+	  FLOW_VARIANT=$(FLOW_VARIANT) VIEWS_STEP=liberty VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_OUT)/logs/$$corner.log || exit 1; \
+	done
+	@status=0; for view in $(VIEWS); do \
+	  if test -s $(VIEWS_OUT)/$$view; then ls -l $(VIEWS_OUT)/$$view; \
+	  else echo "views: $(VIEWS_OUT)/$$view is missing or empty"; status=1; fi; \
+	done; exit $$status
+
+# Both revisions, each written even if the other fails
+views-all:
+	status=0; \
+	$(MAKE) views FLOW_VARIANT=base || status=1; \
+	$(MAKE) views FLOW_VARIANT=eco || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # The check reads the databases as they are and rebuilds nothing. A case
