@@ -1042,9 +1042,14 @@ testbench assertion.
 ----------------
 
 The core tree and the ring tree are built from their clock pins with
-``BUFx12`` buffers on M5. The SRAM clock pins hang on buffers of their own,
+``BUFx12`` buffers on M5. A clock gate with more than 64 registers is copied
+before the tree is built, once for every 64 registers, and each copy stands
+at the centroid of its group, so that no gated branch needs more buffer
+levels than a small one. The SRAM clock pins hang on buffers of their own,
 60 ps ahead of the registers' mean insertion delay at SS, because every SRAM
-input has 50 ps of hold and comes straight from a flop. An SRAM clocked after
+input has 50 ps of hold and comes straight from a flop. Global routing trims
+each SRAM's clock to that target on the router's parasitics, and the SRAM
+inputs take their hold repair only after that trim. An SRAM clocked after
 the registers would need the whole 50 ps as hold padding on each of its
 inputs, and one clocked more than 100 ps ahead would take that time from the
 paths into the macros. Register skew is held to about 13% of the period,
