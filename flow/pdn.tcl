@@ -30,7 +30,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer $mesh_low -width 1.600 -spacing 2.000 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer $mesh_top -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# One cut wide from the rails to M5. The via rule fills the 0.312 um strap
+# with 8, 6 and 5 cuts on V2 to V4, whose M3 and M4 landings under every
+# strap, one per row, took the tracks beside it: run F10 left 81 shorts of
+# signals to VDD and VSS on M3 there, against 4 with 0.12 um straps (F9).
+# A rail carries a few microamperes into each stack.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 
 # The kit's via rules put cuts closer than the DRC deck allows on V6, V7
 # and V8, so these connections take an explicit cut pitch. The stack from
