@@ -966,7 +966,9 @@ The power grid is a mesh of 1.6 um straps on M8 and M9. The M9 straps stand
 at a pitch of 21.6 um and are the block's supply pins, fed at the chip's bump
 positions. The bumps stand in a staggered array with a bump of each rail
 every 43.2 um both ways, on every other M9 strap of its own net, and with the
-VDD and VSS rows 21.6 um apart. Each bump feeds its strap through a 16 um
+VDD and VSS rows 21.6 um apart. Both rails use the same strap pairs, the
+first and every other one, so each rail has seven columns of five bumps
+(35), with a column at each end of the block. Each bump feeds its strap through a 16 um
 pad. M8 has a strap of each rail every 7.2 um. The cell rails run on M1 and
 M2, and M5 straps of 0.312 um pass over the rows at a pitch of 5.4 um and
 over the macros at 2.16 um, where the M4 supply stripes of every SRAM join
@@ -993,6 +995,17 @@ SRAMs, most of it along the M5 runs between M8 straps. With the same cell
 powers and bump points, OpenROAD's analysis of the present grid on that
 revision gave 2.50% on VSS and 1.22% on VDD. The figure of record is the
 sign-off run's.
+
+VSS read about twice the drop of VDD in every analysis before run F10,
+because of the bump map and not of the grid. The 13 strap pairs of M9 are
+shared between the rails, and VSS took the pairs one over from VDD's, so it
+had six columns (30 bumps) against seven, and none within 25 um of the west
+edge, where the seven 256x32 macros and the ingress flops draw their
+current. Its worst point was the south-west corner. With both rails on the
+same pairs, OpenROAD's analysis of F10's routed database with F9's cell
+powers gave 1.15% on VSS against 1.46% before, the worst point moved to
+the west SRAM ``u_queue.g_link[2]`` as on VDD (1.20%), and VDD did not
+change.
 
 14 Timing plan
 ==============

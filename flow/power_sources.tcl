@@ -5,6 +5,10 @@
 # bump every 43.2 um both ways, twice the strap pitch, on every other strap
 # of its own net, and the VDD and VSS rows alternate 21.6 um apart. A bump
 # feeds its strap through a 16 um pad, taken as three points 6 um apart.
+# Both rails take the same strap pairs, the first and every other one, so
+# each has a column at both ends of the block. With VSS one pair over, the
+# block's 13 pairs gave VSS 6 columns against 7, none within 25 um of the
+# west edge, and its drop read about twice that of VDD (runs F7 and F9).
 source flow/open.tcl
 read_db $flow_out/3_pdn.odb
 set block [ord::get_db_block]
@@ -36,7 +40,7 @@ proc straps {net_name} {
 
 # Points of each rail
 set lines {}
-foreach {net_name strap_start row_start} [list VDD 0 0 VSS 1 [expr {$bump_pitch / 2}]] {
+foreach {net_name strap_start row_start} [list VDD 0 0 VSS 0 [expr {$bump_pitch / 2}]] {
   set points {}
   set all_straps [straps $net_name]
   for {set index $strap_start} {$index < [llength $all_straps]} {incr index 2} {

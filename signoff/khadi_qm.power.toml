@@ -40,34 +40,39 @@ sources.VDD = [
   ["M9", 266.560, 179.760], ["M9", 266.560, 185.760], ["M9", 266.560, 191.760],
 ]
 sources.VSS = [
-  ["M9", 25.760, 28.560], ["M9", 25.760, 34.560], ["M9", 25.760, 40.560],
-  ["M9", 25.760, 71.760], ["M9", 25.760, 77.760], ["M9", 25.760, 83.760],
-  ["M9", 25.760, 114.960], ["M9", 25.760, 120.960], ["M9", 25.760, 126.960],
-  ["M9", 25.760, 158.160], ["M9", 25.760, 164.160], ["M9", 25.760, 170.160],
-  ["M9", 25.760, 201.360], ["M9", 25.760, 207.360], ["M9", 25.760, 213.360],
-  ["M9", 68.960, 28.560], ["M9", 68.960, 34.560], ["M9", 68.960, 40.560],
-  ["M9", 68.960, 71.760], ["M9", 68.960, 77.760], ["M9", 68.960, 83.760],
-  ["M9", 68.960, 114.960], ["M9", 68.960, 120.960], ["M9", 68.960, 126.960],
-  ["M9", 68.960, 158.160], ["M9", 68.960, 164.160], ["M9", 68.960, 170.160],
-  ["M9", 68.960, 201.360], ["M9", 68.960, 207.360], ["M9", 68.960, 213.360],
-  ["M9", 112.160, 28.560], ["M9", 112.160, 34.560], ["M9", 112.160, 40.560],
-  ["M9", 112.160, 71.760], ["M9", 112.160, 77.760], ["M9", 112.160, 83.760],
-  ["M9", 112.160, 114.960], ["M9", 112.160, 120.960], ["M9", 112.160, 126.960],
-  ["M9", 112.160, 158.160], ["M9", 112.160, 164.160], ["M9", 112.160, 170.160],
-  ["M9", 112.160, 201.360], ["M9", 112.160, 207.360], ["M9", 112.160, 213.360],
-  ["M9", 155.360, 28.560], ["M9", 155.360, 34.560], ["M9", 155.360, 40.560],
-  ["M9", 155.360, 71.760], ["M9", 155.360, 77.760], ["M9", 155.360, 83.760],
-  ["M9", 155.360, 114.960], ["M9", 155.360, 120.960], ["M9", 155.360, 126.960],
-  ["M9", 155.360, 158.160], ["M9", 155.360, 164.160], ["M9", 155.360, 170.160],
-  ["M9", 155.360, 201.360], ["M9", 155.360, 207.360], ["M9", 155.360, 213.360],
-  ["M9", 198.560, 28.560], ["M9", 198.560, 34.560], ["M9", 198.560, 40.560],
-  ["M9", 198.560, 71.760], ["M9", 198.560, 77.760], ["M9", 198.560, 83.760],
-  ["M9", 198.560, 114.960], ["M9", 198.560, 120.960], ["M9", 198.560, 126.960],
-  ["M9", 198.560, 158.160], ["M9", 198.560, 164.160], ["M9", 198.560, 170.160],
-  ["M9", 198.560, 201.360], ["M9", 198.560, 207.360], ["M9", 198.560, 213.360],
-  ["M9", 241.760, 28.560], ["M9", 241.760, 34.560], ["M9", 241.760, 40.560],
-  ["M9", 241.760, 71.760], ["M9", 241.760, 77.760], ["M9", 241.760, 83.760],
-  ["M9", 241.760, 114.960], ["M9", 241.760, 120.960], ["M9", 241.760, 126.960],
-  ["M9", 241.760, 158.160], ["M9", 241.760, 164.160], ["M9", 241.760, 170.160],
-  ["M9", 241.760, 201.360], ["M9", 241.760, 207.360], ["M9", 241.760, 213.360],
+  ["M9", 4.160, 28.560], ["M9", 4.160, 34.560], ["M9", 4.160, 40.560],
+  ["M9", 4.160, 71.760], ["M9", 4.160, 77.760], ["M9", 4.160, 83.760],
+  ["M9", 4.160, 114.960], ["M9", 4.160, 120.960], ["M9", 4.160, 126.960],
+  ["M9", 4.160, 158.160], ["M9", 4.160, 164.160], ["M9", 4.160, 170.160],
+  ["M9", 4.160, 201.360], ["M9", 4.160, 207.360], ["M9", 4.160, 213.360],
+  ["M9", 47.360, 28.560], ["M9", 47.360, 34.560], ["M9", 47.360, 40.560],
+  ["M9", 47.360, 71.760], ["M9", 47.360, 77.760], ["M9", 47.360, 83.760],
+  ["M9", 47.360, 114.960], ["M9", 47.360, 120.960], ["M9", 47.360, 126.960],
+  ["M9", 47.360, 158.160], ["M9", 47.360, 164.160], ["M9", 47.360, 170.160],
+  ["M9", 47.360, 201.360], ["M9", 47.360, 207.360], ["M9", 47.360, 213.360],
+  ["M9", 90.560, 28.560], ["M9", 90.560, 34.560], ["M9", 90.560, 40.560],
+  ["M9", 90.560, 71.760], ["M9", 90.560, 77.760], ["M9", 90.560, 83.760],
+  ["M9", 90.560, 114.960], ["M9", 90.560, 120.960], ["M9", 90.560, 126.960],
+  ["M9", 90.560, 158.160], ["M9", 90.560, 164.160], ["M9", 90.560, 170.160],
+  ["M9", 90.560, 201.360], ["M9", 90.560, 207.360], ["M9", 90.560, 213.360],
+  ["M9", 133.760, 28.560], ["M9", 133.760, 34.560], ["M9", 133.760, 40.560],
+  ["M9", 133.760, 71.760], ["M9", 133.760, 77.760], ["M9", 133.760, 83.760],
+  ["M9", 133.760, 114.960], ["M9", 133.760, 120.960], ["M9", 133.760, 126.960],
+  ["M9", 133.760, 158.160], ["M9", 133.760, 164.160], ["M9", 133.760, 170.160],
+  ["M9", 133.760, 201.360], ["M9", 133.760, 207.360], ["M9", 133.760, 213.360],
+  ["M9", 176.960, 28.560], ["M9", 176.960, 34.560], ["M9", 176.960, 40.560],
+  ["M9", 176.960, 71.760], ["M9", 176.960, 77.760], ["M9", 176.960, 83.760],
+  ["M9", 176.960, 114.960], ["M9", 176.960, 120.960], ["M9", 176.960, 126.960],
+  ["M9", 176.960, 158.160], ["M9", 176.960, 164.160], ["M9", 176.960, 170.160],
+  ["M9", 176.960, 201.360], ["M9", 176.960, 207.360], ["M9", 176.960, 213.360],
+  ["M9", 220.160, 28.560], ["M9", 220.160, 34.560], ["M9", 220.160, 40.560],
+  ["M9", 220.160, 71.760], ["M9", 220.160, 77.760], ["M9", 220.160, 83.760],
+  ["M9", 220.160, 114.960], ["M9", 220.160, 120.960], ["M9", 220.160, 126.960],
+  ["M9", 220.160, 158.160], ["M9", 220.160, 164.160], ["M9", 220.160, 170.160],
+  ["M9", 220.160, 201.360], ["M9", 220.160, 207.360], ["M9", 220.160, 213.360],
+  ["M9", 263.360, 28.560], ["M9", 263.360, 34.560], ["M9", 263.360, 40.560],
+  ["M9", 263.360, 71.760], ["M9", 263.360, 77.760], ["M9", 263.360, 83.760],
+  ["M9", 263.360, 114.960], ["M9", 263.360, 120.960], ["M9", 263.360, 126.960],
+  ["M9", 263.360, 158.160], ["M9", 263.360, 164.160], ["M9", 263.360, 170.160],
+  ["M9", 263.360, 201.360], ["M9", 263.360, 207.360], ["M9", 263.360, 213.360],
 ]
