@@ -56,14 +56,16 @@ foreach inst [$block getInsts] {
   set before [get_property $pin arrival_max_rise]
 
   # The clock pin is on the macro's west edge, and the buffers stand 2 um
-  # west of it, outside the macro
+  # west of it, outside the macro. The buffer and its net take different
+  # names, since insert_buffer appends the same number to both and a
+  # Verilog netlist cannot hold a cell and a wire of one name.
   set x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron]) - 2.0}]
   set y [expr {[[[$inst findITerm clk] getBBox] yMin] / double([$block getDbUnitsPerMicron])}]
   set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
   set buffers 0
   while {$buffers < 12 && $target - [get_property $pin arrival_max_rise] > $::env(SRAM_CLOCK_BUFFER_PS) / 2.0} {
     insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $pin -location [list $x $y] \
-      -buffer_name clkdelay_${buffers}_$name -net_name clkdelay_${buffers}_$name
+      -buffer_name clkdelay_${buffers}_$name -net_name clkdelaynet_${buffers}_$name
     incr buffers
   }
   puts $handle [format "%-52s %10.1f %10.1f %8d" [$inst getName] $before [get_property $pin arrival_max_rise] $buffers]
