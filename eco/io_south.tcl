@@ -15,6 +15,7 @@ set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
+      if {[$box isVia]} continue
       if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > [$core yMin] + $micron} continue
       if {[$box getDY] < [$box getDX]} continue
       lappend straps [list [expr {[$box xMin] / $micron}] [expr {[$box xMax] / $micron}]]
