@@ -55,17 +55,12 @@ foreach inst [$block getInsts] {
   set pin    [get_pins [$inst getName]/clk]
   set before [get_property $pin arrival_max_rise]
 
-  # The buffers stand halfway between the SRAM's clock buffer and its pin,
-  # so that each half of the branch stays within the slew limit: placed at
-  # the pin, the first buffer took the whole wire on its input (run F10:
-  # 0.377 ns at SS against 0.32). The buffer and its net take different
+  # The clock pin is on the macro's west edge, and the buffers stand 2 um
+  # west of it, outside the macro. The buffer and its net take different
   # names, since insert_buffer appends the same number to both and a
   # Verilog netlist cannot hold a cell and a wire of one name.
-  set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set pin_box [[$inst findITerm clk] getBBox]
-  lassign [[driver_of [[$inst findITerm clk] getNet]] getLocation] driver_x driver_y
-  set x [expr {([$pin_box xMin] + [$pin_box xMax] + 2 * $driver_x) / 4.0 / $micron}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax] + 2 * $driver_y) / 4.0 / $micron}]
+  set x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron]) - 2.0}]
+  set y [expr {[[[$inst findITerm clk] getBBox] yMin] / double([$block getDbUnitsPerMicron])}]
   set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
   set buffers 0
   while {$buffers < 12 && $target - [get_property $pin arrival_max_rise] > $::env(SRAM_CLOCK_BUFFER_PS) / 2.0} {
