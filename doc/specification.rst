@@ -994,7 +994,9 @@ routed revision (run F7) dropped 8.81% on VSS and 4.63% on VDD at the west
 SRAMs, most of it along the M5 runs between M8 straps. With the same cell
 powers and bump points, OpenROAD's analysis of the present grid on that
 revision gave 2.50% on VSS and 1.22% on VDD. The figure of record is the
-sign-off run's.
+sign-off run's. The first routed revision with the present grid (run F10b,
+with the earlier bump map) dropped 2.19% on VSS, at the south-west corner,
+and 1.50% on VDD.
 
 VSS read about twice the drop of VDD in every analysis before run F10,
 because of the bump map and not of the grid. The 13 strap pairs of M9 are

@@ -34,6 +34,8 @@ F6     e1e4910   192         groute        -28.3     -543      +1.9     0       
 F7     d72a0a7   192         GDS           -13.9     -13.9     -24.2    0         66     76,147    269.41x224.64   f7_first_route.rst
 F8     99f54ee   192         placement     +8.8      0         +11.5    \-        \-     64,670    269.41x224.64   f7_first_route.rst
 F9     b99cd91   192         GDS           -158.3    -1,547    -7.9     0         42     77,425    269.41x224.64   f9_clean_rebuild.rst
+F10    df76ea3   192         GDS           +17.8     0         -5.2     0         181    76,034    269.41x224.64   f10_trim_grid.rst
+F11    c899a82   192         groute        -16.3     -33       -70.4    0         \-     \-        269.41x224.64   f10_trim_grid.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -59,4 +61,13 @@ register arrays word by word and state encodings, on the outline held at
 its freeze figure; its clock-tree stage was stopped, and its hold figure is
 at placement with ideal clocks. F9 is ``make signoff`` from a clean checkout
 of b99cd91, which routes F8's synthesis to GDS and a whole sign-off run;
-its figures are from the extracted route.
+its figures are from the extracted route. F10 is ``make signoff`` from a
+clean clone of df76ea3, the first route of the SRAM clock trim and the
+denser grid; its ECO stage (350b320) did not converge and was stopped, so
+its detailed-route database went to fill, GDS and sign-off (F10a, and F10b
+with the trim nets renamed); its figures are from the extracted route, and
+its DRC count is the router's after its pass 3. F11 is a clean clone of
+9d3afa8 fast-forwarded to c899a82 before its clock tree and global route;
+its figures are at global route after repair, its setup miss is the
+flow-only path from ``scan_en`` to the clock gates, and it was stopped for
+its SRAM-input hold (the halfway trim, since reverted).
