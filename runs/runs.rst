@@ -36,6 +36,7 @@ F8     99f54ee   192         placement     +8.8      0         +11.5    \-      
 F9     b99cd91   192         GDS           -158.3    -1,547    -7.9     0         42     77,425    269.41x224.64   f9_clean_rebuild.rst
 F10    df76ea3   192         GDS           +17.8     0         -5.2     0         181    76,034    269.41x224.64   f10_trim_grid.rst
 F11    c899a82   192         groute        -16.3     -33       -70.4    0         \-     \-        269.41x224.64   f10_trim_grid.rst
+F11b   2f68658   192         groute        -16.5     -112      -19.1    0         \-     \-        269.41x224.64   f10_trim_grid.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -70,4 +71,6 @@ its DRC count is the router's after its pass 3. F11 is a clean clone of
 9d3afa8 fast-forwarded to c899a82 before its clock tree and global route;
 its figures are at global route after repair, its setup miss is the
 flow-only path from ``scan_en`` to the clock gates, and it was stopped for
-its SRAM-input hold (the halfway trim, since reverted).
+its SRAM-input hold (the halfway trim, since reverted). F11b is F11's
+clock-tree database routed globally again with the trim at the pin
+(2f68658), figures after repair.

@@ -67,8 +67,13 @@ the clock gates of more than 64 registers (skew 155 to 86 ps at SS in a tree
 trial, 726b190) and leaves SRAM-input hold to global route after the trim
 (b9df468). Run F11, a clean clone of these changes, reached detailed routing and was
 stopped, because the halfway trim that it carried made SRAM-input hold fail
-at global route (reverted in 2874ce7); its clock-tree stage's figures are
-given below, and no other figure here is from F11.
+at global route (reverted in 2874ce7). Its global route was then run again
+with the trim back at the pin (F11b): on the router's estimates setup is
+-16.5 ps on a scheduler path and hold -19.1 ps at FF, after hold repair had
+reached +10 ps with 712 buffers before the route's incremental update, so
+leaving SRAM-input hold to this stage needs a second repair round or more
+margin. Its clock-tree figures are given below, and no other figure here is
+from F11.
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) has
 its plan reviewed (design review, Section 4), its constraints and sign-off
