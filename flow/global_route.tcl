@@ -84,6 +84,20 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $flow_reports/6_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# A second round on the routes of the first round's changes. In run F11b
+# the first round left hold at +10.0 ps, and the legalization of its 712
+# buffers (up to 21.9 um at the SRAMs' pin edges) and the routes of the new
+# nets took it to -19.1 ps at FF, with setup at -16.5 ps at SS.
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $flow_reports/6_1_congestion_repair2.rpt
+estimate_parasitics -global_routing
 check_placement -verbose -report_file_name $flow_reports/6_1_groute_check.rpt
 
 # ----------------------------------------------------------------------------
