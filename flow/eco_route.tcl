@@ -7,12 +7,6 @@ open_stage 6_3_eco_placed.odb {ss ff}
 
 set block [ord::get_db_block]
 
-proc release_net {net} {
-  if {[$net getSigType] in {POWER GROUND}} { return 0 }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  return 1
-}
-
 set handle [open $flow_out/6_3_eco_released.txt]
 set released [split [string trim [read $handle]] \n]
 close $handle
@@ -26,28 +20,92 @@ proc marker_count {report} {
 }
 
 # ----------------------------------------------------------------------------
-# Routed nets keep their wires
+# Routed nets are held as special nets
 # ----------------------------------------------------------------------------
-# Track assignment lays every net that has guides, and over a net already
-# routed that forms a second route: run F7's ECO, with the guides of all
-# 77,617 nets, had 1,129,217 violations at 30% of its first pass. Nets with
-# wires lose their guides, and only the released nets, whose wires the ECO
-# destroyed, are laid again.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+# The router rips up and lays again every net in each of its workers, kept
+# nets too. With their guides, track assignment lays a second route over the
+# wires they have (run F7's ECO: 1,129,217 violations at 30% of its first
+# pass); without them, the clock nets' non-default spacing and the pins that
+# the router never gave access points failed (run F10's ECO: 4,946
+# violations after the first pass, 3,097 after the second, 1,790 of them on
+# kept clock nets, then DRT-1231 at a pin of a kept net). The router reads
+# only the special wires of a special net, and routes none, so each kept net
+# gets a copy of its wires as special wires for the route and is made a
+# regular net again after it, with its own wires as they were. Its own wires
+# are detached from it meanwhile, since the router's write-back destroys the
+# wires of every net that it finds with any.
+set iterator [odb::new_dbWirePathItr]
+set path     [odb::new_dbWirePath]
+set segment  [odb::new_dbWirePathShape]
+proc hold_net {net} {
+  global iterator path segment
+  set swire [odb::dbSWire_create $net ROUTED]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          utl::error FLW 98 "[$net getName]: a via that is not a technology via"
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y COREWIRE
+        continue
+      }
+      # A special wire is read as a centre line and a width, with the ends
+      # as drawn (shape type other than NONE), so its width is the even side
+      set dx [expr {[$shape xMax] - [$shape xMin]}]
+      set dy [expr {[$shape yMax] - [$shape yMin]}]
+      if {$dy % 2 == 0 && ($dx >= $dy || $dx % 2)} {
+        set direction 1
+      } elseif {$dx % 2 == 0} {
+        set direction 2
+      } else {
+        utl::error FLW 99 "[$net getName]: a shape with two odd sides"
+      }
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] COREWIRE $direction
+    }
+  }
+  set wire [$net getWire]
+  $wire detach
+  dict set ::held_wires $net $wire
+  $net setSpecial
   $net clearGuides
-  incr kept
 }
-utl::info FLW 93 "[llength $released] nets to route, $kept routed nets kept"
+proc release_hold {net} {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 101 "[$net getName]: the router wrote wires for a held net"
+  }
+  [dict get $::held_wires $net] attach $net
+}
+proc wire_size {nets} {
+  set size 0
+  foreach net $nets { incr size [[dict get $::held_wires $net] count] }
+  return $size
+}
+
+set to_route {}
+foreach name $released { dict set to_route $name 1 }
+set held {}
+set held_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $to_route [$net getName]]} continue
+  hold_net $net
+  lappend held $net
+}
+set held_size [wire_size $held]
+utl::info FLW 93 "[llength $released] nets to route, [llength $held] routed nets held"
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router computes pin access only for cells on the nets it lays. When
-# it must move a kept net at a cell outside that set, it stops with
-# DRT-1231, and every net of that cell is then released and the router run
-# again.
+# The router computes pin access only for cells on the nets it lays. Should
+# it stop with DRT-1231 at a pin, the held nets of that pin's cell become
+# regular nets again, with their wires, and the router runs again.
 set drc $flow_reports/6_3_eco_drc.rpt
 set attempt 0
 while {[llength $released]} {
@@ -64,15 +122,28 @@ while {[llength $released]} {
   if {![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
     utl::error FLW 94 "detailed route stopped on attempt $attempt: $message"
   }
+  # A held net at such a cell is a regular net again and keeps its wires
   foreach {match pin} $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [release_net $net]} { lappend released [$net getName] }
+      set index [lsearch -exact $held $net]
+      if {$index < 0} continue
+      release_hold $net
+      set held [lreplace $held $index $index]
+      set held_size [wire_size $held]
     }
-    utl::info FLW 95 "attempt $attempt: $pin has no access point, its cell's nets released"
+    utl::info FLW 95 "attempt $attempt: $pin has no access point, the held nets of its cell released"
   }
 }
+
+foreach net $held { release_hold $net }
+set size 0
+foreach net $held { incr size [[$net getWire] count] }
+if {$size != $held_size} {
+  utl::error FLW 100 "the held nets' wires changed in the route"
+}
+
 if {$attempt} {
   set markers [marker_count $drc]
 } else {
