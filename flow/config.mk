@@ -166,13 +166,18 @@ ECO_MARGIN_PS    := 5
 # nets that it touched and those at the router's markers
 ECO_REPAIR       := 1
 ECO_INPUT        := 6_2_droute.odb
-# Tcl files of edits, sourced in turn ahead of repair
-ECO_EDITS        :=
+# Tcl files of edits, sourced in turn ahead of repair. The base revision's
+# edit puts repeaters on the SRAMs' long clock nets.
+ECO_EDITS        := flow/sram_clock_repeat.tcl
+# Spacing of those repeaters along the line from the SRAM's clock buffer to
+# its load
+SRAM_CLOCK_REPEAT_UM := 100
 # Last router pass of the ECO stage. Passes 0 to 2 cover the whole die with
 # only the released nets to lay; later passes work at the markers left.
 ECO_ROUTE_ITERATIONS := 8
-# Each DRT-1231 (a kept net at a cell without pin access) releases that
-# cell's nets and starts the router again, at most this many times
+# Each DRT-1231 (a pin without access point) makes the held nets of that
+# pin's cell regular nets again and starts the router again, at most this
+# many times
 ECO_ROUTE_ATTEMPTS   := 4
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
