@@ -167,8 +167,9 @@ ECO_MARGIN_PS    := 5
 ECO_REPAIR       := 1
 ECO_INPUT        := 6_2_droute.odb
 # Tcl files of edits, sourced in turn ahead of repair. The base revision's
-# edit puts repeaters on the SRAMs' long clock nets.
-ECO_EDITS        := flow/sram_clock_repeat.tcl
+# edits put repeaters on the SRAMs' long clock nets and a leaf buffer at each
+# register that the tree builder left on a trunk net.
+ECO_EDITS        := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl
 # Spacing of those repeaters along the line from the SRAM's clock buffer to
 # its load
 SRAM_CLOCK_REPEAT_UM := 100
