@@ -165,17 +165,23 @@ ECO_MARGIN_PS    := 5
 # routed database, legalizes only new and changed cells, and routes only the
 # nets that it touched and those at the router's markers
 ECO_REPAIR       := 1
-ECO_INPUT        := 6_2_droute.odb
-# Tcl files of edits, sourced in turn ahead of repair. The base revision's
-# edits put repeaters on the SRAMs' long clock nets and a leaf buffer at each
-# register that the tree builder left on a trunk net.
-ECO_EDITS        := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl
+# The base revision's edits, on the detailed route and routed without
+# repair: repeaters on the SRAMs' long clock nets and a leaf buffer at each
+# register that the tree builder left on a trunk net. Repair follows on the
+# extracted route of those edits.
+ECO_BASE_EDITS   := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl
+ECO_INPUT        := 6_4_edit_route.odb
+# Tcl files of edits, sourced in turn ahead of repair
+ECO_EDITS        :=
 # Spacing of those repeaters along the line from the SRAM's clock buffer to
 # its load
 SRAM_CLOCK_REPEAT_UM := 100
 # Last router pass of the ECO stage. Passes 0 to 2 cover the whole die with
 # only the released nets to lay; later passes work at the markers left.
 ECO_ROUTE_ITERATIONS := 8
+# Rounds after the first in which the nets at the router's markers lose
+# their wires and are laid again from new guides
+ECO_MARKER_ROUNDS    := 2
 # Each DRT-1231 (a pin without access point) makes the held nets of that
 # pin's cell regular nets again and starts the router again, at most this
 # many times

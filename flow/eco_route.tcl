@@ -3,11 +3,13 @@
 # ============================================================================
 source flow/open.tcl
 set clock_tree_built 1
-open_stage 6_3_eco_placed.odb {ss ff}
+set name   $::env(ECO_NAME)
+set routed $::env(ECO_ROUTED)
+open_stage ${name}_placed.odb {ss ff}
 
 set block [ord::get_db_block]
 
-set handle [open $flow_out/6_3_eco_released.txt]
+set handle [open $flow_out/${name}_released.txt]
 set released [split [string trim [read $handle]] \n]
 close $handle
 
@@ -88,17 +90,20 @@ proc wire_size {nets} {
   return $size
 }
 
-set to_route {}
-foreach name $released { dict set to_route $name 1 }
-set held {}
-set held_wires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $to_route [$net getName]]} continue
-  hold_net $net
-  lappend held $net
+# Signal nets named at the router's markers
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} { dict set nets $name 1 }
+    }
+  }
+  close $handle
+  return [dict keys $nets]
 }
-set held_size [wire_size $held]
-utl::info FLW 93 "[llength $released] nets to route, [llength $held] routed nets held"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -106,65 +111,119 @@ utl::info FLW 93 "[llength $released] nets to route, [llength $held] routed nets
 # The router computes pin access only for cells on the nets it lays. Should
 # it stop with DRT-1231 at a pin, the held nets of that pin's cell become
 # regular nets again, with their wires, and the router runs again.
-set drc $flow_reports/6_3_eco_drc.rpt
-set attempt 0
-while {[llength $released]} {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-      -output_drc $drc -drc_report_iter_step 1 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-    utl::error FLW 94 "detailed route stopped on attempt $attempt: $message"
+proc route_released {released drc} {
+  global block held_wires
+  set to_route {}
+  foreach name $released { dict set to_route $name 1 }
+  set held {}
+  set held_wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $to_route [$net getName]]} continue
+    hold_net $net
+    lappend held $net
   }
-  # A held net at such a cell is a regular net again and keeps its wires
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set index [lsearch -exact $held $net]
-      if {$index < 0} continue
-      release_hold $net
-      set held [lreplace $held $index $index]
-      set held_size [wire_size $held]
+  set held_size [wire_size $held]
+  utl::info FLW 93 "[llength $released] nets to route, [llength $held] routed nets held"
+
+  # The access points that the detailed route stored are cleared, and the
+  # router computes them again for every cell. Kept, they crashed its
+  # write-back (signal 11 in dbITerm::setAccessPoint, run F11c's first ECO
+  # route and a 20-net trial on its database); cleared, the trial wrote back.
+  set patterns 1
+  foreach inst [$block getInsts] { set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}] }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      for {set index 0} {$index < $patterns} {incr index} { $master clearPinAccess $index }
     }
-    utl::info FLW 95 "attempt $attempt: $pin has no access point, the held nets of its cell released"
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+  }
+
+  set attempt 0
+  while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+        -output_drc $drc -drc_report_iter_step 1 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      utl::error FLW 94 "detailed route stopped on attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set index [lsearch -exact $held $net]
+        if {$index < 0} continue
+        release_hold $net
+        set held [lreplace $held $index $index]
+        set held_size [wire_size $held]
+      }
+      utl::info FLW 95 "attempt $attempt: $pin has no access point, the held nets of its cell released"
+    }
+  }
+
+  foreach net $held { release_hold $net }
+  set size 0
+  foreach net $held { incr size [[$net getWire] count] }
+  if {$size != $held_size} {
+    utl::error FLW 100 "the held nets' wires changed in the route"
   }
 }
 
-foreach net $held { release_hold $net }
-set size 0
-foreach net $held { incr size [[$net getWire] count] }
-if {$size != $held_size} {
-  utl::error FLW 100 "the held nets' wires changed in the route"
+# The nets at the markers that a route leaves, held or laid, lose their
+# wires and are laid again from new guides, up to ECO_MARKER_ROUNDS times.
+# Run F11c's first ECO route left 13 shorts on M2 between new nets and held
+# nets after its pass 8, which the router could not move.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
+
+set drc $flow_reports/${routed}_drc.rpt
+set rounds 0
+if {[llength $released]} {
+  while 1 {
+    incr rounds
+    route_released $released $drc
+    set released [marker_nets $drc]
+    if {![llength $released] || $rounds > $::env(ECO_MARKER_ROUNDS)} break
+    utl::info FLW 102 "round $rounds left markers on [llength $released] nets, which are laid again"
+    foreach name $released {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -congestion_iterations 100
+  }
 }
 
-if {$attempt} {
+if {$rounds} {
   set markers [marker_count $drc]
 } else {
-  set markers [marker_count $flow_reports/6_2_droute_drc.rpt]
+  set markers [marker_count $flow_reports/[file rootname $::env(ECO_INPUT)]_drc.rpt]
 }
-utl::info FLW 96 "$attempt router attempts, $markers markers left"
+utl::info FLW 96 "$rounds router rounds, $markers markers left"
 report_design_area
-write_stage 6_route.odb
+write_stage ${routed}.odb
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patch wires from the database it runs on,
 # so it runs in a session of its own on the database just written.
-exec env EXTRACT_DB=6_route.odb EXTRACT_SPEF=$flow_out/6_route.spef \
+exec env EXTRACT_DB=${routed}.odb EXTRACT_SPEF=$flow_out/${routed}.spef \
   openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
-  read_spef -corner $corner $flow_out/6_route.spef
+  read_spef -corner $corner $flow_out/${routed}.spef
 }
 
-set timing $flow_reports/6_3_eco_timing.rpt
+set timing $flow_reports/${name}_timing.rpt
 set handle [open $timing a]
 puts $handle "\nAfter the ECO's route"
 close $handle

@@ -42,7 +42,7 @@ export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES REPAIR_DISPLACEMENT
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_GROUP HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS SRAM_CLOCK_REPEAT_UM FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_MARKER_ROUNDS ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS ECO_BASE_EDITS SRAM_CLOCK_REPEAT_UM FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -219,23 +219,49 @@ $(FLOW_OUT)/6_2_droute.hash: $(FLOW_OUT)/6_1_groute.odb FLOW_FORCE
 $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 	$(call run_stage,6_2_droute,$(OPENROAD) flow/detail_route.tcl)
 
+# The base revision's edits (ECO_BASE_EDITS) go in first, on the detailed
+# route, without repair, since the placement estimates of the clock nets that
+# they change do not hold for their routes; their nets are routed and
+# extracted before any repair
+ECO_STAGE_SETTINGS := $(KIT_SETTINGS) LIB_FF ECO_MARGIN_PS SRAM_CLOCK_REPEAT_UM CTS_BUFFERS CTS_ROOT_BUFFER \
+  SRAM_CLOCK_BUFFER_PS REPAIR_DISPLACEMENT ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3
+ifneq ($(FLOW_VARIANT),eco)
+$(FLOW_OUT)/6_3_edit_placed.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_2_droute_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
+	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_BASE_EDITS),\
+	  $(ECO_STAGE_SETTINGS) ECO_BASE_EDITS)
+
+$(FLOW_OUT)/6_3_edit_placed.odb: $(FLOW_OUT)/6_3_edit_placed.hash
+	$(call run_stage,6_3_edit,ECO_NAME=6_3_edit ECO_INPUT=6_2_droute.odb ECO_EDITS="$(ECO_BASE_EDITS)" ECO_REPAIR=0 \
+	  $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_OUT)/6_4_edit_route.hash: $(FLOW_OUT)/6_3_edit_placed.odb FLOW_FORCE
+	$(call stage_hash,$< flow/eco_route.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_MARKER_ROUNDS \
+	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
+
+$(FLOW_OUT)/6_4_edit_route.odb: $(FLOW_OUT)/6_4_edit_route.hash
+	$(call run_stage,6_4_edit_route,ECO_NAME=6_3_edit ECO_ROUTED=6_4_edit_route ECO_INPUT=6_2_droute.odb \
+	  $(OPENROAD) flow/eco_route.tcl)
+endif
+
 # What routing leaves (timing at extraction, router markers) is repaired on
 # the routed database, and the edits of ECO_EDITS applied there
 $(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/$(ECO_INPUT) FLOW_FORCE
 	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/$(basename $(ECO_INPUT))_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
 	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_EDITS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS SRAM_CLOCK_REPEAT_UM CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_BUFFER_PS REPAIR_DISPLACEMENT \
-	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
+	  $(ECO_STAGE_SETTINGS) ECO_REPAIR ECO_INPUT ECO_EDITS)
 
 $(FLOW_OUT)/6_3_eco_placed.odb: $(FLOW_OUT)/6_3_eco_placed.hash
-	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,6_3_eco,ECO_NAME=6_3_eco $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
 	$(call stage_hash,$< flow/eco_route.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
+	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_MARKER_ROUNDS \
+	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
-	$(call run_stage,6_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,6_4_eco_route,ECO_NAME=6_3_eco ECO_ROUTED=6_route $(OPENROAD) flow/eco_route.tcl)
 
 # ----------------------------------------------------------------------------
 # ECO revision

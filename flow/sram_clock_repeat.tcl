@@ -37,7 +37,7 @@ proc sram_clock_insert {load location name} {
   return [[[$load getNet] getFirstOutput] getInst]
 }
 
-set report [open $flow_reports/6_3_sram_clock_repeat.rpt w]
+set report [open $flow_reports/$::env(ECO_NAME)_sram_clock_repeat.rpt w]
 puts $report [format "%-44s %8s %9s %10s %10s %10s %6s" \
   SRAM "wire um" repeaters "routed ps" "repeated" "trimmed" trim]
 set repeaters 0
