@@ -18,20 +18,7 @@ proc extract {database spef} {
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
 }
 
-# Signal nets named at the router's markers
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} { return $nets }
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} { dict set nets $name 1 }
-    }
-  }
-  close $handle
-  return [dict keys $nets]
-}
+source flow/markers.tcl
 
 proc timing_summary {label} {
   utl::info FLW 90 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance violators" $label \

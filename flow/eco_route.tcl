@@ -6,6 +6,7 @@ set clock_tree_built 1
 set name   $::env(ECO_NAME)
 set routed $::env(ECO_ROUTED)
 open_stage ${name}_placed.odb {ss ff}
+source flow/markers.tcl
 
 set block [ord::get_db_block]
 
@@ -88,21 +89,6 @@ proc wire_size {nets} {
   set size 0
   foreach net $nets { incr size [[dict get $::held_wires $net] count] }
   return $size
-}
-
-# Signal nets named at the router's markers
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} { return $nets }
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} { dict set nets $name 1 }
-    }
-  }
-  close $handle
-  return [dict keys $nets]
 }
 
 # ----------------------------------------------------------------------------

@@ -227,7 +227,7 @@ ECO_STAGE_SETTINGS := $(KIT_SETTINGS) LIB_FF ECO_MARGIN_PS SRAM_CLOCK_REPEAT_UM 
   SRAM_CLOCK_BUFFER_PS REPAIR_DISPLACEMENT ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3
 ifneq ($(FLOW_VARIANT),eco)
 $(FLOW_OUT)/6_3_edit_placed.hash: $(FLOW_OUT)/6_2_droute.odb FLOW_FORCE
-	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_2_droute_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_2_droute_drc.rpt) flow/eco.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) \
 	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_BASE_EDITS),\
 	  $(ECO_STAGE_SETTINGS) ECO_BASE_EDITS)
 
@@ -236,7 +236,7 @@ $(FLOW_OUT)/6_3_edit_placed.odb: $(FLOW_OUT)/6_3_edit_placed.hash
 	  $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_4_edit_route.hash: $(FLOW_OUT)/6_3_edit_placed.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco_route.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
 	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_MARKER_ROUNDS \
 	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
 
@@ -248,7 +248,7 @@ endif
 # What routing leaves (timing at extraction, router markers) is repaired on
 # the routed database, and the edits of ECO_EDITS applied there
 $(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/$(ECO_INPUT) FLOW_FORCE
-	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/$(basename $(ECO_INPUT))_drc.rpt) flow/eco.tcl flow/extract.tcl $(OPEN_TCL) \
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/$(basename $(ECO_INPUT))_drc.rpt) flow/eco.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) \
 	  $(SDC_FILES) $(CORNER_VIEWS) $(ECO_EDITS),\
 	  $(ECO_STAGE_SETTINGS) ECO_REPAIR ECO_INPUT ECO_EDITS)
 
@@ -256,7 +256,7 @@ $(FLOW_OUT)/6_3_eco_placed.odb: $(FLOW_OUT)/6_3_eco_placed.hash
 	$(call run_stage,6_3_eco,ECO_NAME=6_3_eco $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco_route.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
 	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_MARKER_ROUNDS \
 	  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3)
 
