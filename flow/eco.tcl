@@ -4,7 +4,7 @@
 source flow/open.tcl
 set clock_tree_built 1
 set input $::env(ECO_INPUT)
-set name  $::env(ECO_NAME)
+set eco_stage $::env(ECO_NAME)
 open_stage $input {ss ff}
 
 set block [ord::get_db_block]
@@ -44,7 +44,7 @@ foreach corner {ss ff} {
 }
 
 set input_drc $flow_reports/[file rootname $input]_drc.rpt
-set timing $flow_reports/${name}_timing.rpt
+set timing $flow_reports/${eco_stage}_timing.rpt
 report_worst_slack -max  > $timing
 report_worst_slack -min >> $timing
 report_tns -max         >> $timing
@@ -159,9 +159,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
-global_route -congestion_iterations 100 -congestion_report_file $flow_reports/${name}_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $flow_reports/${eco_stage}_congestion.rpt
 
-set counts $flow_reports/${name}_cells.rpt
+set counts $flow_reports/${eco_stage}_cells.rpt
 set handle [open $counts w]
 puts $handle [format "%-28s %8d" "cells added"         $added]
 puts $handle [format "%-28s %8d" "cells resized or moved" $changed]
@@ -175,9 +175,9 @@ utl::info FLW 92 "$added cells added, $changed resized or moved, $removed remove
 timing_summary "repaired, placement estimates on changed nets"
 report_worst_slack -max >> $timing
 report_worst_slack -min >> $timing
-check_placement -verbose -report_file_name $flow_reports/${name}_check.rpt
-write_stage ${name}_placed.odb
+check_placement -verbose -report_file_name $flow_reports/${eco_stage}_check.rpt
+write_stage ${eco_stage}_placed.odb
 
-set handle [open $flow_out/${name}_released.txt w]
+set handle [open $flow_out/${eco_stage}_released.txt w]
 puts $handle [join [dict keys $released] \n]
 close $handle

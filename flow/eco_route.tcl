@@ -3,14 +3,14 @@
 # ============================================================================
 source flow/open.tcl
 set clock_tree_built 1
-set name   $::env(ECO_NAME)
-set routed $::env(ECO_ROUTED)
-open_stage ${name}_placed.odb {ss ff}
+set eco_stage  $::env(ECO_NAME)
+set eco_routed $::env(ECO_ROUTED)
+open_stage ${eco_stage}_placed.odb {ss ff}
 source flow/markers.tcl
 
 set block [ord::get_db_block]
 
-set handle [open $flow_out/${name}_released.txt]
+set handle [open $flow_out/${eco_stage}_released.txt]
 set released [split [string trim [read $handle]] \n]
 close $handle
 
@@ -172,7 +172,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
 
-set drc $flow_reports/${routed}_drc.rpt
+set drc $flow_reports/${eco_routed}_drc.rpt
 set rounds 0
 if {[llength $released]} {
   while 1 {
@@ -196,20 +196,20 @@ if {$rounds} {
 }
 utl::info FLW 96 "$rounds router rounds, $markers markers left"
 report_design_area
-write_stage ${routed}.odb
+write_stage ${eco_routed}.odb
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patch wires from the database it runs on,
 # so it runs in a session of its own on the database just written.
-exec env EXTRACT_DB=${routed}.odb EXTRACT_SPEF=$flow_out/${routed}.spef \
+exec env EXTRACT_DB=${eco_routed}.odb EXTRACT_SPEF=$flow_out/${eco_routed}.spef \
   openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
-  read_spef -corner $corner $flow_out/${routed}.spef
+  read_spef -corner $corner $flow_out/${eco_routed}.spef
 }
 
-set timing $flow_reports/${name}_timing.rpt
+set timing $flow_reports/${eco_stage}_timing.rpt
 set handle [open $timing a]
 puts $handle "\nAfter the ECO's route"
 close $handle
