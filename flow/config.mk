@@ -179,9 +179,6 @@ SRAM_CLOCK_REPEAT_UM := 100
 # Last router pass of the ECO stage. Passes 0 to 2 cover the whole die with
 # only the released nets to lay; later passes work at the markers left.
 ECO_ROUTE_ITERATIONS := 8
-# Rounds after the first in which the nets at the router's markers lose
-# their wires and are laid again from new guides
-ECO_MARKER_ROUNDS    := 2
 # Each DRT-1231 (a pin without access point) makes the held nets of that
 # pin's cell regular nets again and starts the router again, at most this
 # many times

@@ -163,30 +163,15 @@ proc route_released {released drc} {
   }
 }
 
-# The nets at the markers that a route leaves, held or laid, lose their
-# wires and are laid again from new guides, up to ECO_MARKER_ROUNDS times.
-# Run F11c's first ECO route left 13 shorts on M2 between new nets and held
-# nets after its pass 8, which the router could not move.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
-set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
-
+# Nets at the markers that this route leaves are released by the next ECO
+# stage, which lays them from guides of a session of its own. Laying them
+# again here, from a global route in this session after the detailed route,
+# stopped with DRT-0218 (guides that miss the pins) in run F11e.
 set drc $flow_reports/${eco_routed}_drc.rpt
 set rounds 0
 if {[llength $released]} {
-  while 1 {
-    incr rounds
-    route_released $released $drc
-    set released [marker_nets $drc]
-    if {![llength $released] || $rounds > $::env(ECO_MARKER_ROUNDS)} break
-    utl::info FLW 102 "round $rounds left markers on [llength $released] nets, which are laid again"
-    foreach name $released {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -congestion_iterations 100
-  }
+  incr rounds
+  route_released $released $drc
 }
 
 if {$rounds} {
@@ -194,7 +179,7 @@ if {$rounds} {
 } else {
   set markers [marker_count $flow_reports/[file rootname $::env(ECO_INPUT)]_drc.rpt]
 }
-utl::info FLW 96 "$rounds router rounds, $markers markers left"
+utl::info FLW 96 "$markers markers left"
 report_design_area
 write_stage ${eco_routed}.odb
 
