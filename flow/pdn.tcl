@@ -60,6 +60,73 @@ add_pdn_connect -grid sram -layers [list M5 $mesh_low] -cut_pitch {0.078 0.078} 
 pdngen
 
 # ----------------------------------------------------------------------------
+# Rails that no strap reaches
+# ----------------------------------------------------------------------------
+# Each row's rails take current from the M2 to M5 stacks, one under every M5
+# strap, 5.4 um apart, so no point of a rail lies farther than 2.7 um from
+# one. Where a strap stops short of a macro's halo, the rail along the halo's
+# edge has no stack: the VDD rail at the top of the pocket under the
+# scheduler's SRAM ran 15 um from its nearest stack, and its clock buffers
+# gave the run's worst static drop (run F11d, 3.20% on VDD). The stretch of
+# a row whose rail lies more than one strap pitch from a stack takes no
+# cells, by a placement blockage; the report lists each one.
+set rail_reach [expr {int(5.4 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+proc rail_stacks {block} {
+  array set stacks {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M2"} continue
+        lappend stacks([expr {([$box yMin] + [$box yMax]) / 2}]) \
+          [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [array get stacks]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+array set stacks [rail_stacks $block]
+set rail_file [open $flow_reports/3_pdn_rail_blockages.rpt w]
+puts $rail_file "# Row stretches whose rail lies more than [expr {$rail_reach / double($dbu)}] um from an M2 to M5 stack (x0 y0 x1 y1 in um)"
+set rail_blocks 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  foreach y [list [$box yMin] [$box yMax]] {
+    set xs {}
+    if {[info exists stacks($y)]} {
+      foreach x $stacks($y) { if {$x >= $x0 && $x <= $x1} { lappend xs $x } }
+    }
+    set xs [lsort -integer $xs]
+    set stretches {}
+    if {$xs eq {}} {
+      lappend stretches [list $x0 $x1]
+    } else {
+      if {[lindex $xs 0] - $rail_reach > $x0} { lappend stretches [list $x0 [expr {[lindex $xs 0] - $rail_reach}]] }
+      foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        if {$b - $a > 2 * $rail_reach} { lappend stretches [list [expr {$a + $rail_reach}] [expr {$b - $rail_reach}]] }
+      }
+      if {[lindex $xs end] + $rail_reach < $x1} { lappend stretches [list [expr {[lindex $xs end] + $rail_reach}] $x1] }
+    }
+    foreach stretch $stretches {
+      lassign $stretch a b
+      odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]
+      incr rail_blocks
+      puts $rail_file [format "%s rail y %.3f: %.3f %.3f %.3f %.3f" [$row getName] [expr {$y / double($dbu)}] \
+        [expr {$a / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$b / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+}
+puts $rail_file "# $rail_blocks stretches"
+close $rail_file
+utl::report "Rails out of a strap's reach: $rail_blocks row stretches blocked ($flow_reports/3_pdn_rail_blockages.rpt)"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 set unconnected 0
