@@ -37,6 +37,9 @@ F9     b99cd91   192         GDS           -158.3    -1,547    -7.9     0       
 F10    df76ea3   192         GDS           +17.8     0         -5.2     0         181    76,034    269.41x224.64   f10_trim_grid.rst
 F11    c899a82   192         groute        -16.3     -33       -70.4    0         \-     \-        269.41x224.64   f10_trim_grid.rst
 F11b   2f68658   192         groute        -16.5     -112      -19.1    0         \-     \-        269.41x224.64   f10_trim_grid.rst
+F11c   986b4d8   192         droute        +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
+F11d   d89d25c   192         GDS           +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
+F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-        1      \-        269.41x224.64   f11_held_eco.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -73,4 +76,12 @@ its figures are at global route after repair, its setup miss is the
 flow-only path from ``scan_en`` to the clock gates, and it was stopped for
 its SRAM-input hold (the halfway trim, since reverted). F11b is F11's
 clock-tree database routed globally again with the trim at the pin
-(2f68658), figures after repair.
+(2f68658), figures after repair. F11c is the same clock-tree database
+routed globally with two repair rounds and in detail (986b4d8); its DRC
+count is the router's at the end of its pass 6. F11d is F11c's
+detailed-route database through fill, GDS and a whole sign-off run at
+d89d25c, without the ECO stage. F11e is F11c's detailed-route database
+through the two-round ECO stage of a757425; its figures are after the edit
+round's route and extraction, its DRC count is the markers left by that
+route, and its repair round's route was cut off when the machine of the run
+was shut down.
