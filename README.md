@@ -37,68 +37,68 @@ The outline derived from its synthesized netlist with scan, core 269.406 x
 1.1955), is held from then on (specification, Section 12.1), and the locked
 limits hold it as goals.
 
-Nothing is signed off. The last whole sign-off runs are F10a and F10b, on the
-base revision routed by `make signoff` from a clean clone of commit df76ea3
-(run F10's record, `runs/f10_trim_grid.rst`). F10 is the first routed run with
-the SRAM clock trim at global route and the denser grid: setup at SS closes
-after extraction (+17.8 ps in `func`), the DRC classes at the grid's stacks are
-gone, and the ECO stage's repair fixed hold and slew on its estimates. Its
-route of the repaired nets did not converge and was stopped, so F10's
-detailed-route database went to sign-off without the ECO stage (F10a).
-F10a's netlist held trim buffers and nets of one name, which sign-off's
-netlist checks could not read, so F10b renamed the nets and ran fill, GDS
-and the whole `signoff run` again. F10b ended in SIGNOFF FAIL with 22 checks
-passed: ir and the setup row of slack failed only because their rows in
-`signoff/pending`, written for F9, had no miss under them (IR drop is 1.50%
-on VDD and 2.19% on VSS, setup +17.8 ps); hold at FF (-11.1 ps) and one clock
-pin's slew at TT fail, and routing, drc, lvs and electrical are open under
-their rows. The pending list is rewritten for F10b's figures, and F10b's
-figures are in `runs/signoff.csv` (`--record`). The own checks all
-pass on F10b, the skew check for the first time.
+Nothing is signed off. The last whole sign-off run is F11d (record
+`runs/f11_held_eco.rst`): the detailed route of run F11c (global route and
+detailed route of commit 986b4d8 on F11's clock-tree database) taken as it
+stands through fill, GDS, `signoff run --record` and the own checks at
+commit d89d25c. It ended in SIGNOFF FAIL with 22 checks passed.
 
-Since F10, the flow has changed where F10 showed a cause, each judged on a
-trial and not yet routed: the rails join the M5 straps through one cut,
-which removes the landings that took the 81 supply shorts' tracks (commit
-afc1348); the trim buffers no longer share their names with their nets
-(1de4634); VSS bumps
-stand on the same strap pairs as VDD's, which took VSS from 1.46% to 1.15% in
-OpenROAD's analysis of F10's database (5d42952); the clock-tree stage copies
-the clock gates of more than 64 registers (skew 155 to 86 ps at SS in a tree
-trial, 726b190) and leaves SRAM-input hold to global route after the trim
-(b9df468). Run F11, a clean clone of these changes, reached detailed routing and was
-stopped, because the halfway trim that it carried made SRAM-input hold fail
-at global route (reverted in 2874ce7). Its global route was then run again
-with the trim back at the pin (F11b): on the router's estimates setup is
--16.5 ps on a scheduler path and hold -19.1 ps at FF, after hold repair had
-reached +10 ps with 712 buffers before the route's incremental update, so
-leaving SRAM-input hold to this stage needs a second repair round or more
-margin. Its clock-tree figures are given below, and no other figure here is
-from F11.
+Closed in F11d: the detailed router ended its pass 6 with no violation, and
+sign-off's routing, LVS and DRC (129 of 644 windows) found nothing; they
+failed only on their stale rows in `signoff/pending`, since removed. Setup
+at SS is met after extraction in both modes (+14.8 ps in `func`, +197.1 ps
+in `scan`), and every own check passes.
+
+Open after F11d, each in `signoff/pending` with its figure:
+
+- hold at FF, -10.9 ps on 86 endpoints, and slew on data pins (31 at SS,
+  worst 0.338 ns): F11d had no ECO stage, and the ECO stage's repair round
+  is what fixes them on the routed database;
+- clocks: one of 576 port-path registers 72.5 ps from the mean arrival
+  (limit 55.55 ps), and 61.8 ps of clock slew at TT on 6 pins (limit 60);
+- static IR drop on VDD, 3.196% against 3%, on a rail that no strap's stack
+  reaches at the top of the pocket under the scheduler's SRAM (VSS 3.00%).
+
+Since F11d: the base revision's ECO stage runs in two rounds, the edits
+(SRAM clock repeaters, leaf buffers beside trunk registers) routed and
+extracted before the repair, and its route holds every kept net as a
+special net and clears stored pin access (commits f528d78 to a757425). Run
+F11e took it through the edit round (50 nets routed to 1 marker, setup
++15.0 ps, hold -6.8 ps extracted) and the repair round's repair (hold +5.0
+ps on its estimates); its machine was shut down during the repair round's
+route, so it has no sign-off figure. Commit d5e2dd2 keeps cells off the
+row stretches whose rail lies more than one strap pitch from a stack (8
+stretches), the cause of the VDD miss. Run F12, a whole `make
+signoff-revision` from a clean clone of d5e2dd2, is the first run of these
+changes together.
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) has
 its plan reviewed (design review, Section 4), its constraints and sign-off
 configuration, the edit files and the make targets. Its edit stage ran on
 F9's routed database (run F10's record, Section 8); it has not been routed
-or signed off.
+or signed off, since no base ECO stage has yet written a routed
+`6_route.odb`.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +17.8 ps in `func`, +317.7 ps in `scan` after extraction (sign-off `slack`) | F10b, df76ea3 |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F10b, df76ea3 |
-| Hold | met at every corner | -11.1 ps at FF on 22 endpoints, SRAM address inputs of `u_queue.u_flow_tail` (-5.2 ps on 7 in F10a, whose trim nets had no parasitics); +2.2 ps at TT, +4.4 ps at SS (sign-off `slack`) | F10b, df76ea3 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +14.8 ps in `func`, +197.1 ps in `scan` after extraction (sign-off `slack`) | F11d, d89d25c |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F11d, d89d25c |
+| Hold | met at every corner | -10.9 ps at FF on 86 endpoints (worst `sched_data[26]` to the SRAM `u_sched`); +6.7 ps at TT, +5.9 ps at SS (sign-off `slack`) | F11d, d89d25c |
 | Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F10b sign-off run |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F10b sign-off run |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F10b sign-off run |
 | Idle-port latency | 11 cycles at most | 8 cycles | F10b sign-off run |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 76,034 in the routed netlist, of them 7,531 hold buffers (tree report at global route) | F10b, df76ea3 |
-| Vt mix | SLVT at most 35% of cells | 6.4% in the final database (own check) | F10b, df76ea3 |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 73,476 in the routed netlist, of them 4,829 hold buffers | F11d, d89d25c |
+| Vt mix | SLVT at most 35% of cells | 7.1% (5,218 of 73,476) in the final database (own check) | F11d, d89d25c |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
-| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F10, df76ea3 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F10b, df76ea3 |
-| Power | at the signed-off period | 154.7 mW on the simulated workload, 7.3 mW of it in the clock (sign-off `power`) | F10b, df76ea3 |
-| Static IR drop | 3% per rail | met: 1.50% VDD, 2.19% VSS at the south-west corner (sign-off `ir`); 1.20% and 1.15% with the bump map of 5d42952 in OpenROAD's analysis of F10's database | F10b, df76ea3 |
-| DRC, LVS | clean | router: 181 after pass 3 (85 shorts, 81 of signals to VDD or VSS on M3); sign-off `routing` 153; DRC deck: M4.S.1 2; LVS: the shorted nets | F10b, df76ea3 |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F11c, 986b4d8 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains and 1 ring chain, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F11d, d89d25c |
+| Power | at the signed-off period | 154.8 mW on the simulated workload, 7.63 mW of it in the clock (sign-off `power`) | F11d, d89d25c |
+| Static IR drop | 3% per rail | 3.196% on VDD (fails), 3.00% on VSS (sign-off `ir`) | F11d, d89d25c |
+| DRC, LVS | clean | met: router 0 violations, sign-off `routing`, `drc` and `lvs` find nothing | F11d, d89d25c |
+| Electrical | slew, capacitance, fanout clean | slew over its limit on 31 data pins at SS, 25 at TT, 53 at FF | F11d, d89d25c |
+| Clocks | tree slew at TT, port registers near the mean | 61.8 ps slew at TT on 6 pins (limit 60); 1 of 576 port registers 72.5 ps from the mean (limit 55.55) | F11d, d89d25c |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F10b sign-off run; f63144f |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; 100% and 99.6% with the skid-buffer phase of f63144f (`signoff run --only ... coverage` on the RTL) | F10b sign-off run; f63144f |
 | ECO revision | south egress pins, 555 ps budgets | plan reviewed, scripts written, edit stage trialled on F9's database; not routed | open |
@@ -168,18 +168,18 @@ output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Own checks
 
-The own checks cover what `signoff` does not measure. They ran on F10b's
-final outputs after its sign-off run (28 minutes) and all passed, with the
-following results.
+The own checks cover what `signoff` does not measure. They ran on F11d's
+final outputs after its sign-off run and all passed, with the following
+results.
 
 | Check | Input | Result |
 |---|---|---|
-| Scan shift | F10b's final netlist, with its chain file | pass: 8 chains, 11,362 flops, exact length and inversion |
-| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 16 control output bits agree after reset for two patterns and their complements |
-| Four-state reset (Icarus) | F10's synthesized netlist | pass: every control output and all 7,840 gated flops behind 455 clock gates known 263 cycles after reset |
-| Vt mix | F10b's final database | pass: 6.4% SLVT (4,865 of 76,034 cells) |
-| Utilization | F10b's final database | 58.9% (cells and macros over the core, 55.95% at the floorplan) |
-| Skew and insertion delay | F10b's final database with its extracted parasitics | pass: core registers 448.2 to 594.0 ps at SS (skew 145.8 ps, limit 150) and 104.3 ps of skew at FF; SRAMs 45.0 ps ahead of the register mean at SS (limit 0 to 100) and 12.0 ps ahead at FF; ring registers 5.4 ps of skew |
+| Scan shift | F11d's final netlist, with its chain file | pass: 8 chains, exact length and inversion |
+| Scan pattern through reset | the same netlist and chain file | pass |
+| Four-state reset (Icarus) | F11's synthesized netlist | pass |
+| Vt mix | F11d's final database | pass: 7.1% SLVT (5,218 of 73,476 cells) |
+| Utilization | F11d's final database | 58.6% (cells and macros over the core, 55.95% at the floorplan) |
+| Skew and insertion delay | F11d's final database with its extracted parasitics | pass: core registers 492.2 to 623.9 ps at SS (skew 131.7 ps, limit 150) and 67.7 ps of skew at FF; SRAMs 56.7 ps ahead of the register mean at SS (limit 0 to 100) and 20.1 ps ahead at FF |
 
 Each check fails on its bad input in `make checks-faults` (CI), the ECO
 revision's frozen-layout check included. The skew limits are those of the
@@ -192,54 +192,48 @@ no routed database.
 Every miss of the last whole sign-off run stands in `signoff/pending` with its
 figure and reason. The following are open, with the attempts made on each.
 
-- ECO route on a routed database (post-route repair, and the base of the ECO
-  revision). The repair half works: on F10's database it fixed hold (-5.2 to
-  +5.1 ps) and slew with 41 cells, and on F9's it took setup from -158.3 to
-  +5.5 ps. The route of the released nets has not converged in two attempts:
-  F7's routed every net again, since every net kept its guides, and F10's
-  kept the wires and cleared the guides of 77,273 nets, then ended pass 0 at
-  4,946 and pass 1 at 3,097 violations, most of them metal spacing of kept
-  clock nets under the tree's double-spacing rule against the rails, and
-  stopped in pass 2 with DRT-1231 on a kept net (run F10's record, Section 5).
-  The third attempt, a full detailed route from the ECO's placement with
-  every guide kept, has not been run (about two and a half hours).
-- Hold: -11.1 ps at FF on 22 SRAM address inputs (F10b), which the ECO
-  stage's repair fixes on its estimates but cannot yet route.
-- Routing and LVS: 181 router violations after pass 3 in F10, 85 of them
-  shorts, 81 of signals to VDD or VSS on M3 at the rail-to-M5 stacks. The
-  one-cut stacks of commit afc1348 take those landings away; not yet routed.
-  The router now goes on to pass 8 (9d3afa8).
-- DRC: M4.S.1 2 in the occupancy counters' hot spot (F10b). The grid's
-  M6.W.2 and V7.M7.EN.1 are gone.
-- Electrical: 41 slew pins at SS in F10b, the worst (0.377 ns) at the input
-  of a trim buffer, which takes the whole branch from the SRAM's clock buffer
-  in the central band to the pin at the macro's far end (up to about 250 um);
-  one register clock pin at 97.7 ps of slew at TT. Placing the trim buffers
-  halfway (c899a82) was tried in run F11 and reverted (2874ce7): legalization
-  pushed them off the macros toward the band, and the last buffer's wire made
-  the SRAMs late at FF (SRAM-input hold -70.4 ps at global route). Hanging
-  each SRAM on a tree net near its pin, with the trim supplying the delay,
-  has not been tried.
-- Clock tree: insertion delay 448.2 to 594.0 ps at SS and 145.8 ps of
-  register skew in F10b (own check, limit 150) are long for the block. The
-  gate copies of 726b190 took skew from 155 to 86 ps in a tree trial and do
-  not shorten the insertion delay; the clock pin
-  at the south-west corner costs 65 to 98 ps, and a central clock pin has
-  not been tried. The 192 occupancy-counter gates still drive three BUFx12
-  each in the north-east hot spot.
-- Hold buffers: 7,531 in F10 (SRAM inputs about half, scan inputs 1,769,
-  register D pins 2,095; run F10's record, Section 9). The clock-tree stage
-  no longer pads SRAM inputs (b9df468): in run F11 it inserted 3,654 hold
-  buffers against F10's 7,117 (-13.0 ps setup, +6.7 ps hold on placement
-  estimates), and global route then repairs the SRAM inputs after the trim;
-  the count after global route is not yet read.
+- Post-route repair on the routed database (the ECO stage, also the base of
+  the ECO revision). Attempts: F7's route of the released nets routed every
+  net again; F10's kept the wires and cleared the guides of 77,273 nets and
+  stopped in pass 2 with DRT-1231 (run F10's record, Section 5); F11c's
+  first ECO stage held every kept net as a special net and took 772 M2
+  shorts to 13 in 13.4 minutes, then crashed in the router's write-back, and
+  padded 1,137 hold buffers on placement estimates of the repeated SRAM
+  clocks. The two-round stage of a757425 routed its edit round in F11e (50
+  nets, 1 marker left) and repaired hold to +5.0 ps on its estimates; its
+  repair route was cut off by the machine's shutdown. Run F12 carries it.
+- Hold at FF (-10.9 ps on 86 endpoints in F11d) and slew on data pins (31
+  at SS, worst 0.338 ns): the repair round above.
+- Clocks: in F11d one of 576 port-path registers
+  (`u_egress.g_slot[1].data[295]_reg`) is 72.5 ps from the mean arrival
+  against 55.55 ps, and 6 register clock pins (`u_ingress.high_data[71]_reg`
+  the worst) have 61.8 ps of slew at TT against 60. Neither was diagnosed
+  before F11d's database was lost; the leaf buffers beside trunk registers
+  (d89d25c) answer the clock-slew class that F10 showed (97.7 ps on a
+  register that the tree builder left on a trunk net).
+- Static IR drop on VDD, 3.196% in F11d: the M5 straps over the pocket under
+  the scheduler's SRAM stop on their last stack short of the macro's halo,
+  and the top rail there runs 15 um from the nearest stack (`runs/f11_held_eco.rst`,
+  record, Section 8). Commit d5e2dd2 keeps cells off every row stretch whose
+  rail lies more than 5.4 um from a stack; routed first in F12.
+- Clock tree: insertion delay 492.2 to 623.9 ps at SS with 131.7 ps of
+  register skew (F11d) is long for the block. The gate copies of 726b190
+  took FF skew from 104.3 ps (F10b) to 67.7 ps and do not shorten the
+  insertion delay; the clock pin at the south-west corner costs 65 to 98 ps,
+  and a central clock pin has not been tried. The occupancy-counter gates
+  still drive three BUFx12 each in the north-east hot spot.
+- Hold buffers: 4,829 in F11d, against 7,531 in F10: scan inputs 1,731,
+  register D pins 785, logic to a register D pin 1,402, logic to SRAM data
+  inputs 603, SRAM data inputs 178, SRAM address inputs 30, and 100 on the
+  remaining classes (`runs/f11_held_eco.rst`, Section 9). The fall is on the SRAM
+  inputs, which the clock-tree stage no longer pads on placement estimates.
 - The ECO revision has not been routed, so its sign-off, its views and the
   counts of cells added and moved are open (its edit stage on F9's database:
   76 added, 59 changed, 7 removed, 275 pins moved).
-- The block has 76,034 cells in F10's routed netlist and 60,370 synthesized,
-  against the requirements' figure of about 50,000 (specification, Section
-  5.4). The locked limits set `cells = 100000`, and that figure is kept
-  unchanged as the specification's.
+- The block has 73,476 cells in F11d's routed netlist and 60,370
+  synthesized, against the requirements' figure of about 50,000
+  (specification, Section 5.4). The locked limits set `cells = 100000`, and
+  that figure is kept unchanged as the specification's.
 - The two mutants that survive the bench are proved equivalent at the
   scheduler's ports, with the SCHED macro cut out (specification, Section
   16.4); the mutant check still counts them as survivors, within its bars.
