@@ -213,8 +213,8 @@ figure and reason. The following are open, with the attempts made on each.
   register that the tree builder left on a trunk net).
 - Static IR drop on VDD, 3.196% in F11d: the M5 straps over the pocket under
   the scheduler's SRAM stop on their last stack short of the macro's halo,
-  and the top rail there runs 15 um from the nearest stack (`runs/f11_held_eco.rst`,
-  record, Section 8). Commit d5e2dd2 keeps cells off every row stretch whose
+  and the top rail there runs 15 um from the nearest stack
+  (`runs/f11_held_eco.rst`, Section 8). Commit d5e2dd2 keeps cells off every row stretch whose
   rail lies more than 5.4 um from a stack; routed first in F12.
 - Clock tree: insertion delay 492.2 to 623.9 ps at SS with 131.7 ps of
   register skew (F11d) is long for the block. The gate copies of 726b190
