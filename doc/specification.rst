@@ -1009,6 +1009,19 @@ powers gave 1.15% on VSS against 1.46% before, the worst point moved to
 the west SRAM ``u_queue.g_link[2]`` as on VDD (1.20%), and VDD did not
 change.
 
+Each row rail joins the M5 straps through a stack of one cut per via level
+under each strap, so every point of a rail lies within 2.7 um of a stack.
+The grid generator stops a core strap on its last stack short of a macro's
+halo, so the rail along the halo's edge can lie far from any stack. In run
+F11d, the first with one-cut stacks, the worst drop was 3.196% on VDD (3.00%
+on VSS), at a clock leaf buffer in the top row of the pocket under the
+scheduler's SRAM, whose VDD rail ran 15 um from its nearest stack. Every
+stretch of a row whose rail lies more than one strap pitch (5.4 um) from a
+stack therefore takes no cells: the power-grid stage finds these stretches
+after the grid is built and puts a placement blockage on each (8 in the
+present floorplan: that pocket, and the VSS rails along the bottom of the
+upper macros' halos).
+
 14 Timing plan
 ==============
 
