@@ -93,6 +93,10 @@ array set stacks [rail_stacks $block]
 set rail_file [open $flow_reports/3_pdn_rail_blockages.rpt w]
 puts $rail_file "# Row stretches whose rail lies more than [expr {$rail_reach / double($dbu)}] um from an M2 to M5 stack (x0 y0 x1 y1 in um)"
 set rail_blocks 0
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst isPlaced]} { lappend fixed_cells $inst }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0 [$box xMin]
@@ -114,17 +118,35 @@ foreach row [$block getRows] {
       if {[lindex $xs end] + $rail_reach < $x1} { lappend stretches [list [expr {[lindex $xs end] + $rail_reach}] $x1] }
     }
     foreach stretch $stretches {
-      lassign $stretch a b
-      odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]
-      incr rail_blocks
-      puts $rail_file [format "%s rail y %.3f: %.3f %.3f %.3f %.3f" [$row getName] [expr {$y / double($dbu)}] \
-        [expr {$a / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$b / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      # The taps and end caps already in the row stay, and the blockage
+      # leaves their sites out, since a fixed cell on a blocked site fails
+      # the placement check
+      set pieces [list $stretch]
+      foreach inst $fixed_cells {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece a b
+          if {[$cell xMax] <= $a || [$cell xMin] >= $b} { lappend cut $piece; continue }
+          if {[$cell xMin] > $a} { lappend cut [list $a [$cell xMin]] }
+          if {[$cell xMax] < $b} { lappend cut [list [$cell xMax] $b] }
+        }
+        set pieces $cut
+      }
+      foreach piece $pieces {
+        lassign $piece a b
+        odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]
+        incr rail_blocks
+        puts $rail_file [format "%s rail y %.3f: %.3f %.3f %.3f %.3f" [$row getName] [expr {$y / double($dbu)}] \
+          [expr {$a / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$b / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
     }
   }
 }
-puts $rail_file "# $rail_blocks stretches"
+puts $rail_file "# $rail_blocks blockages"
 close $rail_file
-utl::report "Rails out of a strap's reach: $rail_blocks row stretches blocked ($flow_reports/3_pdn_rail_blockages.rpt)"
+utl::report "Rails out of a strap's reach: $rail_blocks placement blockages ($flow_reports/3_pdn_rail_blockages.rpt)"
 
 # ----------------------------------------------------------------------------
 # Checks
