@@ -1018,9 +1018,10 @@ on VSS), at a clock leaf buffer in the top row of the pocket under the
 scheduler's SRAM, whose VDD rail ran 15 um from its nearest stack. Every
 stretch of a row whose rail lies more than one strap pitch (5.4 um) from a
 stack therefore takes no cells: the power-grid stage finds these stretches
-after the grid is built and puts a placement blockage on each (8 in the
-present floorplan: that pocket, and the VSS rails along the bottom of the
-upper macros' halos).
+after the grid is built and puts a placement blockage on each, leaving out
+the sites of the taps and end caps already there (8 stretches in 15
+blockages in the present floorplan: that pocket, and the VSS rails along
+the bottom of the upper macros' halos).
 
 14 Timing plan
 ==============

@@ -183,14 +183,16 @@ current runs along the 0.018 um M1 and M2 rails from the strap stub at x
 20.93 um, 15.1 um from the buffer. The clock leaf and delay buffers placed
 there draw the most current per area in the block.
 
-A scan of the grid of commit d5e2dd2 for every row rail's distance to its
+A scan of F12's grid for every row rail's distance to its
 nearest M2 to M5 stack found three rails farther than one strap pitch (5.4
 um; every other rail is within 2.7 um): this VDD rail (15.1 um), and the VSS
 rails at y 139.86 um (9.6 um) and y 140.40 um (24.3 um) along the halos'
 bottom edges of the upper row of macros. Commit d5e2dd2 puts a placement
 blockage on each stretch of a row whose rail lies farther than 5.4 um from a
-stack (8 stretches, listed in ``3_pdn_rail_blockages.rpt``), so that no cell
-draws current there. It is routed first in run F12.
+stack (8 stretches), so that no cell draws current there, and commit 4595bb3
+leaves the sites of the taps and end caps already in those rows out of the
+blockages (15 blockages, listed in ``3_pdn_rail_blockages.rpt``), since F12's
+detailed placement first stopped on 9 taps under them (DPL-0004). It is routed first in run F12.
 
 9 Clock tree and hold buffers
 =============================

@@ -66,10 +66,10 @@ special net and clears stored pin access (commits f528d78 to a757425). Run
 F11e took it through the edit round (50 nets routed to 1 marker, setup
 +15.0 ps, hold -6.8 ps extracted) and the repair round's repair (hold +5.0
 ps on its estimates); its machine was shut down during the repair round's
-route, so it has no sign-off figure. Commit d5e2dd2 keeps cells off the
+route, so it has no sign-off figure. Commit 4595bb3 keeps cells off the
 row stretches whose rail lies more than one strap pitch from a stack (8
 stretches), the cause of the VDD miss. Run F12, a whole `make
-signoff-revision` from a clean clone of d5e2dd2, is the first run of these
+signoff-revision` from a clean clone of 4595bb3, is the first run of these
 changes together.
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) has
@@ -214,7 +214,7 @@ figure and reason. The following are open, with the attempts made on each.
 - Static IR drop on VDD, 3.196% in F11d: the M5 straps over the pocket under
   the scheduler's SRAM stop on their last stack short of the macro's halo,
   and the top rail there runs 15 um from the nearest stack
-  (`runs/f11_held_eco.rst`, Section 8). Commit d5e2dd2 keeps cells off every row stretch whose
+  (`runs/f11_held_eco.rst`, Section 8). Commit 4595bb3 keeps cells off every row stretch whose
   rail lies more than 5.4 um from a stack; routed first in F12.
 - Clock tree: insertion delay 492.2 to 623.9 ps at SS with 131.7 ps of
   register skew (F11d) is long for the block. The gate copies of 726b190
