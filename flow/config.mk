@@ -166,10 +166,15 @@ ECO_MARGIN_PS    := 5
 # nets that it touched and those at the router's markers
 ECO_REPAIR       := 1
 # The base revision's edits, on the detailed route and routed without
-# repair: repeaters on the SRAMs' long clock nets and a leaf buffer at each
-# register that the tree builder left on a trunk net. Repair follows on the
+# repair: repeaters on the SRAMs' long clock nets, a leaf buffer at each
+# register that the tree builder left on a trunk net, and delay buffers at
+# the clock pins of port registers clocked early. Repair follows on the
 # extracted route of those edits.
-ECO_BASE_EDITS   := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl
+ECO_BASE_EDITS   := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl flow/port_clock_trim.tcl
+# A port register's clock may lead the registers' mean (or the port
+# registers' mean) by at most this much after the edits at SS. Sign-off
+# allows 5% of the period (55.55 ps); the rest is kept for the edit route.
+PORT_CLOCK_WINDOW_PS := 40
 ECO_INPUT        := 6_4_edit_route.odb
 # Tcl files of edits, sourced in turn ahead of repair
 ECO_EDITS        :=
