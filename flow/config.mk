@@ -167,10 +167,16 @@ ECO_MARGIN_PS    := 5
 ECO_REPAIR       := 1
 # The base revision's edits, on the detailed route and routed without
 # repair: repeaters on the SRAMs' long clock nets, a leaf buffer at each
-# register that the tree builder left on a trunk net, and delay buffers at
-# the clock pins of port registers clocked early. Repair follows on the
+# register that the tree builder left on a trunk net, a buffer beside the
+# registers of a clock net that read too much slew, and delay buffers at the
+# clock pins of port registers clocked early. Repair follows on the
 # extracted route of those edits.
-ECO_BASE_EDITS   := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl flow/port_clock_trim.tcl
+ECO_BASE_EDITS   := flow/sram_clock_repeat.tcl flow/clock_trunk_sinks.tcl flow/clock_leaf_reach.tcl \
+                    flow/port_clock_trim.tcl
+# Register clock pins over this slew at SS get a buffer beside them. The
+# specification allows 60 ps at TT, and wire-bound clock slew reads 5 to 9%
+# more at SS.
+CLOCK_LEAF_SLEW_PS   := 55
 # A port register's clock may lead the registers' mean (or the port
 # registers' mean) by at most this much after the edits at SS. Sign-off
 # allows 5% of the period (55.55 ps); the rest is kept for the edit route.
