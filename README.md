@@ -68,9 +68,13 @@ F11e took it through the edit round (50 nets routed to 1 marker, setup
 ps on its estimates); its machine was shut down during the repair round's
 route, so it has no sign-off figure. Commit 4595bb3 keeps cells off the
 row stretches whose rail lies more than one strap pitch from a stack (8
-stretches), the cause of the VDD miss. Run F12, a whole `make
-signoff-revision` from a clean clone of 4595bb3, is the first run of these
-changes together.
+stretches), the cause of the VDD miss. Two more edits of the base
+revision's edit round answer the clock misses: a buffer beside the
+registers of a clock net whose pins read over 55 ps of slew at SS (bd347e4),
+and delay buffers at the clock pins of port registers more than 40 ps
+ahead of the mean (2ce64f8). Run F12, a whole `make signoff-revision` from
+a clean clone of 4595bb3, fast-forwarded to bd347e4 before the ECO stage,
+is the first run of these changes together.
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) has
 its plan reviewed (design review, Section 4), its constraints and sign-off
