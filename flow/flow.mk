@@ -254,12 +254,33 @@ $(FLOW_OUT)/6_3_eco_placed.hash: $(FLOW_OUT)/$(ECO_INPUT) FLOW_FORCE
 $(FLOW_OUT)/6_3_eco_placed.odb: $(FLOW_OUT)/6_3_eco_placed.hash
 	$(call run_stage,6_3_eco,ECO_NAME=6_3_eco $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
+$(FLOW_OUT)/6_4_eco_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
+	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
+
+$(FLOW_OUT)/6_4_eco_route.odb: $(FLOW_OUT)/6_4_eco_route.hash
+	$(call run_stage,6_4_eco_route,ECO_NAME=6_3_eco ECO_ROUTED=6_4_eco_route $(OPENROAD) flow/eco_route.tcl)
+
+# A second repair round on the extraction of the first one's route, which
+# also lays again the nets at the markers that that route left. Run F12's
+# first round repaired hold to +5.2 ps on estimates, and its route read
+# -19.6 ps at FF after extraction with one M2 short left. The edits are not
+# applied again.
+$(FLOW_OUT)/6_5_eco2_placed.hash: $(FLOW_OUT)/6_4_eco_route.odb FLOW_FORCE
+	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_4_eco_route_drc.rpt) flow/eco.tcl flow/markers.tcl flow/extract.tcl \
+	  $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(ECO_STAGE_SETTINGS) ECO_REPAIR)
+
+$(FLOW_OUT)/6_5_eco2_placed.odb: $(FLOW_OUT)/6_5_eco2_placed.hash
+	$(call run_stage,6_5_eco2,ECO_NAME=6_5_eco2 ECO_INPUT=6_4_eco_route.odb ECO_EDITS= $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_5_eco2_placed.odb FLOW_FORCE
 	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
 	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
-	$(call run_stage,6_4_eco_route,ECO_NAME=6_3_eco ECO_ROUTED=6_route $(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,6_6_eco2_route,ECO_NAME=6_5_eco2 ECO_ROUTED=6_route ECO_INPUT=6_4_eco_route.odb \
+	  $(OPENROAD) flow/eco_route.tcl)
 
 # ----------------------------------------------------------------------------
 # ECO revision
