@@ -110,9 +110,15 @@ foreach bterm [$block getBTerms] {
   lappend moved_pins $bterm
   if {[$bterm getNet] ne "NULL"} { est::estimate_parasitic_net [get_nets [[$bterm getNet] getName]] }
 }
+# Setup repair takes no buffer out: the unbuffer move's slew estimate
+# crashed in the global router's pin grid (signal 11 in
+# grt::GlobalRouter::getPinGridPositions from
+# rsz::Resizer::makeBufferedNetGroute) on the ECO revision's moved egress
+# pins in run F12, the stack of OpenROAD issue 8188. The base revision's
+# rounds of F12 found no setup violation, so the move never ran there.
 if {$::env(ECO_REPAIR)} {
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
+  repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
 }
 legalize_changed $block $before
