@@ -19,12 +19,21 @@ RTL_FILES    := $(call json_list,["files"])
 endif
 # The late I/O change (FLOW_VARIANT eco) has constraints of its own, and
 # starts from the base revision's routed database with its pin edits
+# Its edit round moves the pins and is routed and extracted before any
+# repair, and its repair round holds the frozen clock tree again. Repair in
+# the session that had moved the pins crashed twice in run F12, in the
+# resizer's calls into the global router (signal 11 in
+# grt::GlobalRouter::getPinGridPositions and in addDirtyNet).
 ifeq ($(FLOW_VARIANT),eco)
 SDC_FILES    ?= constraints/khadi_qm_eco_func.sdc
 BASE_OUT     ?= build/flow/base
 ECO_INPUT    := base_route.odb
 ECO_EDITS    := eco/frozen_clock.tcl eco/io_south.tcl
+ECO_REPAIR   := 0
+ECO_HOLD_EDITS := eco/frozen_clock.tcl
 endif
+# Edit files sourced again in the second round
+ECO_HOLD_EDITS ?=
 ifndef SDC_FILES
 SDC_FILES    := $(call json_list,["flow"]["sdc"])
 endif
@@ -265,14 +274,15 @@ $(FLOW_OUT)/6_4_eco_route.odb: $(FLOW_OUT)/6_4_eco_route.hash
 # also lays again the nets at the markers that that route left. Run F12's
 # first round repaired hold to +5.2 ps on estimates, and its route read
 # -19.6 ps at FF after extraction with one M2 short left. The edits are not
-# applied again.
+# applied again, but for those of ECO_HOLD_EDITS, which hold cells.
 $(FLOW_OUT)/6_5_eco2_placed.hash: $(FLOW_OUT)/6_4_eco_route.odb FLOW_FORCE
 	$(call stage_hash,$< $(wildcard $(FLOW_REPORTS)/6_4_eco_route_drc.rpt) flow/eco.tcl flow/markers.tcl flow/extract.tcl \
-	  $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(ECO_STAGE_SETTINGS) ECO_REPAIR)
+	  $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS) $(ECO_HOLD_EDITS),\
+	  $(ECO_STAGE_SETTINGS) ECO_REPAIR $(if $(ECO_HOLD_EDITS),ECO_HOLD_EDITS))
 
 $(FLOW_OUT)/6_5_eco2_placed.odb: $(FLOW_OUT)/6_5_eco2_placed.hash
-	$(call run_stage,6_5_eco2,ECO_NAME=6_5_eco2 ECO_INPUT=6_4_eco_route.odb ECO_EDITS= $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,6_5_eco2,ECO_NAME=6_5_eco2 ECO_INPUT=6_4_eco_route.odb ECO_EDITS="$(ECO_HOLD_EDITS)" ECO_REPAIR=1 \
+	  $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_5_eco2_placed.odb FLOW_FORCE
 	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
