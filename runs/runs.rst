@@ -40,6 +40,7 @@ F11b   2f68658   192         groute        -16.5     -112      -19.1    0       
 F11c   986b4d8   192         droute        +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
 F11d   d89d25c   192         GDS           +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
 F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-        1      \-        269.41x224.64   f11_held_eco.rst
+F12    2f8ff79   192         GDS           +11.1     0         +2.1     0         10     74,788    269.41x224.64   f12_clean_rebuild.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -85,3 +86,8 @@ through the two-round ECO stage of a757425; its figures are after the edit
 round's route and extraction, its DRC count is the markers left by that
 route, and its repair round's route was cut off when the machine of the run
 was shut down.
+F12 is ``make signoff-revision`` on a fresh clone fast-forwarded from
+4595bb3 to 2f8ff79 on the way (its record gives each step), with the edit
+round and two repair rounds after the detailed route; its figures are from
+the whole sign-off run, and its DRC count is the sign-off routing check's
+(the router's own count after each route was 0).

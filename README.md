@@ -13,9 +13,9 @@ own 250 MHz clock.
 
 ![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture is the routed base revision of run F10 (commit df76ea3 routed,
-its detailed-route database taken through fill as F10b), without the power
-grid and fill, written by `flow/final.tcl` and scaled down. The cell buffer
+The picture is the routed base revision of run F12 (its final database,
+the one that its sign-off ran on), without the power grid and fill, written
+by `flow/final.tcl` and scaled to 640 pixels wide with ImageMagick. The cell buffer
 stands in two rows of eight macros against the north and south edges and
 the seven 256x32 macros in the west. Ingress pins are on the west edge,
 egress and credit-return pins on the east edge, and the egress output stage
@@ -37,75 +37,60 @@ The outline derived from its synthesized netlist with scan, core 269.406 x
 1.1955), is held from then on (specification, Section 12.1), and the locked
 limits hold it as goals.
 
-Nothing is signed off. The last whole sign-off run is F11d (record
-`runs/f11_held_eco.rst`): the detailed route of run F11c (global route and
-detailed route of commit 986b4d8 on F11's clock-tree database) taken as it
-stands through fill, GDS, `signoff run --record` and the own checks at
-commit d89d25c. It ended in SIGNOFF FAIL with 22 checks passed.
+Nothing is signed off. The last whole run is F12 (record
+`runs/f12_clean_rebuild.rst`): `make signoff-revision FLOW_VARIANT=base`
+on a fresh clone, which rebuilt the base revision from synthesis to GDS,
+the whole `signoff run --record` and the own checks. The clone was
+fast-forwarded from commit 4595bb3 to 2f8ff79 on the way, as the record
+says, and its last flow change in the base's stages is the second repair
+round (2f8ff79). Its sign-off ended in SIGNOFF FAIL with 22 checks
+passed; five of the six failing checks failed only on their rows in
+`signoff/pending`, written for F11d, with nothing failing under them.
 
-Closed in F11d: the detailed router ended its pass 6 with no violation, and
-sign-off's routing, LVS and DRC (129 of 644 windows) found nothing; they
-failed only on their stale rows in `signoff/pending`, since removed. Setup
-at SS is met after extraction in both modes (+14.8 ps in `func`, +197.1 ps
-in `scan`), and every own check passes.
+Closed in F12, every figure from sign-off: setup at SS in both modes (+11.1
+ps in `func`, +230.9 ps in `scan`); hold at every corner (+2.1 ps at FF);
+slew and capacitance at every corner; clock slew at TT (45.4 ps, limit 60)
+and every port register within 30.2 ps of the mean arrival (limit 55.55);
+static IR drop (1.73% on VDD, 1.94% on VSS, limit 3%); LVS.
 
-Open after F11d, each in `signoff/pending` with its figure:
+Open after F12, each in `signoff/pending` with its figure and cause:
 
-- hold at FF, -10.9 ps on 86 endpoints, and slew on data pins (31 at SS,
-  worst 0.338 ns): F11d had no ECO stage, and the ECO stage's repair round
-  is what fixes them on the routed database;
-- clocks: one of 576 port-path registers 72.5 ps from the mean arrival
-  (limit 55.55 ps), and 61.8 ps of clock slew at TT on 6 pins (limit 60);
-- static IR drop on VDD, 3.196% against 3%, on a rail that no strap's stack
-  reaches at the top of the pocket under the scheduler's SRAM (VSS 3.00%).
+- routing: 10 rule violations at 4 places that the router did not report,
+  end-of-line and spacing on M5 and corner spacing on M4, each between a net
+  that an ECO round routed and a net that it held as a special net (3 of
+  the 4 at SRAM clock nets that the edit round rebuilt); no short;
+- DRC: 2 markers of M5.S.2 (M5 end-to-end spacing, 40 nm) at the first of
+  those places.
 
-Since F11d: the base revision's ECO stage runs in two rounds, the edits
-(SRAM clock repeaters, leaf buffers beside trunk registers) routed and
-extracted before the repair, and its route holds every kept net as a
-special net and clears stored pin access (commits f528d78 to a757425). Run
-F11e took it through the edit round (50 nets routed to 1 marker, setup
-+15.0 ps, hold -6.8 ps extracted) and the repair round's repair (hold +5.0
-ps on its estimates); its machine was shut down during the repair round's
-route, so it has no sign-off figure. Commit 4595bb3 keeps cells off the
-row stretches whose rail lies more than one strap pitch from a stack (8
-stretches), the cause of the VDD miss. Two more edits of the base
-revision's edit round answer the clock misses: a buffer beside the
-registers of a clock net whose pins read over 55 ps of slew at SS (bd347e4),
-and delay buffers at the clock pins of port registers more than 40 ps
-ahead of the mean (2ce64f8). Run F12, a whole `make signoff-revision` from
-a clean clone of 4595bb3, fast-forwarded to bd347e4 before the ECO stage,
-is the first run of these changes together.
-
-The ECO revision (the egress stream on the south edge, 555 ps budgets) has
-its plan reviewed (design review, Section 4), its constraints and sign-off
-configuration, the edit files and the make targets. Its edit stage ran on
-F9's routed database (run F10's record, Section 8); it has not been routed
-or signed off, since no base ECO stage has yet written a routed
-`6_route.odb`.
+The ECO revision (the egress stream on the south edge, 555 ps budgets) ran
+on F12's routed base for the first time: its edit round moved the 275
+egress pins and routed their nets to no marker (setup -60.1 ps at SS at the
+555 ps budgets before repair, hold +2.1 ps); the figures of its repair
+round and sign-off are given below as far as the run reached.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +14.8 ps in `func`, +197.1 ps in `scan` after extraction (sign-off `slack`) | F11d, d89d25c |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F11d, d89d25c |
-| Hold | met at every corner | -10.9 ps at FF on 86 endpoints (worst `sched_data[26]` to the SRAM `u_sched`); +6.7 ps at TT, +5.9 ps at SS (sign-off `slack`) | F11d, d89d25c |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F10b sign-off run |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F10b sign-off run |
-| Idle-port latency | 11 cycles at most | 8 cycles | F10b sign-off run |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 73,476 in the routed netlist, of them 4,829 hold buffers | F11d, d89d25c |
-| Vt mix | SLVT at most 35% of cells | 7.1% (5,218 of 73,476) in the final database (own check) | F11d, d89d25c |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +11.1 ps in `func`, +230.9 ps in `scan` after extraction (sign-off `slack`) | F12, 2f8ff79 |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F12, 2f8ff79 |
+| Hold | met at every corner | met: +2.1 ps at FF, +8.2 ps at TT, +11.4 ps at SS (sign-off `slack`) | F12, 2f8ff79 |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F12 sign-off run |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F12 sign-off run |
+| Idle-port latency | 11 cycles at most | 8 cycles | F12 sign-off run |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,788 placed cells in the final database | F12, 2f8ff79 |
+| Vt mix | SLVT at most 35% of cells | see the own checks | F12, 2f8ff79 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
-| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F11c, 986b4d8 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains and 1 ring chain, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F11d, d89d25c |
-| Power | at the signed-off period | 154.8 mW on the simulated workload, 7.63 mW of it in the clock (sign-off `power`) | F11d, d89d25c |
-| Static IR drop | 3% per rail | 3.196% on VDD (fails), 3.00% on VSS (sign-off `ir`) | F11d, d89d25c |
-| DRC, LVS | clean | met: router 0 violations, sign-off `routing`, `drc` and `lvs` find nothing | F11d, d89d25c |
-| Electrical | slew, capacitance, fanout clean | slew over its limit on 31 data pins at SS, 25 at TT, 53 at FF | F11d, d89d25c |
-| Clocks | tree slew at TT, port registers near the mean | 61.8 ps slew at TT on 6 pins (limit 60); 1 of 576 port registers 72.5 ps from the mean (limit 55.55) | F11d, d89d25c |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F10b sign-off run; f63144f |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; 100% and 99.6% with the skid-buffer phase of f63144f (`signoff run --only ... coverage` on the RTL) | F10b sign-off run; f63144f |
-| ECO revision | south egress pins, 555 ps budgets | plan reviewed, scripts written, edit stage trialled on F9's database; not routed | open |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F12, 2f8ff79 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the final netlist | F12, 2f8ff79 |
+| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F12, 2f8ff79 |
+| Static IR drop | 3% per rail | met: 1.73% on VDD, 1.94% on VSS (sign-off `ir`) | F12, 2f8ff79 |
+| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.314 ns at SS against 0.32 | F12, 2f8ff79 |
+| Clocks | tree slew at TT, port registers near the mean | met: 45.4 ps at TT (limit 60); port registers within 30.2 ps (limit 55.55) | F12, 2f8ff79 |
+| DRC, LVS | clean | LVS clean; sign-off `routing` 10 rule violations (no short), DRC deck M5.S.2 2 | F12, 2f8ff79 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F12 sign-off run; f63144f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F12 sign-off run |
+| ECO revision | south egress pins, 555 ps budgets | edit round routed on F12's base; see the ECO revision's status | open |
 
 The SRAM views are typical only, so paths through the macros are estimates
 at every corner (a note of the sign-off run).
@@ -196,48 +181,48 @@ no routed database.
 Every miss of the last whole sign-off run stands in `signoff/pending` with its
 figure and reason. The following are open, with the attempts made on each.
 
-- Post-route repair on the routed database (the ECO stage, also the base of
-  the ECO revision). Attempts: F7's route of the released nets routed every
-  net again; F10's kept the wires and cleared the guides of 77,273 nets and
-  stopped in pass 2 with DRT-1231 (run F10's record, Section 5); F11c's
-  first ECO stage held every kept net as a special net and took 772 M2
-  shorts to 13 in 13.4 minutes, then crashed in the router's write-back, and
-  padded 1,137 hold buffers on placement estimates of the repeated SRAM
-  clocks. The two-round stage of a757425 routed its edit round in F11e (50
-  nets, 1 marker left) and repaired hold to +5.0 ps on its estimates; its
-  repair route was cut off by the machine's shutdown. Run F12 carries it.
-- Hold at FF (-10.9 ps on 86 endpoints in F11d) and slew on data pins (31
-  at SS, worst 0.338 ns): the repair round above.
-- Clocks: in F11d one of 576 port-path registers
-  (`u_egress.g_slot[1].data[295]_reg`) is 72.5 ps from the mean arrival
-  against 55.55 ps, and 6 register clock pins (`u_ingress.high_data[71]_reg`
-  the worst) have 61.8 ps of slew at TT against 60. Neither was diagnosed
-  before F11d's database was lost; the leaf buffers beside trunk registers
-  (d89d25c) answer the clock-slew class that F10 showed (97.7 ps on a
-  register that the tree builder left on a trunk net).
-- Static IR drop on VDD, 3.196% in F11d: the M5 straps over the pocket under
-  the scheduler's SRAM stop on their last stack short of the macro's halo,
-  and the top rail there runs 15 um from the nearest stack
-  (`runs/f11_held_eco.rst`, Section 8). Commit 4595bb3 keeps cells off every row stretch whose
-  rail lies more than 5.4 um from a stack; routed first in F12.
-- Clock tree: insertion delay 492.2 to 623.9 ps at SS with 131.7 ps of
-  register skew (F11d) is long for the block. The gate copies of 726b190
-  took FF skew from 104.3 ps (F10b) to 67.7 ps and do not shorten the
-  insertion delay; the clock pin at the south-west corner costs 65 to 98 ps,
-  and a central clock pin has not been tried. The occupancy-counter gates
-  still drive three BUFx12 each in the north-east hot spot.
-- Hold buffers: 4,829 in F11d, against 7,531 in F10: scan inputs 1,731,
-  register D pins 785, logic to a register D pin 1,402, logic to SRAM data
-  inputs 603, SRAM data inputs 178, SRAM address inputs 30, and 100 on the
-  remaining classes (`runs/f11_held_eco.rst`, Section 9). The fall is on the SRAM
-  inputs, which the clock-tree stage no longer pads on placement estimates.
-- The ECO revision has not been routed, so its sign-off, its views and the
-  counts of cells added and moved are open (its edit stage on F9's database:
-  76 added, 59 changed, 7 removed, 275 pins moved).
-- The block has 73,476 cells in F11d's routed netlist and 60,370
+- Routing and DRC after the ECO rounds (F12): 10 rule violations that the
+  router did not report and 2 M5.S.2 markers, between nets routed by an
+  ECO round and nets that it held as special nets (`runs/f12_clean_rebuild.rst`,
+  Section 9). The router itself ended the full route with no violation in
+  F11c and F12, and every ECO route of F12 with no marker. Not yet tried: a
+  DRC check of the whole routed database with the held nets restored, whose
+  markers release their nets to one more ECO round.
+- The ECO revision: its first whole run is F12's (see its status above);
+  its views and the published counts of cells added and moved follow from
+  that run. Repair in the session that had moved the pins crashed twice in
+  the resizer's calls into the global router (`grt::GlobalRouter::getPinGridPositions`
+  from the unbuffer move, the stack of OpenROAD issue 8188, then
+  `addDirtyNet` from a Vt swap); the edit round now moves the pins without
+  repair, and repair runs in a session of its own on the routed edit
+  (f84b900).
+- Post-route repair converges in two rounds, not one: in F12 the first
+  round's route read -19.6 ps of hold at FF after +5.2 ps on estimates, and
+  the second round took it to +2.1 ps. The cause of the step between the
+  estimate and the extraction of the first round's nets was not read.
+- Clock tree: mean insertion delay 499.8 ps at SS (sign-off) is long for
+  the block. The gate copies of 726b190 took FF skew from 104.3 ps (F10b)
+  to 67.7 ps (F11d) and do not shorten the insertion delay; the clock pin
+  at the south-west corner costs 65 to 98 ps, and a central clock pin has
+  not been tried. The occupancy-counter gates still drive three BUFx12
+  each in the north-east hot spot.
+- SRAM clock repeaters: on routed wires they make 19 of 20 repeated SRAM
+  clocks later, not earlier (F12's edit round), and the trim that follows
+  them can only add delay, so the SRAMs land 3.6 to 124.3 ps ahead of the
+  register mean instead of at the trim's target; the slew that they were
+  written for is closed.
+- Hold buffers: 4,829 in F11d's final database against 7,531 in F10 (scan
+  inputs 1,731, register D pins 785, logic to a register D pin 1,402, logic
+  to SRAM data inputs 603, SRAM data inputs 178, SRAM address inputs 30,
+  and 100 on the remaining classes; `runs/f11_held_eco.rst`, Section 9).
+  F12 inserted 3,743 at its clock trees, 534 at global route and 32 after
+  routing; its tree report has not been run.
+- The block has 74,788 placed cells in F12's final database and 60,370
   synthesized, against the requirements' figure of about 50,000
   (specification, Section 5.4). The locked limits set `cells = 100000`, and
   that figure is kept unchanged as the specification's.
 - The two mutants that survive the bench are proved equivalent at the
   scheduler's ports, with the SCHED macro cut out (specification, Section
   16.4); the mutant check still counts them as survivors, within its bars.
+- The F12 clone had no lock beside it, so its sign-off skipped the lock
+  check (N/A); CI runs that check.
