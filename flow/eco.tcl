@@ -10,6 +10,22 @@ open_stage $input {ss ff}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The input keeps the guides of the nets that the round before it released.
+# Setup repair of the ECO revision crashed in both its rounds of run F12 in
+# the resizer's calls into the global router (signal 11 in
+# grt::GlobalRouter::getPinGridPositions and in addDirtyNet), whose nets
+# would be only those that have guides; the guides are cleared so that no
+# stale global route is taken. This stage's own global route writes the
+# guides of the nets that it releases.
+set stale_guides 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr stale_guides
+    $net clearGuides
+  }
+}
+utl::info FLW 117 "guides of $stale_guides nets of the input cleared"
+
 # Parasitics from the routed wires, one rule set for both corners. The
 # extraction runs in a session of its own (flow/extract.tcl), since it drops
 # the router's patch wires from the database that it runs on.
