@@ -92,19 +92,23 @@ ring_clk    ring_clk    4.0 ns    Register ring clock, 250 MHz, asynchronous to 
 
 Each tree is built from its clock pin with ``BUFx12`` buffers on M5, and both
 revisions share it, because the ECO freezes the clock tree. The latest routed
-figures are those of run F9 (``make signoff`` on a clean checkout of commit
-b99cd91), measured by the own skew check on F9's final database with its
-extracted parasitics as the late rising arrival at each clock pin. They are
-given in the following table for the ``func`` mode.
+figures are those of run F12 (``make signoff-revision`` on a fresh clone at
+commit 2f8ff79), measured by the own skew check on F12's final database
+with its extracted parasitics as the late rising arrival at each clock pin.
+They are given in the following table for the ``func`` mode.
 
 =====================================  =================  =================
 Figure                                 SS                 FF
 =====================================  =================  =================
-Core register insertion delay          508.5 to 616.6 ps  321.3 to 408.1 ps
-Core register skew                     108.1 ps           86.8 ps
-SRAMs ahead of the core register mean  159.0 ps           62.4 ps
-Ring register insertion delay          95.5 to 99.6 ps    56.2 to 60.5 ps
+Core register insertion delay          477.1 to 591.7 ps  306.9 to 382.5 ps
+Core register skew                     114.6 ps           75.6 ps
+SRAMs ahead of the core register mean  51.3 ps            26.7 ps
+Ring register insertion delay          97.0 to 100.5 ps   57.2 to 60.4 ps
 =====================================  =================  =================
+
+Sign-off measures the block's mean clock arrival, the reference of every
+port budget, at 499.8 ps at SS, 383.3 ps at TT and 317.5 ps at FF for
+``core_clk``, and every register on a port path lies within 30.2 ps of it.
 
 Every port budget counts from the clock as it reaches the register nearest
 the mean arrival of the block's registers, not from the clock pin. The chip
@@ -141,7 +145,9 @@ Ring outputs                      ring_clk  2,000    2,000    1,876   1,876
 Only ``out_ready`` has logic between its pin and its flops, as it drives the
 load enable of the egress output stage. In F9 that path takes about 507 ps
 of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
-repairs it (khadi_qm Specification, Section 12.4.2).
+repairs it (khadi_qm Specification, Section 12.4.2). After run F12's ECO
+edit round, routed and extracted, the ECO revision's worst setup before
+repair is -60.1 ps at SS, on ``u_egress.out_data[22]_reg``.
 
 The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
 1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
@@ -239,15 +245,16 @@ The block takes 3% of each rail as its static IR-drop limit, 19 mV at
 Specification, Section 13). The block is one level, so that share is not
 divided further inside it. The chip's own drop from its supply to those bumps
 adds to the block's and must be budgeted from the rest of the chip's limit.
-The block does not meet its share yet. Run F9's sign-off analysis read 4.63%
-on VDD (29.2 mV) and 8.95% on VSS (56.4 mV) at the west SRAMs. The grid of
-commit 42a8a2c read 1.22% and 2.50% in OpenROAD's analysis of run F7's
-database with F7's cell powers, and has not been routed, so those figures
-are estimates.
+The base revision meets its share in run F12's sign-off analysis: 1.73%
+on VDD (10.9 mV, at a delay buffer of an SRAM clock in the north-west) and
+1.94% on VSS (12.2 mV, at the south-west corner), with the feed points of
+the sign-off power configuration. Rows whose rail lies more than 5.4 um from
+a strap's stack hold no cells (khadi_qm Specification, Section 13).
 
 The macro power assumed for the analysis is 74.5 mW (16 macros of 256x128
-at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 154.4 mW on the
-simulated workload in run F9's sign-off power check.
+at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 155.0 mW on the
+simulated workload in run F12's sign-off power check, 7.66 mW of it in the
+clock.
 
 9 Hand-off views
 ================
@@ -292,44 +299,35 @@ the three SPEF files hold the same extraction. The SDC files source the
 sign-off's clock arrival procedures, which pick the reference register from
 the layout, so they are read with the block's netlist and parasitics.
 
-The base views were written from run F9's final database on two threads in
-4.6 minutes. The clock-to-output arc of ``out_valid`` at a 5.76 fF load
-reads 702.0 ps rising in ss.lib, 523.4 ps in tt.lib and 422.0 ps in ff.lib,
-so each model carries its own corner's delays. The ECO views have not been
-written, because no ECO database exists yet.
+The base views were written from run F12's final database on two threads
+in 4 minutes. The clock-to-output arc of ``out_valid`` at the smallest load
+of its table reads 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3
+ps in ff.lib, so each model carries its own corner's delays. The ECO views
+have not been written, because the ECO revision has no routed database of
+record (Section 10).
 
 10 Open items
 =============
 
-Nothing is signed off. The whole sign-off run on F9's outputs (F9b) ended in
-SIGNOFF OPEN, with routing, ir, drc, lvs, slack and electrical open. The
-misses that stand for the base revision are listed in the following table,
-all from run F9 (commit b99cd91), and apply to its views.
+Nothing is signed off. The whole sign-off run on run F12's base outputs
+(commit 2f8ff79) met every timing, electrical, clock, IR-drop and LVS
+target, and left the misses in the following table, which apply to the
+base views.
 
 =========================  =====================================================================
 Item                       Figure
 =========================  =====================================================================
-Setup                      -158.3 ps at SS on 19 SRAM write inputs, whose SRAMs are clocked
-                           up to 283 ps ahead of their registers
-Hold                       -7.9 ps at FF on 12 endpoints, -0.1 ps at TT on one, and -6.3 ps
-                           at SS on ``scan_in[2]``
-Slew                       9 pins over 0.32 ns at SS, the worst 0.365 ns, on ingress data nets
-Clock skew (own check)     SRAMs 159.0 ps ahead of the register mean at SS, against 100
-Routing and LVS            42 router violations after its pass 3. Sign-off finds 19 rule
-                           violations and 4 shorts, and LVS the 3 groups of shorted nets
-DRC                        M6.W.2 256 and V7.M7.EN.1 30 at the grid's M5 to M8 stacks,
-                           M4.AUX.3 2 at (24.0, 124.2) um
-Static IR drop             4.63% on VDD and 8.95% on VSS, against 3%
-Size                       77,425 cells in the final netlist, against the target of about
-                           50,000 (the locked limit is 100,000)
+Routing                    10 rule violations at 4 places (end of line and spacing on M5,
+                           corner spacing on M4) between nets routed by an ECO round and
+                           nets that it held; no short, and LVS passes
+DRC                        M5.S.2 2 at (60.44, 48.90) um, at the first of those places
+Size                       74,788 placed cells in the final database, against the target of
+                           about 50,000 (the locked limit is 100,000)
 =========================  =====================================================================
 
-The routed setup and hold misses are not repaired after routing while the
-ECO stage's repair is off. The SRAM clock trim (commit c7aa735) and the
-denser grid (commit 42a8a2c) address the setup, skew, IR-drop and DRC
-misses, and neither has been routed.
-
-The ECO revision has not been built. Its database, views, pin order of
-record and count of cells added and moved do not exist yet, and its
-``out_ready`` path misses by about 40 ps at 555 ps until the ECO repairs it
-(Section 3).
+The ECO revision has not been built to a routed database of record. Its
+edit round moved the 275 egress pins to the south edge and routed their
+nets, and its setup repair (-60.1 ps at SS at the 555 ps budgets, the
+``out_ready`` path to the output stage's enables among them) crashed in
+OpenROAD in each of three attempts. Its database, views, pin order of record
+and count of cells added and moved do not exist yet.

@@ -203,7 +203,55 @@ clock nets that the edit round rebuilt; the fourth joins a hold buffer of
 the global route's repair and one of the first repair round. The router
 reported none of them. Held wires are special wires to the router, and the
 likely cause is that its end-of-line and corner checks do not take a new
-wire against a special wire; that was not tested on its own. The cure that
-follows is a DRC check of the whole routed database after the
-held nets are restored, whose markers release their nets to one more ECO
-round; it has not been written.
+wire against a special wire; that was not tested on its own. OpenROAD's
+own check (``drt::check_drc``) on F12's ``6_route.odb``, where every net is
+a regular net again, reports the first place in a 10 um box around it:
+Metal Spacing, Lef58SpacingEndOfLine and three Lef58EolKeepOut markers
+between ``net29363`` and the repeater net, the classes that sign-off
+reports there. A check of the whole die on 4 threads was killed after 5.4
+minutes at 27 GB, beside the other runs. The cure that follows is that
+check, over the boxes of the released nets, at the end of each ECO route,
+with its markers releasing their nets to the next round; it has not been
+written.
+
+10 ECO revision
+===============
+
+The ECO revision ran on F12's routed base (``make signoff-revision
+FLOW_VARIANT=eco NUM_CORES=8``, in the same clone, beside the base's
+sign-off). It did not reach its sign-off: setup repair crashed in each of
+three attempts, each a segmentation fault in the resizer's calls into the
+global router.
+
+1. Edits and repair in one session (commit 2f8ff79): after the 275 egress
+   pins moved to the south edge, the edit round read -57.7 ps of setup at
+   SS against the 555 ps budgets on 91 endpoints (worst
+   ``u_egress.out_data[22]_reg/D``), and the unbuffer move crashed
+   (``grt::GlobalRouter::getPinGridPositions`` from
+   ``rsz::Resizer::makeBufferedNetGroute``, the stack of OpenROAD issue
+   8188). With buffer removal skipped (568abd5), the Vt-swap move crashed
+   in ``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``.
+2. The pins moved in an edit round without repair, routed and extracted
+   (f84b900): its route laid the 275 nets to no marker, setup -60.1 ps and
+   hold +2.1 ps after extraction; the repair round, in a session of its
+   own, crashed in the same ``addDirtyNet`` call on 83 endpoints.
+3. The input's guides cleared before repair (11d7b1d): the repair round
+   cleared the guides of 275 nets, the nets that the edit round had
+   released, and crashed in the same call. The edit round was not run
+   again for this attempt (``make -o`` on its two databases), since the
+   change touches only repair, which the edit round does not run.
+
+The base's own repair rounds resized cells and inserted buffers without a
+crash, so the fault follows the ECO revision's database; the nets of the
+moved south-edge pins are the likely trigger, and that was not tested on
+its own. The ECO revision has no routed database of record, no sign-off,
+no views, and no count of cells added and moved beyond its edit round
+(0 cells added, 275 pins moved, 275 nets routed again).
+
+11 Hand-off views
+=================
+
+``make views FLOW_VARIANT=base NUM_CORES=2`` wrote every base view from
+F12's final outputs in 4 minutes. The clock-to-output arc of ``out_valid``
+at the smallest load of its table reads 664.6 ps rising in ss.lib, 497.2 ps
+in tt.lib and 401.3 ps in ff.lib.

@@ -63,10 +63,16 @@ Open after F12, each in `signoff/pending` with its figure and cause:
   those places.
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) ran
-on F12's routed base for the first time: its edit round moved the 275
+on F12's routed base for the first time. Its edit round moved the 275
 egress pins and routed their nets to no marker (setup -60.1 ps at SS at the
-555 ps budgets before repair, hold +2.1 ps); the figures of its repair
-round and sign-off are given below as far as the run reached.
+555 ps budgets before repair, hold +2.1 ps), and its setup repair then
+crashed in OpenROAD in each of three attempts (a segmentation fault in the
+resizer's calls into the global router; `runs/f12_clean_rebuild.rst`,
+Section 10). It has no routed database of record, no sign-off and no
+views, and release 1.0 is not made.
+
+The base revision's hand-off views were written from F12's final outputs
+(`make views FLOW_VARIANT=base`, 4 minutes).
 
 The following table gives the targets against the measured results.
 
@@ -79,10 +85,10 @@ The following table gives the targets against the measured results.
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F12 sign-off run |
 | Idle-port latency | 11 cycles at most | 8 cycles | F12 sign-off run |
 | Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,788 placed cells in the final database | F12, 2f8ff79 |
-| Vt mix | SLVT at most 35% of cells | see the own checks | F12, 2f8ff79 |
+| Vt mix | SLVT at most 35% of cells | 6.7% (5,027 of 74,788) in the final database (own check) | F12, 2f8ff79 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F12, 2f8ff79 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift simulation passes on the final netlist | F12, 2f8ff79 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F12, 2f8ff79 |
 | Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F12, 2f8ff79 |
 | Static IR drop | 3% per rail | met: 1.73% on VDD, 1.94% on VSS (sign-off `ir`) | F12, 2f8ff79 |
 | Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.314 ns at SS against 0.32 | F12, 2f8ff79 |
@@ -90,7 +96,7 @@ The following table gives the targets against the measured results.
 | DRC, LVS | clean | LVS clean; sign-off `routing` 10 rule violations (no short), DRC deck M5.S.2 2 | F12, 2f8ff79 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F12 sign-off run; f63144f |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F12 sign-off run |
-| ECO revision | south egress pins, 555 ps budgets | edit round routed on F12's base; see the ECO revision's status | open |
+| ECO revision | south egress pins, 555 ps budgets | edit round routed on F12's base (275 pins moved, 0 cells added, setup -60.1 ps before repair); setup repair crashes in OpenROAD | F12, 11d7b1d; open |
 
 The SRAM views are typical only, so paths through the macros are estimates
 at every corner (a note of the sign-off run).
@@ -157,18 +163,18 @@ output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Own checks
 
-The own checks cover what `signoff` does not measure. They ran on F11d's
-final outputs after its sign-off run and all passed, with the following
-results.
+The own checks cover what `signoff` does not measure. They ran on F12's
+final outputs after its sign-off run, as the last step of `make
+signoff-revision`, and all passed, with the following results.
 
 | Check | Input | Result |
 |---|---|---|
-| Scan shift | F11d's final netlist, with its chain file | pass: 8 chains, exact length and inversion |
-| Scan pattern through reset | the same netlist and chain file | pass |
-| Four-state reset (Icarus) | F11's synthesized netlist | pass |
-| Vt mix | F11d's final database | pass: 7.1% SLVT (5,218 of 73,476 cells) |
-| Utilization | F11d's final database | 58.6% (cells and macros over the core, 55.95% at the floorplan) |
-| Skew and insertion delay | F11d's final database with its extracted parasitics | pass: core registers 492.2 to 623.9 ps at SS (skew 131.7 ps, limit 150) and 67.7 ps of skew at FF; SRAMs 56.7 ps ahead of the register mean at SS (limit 0 to 100) and 20.1 ps ahead at FF |
+| Scan shift | F12's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
+| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
+| Four-state reset (Icarus) | F12's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
+| Vt mix | F12's final database | pass: 6.7% SLVT (5,027 of 74,788 cells) |
+| Utilization | F12's final database | 58.8% (cells and macros over the core, 56% at the floorplan) |
+| Skew and insertion delay | F12's final database with its extracted parasitics | pass: core registers 477.1 to 591.7 ps at SS (skew 114.6 ps, limit 150) and 75.6 ps of skew at FF; SRAMs 51.3 ps ahead of the register mean at SS (limit 0 to 100) and 26.7 ps ahead at FF; ring registers 3.5 ps of skew |
 
 Each check fails on its bad input in `make checks-faults` (CI), the ECO
 revision's frozen-layout check included. The skew limits are those of the
@@ -188,14 +194,17 @@ figure and reason. The following are open, with the attempts made on each.
   F11c and F12, and every ECO route of F12 with no marker. Not yet tried: a
   DRC check of the whole routed database with the held nets restored, whose
   markers release their nets to one more ECO round.
-- The ECO revision: its first whole run is F12's (see its status above);
-  its views and the published counts of cells added and moved follow from
-  that run. Repair in the session that had moved the pins crashed twice in
-  the resizer's calls into the global router (`grt::GlobalRouter::getPinGridPositions`
-  from the unbuffer move, the stack of OpenROAD issue 8188, then
-  `addDirtyNet` from a Vt swap); the edit round now moves the pins without
-  repair, and repair runs in a session of its own on the routed edit
-  (f84b900).
+- The ECO revision: setup repair on its routed edit crashes in OpenROAD
+  (signal 11 in `grt::GlobalRouter::getPinGridPositions` from the unbuffer
+  move, the stack of OpenROAD issue 8188, and in
+  `grt::GlobalRouter::addDirtyNet` from a Vt swap). Three attempts in F12:
+  repair in the session that moved the pins (2f8ff79, 568abd5), repair in a
+  session of its own on the routed and extracted edit (f84b900), and the
+  input's guides cleared first (11d7b1d). Its setup miss before repair is
+  -60.1 ps at SS on 83 endpoints at the 555 ps budgets, the worst
+  `u_egress.out_data[22]_reg/D`. Its sign-off, views, counts of cells added
+  and moved, and release 1.0 wait on it. Not tried: repair before the pins
+  move, with the new budgets and the pins' estimated positions.
 - Post-route repair converges in two rounds, not one: in F12 the first
   round's route read -19.6 ps of hold at FF after +5.2 ps on estimates, and
   the second round took it to +2.1 ps. The cause of the step between the
