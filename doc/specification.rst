@@ -913,6 +913,16 @@ about 50 ps at SS in F9's case), so the repair must leave every endpoint at
 least 5 ps clear in both checks, not only the worst. The run record lists
 every ``out_ready`` endpoint's setup at SS and hold at FF before and after.
 
+As built, the ECO runs in rounds, each a session of its own on the database
+of the round before: an edit round that moves the pins with no repair and
+routes and extracts their nets, then a repair round on that extraction with
+the clock tree held again, each followed by its own route and extraction.
+Setup repair takes no buffer out, because the unbuffer move crashed on the
+ECO's database (OpenROAD issue 8188's stack). In run F12 the ECO's setup
+repair crashed in each of three attempts in the resizer's calls into the
+global router, at -60.1 ps of setup on 83 endpoints before repair, so the
+plan's repair has not yet been carried out.
+
 The output paths get the same 526 ps, less the launch flop's clock arrival
 over the reference's, and keep about 250 ps at 555 ps. The shorter wires to
 the south pins take a few ps of hold at FF from the outputs (estimate). The
