@@ -178,6 +178,12 @@ figures are the following.
 - Power 155.0 mW on the workload, 7.66 mW of it in the clock; 74,788 placed
   cells; utilization 59.3%; 886 mm of wire and 840,934 vias.
 
+F12b is ``signoff run --record`` again on the same outputs, with the
+pending list rewritten for F12's misses (the rows of the routing and DRC
+misses only). It ended in SIGNOFF OPEN: 26 checks passed, routing and drc
+open under their rows, and lock, frozen, antenna, levels, faults and record
+not applicable. Its figures are in ``runs/signoff.csv``.
+
 9 Routing misses after the ECO rounds
 =====================================
 

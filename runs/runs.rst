@@ -90,4 +90,6 @@ F12 is ``make signoff-revision`` on a fresh clone fast-forwarded from
 4595bb3 to 2f8ff79 on the way (its record gives each step), with the edit
 round and two repair rounds after the detailed route; its figures are from
 the whole sign-off run, and its DRC count is the sign-off routing check's
-(the router's own count after each route was 0).
+(the router's own count after each route was 0). F12b is F12's sign-off
+run again on the same outputs with the pending list rewritten, which ended
+in SIGNOFF OPEN.

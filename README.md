@@ -45,7 +45,10 @@ fast-forwarded from commit 4595bb3 to 2f8ff79 on the way, as the record
 says, and its last flow change in the base's stages is the second repair
 round (2f8ff79). Its sign-off ended in SIGNOFF FAIL with 22 checks
 passed; five of the six failing checks failed only on their rows in
-`signoff/pending`, written for F11d, with nothing failing under them.
+`signoff/pending`, written for F11d, with nothing failing under them. The
+same sign-off run again on the same outputs with the pending list rewritten
+(F12b, `--record`, figures in `runs/signoff.csv`) ended in SIGNOFF OPEN: 26
+checks passed, routing and drc open under their rows.
 
 Closed in F12, every figure from sign-off: setup at SS in both modes (+11.1
 ps in `func`, +230.9 ps in `scan`); hold at every corner (+2.1 ps at FF);
