@@ -43,7 +43,11 @@ on a fresh clone, which rebuilt the base revision from synthesis to GDS,
 the whole `signoff run --record` and the own checks. The clone was
 fast-forwarded from commit 4595bb3 to 2f8ff79 on the way, as the record
 says, and its last flow change in the base's stages is the second repair
-round (2f8ff79). Its sign-off ended in SIGNOFF FAIL with 22 checks
+round (2f8ff79). Two later commits change the ECO stage for the ECO
+revision (setup repair without buffer removal, 568abd5; the input's guides
+cleared first, 11d7b1d); F12's base rounds ran before them and found no
+setup violation to repair, and no rebuild at the present commit has been
+run. Its sign-off ended in SIGNOFF FAIL with 22 checks
 passed; five of the six failing checks failed only on their rows in
 `signoff/pending`, written for F11d, with nothing failing under them. The
 same sign-off run again on the same outputs with the pending list rewritten
