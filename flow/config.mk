@@ -194,6 +194,11 @@ ECO_ROUTE_ITERATIONS := 8
 # pin's cell regular nets again and starts the router again, at most this
 # many times
 ECO_ROUTE_ATTEMPTS   := 4
+# The rule check after each ECO route covers the tiles of this size that the
+# laid nets cross (flow/route_check.tcl), and marker rounds lay the nets at
+# its markers again, at most this many times
+ECO_CHECK_TILE_UM    := 20
+ECO_CLEAN_ROUNDS     := 3
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*

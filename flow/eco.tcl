@@ -48,9 +48,11 @@ proc timing_summary {label} {
 # Nets that repair changes get placement estimates, and every other net keeps
 # its extracted parasitics: the estimate comes first, so that the resizer
 # updates only the nets it touches, and the extraction is read over it.
-# Incremental global routing is not used here. The global routes that it
-# rebuilds from a routed database miss pins (EST-0026), and repair on them
-# stopped with RSZ-0074 as an estimate and GRT-0703 as an update.
+# Global routes are not taken as the estimate here. Those that the
+# incremental router rebuilds from a routed database miss pins (EST-0026),
+# and repair on them stopped with RSZ-0074 as an estimate and GRT-0703 as an
+# update; its incremental mode is opened around repair below only for the
+# resizer's own calls into it.
 estimate_parasitics -placement
 
 set input_spef $flow_out/[file rootname $input].spef
@@ -132,10 +134,22 @@ foreach bterm [$block getBTerms] {
 # rsz::Resizer::makeBufferedNetGroute) on the ECO revision's moved egress
 # pins in run F12, the stack of OpenROAD issue 8188. The base revision's
 # rounds of F12 found no setup violation, so the move never ran there.
+#
+# The global router's incremental mode is opened before repair and closed
+# after it. Left to the resizer, every setup move on a routed database
+# crashed (signal 11 in grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster), in the ECO revision's rounds and in a session of a
+# few commands on the routed base with the ECO revision's budgets, with or
+# without extracted parasitics, with sizing alone, and with the pins not
+# moved; opened first, the same session repaired -67.3 ps to +7.2 ps (17
+# cells resized). The routes that it builds serve repair only: the released
+# nets' guides come from the global route further down.
 if {$::env(ECO_REPAIR)} {
+  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
+  global_route -end_incremental
 }
 legalize_changed $block $before
 

@@ -148,6 +148,7 @@ proc route_released {released drc} {
         set index [lsearch -exact $held $net]
         if {$index < 0} continue
         release_hold $net
+        lappend ::laid [$net getName]
         set held [lreplace $held $index $index]
         set held_size [wire_size $held]
       }
@@ -169,10 +170,18 @@ proc route_released {released drc} {
 # stopped with DRT-0218 (guides that miss the pins) in run F11e.
 set drc $flow_reports/${eco_routed}_drc.rpt
 set rounds 0
+set laid $released
 if {[llength $released]} {
   incr rounds
   route_released $released $drc
 }
+
+# The nets that this route laid, for the rule check that follows it
+# (flow/route_check.tcl, in a session of its own on the database written)
+set handle [open $flow_out/${eco_routed}_laid.txt.partial w]
+puts $handle [join [lsort -unique $laid] \n]
+close $handle
+file rename -force $flow_out/${eco_routed}_laid.txt.partial $flow_out/${eco_routed}_laid.txt
 
 if {$rounds} {
   set markers [marker_count $drc]

@@ -51,7 +51,7 @@ export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES REPAIR_DISPLACEMENT
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_GROUP HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS ECO_BASE_EDITS SRAM_CLOCK_REPEAT_UM PORT_CLOCK_WINDOW_PS CLOCK_LEAF_SLEW_PS FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_CHECK_TILE_UM ECO_CLEAN_ROUNDS ECO_REPAIR ECO_MARGIN_PS ECO_INPUT ECO_EDITS ECO_BASE_EDITS SRAM_CLOCK_REPEAT_UM PORT_CLOCK_WINDOW_PS CLOCK_LEAF_SLEW_PS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -232,6 +232,10 @@ $(FLOW_OUT)/6_2_droute.odb: $(FLOW_OUT)/6_2_droute.hash
 # route, without repair, since the placement estimates of the clock nets that
 # they change do not hold for their routes; their nets are routed and
 # extracted before any repair
+# Each ECO route is followed by the rule check around the nets it laid
+# (flow/eco_route.sh)
+ECO_ROUTE_SCRIPTS  := flow/eco_route.sh flow/eco_route.tcl flow/route_check.tcl flow/markers.tcl flow/extract.tcl
+ECO_ROUTE_SETTINGS := $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_CHECK_TILE_UM
 ECO_STAGE_SETTINGS := $(KIT_SETTINGS) LIB_FF ECO_MARGIN_PS SRAM_CLOCK_REPEAT_UM PORT_CLOCK_WINDOW_PS CLOCK_LEAF_SLEW_PS CTS_BUFFERS CTS_ROOT_BUFFER \
   SRAM_CLOCK_BUFFER_PS REPAIR_DISPLACEMENT ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3
 ifneq ($(FLOW_VARIANT),eco)
@@ -245,12 +249,10 @@ $(FLOW_OUT)/6_3_edit_placed.odb: $(FLOW_OUT)/6_3_edit_placed.hash
 	  $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_4_edit_route.hash: $(FLOW_OUT)/6_3_edit_placed.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
+	$(call stage_hash,$< $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),$(ECO_ROUTE_SETTINGS))
 
 $(FLOW_OUT)/6_4_edit_route.odb: $(FLOW_OUT)/6_4_edit_route.hash
-	$(call run_stage,6_4_edit_route,ECO_NAME=6_3_edit ECO_ROUTED=6_4_edit_route ECO_INPUT=6_2_droute.odb \
-	  $(OPENROAD) flow/eco_route.tcl)
+	flow/eco_route.sh 6_4_edit_route 6_3_edit 6_4_edit_route 6_2_droute.odb
 endif
 
 # What routing leaves (timing at extraction, router markers) is repaired on
@@ -264,11 +266,10 @@ $(FLOW_OUT)/6_3_eco_placed.odb: $(FLOW_OUT)/6_3_eco_placed.hash
 	$(call run_stage,6_3_eco,ECO_NAME=6_3_eco $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_OUT)/6_4_eco_route.hash: $(FLOW_OUT)/6_3_eco_placed.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
+	$(call stage_hash,$< $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),$(ECO_ROUTE_SETTINGS))
 
 $(FLOW_OUT)/6_4_eco_route.odb: $(FLOW_OUT)/6_4_eco_route.hash
-	$(call run_stage,6_4_eco_route,ECO_NAME=6_3_eco ECO_ROUTED=6_4_eco_route $(OPENROAD) flow/eco_route.tcl)
+	flow/eco_route.sh 6_4_eco_route 6_3_eco 6_4_eco_route $(ECO_INPUT)
 
 # A second repair round on the extraction of the first one's route, which
 # also lays again the nets at the markers that that route left. Run F12's
@@ -284,13 +285,22 @@ $(FLOW_OUT)/6_5_eco2_placed.odb: $(FLOW_OUT)/6_5_eco2_placed.hash
 	$(call run_stage,6_5_eco2,ECO_NAME=6_5_eco2 ECO_INPUT=6_4_eco_route.odb ECO_EDITS="$(ECO_HOLD_EDITS)" ECO_REPAIR=1 \
 	  $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_5_eco2_placed.odb FLOW_FORCE
-	$(call stage_hash,$< flow/eco_route.tcl flow/markers.tcl flow/extract.tcl $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
-	  $(KIT_SETTINGS) LIB_FF ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS)
+$(FLOW_OUT)/6_6_eco2_route.hash: $(FLOW_OUT)/6_5_eco2_placed.odb FLOW_FORCE
+	$(call stage_hash,$< $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),$(ECO_ROUTE_SETTINGS))
+
+$(FLOW_OUT)/6_6_eco2_route.odb: $(FLOW_OUT)/6_6_eco2_route.hash
+	flow/eco_route.sh 6_6_eco2_route 6_5_eco2 6_6_eco2_route 6_4_eco_route.odb
+
+# Marker rounds: the nets at the markers that the last route left, or that
+# the rule check found around the nets it laid, are laid again, both nets of
+# a pair, while any is left (at most ECO_CLEAN_ROUNDS rounds). Run F12's
+# last route left ten such violations at four places for sign-off.
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_6_eco2_route.odb FLOW_FORCE
+	$(call stage_hash,$< $(FLOW_REPORTS)/6_6_eco2_route_drc.rpt flow/eco_clean.sh flow/eco.tcl $(ECO_ROUTE_SCRIPTS) \
+	  $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),$(ECO_STAGE_SETTINGS) $(ECO_ROUTE_SETTINGS) ECO_CLEAN_ROUNDS)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
-	$(call run_stage,6_6_eco2_route,ECO_NAME=6_5_eco2 ECO_ROUTED=6_route ECO_INPUT=6_4_eco_route.odb \
-	  $(OPENROAD) flow/eco_route.tcl)
+	flow/eco_clean.sh 6_6_eco2_route $(ECO_CLEAN_ROUNDS)
 
 # ----------------------------------------------------------------------------
 # ECO revision
