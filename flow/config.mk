@@ -199,6 +199,8 @@ ECO_ROUTE_ATTEMPTS   := 4
 # its markers again, at most this many times
 ECO_CHECK_TILE_UM    := 20
 ECO_CLEAN_ROUNDS     := 3
+# At 1 (the ECO revision), clock nets at markers keep their wires
+ECO_FROZEN_CLOCK     := 0
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*

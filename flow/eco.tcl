@@ -179,10 +179,21 @@ set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}
 foreach bterm $moved_pins {
   if {[$bterm getNet] ne "NULL"} { dict set released [[$bterm getNet] getName] 1 }
 }
+# With the clock tree frozen (ECO_FROZEN_CLOCK, the ECO revision), a clock
+# net at a marker keeps its wires and only the other net is laid again.
 set from_markers 0
+set clock_kept 0
 foreach name [marker_nets $input_drc] {
+  set net [$block findNet $name]
+  if {$::env(ECO_FROZEN_CLOCK) && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_kept
+    continue
+  }
   if {![dict exists $released $name]} { incr from_markers }
   dict set released $name 1
+}
+if {$clock_kept} {
+  utl::info FLW 118 "$clock_kept frozen clock nets at markers keep their wires"
 }
 foreach name [dict keys $released] {
   set net [$block findNet $name]
