@@ -196,9 +196,11 @@ ECO_ROUTE_ITERATIONS := 8
 ECO_ROUTE_ATTEMPTS   := 4
 # The rule check after each ECO route covers the tiles of this size that the
 # laid nets cross (flow/route_check.tcl), and marker rounds lay the nets at
-# its markers again, at most this many times
+# its markers again, at most this many times. The ECO revision's trial on
+# run F12's base took three (7, 1, 3 and then 0 markers), since a net laid
+# again can meet another held net.
 ECO_CHECK_TILE_UM    := 20
-ECO_CLEAN_ROUNDS     := 3
+ECO_CLEAN_ROUNDS     := 5
 # At 1 (the ECO revision), clock nets at markers keep their wires
 ECO_FROZEN_CLOCK     := 0
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
