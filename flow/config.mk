@@ -161,6 +161,8 @@ ROUTE_ITERATIONS      := 8
 # ECO, fill and views
 # ----------------------------------------------------------------------------
 ECO_MARGIN_PS    := 5
+# Setup margin of ECO repair. The ECO revision's has its own (flow.mk).
+ECO_SETUP_MARGIN_PS := $(ECO_MARGIN_PS)
 # The ECO stage repairs slew, capacitance, setup and hold on the extracted
 # routed database, legalizes only new and changed cells, and routes only the
 # nets that it touched and those at the router's markers

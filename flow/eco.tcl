@@ -74,7 +74,8 @@ timing_summary "as routed, [llength [marker_nets $input_drc]] nets at router mar
 # Edits and repair
 # ----------------------------------------------------------------------------
 # Each file in ECO_EDITS is sourced here in turn. With ECO_REPAIR at 1,
-# repair follows at the margin ECO_MARGIN_PS: slew and capacitance, setup at
+# repair follows at the margins ECO_SETUP_MARGIN_PS and ECO_MARGIN_PS: slew
+# and capacitance, setup at
 # SS, hold at FF.
 set before {}
 foreach inst [$block getInsts] {
@@ -147,7 +148,7 @@ foreach bterm [$block getBTerms] {
 if {$::env(ECO_REPAIR)} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS) -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_MARGIN_PS)
   global_route -end_incremental
 }
