@@ -916,12 +916,19 @@ every ``out_ready`` endpoint's setup at SS and hold at FF before and after.
 As built, the ECO runs in rounds, each a session of its own on the database
 of the round before: an edit round that moves the pins with no repair and
 routes and extracts their nets, then a repair round on that extraction with
-the clock tree held again, each followed by its own route and extraction.
-Setup repair takes no buffer out, because the unbuffer move crashed on the
-ECO's database (OpenROAD issue 8188's stack). In run F12 the ECO's setup
-repair crashed in each of three attempts in the resizer's calls into the
-global router, at -60.1 ps of setup on 83 endpoints before repair, so the
-plan's repair has not yet been carried out.
+the clock tree held again, each followed by its own route, a rule check
+around the nets that the route laid, and extraction, and then marker
+rounds that lay the nets at the check's markers again until none is left.
+A clock net at a marker keeps its wires, and only the other net is laid
+again. Setup repair takes no buffer out, because the unbuffer move crashed
+on the ECO's database (OpenROAD issue 8188's stack), and it repairs to a
+margin of 15 ps, since the route of the changed cells' nets cost about 9
+ps in the trial. In run F12 the ECO's setup repair crashed in each of three
+attempts in the resizer's calls into the global router, at -60.1 ps of
+setup on 83 endpoints before repair; with the global router's incremental
+mode opened before repair, the trial on F12's base (F12d) repaired it by
+45 Vt swaps and one size-up, with one hold buffer and no other buffering,
+to a setup slack of +0.4 ps after the route.
 
 The output paths get the same 526 ps, less the launch flop's clock arrival
 over the reference's, and keep about 250 ps at 555 ps. The shorter wires to
@@ -933,7 +940,8 @@ The clock tree is frozen. The ECO adds, moves and resizes no clock buffer or
 clock gate and adds no sink, and the latencies stay those of the base (core
 registers at 508.5 to 616.6 ps at SS in the own skew check), so no path can be
 met by useful skew. Every path is met by data-path buffering, sizing and Vt
-swaps alone. Registers and clock-tree cells are set dont_touch for the ECO,
+swaps alone. Every sequential master is barred from repair and the clock
+nets and macros are set dont_touch for the ECO (``eco/frozen_clock.tcl``),
 and every cell that the ECO does not add or resize is locked for
 legalization, so no clock sink moves and no clock pin load changes. The port registers stand
 within 54.1 ps of the mean arrival in F9, against the sign-off's bound of 5%

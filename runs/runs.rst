@@ -41,6 +41,8 @@ F11c   986b4d8   192         droute        +14.8     0         -10.9    0       
 F11d   d89d25c   192         GDS           +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
 F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-        1      \-        269.41x224.64   f11_held_eco.rst
 F12    2f8ff79   192         GDS           +11.1     0         +2.1     0         10     74,788    269.41x224.64   f12_clean_rebuild.rst
+F12c   b282381   192         ECO, marker   +11.1     0         +2.2     \-        0      74,788    269.41x224.64   f13_marker_rounds.rst
+F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-        0      74,789    269.41x224.64   f13_marker_rounds.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -92,4 +94,10 @@ round and two repair rounds after the detailed route; its figures are from
 the whole sign-off run, and its DRC count is the sign-off routing check's
 (the router's own count after each route was 0). F12b is F12's sign-off
 run again on the same outputs with the pending list rewritten, which ended
-in SIGNOFF OPEN.
+in SIGNOFF OPEN. F12c is F12's routed base through one marker round of the
+ECO stages of b282381, then fill, GDS and sign-off's routing and drc checks
+alone; its DRC count is sign-off's routing check's. F12d is the ECO
+revision on F12's base, its repair round, route and three marker rounds at
+b282381 on F12's edit-round database; its setup is at the ECO revision's
+555 ps budgets, its DRC count is the rule check's after the last marker
+round, and its sign-off run was stopped after ten checks had passed.

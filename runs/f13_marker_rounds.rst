@@ -1,0 +1,131 @@
+.. ============================================================================
+.. f13_marker_rounds.rst : the rule check after each ECO route, marker
+.. rounds, the ECO revision's repair, and the clean rebuild F13
+.. ============================================================================
+
+===================================================================
+F12c, F12d and F13: Marker Rounds, ECO Repair and the Clean Rebuild
+===================================================================
+
+1 Result
+========
+
+F12c and F12d are trials on run F12's databases at the commits named below;
+F13 is the clean rebuild of record (Section 6).
+
+- F12c: F12's routed base through one marker round of the new ECO stages
+  (b282381), then fill, GDS and ``signoff run --only routing,drc``. Both
+  checks passed every item but the pending rows of F12's misses, under
+  which nothing failed any more, and the rows were removed (e23f3db).
+- F12d: the ECO revision on F12's base, its repair round and route at
+  b282381 on F12's edit-round database, with three marker rounds, fill, GDS
+  and the first sign-off run of the ECO revision, stopped after ten checks
+  had passed (Section 5).
+
+2 Cause of F12's routing and DRC rows
+=====================================
+
+Each ECO route holds the wires of every net that it does not lay as
+special wires (``flow/eco_route.tcl``), since the router rips up and lays
+again every regular net that its workers see. F12's sign-off found 10 rule
+violations at 4 places (``routing``) and 2 M5.S.2 markers at the first of
+them (``drc``), each between a net that an ECO round laid and a net that it
+held, while the router reported 0 after each route. The router judges
+end-of-line keep-out, end-of-line spacing and corner spacing between its
+own wires and special wires otherwise than between two regular wires.
+
+The router's rule check, run on a written database where every net is
+regular again (``drt::check_drc -box``), sees them. On F12's edit-round
+route, over the tile rows that the 59 laid nets cross, it found 9 markers
+at the three places of sign-off's list that the edit round made (the SRAM
+clock repeater net of ``u_queue.u_flow_head`` against net29363 on M5, the
+clock net of ``u_cell_buffer.g_slice[2].g_bank[3]`` against net18771 on
+M5, the clock net of ``u_queue.g_link[1]`` against net24038 on M4), in 6
+minutes 26 seconds on 4 threads. On the first repair round's route (405
+laid nets) it found 2 in 4 minutes 34 seconds at 17.6 GB: net29356 against
+net31547 on M4, the fourth place of the list, and one that the router had
+also reported and the second round had laid again. The check also reports about 300 to 600
+markers of one net alone in each database, which sign-off's routing check
+does not report; it counts them and passes them over.
+
+3 The check and the marker rounds
+=================================
+
+``flow/route_check.tcl`` runs after each ECO route in a session of its own
+(``flow/eco_route.sh``) and writes the markers between a laid net and
+another signal net into the route's marker report, which the next round
+reads: both nets of each marker are released and laid again.
+``flow/eco_clean.sh`` adds marker rounds after the second repair round, a
+round without edits or repair each, while any marker is left (at most
+``ECO_CLEAN_ROUNDS``), and writes the last database as ``6_route.odb``. In
+the ECO revision, whose clock tree is frozen, a clock net at a marker keeps
+its wires and only the other net is laid again (``ECO_FROZEN_CLOCK``).
+
+F12c gave F12's ``6_route.odb`` a marker report of the 11 markers that the
+check had found on the edit route and the first repair route. Its marker
+round released the 10 nets at them and laid them again: the router ended
+with 0 violations, the check over the 8 tile rows that the 10 nets cross
+found no marker between two signal nets, and after extraction setup stayed
+at +11.1 ps at SS and hold at +2.2 ps at FF. The round took 16
+minutes on 6 threads (repair session 8, route 6, check 1.5). Sign-off on
+the result, with F12's pending rows still in place:
+
+::
+
+    FAIL  routing      6 of 7 items passed, 638 s
+            fail pending/rules/*: nothing fails under the pending row khadi_qm:routing:rules/*: remove the row
+    FAIL  drc          3 of 4 items passed, 1178 s
+            fail pending/rule/M5.S.2: nothing fails under the pending row khadi_qm:drc:rule/M5.S.2: remove the row
+
+4 The ECO revision's repair crash
+=================================
+
+F12's three attempts at the ECO revision's setup repair crashed in the
+resizer's calls into the global router (``runs/f12_clean_rebuild.rst``,
+Section 10). A session of a few commands on F12's routed base (read the
+database and the ECO revision's constraints, clear the guides, estimate,
+hold the frozen clock, ``repair_timing -setup``) crashed in the same way
+(signal 11 in ``grt::GlobalRouter::addDirtyNet`` from
+``dbInst::swapMaster``) with placement estimates alone, with the extracted
+parasitics read over them, with the parasitic source set to placement
+(``est::set_parasitics_src``), with sizing alone (``-sequence sizeup``),
+without the dont_touch of the clock nets, and with the egress pins not
+moved, the last at -57.7 ps of setup from the 555 ps budgets alone. Setup
+at the ECO's budgets is therefore the cause of the repair's first move,
+not the pins' new places. With ``global_route -start_incremental`` before
+repair the same session repaired -67.3 ps to +7.2 ps (17 cells resized, 2
+pin swaps), and with hold repair and ``global_route -end_incremental``
+after it, and a full global route after that, it ended without error.
+``flow/eco.tcl`` opens and closes the mode around repair (b282381).
+
+5 ECO revision trial on F12's base (F12d)
+=========================================
+
+F12's edit round had moved the 275 egress pins to the south edge (0 cells
+added or changed) and routed their nets to no marker, at -60.1 ps of setup
+at SS on 83 endpoints at the 555 ps budgets (worst
+``u_egress.out_data[22]_reg/D``, from ``out_ready`` through two hold
+buffers, an OR2, an AND2 and a BUFx2 with 33 loads). The repair round at
+b282381 repaired setup to +11.1 ps in repair's own timing (+9.5 ps in the
+stage's summary on estimates) by 46 resizes, 45 of them Vt swaps, and
+repaired 4 hold endpoints with 1 buffer. It released 150 nets, which the
+route laid to no router marker; after extraction setup was +0.7 ps and
+hold +2.1 ps, and the rule check found 7 markers. The marker rounds laid
+12, 2 and 4 nets again and left 1, 3 and then 0 markers, at +0.4 ps of
+setup and +2.1 ps of hold.
+
+Counts of the trial (``6_3_eco_cells.rpt``, ``6_5_eco2_cells.rpt``): 275
+pins moved, 1 cell added and 44 cells resized or moved, against the base's
+74,788 cells.
+
+Its sign-off run (``make signoff-revision FLOW_VARIANT=eco``, 4 threads)
+passed lock, rebuilt, size, structure, placement, design, crossings, equiv
+(6 of 6), frozen (11 of 11) and grid (7 of 7), and was stopped there, since
+F13's detailed route had started beside it and the machine had 9 GB left.
+Its other checks did not run.
+
+The margin of setup after the route, 0.4 ps, comes from the route of the
+changed cells' nets (9.5 ps on estimates, 0.7 ps routed). The ECO revision's
+repair therefore repairs setup to a margin of 15 ps (``ECO_SETUP_MARGIN_PS``,
+993bdc4); the base keeps 5 ps. Marker rounds may take up to five rounds
+(9c6ccbe), since the trial took three.
