@@ -205,6 +205,11 @@ ECO_CHECK_TILE_UM    := 20
 ECO_CLEAN_ROUNDS     := 5
 # At 1 (the ECO revision), clock nets at markers keep their wires
 ECO_FROZEN_CLOCK     := 0
+# At 1 (the ECO revision), the ECO stages read the constraints again once
+# the extraction is read, so that the port budgets' reference register is
+# the one that sign-off finds. The base revision's stages of run F13 read
+# them once, before the parasitics.
+ECO_REREAD_SDC       := 0
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*

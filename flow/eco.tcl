@@ -60,6 +60,20 @@ extract $input $input_spef
 foreach corner {ss ff} {
   read_spef -corner $corner $input_spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure when they are read (at_mean_arrival), here before any
+# parasitics. With ECO_REREAD_SDC at 1 they are read again on the
+# extraction: the ECO revision's trial on run F12's base read +0.4 ps on
+# out_ready in the flow and -20.3 ps in sign-off, whose reference register
+# was clocked 20.9 ps later than the flow's. The extraction is read once
+# more after them, since a load that the constraints set after it is timed
+# wrongly until it is.
+if {$::env(ECO_REREAD_SDC)} {
+  read_constraints
+  foreach corner {ss ff} {
+    read_spef -corner $corner $input_spef
+  }
+}
 
 set input_drc $flow_reports/[file rootname $input]_drc.rpt
 set timing $flow_reports/${eco_stage}_timing.rpt

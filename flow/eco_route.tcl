@@ -202,6 +202,13 @@ exec env EXTRACT_DB=${eco_routed}.odb EXTRACT_SPEF=$flow_out/${eco_routed}.spef 
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_out/${eco_routed}.spef
 }
+# Port budgets measured on the extraction, as in flow/eco.tcl
+if {$::env(ECO_REREAD_SDC)} {
+  read_constraints
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_out/${eco_routed}.spef
+  }
+}
 
 set timing $flow_reports/${eco_stage}_timing.rpt
 set handle [open $timing a]
