@@ -203,6 +203,14 @@ ECO_ROUTE_ATTEMPTS   := 4
 # again can meet another held net.
 ECO_CHECK_TILE_UM    := 20
 ECO_CLEAN_ROUNDS     := 5
+# Edits of the last rounds: a buffer for the loads within LOAD_SPLIT_UM of a
+# load over the slew limit, and one at each endpoint under 0 ps of hold
+# whose setup slack is at least HOLD_MEND_SETUP_PS
+ECO_CLEAN_EDITS      := flow/load_split.tcl flow/hold_mend.tcl
+LOAD_SPLIT_UM        := 10
+LOAD_SPLIT_BUFFER    := BUFx4_ASAP7_75t_L
+HOLD_MEND_BUFFER     := BUFx2_ASAP7_75t_R
+HOLD_MEND_SETUP_PS   := 40
 # At 1 (the ECO revision), clock nets at markers keep their wires
 ECO_FROZEN_CLOCK     := 0
 # At 1 (the ECO revision), the ECO stages read the constraints again once

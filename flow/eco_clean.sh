@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_clean.sh : marker rounds after the last repair round, to 6_route.odb
+# eco_clean.sh : last rounds after the second repair round, to 6_route.odb
 # ============================================================================
 # Usage: flow/eco_clean.sh INPUT ROUNDS
 #
 # While the report INPUT_drc.rpt names markers (the router's, and those of
-# the rule check around the nets that the round laid), an ECO round without
-# edits or repair releases the nets at them, both of a pair, and lays them
-# again (flow/eco.tcl, flow/eco_route.sh), at most ROUNDS times. The last
-# database becomes 6_route.odb, with its parasitics and its report. Markers
-# left after ROUNDS rounds stand in that report for sign-off to judge.
+# the rule check around the nets that the round laid), or the route's own
+# timing after extraction (its log's FLW-0097 line) shows loads over the
+# slew limit or hold under 0 ps, an ECO round without repair lays again the
+# nets at the markers, both of a pair, and applies the edits of
+# ECO_CLEAN_EDITS (flow/load_split.tcl, flow/hold_mend.tcl), at most ROUNDS
+# times (flow/eco.tcl, flow/eco_route.sh). The last database becomes
+# 6_route.odb, with its parasitics and its report. What is left after ROUNDS
+# rounds stands for sign-off to judge.
 set -euo pipefail
 input=$1 rounds=$2
 logs=$FLOW_OUT/logs
@@ -21,24 +24,48 @@ markers() {
   grep -c 'violation type:' "$report" || true
 }
 
+# "slew_violators hold_ps" from the route's last FLW-0097 line
+route_timing() {
+  local line
+  line=$(grep -a 'FLW-0097' "$logs/$1.log" | tail -1)
+  if ! [[ $line =~ hold\ (-?[0-9.]+)\ ps,\ ([0-9]+)\ slew ]]; then
+    echo "eco_clean.sh: no timing line in $logs/$1.log" >&2
+    return 1
+  fi
+  echo "${BASH_REMATCH[2]} ${BASH_REMATCH[1]}"
+}
+
+needs_round() {
+  local count timing slew hold
+  count=$(markers "$1") || return 2
+  timing=$(route_timing "$1") || return 2
+  read -r slew hold <<< "$timing"
+  echo "eco_clean.sh: $1: $count markers, $slew slew violators, hold $hold ps"
+  [ "$count" -gt 0 ] || [ "$slew" -gt 0 ] || awk -v h="$hold" 'BEGIN { exit !(h < 0) }'
+}
+
 round=0
-while count=$(markers "$input") && [ "$count" -gt 0 ]; do
+while true; do
+  status=0
+  needs_round "$input" || status=$?
+  [ "$status" -eq 2 ] && exit 1
+  [ "$status" -eq 0 ] || break
   round=$((round + 1))
   if [ "$round" -gt "$rounds" ]; then
-    echo "eco_clean.sh: $count markers left in ${input}_drc.rpt after $rounds marker rounds"
+    round=$rounds
+    echo "eco_clean.sh: left as it stands after $rounds rounds"
     break
   fi
-  echo "eco_clean.sh: marker round $round on $input.odb, $count markers"
-  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS= ECO_REPAIR=0 \
+  echo "eco_clean.sh: round $round on $input.odb"
+  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$ECO_CLEAN_EDITS" ECO_REPAIR=0 \
     openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/eco.tcl 2>&1 | tee "$logs/6_7_clean$round.log"
   flow/eco_route.sh "6_8_clean${round}_route" "6_7_clean$round" "6_8_clean${round}_route" "$input.odb"
   input=6_8_clean${round}_route
 done
 count=$(markers "$input")
-[ "$round" -le "$rounds" ] || round=$rounds
 
 cp "$FLOW_REPORTS/${input}_drc.rpt" "$FLOW_REPORTS/6_route_drc.rpt"
 cp "$FLOW_OUT/$input.spef" "$FLOW_OUT/6_route.spef"
 cp "$FLOW_OUT/$input.odb" "$FLOW_OUT/6_route.odb.partial"
 mv -f "$FLOW_OUT/6_route.odb.partial" "$FLOW_OUT/6_route.odb"
-echo "eco_clean.sh: 6_route.odb from $input.odb after $round marker rounds, $count markers"
+echo "eco_clean.sh: 6_route.odb from $input.odb after $round rounds, $count markers"

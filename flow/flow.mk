@@ -56,7 +56,7 @@ export SCAN_CHAINS SCAN_BAND SCAN_PORT_BUFFER
 export PLACE_DENSITY SETUP_MARGIN_PS CELL_PAD_SITES REPAIR_DISPLACEMENT
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_GROUP HOLD_MARGIN_PS
 export SRAM_CLOCK_ADVANCE_PS SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_WIRE_PS_UM
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_CHECK_TILE_UM ECO_CLEAN_ROUNDS ECO_FROZEN_CLOCK ECO_REREAD_SDC ECO_REPAIR ECO_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_INPUT ECO_EDITS ECO_BASE_EDITS SRAM_CLOCK_REPEAT_UM PORT_CLOCK_WINDOW_PS CLOCK_LEAF_SLEW_PS FILL_CELLS PHYSICAL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_CHECK_TILE_UM ECO_CLEAN_ROUNDS ECO_CLEAN_EDITS LOAD_SPLIT_UM LOAD_SPLIT_BUFFER HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS ECO_FROZEN_CLOCK ECO_REREAD_SDC ECO_REPAIR ECO_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_INPUT ECO_EDITS ECO_BASE_EDITS SRAM_CLOCK_REPEAT_UM PORT_CLOCK_WINDOW_PS CLOCK_LEAF_SLEW_PS FILL_CELLS PHYSICAL_CELLS
 export RTL_FILES SDC_FILES FLOW_OUT FLOW_REPORTS NUM_CORES
 
 # ----------------------------------------------------------------------------
@@ -296,13 +296,17 @@ $(FLOW_OUT)/6_6_eco2_route.hash: $(FLOW_OUT)/6_5_eco2_placed.odb FLOW_FORCE
 $(FLOW_OUT)/6_6_eco2_route.odb: $(FLOW_OUT)/6_6_eco2_route.hash
 	flow/eco_route.sh 6_6_eco2_route 6_5_eco2 6_6_eco2_route 6_4_eco_route.odb
 
-# Marker rounds: the nets at the markers that the last route left, or that
+# Last rounds: the nets at the markers that the last route left, or that
 # the rule check found around the nets it laid, are laid again, both nets of
-# a pair, while any is left (at most ECO_CLEAN_ROUNDS rounds). Run F12's
-# last route left ten such violations at four places for sign-off.
+# a pair, and loads over the slew limit and endpoints under 0 ps of hold
+# get a buffer (ECO_CLEAN_EDITS), while any is left (at most
+# ECO_CLEAN_ROUNDS rounds). Run F12's last route left ten rule violations at
+# four places for sign-off, and run F13's base 8 loads over the slew limit
+# and one scan input at -2.3 ps of hold.
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_6_eco2_route.odb FLOW_FORCE
-	$(call stage_hash,$< $(FLOW_REPORTS)/6_6_eco2_route_drc.rpt flow/eco_clean.sh flow/eco.tcl $(ECO_ROUTE_SCRIPTS) \
-	  $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),$(ECO_STAGE_SETTINGS) $(ECO_ROUTE_SETTINGS) ECO_CLEAN_ROUNDS)
+	$(call stage_hash,$< $(FLOW_REPORTS)/6_6_eco2_route_drc.rpt $(FLOW_LOGS)/6_6_eco2_route.log flow/eco_clean.sh flow/eco.tcl \
+	  $(ECO_CLEAN_EDITS) $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(ECO_STAGE_SETTINGS) $(ECO_ROUTE_SETTINGS) ECO_CLEAN_ROUNDS ECO_CLEAN_EDITS LOAD_SPLIT_UM LOAD_SPLIT_BUFFER HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash
 	flow/eco_clean.sh 6_6_eco2_route $(ECO_CLEAN_ROUNDS)
