@@ -44,6 +44,27 @@ needs_round() {
   [ "$count" -gt 0 ] || [ "$slew" -gt 0 ] || awk -v h="$hold" 'BEGIN { exit !(h < 0) }'
 }
 
+# The rounds start from a copy of the input (6_7_clean0_route), whose
+# report also takes the markers of the rule check over the whole die. Run
+# F13's base kept an end-of-line keep-out on M5 between two nets that no ECO
+# round had laid, which the detailed route had left without a marker. Over
+# the whole die the check also reports pairs that sign-off does not (81 on
+# F12's database, against sign-off's 4 places); both nets of each are laid
+# again all the same, once.
+first=6_7_clean0_route
+for suffix in .odb .spef; do cp "$FLOW_OUT/$input$suffix" "$FLOW_OUT/$first$suffix"; done
+cp "$logs/$input.log" "$logs/$first.log"
+cp "$FLOW_REPORTS/${input}_drc.rpt" "$FLOW_REPORTS/${first}_drc.rpt"
+rm -f "$FLOW_REPORTS/${first}_check.rpt"
+if ! CHECK_DB=$first.odb CHECK_NETS=all CHECK_REPORT=$FLOW_REPORTS/${first}_check.rpt CHECK_TILE_UM=$ECO_CHECK_TILE_UM \
+     openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/route_check.tcl 2>&1 | tee "$logs/${first}_check.log" \
+   || ! test -f "$FLOW_REPORTS/${first}_check.rpt"; then
+  echo "eco_clean.sh: the rule check of $first.odb failed"
+  exit 1
+fi
+cat "$FLOW_REPORTS/${first}_check.rpt" >> "$FLOW_REPORTS/${first}_drc.rpt"
+input=$first
+
 round=0
 while true; do
   status=0

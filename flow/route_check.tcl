@@ -14,7 +14,8 @@
 # again. Markers of one net alone, or against the supply, are the router's
 # own to judge and are only counted.
 #
-# CHECK_DB: database under FLOW_OUT; CHECK_NETS: file of the laid nets;
+# CHECK_DB: database under FLOW_OUT; CHECK_NETS: file of the laid nets, or
+# "all";
 # CHECK_REPORT: report; CHECK_TILE_UM: tile size.
 source flow/open.tcl
 read_db $::env(FLOW_OUT)/$::env(CHECK_DB)
@@ -25,12 +26,21 @@ set die   [$block getDieArea]
 set tile  [expr {int($::env(CHECK_TILE_UM) * $dbu)}]
 set halo  [expr {int(1.0 * $dbu)}]
 
-set handle [open $::env(CHECK_NETS)]
+# CHECK_NETS "all" takes every routed signal net as laid: the whole die is
+# checked, and every marker between two signal nets is kept
 set laid {}
-foreach name [split [string trim [read $handle]] \n] {
-  if {$name ne ""} { dict set laid $name 1 }
+if {$::env(CHECK_NETS) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set laid [$net getName] 1
+  }
+} else {
+  set handle [open $::env(CHECK_NETS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} { dict set laid $name 1 }
+  }
+  close $handle
 }
-close $handle
 
 # Tiles that the laid nets' wires cross
 set tiles {}
