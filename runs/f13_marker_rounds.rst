@@ -129,3 +129,80 @@ changed cells' nets (9.5 ps on estimates, 0.7 ps routed). The ECO revision's
 repair therefore repairs setup to a margin of 15 ps (``ECO_SETUP_MARGIN_PS``,
 993bdc4); the base keeps 5 ps. Marker rounds may take up to five rounds
 (9c6ccbe), since the trial took three.
+
+6 Clean rebuild F13
+===================
+
+F13 is ``make`` on a fresh clone with its build folder empty. The clone
+was made at 3fa83e6 and ran synthesis to the detailed route
+(``make build/flow/base/6_2_droute.odb FLOW_VARIANT=base NUM_CORES=14``);
+it was fast-forwarded to 993bdc4 during its clock-tree stage, and the
+stages up to the detailed route have the same scripts and settings at both
+commits. ``make signoff-revision FLOW_VARIANT=base NUM_CORES=14
+SIGNOFF_ARGS=--record`` then ran the ECO stages at 993bdc4 (edit round,
+two repair rounds, each route followed by the rule check, and marker
+rounds), fill, GDS, the whole sign-off run and the own checks.
+
+=========================  ========  =============================================
+Stage                      Minutes   Note
+=========================  ========  =============================================
+Synthesis to power grid    2         15 rail blockages
+Placement and repair       15
+Clock trees and repair     28
+Global route and repair    35
+Detailed route             86        1 violation after pass 8, 37.4 GB peak
+Edit round, route, check   12        33 cells, 60 nets; check 7 markers
+First repair round         10        176 cells added, 351 nets; check 15 markers
+Second repair round        8         26 cells added, 61 nets; check 5 markers
+Marker round               6         6 nets, then no marker
+Fill and GDS               1
+=========================  ========  =============================================
+
+The detailed route's counts after its passes were 22,177, 2,474, 1,488,
+54, 4, 4, 1, 1 and 1 (F12: 21,296, 2,417, 1,394, 41, 4, 4, 0), the last a
+metal spacing of ``_027795_`` against the SRAM ``u_queue.u_flow_tail``,
+which the edit round laid again. The edit round placed 25 SRAM clock
+repeaters and one trim buffer, 3 clock-leaf buffers for 19 register clock
+pins (worst 70.5 ps at SS) and 4 port-register delay buffers (means 531.9
+and 539.1 ps).
+
+Timing by stage, setup at SS in ``func`` and hold at FF (the stage's own
+figures; estimates up to global routing, extracted after):
+
+=============================================  ==========  =========
+Stage                                          Setup (ps)  Hold (ps)
+=============================================  ==========  =========
+Edit round, as routed                          +1.8        -32.7
+Edit round, routed and extracted               +1.8        -12.3
+First repair round, on its estimates           +8.4        +5.1
+First repair round, routed and extracted       +8.3        -2.3
+Second repair round, on its estimates          +8.3        +5.1
+Second repair round, routed and extracted      +8.3        -2.3
+Marker round, routed and extracted             +8.3        -2.3
+=============================================  ==========  =========
+
+F13's sign-off run ended in SIGNOFF FAIL, 26 checks passed. The three that
+failed:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 8 pins over; worst _092117_/B 0.323 ns (at most 0.32), _092130_/A1 0.3229 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.0023 ns (at least 0), u_egress.high_data[19]_reg/QN to u_egress.g_slot[0].data[39]_reg/SI; 1 of 25634 endpoints miss
+    FAIL  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M5: 3 in violations.txt: _015658_ and net22243 at 198.240 21.345 um, ...
+
+The slew miss is net20873, a BUFx10 driving 49 loads over 36 x 25 um; 8
+of its loads read 320.1 to 323.1 ps at SS after the route. Both repair
+rounds found it (``RSZ-0034``) and left it, since repair judges the net on
+its estimate. The hold miss is a scan input one flop from its neighbour
+that both repair rounds took to +5.1 ps on estimates and their routes left
+at -2.3 ps. The routing miss lies between two nets that no ECO round laid:
+the detailed route left it without a marker, and the rule check around the
+laid nets did not cover it. The flow saw the first two in its own figures
+(FLW-0097: 8 slew violators, hold -2.3 ps).
+
+Passed, among others: setup (+8.3 ps in ``func`` at SS, +234.0 ps in
+``scan``), drc (no marker), LVS, IR drop (1.95%), clocks (clock slew 55.8
+ps at TT, port registers within 28.6 ps of the mean), power (155.0 mW).
