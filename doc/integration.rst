@@ -69,10 +69,11 @@ Order       Pins                                                x (um)
 268 to 275  ``out_flow[0]`` to ``out_flow[7]``                  266.748 to 268.572
 ==========  ==================================================  ==================
 
-The ECO database has not been built yet, so these positions are the plan.
-The pin order of record for each revision is the file written from its own
-database with the views (Section 9), which lists every pin with its edge,
-order, layer and centre.
+The ECO revision's database of run F13e placed the pins so (``FLW-0062``:
+275 egress pins on the south edge, 54 tracks skipped at straps, the last at
+x 269.244 um). The pin order of record for each revision is the file
+written from its own database with the views (Section 9), which lists every
+pin with its edge, order, layer and centre.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
 with a 5 fF load. The chip's drivers must be at least that strong, and its
@@ -145,9 +146,10 @@ Ring outputs                      ring_clk  2,000    2,000    1,876   1,876
 Only ``out_ready`` has logic between its pin and its flops, as it drives the
 load enable of the egress output stage. In F9 that path takes about 507 ps
 of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
-repairs it (khadi_qm Specification, Section 12.4.2). After run F12's ECO
-edit round, routed and extracted, the ECO revision's worst setup before
-repair is -60.1 ps at SS, on ``u_egress.out_data[22]_reg``.
+repairs it (khadi_qm Specification, Section 12.4.2). On F13's base, the ECO
+revision's edit round read -84.0 ps at SS after its route, and its repair
+round met it by Vt swaps and sizing: +12.9 ps at SS in sign-off (run
+F13e).
 
 The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
 1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
@@ -223,9 +225,10 @@ external delays from 444 to 555 ps (Section 3). The outline, macros, power
 grid, clock tree and every other pin are those of the base revision. The
 egress output stage sits in the south-east corner in both revisions, so the
 move changes only buffering and routing. The ECO adds no flop and may add or
-move at most 3% of the base's standard cells. Its count of cells added and
-moved is reported by its sign-off configuration and handed over with its
-views.
+move at most 3% of the base's standard cells. In run F13e, on F13's base of
+74,703 placed cells, it moved the 275 pins, added 1 cell and resized or
+moved 110 (0.15% in all), and its sign-off proved its netlist equivalent to
+the base's and held the frozen items (``equiv``, ``frozen``).
 
 8 Power feed
 ============
@@ -302,32 +305,32 @@ the layout, so they are read with the block's netlist and parasitics.
 The base views were written from run F12's final database on two threads
 in 4 minutes. The clock-to-output arc of ``out_valid`` at the smallest load
 of its table reads 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3
-ps in ff.lib, so each model carries its own corner's delays. The ECO views
-have not been written, because the ECO revision has no routed database of
-record (Section 10).
+ps in ff.lib, so each model carries its own corner's delays. The ECO
+revision's views were written from run F13e's final database (``make views
+FLOW_VARIANT=eco``); that database carries F13's base misses (Section 10).
 
 10 Open items
 =============
 
-Nothing is signed off. The whole sign-off run on run F12's base outputs
-(commit 2f8ff79) met every timing, electrical, clock, IR-drop and LVS
-target, and left the misses in the following table, which apply to the
-base views.
+Nothing is signed off. The whole sign-off run on run F13's base outputs
+(commit 993bdc4) met every timing target but one hold endpoint, and every
+clock, IR-drop, DRC and LVS target, and left the misses in the following
+table, which apply to views written from it.
 
 =========================  =====================================================================
 Item                       Figure
 =========================  =====================================================================
-Routing                    10 rule violations at 4 places (end of line and spacing on M5,
-                           corner spacing on M4) between nets routed by an ECO round and
-                           nets that it held; no short, and LVS passes
-DRC                        M5.S.2 2 at (60.44, 48.90) um, at the first of those places
-Size                       74,788 placed cells in the final database, against the target of
+Slew                       8 loads of net20873 at 320.1 to 323.1 ps at FF (limit 320)
+Hold                       -2.3 ps at FF on ``u_egress.g_slot[0].data[39]_reg/SI``, a scan
+                           input (shift only)
+Routing                    3 end-of-line keep-out markers on M5 at (198.24, 21.35) um between
+                           two signal nets; no short, and LVS passes
+Size                       74,703 placed cells in the final database, against the target of
                            about 50,000 (the locked limit is 100,000)
 =========================  =====================================================================
 
-The ECO revision has not been built to a routed database of record. Its
-edit round moved the 275 egress pins to the south edge and routed their
-nets, and its setup repair (-60.1 ps at SS at the 555 ps budgets, the
-``out_ready`` path to the output stage's enables among them) crashed in
-OpenROAD in each of three attempts. Its database, views, pin order of record
-and count of cells added and moved do not exist yet.
+The ECO revision of run F13e, on F13's base, carries the slew and hold
+misses above and adds one routing miss of its own (an M2 corner spacing at
+(256.77, 50.12) um); its setup at the 555 ps budgets, its frozen items and
+its equivalence with the base pass in its sign-off. It is to be built again
+on the base that signs off.

@@ -928,7 +928,11 @@ attempts in the resizer's calls into the global router, at -60.1 ps of
 setup on 83 endpoints before repair; with the global router's incremental
 mode opened before repair, the trial on F12's base (F12d) repaired it by
 45 Vt swaps and one size-up, with one hold buffer and no other buffering,
-to a setup slack of +0.4 ps after the route.
+to a setup slack of +0.4 ps after the route. On F13's base (F13e), with the
+constraints read again on the extraction so that the port budgets count
+from the register that sign-off takes, the miss was -84.0 ps after the
+edit round's route, and 112 Vt swaps and 9 size-ups met it: +12.9 ps at SS
+in sign-off.
 
 The output paths get the same 526 ps, less the launch flop's clock arrival
 over the reference's, and keep about 250 ps at 555 ps. The shorter wires to

@@ -8,7 +8,7 @@
 # repair_design judges a net on its estimate, and a long, high-resistance
 # route can read more slew at its far loads than the estimate gives. In run
 # F13's base, net20873, a BUFx10 driving 49 loads spread over 36 x 25 um,
-# read 320.1 to 323.1 ps at 8 loads at SS against the 320 ps limit after
+# read 320.1 to 323.1 ps at 8 loads at FF against the 320 ps limit after
 # the route, and both repair rounds found it and left it. Each net with a
 # load over the limit gets one buffer at the centroid of its loads that lie
 # within LOAD_SPLIT_UM of such a load, and the buffer drives them.

@@ -194,7 +194,7 @@ failed:
             fail rules/Lef58EolKeepOut/M5: 3 in violations.txt: _015658_ and net22243 at 198.240 21.345 um, ...
 
 The slew miss is net20873, a BUFx10 driving 49 loads over 36 x 25 um; 8
-of its loads read 320.1 to 323.1 ps at SS after the route. Both repair
+of its loads read 320.1 to 323.1 ps at FF after the route. Both repair
 rounds found it (``RSZ-0034``) and left it, since repair judges the net on
 its estimate. The hold miss is a scan input one flop from its neighbour
 that both repair rounds took to +5.1 ps on estimates and their routes left
@@ -206,3 +206,55 @@ laid nets did not cover it. The flow saw the first two in its own figures
 Passed, among others: setup (+8.3 ps in ``func`` at SS, +234.0 ps in
 ``scan``), drc (no marker), LVS, IR drop (1.95%), clocks (clock slew 55.8
 ps at TT, port registers within 28.6 ps of the mean), power (155.0 mW).
+
+7 ECO revision on F13's base (F13e)
+===================================
+
+F13e is ``make signoff-revision FLOW_VARIANT=eco NUM_CORES=8`` in F13's
+clone at dffd0ba, started once F13's base had its final outputs, on a copy
+of F13's ``6_route.odb``. Its sign-off ran without ``--record``.
+
+=========================  ========  =============================================
+Stage                      Minutes   Note
+=========================  ========  =============================================
+Edit round                 5         275 pins moved to the south edge, 0 cells
+Edit route and check       7         275 nets; check 3 markers
+Repair round               4         1 cell added, 110 resized or moved, 343 nets
+Repair route and check     10        check 23 markers
+Marker rounds              37        five rounds, 1 marker left
+Fill and GDS               1
+=========================  ========  =============================================
+
+With the constraints read again on the extraction (``ECO_REREAD_SDC``), the
+edit round read -78.0 ps of setup at SS as routed and -84.0 ps after its
+route, at the 555 ps budgets (F12's trial read -60.1 ps with the reference
+register taken before the parasitics). The repair round, at a setup margin
+of 15 ps, resized 121 cells (112 Vt swaps, 9 size-ups) and added one hold
+buffer, to +21.9 ps on its estimates; its route read +12.9 ps. Hold stayed
+at -2.1 to -2.3 ps on the base's scan input, and the base's 8 loads over
+the slew limit stayed, since this revision's marker rounds ran at dffd0ba,
+before the load-split and hold-mend edits. The marker rounds went from 23
+markers to 1 and then laid the same two nets four times to the same
+marker; one clock net at a marker kept its wires (FLW-0118).
+
+Its sign-off ended in SIGNOFF FAIL with 27 checks passed, among them
+``frozen`` (11 of 11; the except list allows the 275 pin changes and 276
+order changes), ``equiv`` (6 of 6, compared with ``scan_en`` at 0),
+``goals`` (7 of 7), lvs, drc, ir (1.95%) and clocks. Setup at SS was +12.9
+ps in ``func`` and +234.2 ps in ``scan``. The failures:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 8 pins over; worst _092117_/B 0.323 ns (at most 0.32), _092130_/A1 0.3229 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002154 ns (at least 0), u_egress.high_data[19]_reg/QN to u_egress.g_slot[0].data[39]_reg/SI
+    FAIL  routing      5 of 6 items passed
+            fail rules/Corner_Spacing/M2: 1 in violations.txt: _018965_ and net20100 at 256.765 50.121 um
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for khadi_qm_eco: run once with --record, and commit it
+
+Counts against F13's base (74,703 placed cells): 275 pins moved, 1 cell
+added (0.001%) and 110 cells resized or moved (0.15%), 111 in all (0.15%,
+limit 3%). No flop was added: ``equiv`` proves the netlist equivalent to
+the base's, and ``frozen`` holds the clock tree with its sinks.

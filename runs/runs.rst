@@ -43,6 +43,8 @@ F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-      
 F12    2f8ff79   192         GDS           +11.1     0         +2.1     0         10     74,788    269.41x224.64   f12_clean_rebuild.rst
 F12c   b282381   192         ECO, marker   +11.1     0         +2.2     \-        0      74,788    269.41x224.64   f13_marker_rounds.rst
 F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-        0      74,789    269.41x224.64   f13_marker_rounds.rst
+F13    993bdc4   192         GDS           +8.3      0         -2.3     0         1      74,703    269.41x224.64   f13_marker_rounds.rst
+F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1      74,704    269.41x224.64   f13_marker_rounds.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -100,4 +102,10 @@ alone; its DRC count is sign-off's routing check's. F12d is the ECO
 revision on F12's base, its repair round, route and three marker rounds at
 b282381 on F12's edit-round database; its setup is at the ECO revision's
 555 ps budgets, its DRC count is the rule check's after the last marker
-round, and its sign-off run was stopped after ten checks had passed.
+round, and its sign-off run was stopped after ten checks had passed. F13
+is a fresh clone with an empty build folder, synthesis to the detailed
+route at 3fa83e6 and the rest at 993bdc4 (the earlier stages' scripts are
+the same at both); its figures are from the whole sign-off run, and its DRC
+count is the number of places in sign-off's routing check. F13e is the ECO
+revision on F13's base at dffd0ba, figures from its sign-off run at the 555
+ps budgets, DRC count as for F13.
