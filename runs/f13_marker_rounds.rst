@@ -258,3 +258,12 @@ Counts against F13's base (74,703 placed cells): 275 pins moved, 1 cell
 added (0.001%) and 110 cells resized or moved (0.15%), 111 in all (0.15%,
 limit 3%). No flop was added: ``equiv`` proves the netlist equivalent to
 the base's, and ``frozen`` holds the clock tree with its sinks.
+
+F13e's own checks (``make signoff-revision FLOW_VARIANT=eco``, after its
+sign-off) all passed: scan shift on all 8 chains, scan through reset,
+four-state reset (core ready 263 cycles after reset), Vt mix (6.9% SLVT,
+5,156 cells), utilization (58.7%), skew (core registers 477.2 to 621.6 ps
+at SS, 144.4 ps; SRAMs 50.3 ps ahead) and the frozen layout against F13's
+base (23 macros, the grid's 2 nets below V7 and 3,211 clock nets
+unchanged). Its hand-off views were written from its final outputs by
+``make views FLOW_VARIANT=eco`` (all 13 files).

@@ -177,6 +177,12 @@ signoff-revision`, and all passed, with the following results.
 | Utilization | F13's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
 | Skew and insertion delay | F13's final database with its extracted parasitics | pass: core registers 476.3 to 620.7 ps at SS (skew 144.4 ps, limit 150) and 95.8 ps of skew at FF; SRAMs 50.2 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
 
+The ECO revision's own checks ran on F13e's final outputs and all passed:
+scan shift and scan through reset on all 8 chains, four-state reset, Vt mix
+(6.9% SLVT), utilization (58.7%), skew (144.4 ps at SS, SRAMs 50.3 ps
+ahead) and the frozen layout against F13's base (23 macros, the grid below
+V7 and 3,211 clock nets unchanged).
+
 Each check fails on its bad input in `make checks-faults` (CI), the ECO
 revision's frozen-layout check included. The skew limits are those of the
 specification, Section 14.2. No traffic is run after the scan-reset
