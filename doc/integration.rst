@@ -302,10 +302,11 @@ the three SPEF files hold the same extraction. The SDC files source the
 sign-off's clock arrival procedures, which pick the reference register from
 the layout, so they are read with the block's netlist and parasitics.
 
-The base views were written from run F12's final database on two threads
-in 4 minutes. The clock-to-output arc of ``out_valid`` at the smallest load
-of its table reads 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3
-ps in ff.lib, so each model carries its own corner's delays. The ECO
+The base views were last written from run F13's final outputs (``make
+views FLOW_VARIANT=base``, two threads, 4 minutes); run F12's views read
+the clock-to-output arc of ``out_valid`` at the smallest load of its table
+as 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3 ps in ff.lib,
+so each model carries its own corner's delays. The ECO
 revision's views were written from run F13e's final database (``make views
 FLOW_VARIANT=eco``); that database carries F13's base misses (Section 10).
 
