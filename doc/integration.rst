@@ -313,22 +313,25 @@ FLOW_VARIANT=eco``); that database carries F13's base misses (Section 10).
 10 Open items
 =============
 
-Nothing is signed off. The whole sign-off run on run F13's base outputs
-(commit 993bdc4) met every timing target but one hold endpoint, and every
-clock, IR-drop, DRC and LVS target, and left the misses in the following
-table, which apply to views written from it.
+The base revision signs off in run F13b (SIGNOFF PASS, 29 checks passed),
+which took the clean run F13 from its second repair round's route to GDS
+again with the last rounds of commit a9b41ac. Views for chip integration
+are to be written from F13b's final outputs or from a later clean run;
+those written so far are F13's, whose sign-off left the misses in the
+following table, closed in F13b.
 
 =========================  =====================================================================
-Item                       Figure
+Item                       Figure (F13)
 =========================  =====================================================================
 Slew                       8 loads of net20873 at 320.1 to 323.1 ps at FF (limit 320)
 Hold                       -2.3 ps at FF on ``u_egress.g_slot[0].data[39]_reg/SI``, a scan
                            input (shift only)
 Routing                    3 end-of-line keep-out markers on M5 at (198.24, 21.35) um between
                            two signal nets; no short, and LVS passes
-Size                       74,703 placed cells in the final database, against the target of
-                           about 50,000 (the locked limit is 100,000)
 =========================  =====================================================================
+
+The block has 74,706 placed cells in F13b's final database, against the
+target of about 50,000 (the locked limit is 100,000).
 
 The ECO revision of run F13e, on F13's base, carries the slew and hold
 misses above and adds one routing miss of its own (an M2 corner spacing at

@@ -267,3 +267,48 @@ at SS, 144.4 ps; SRAMs 50.3 ps ahead) and the frozen layout against F13's
 base (23 macros, the grid's 2 nets below V7 and 3,211 clock nets
 unchanged). Its hand-off views were written from its final outputs by
 ``make views FLOW_VARIANT=eco`` (all 13 files).
+
+8 Last rounds on F13's base (F13b): SIGNOFF PASS
+================================================
+
+F13b is F13's base revision taken from its second repair round's route to
+GDS again, with the last rounds of a9b41ac: a copy of F13's build folder in
+a fresh clone at a9b41ac, and ``make -o build/flow/base/6_6_eco2_route.odb
+signoff-revision FLOW_VARIANT=base NUM_CORES=14 SIGNOFF_ARGS=--record``.
+The ``-o`` keeps F13's stages up to ``6_6_eco2_route`` as they were built
+at 993bdc4: their scripts changed after 993bdc4 only by the ECO
+revision's setting ``ECO_REREAD_SDC`` (off for the base) and by the rule
+check's whole-die option (``CHECK_NETS=all``), which only the last rounds
+use, so make would otherwise have built them again for a changed hash. Only ``6_route`` (the last rounds), fill, GDS, sign-off and
+the own checks ran. A first attempt of the same stage was stopped by the
+machine's memory (the rule check of its fourth round was killed while
+F13e's sign-off and a CI run ran beside it) and was run again from the
+start; the figures here are of the second.
+
+The last rounds started with the rule check over the whole die (74
+markers, of which sign-off had found 3), so the first round laid 136 nets
+again, gave net20873's 19 far loads a buffer (323.0 ps before, 68.3 ps on
+the estimate after) and gave the scan input at -2.3 ps a buffer. Its route
+left 48 markers and 14 loads of net20644 at up to 344.0 ps, which the
+second round split (29 loads, 81.2 ps on the estimate after). The markers
+went 80, 48, 6, 8, 7 and 2 over the five rounds, which laid 136, 49, 12, 11
+and 7 nets and added 3 cells; the last route's timing was +8.2 ps of setup
+at SS, +3.4 ps of hold at FF and no slew violator. The flow's check left 2
+markers after the fifth round; sign-off's routing check found none.
+
+Sign-off ended in SIGNOFF PASS, 29 checks passed (frozen, antenna, levels,
+faults and record not applicable):
+
+======================  ==================================================
+Item                    F13b (sign-off)
+======================  ==================================================
+Setup at SS             +8.2 ps in ``func``, +233.8 ps in ``scan``
+Hold                    +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS
+Slew                    worst 0.310 ns at SS (limit 0.32), 0.277 ns at FF
+IR drop                 1.72% on VDD, 1.95% on VSS (limit 3%)
+Clocks                  tree slew 55.9 ps at TT (limit 60); port registers
+                        within 28.7 ps of the mean (limit 55.55)
+Routing, DRC, LVS       no violation, no marker, pass
+Power                   155.0 mW, 7.66 mW of it in the clock
+Cells                   74,706 placed, 59.3% utilization
+======================  ==================================================

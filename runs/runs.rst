@@ -45,6 +45,7 @@ F12c   b282381   192         ECO, marker   +11.1     0         +2.2     \-      
 F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-        0      74,789    269.41x224.64   f13_marker_rounds.rst
 F13    993bdc4   192         GDS           +8.3      0         -2.3     0         1      74,703    269.41x224.64   f13_marker_rounds.rst
 F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1      74,704    269.41x224.64   f13_marker_rounds.rst
+F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0      74,706    269.41x224.64   f13_marker_rounds.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -108,4 +109,7 @@ route at 3fa83e6 and the rest at 993bdc4 (the earlier stages' scripts are
 the same at both); its figures are from the whole sign-off run, and its DRC
 count is the number of places in sign-off's routing check. F13e is the ECO
 revision on F13's base at dffd0ba, figures from its sign-off run at the 555
-ps budgets, DRC count as for F13.
+ps budgets, DRC count as for F13. F13b is F13's base from its second
+repair round's route to GDS again with the last rounds of a9b41ac (make
+with ``-o`` on that route), the whole sign-off run, which ended in SIGNOFF
+PASS, and the own checks.

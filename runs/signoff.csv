@@ -8,17 +8,17 @@ khadi_qm,bench_pending_gbps,230.4
 khadi_qm,bench_round_gbps,230.4
 khadi_qm,bench_window_end_ns,3518
 khadi_qm,bench_window_start_ns,1293
-khadi_qm,cell_area_um2,10621.1
+khadi_qm,cell_area_um2,10621.4
 khadi_qm,core_area_um2,60519.4
 khadi_qm,die_area_um2,62672.3
 khadi_qm,die_aspect_ratio,1.19552
 khadi_qm,excepted_endpoints,284
 khadi_qm,exceptions,14
-khadi_qm,hold_slack_ns,-0.0023
+khadi_qm,hold_slack_ns,0.00344
 khadi_qm,max_delays_ns,1
 khadi_qm,period_ns,1.111
-khadi_qm,power_mw,154.967
-khadi_qm,setup_slack_ns,0.008308
+khadi_qm,power_mw,154.966
+khadi_qm,setup_slack_ns,0.008213
 khadi_qm,synth_cells,60370
 khadi_qm,timed_endpoints,51976
-khadi_qm,wire_length_um,886325
+khadi_qm,wire_length_um,886426

@@ -13,7 +13,7 @@ own 250 MHz clock.
 
 ![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture is the routed base revision of run F13 (its final database,
+The picture is the routed base revision of run F13b (its final database,
 the one that its sign-off ran on), without the power grid and fill, written
 by `flow/final.tcl` and scaled to 640 pixels wide with ImageMagick. The cell buffer
 stands in two rows of eight macros against the north and south edges and
@@ -37,13 +37,20 @@ The outline derived from its synthesized netlist with scan, core 269.406 x
 1.1955), is held from then on (specification, Section 12.1), and the locked
 limits hold it as goals.
 
-Nothing is signed off yet. The last whole run of the base revision is F13
-(record `runs/f13_marker_rounds.rst`, Section 6): `make` on a fresh clone
-with an empty build folder, synthesis to the detailed route at 3fa83e6 and
-the ECO stages, fill, GDS, the whole `signoff run --record` and the own
-checks at 993bdc4 (the stages up to the detailed route have the same
-scripts at both commits). Its sign-off ended in SIGNOFF FAIL with 26 checks
-passed and three small misses, each seen by the flow's own figures too:
+The base revision signs off: run F13b ended in SIGNOFF PASS for `khadi_qm`
+(29 checks passed; record `runs/f13_marker_rounds.rst`, Section 8, figures
+in `runs/signoff.csv`). F13b is not a rebuild from a clean checkout. It is
+the clean run F13 (Section 6: a fresh clone with an empty build folder,
+synthesis to the detailed route at 3fa83e6, the ECO stages, fill, GDS, the
+whole sign-off and the own checks at 993bdc4) taken from its second repair
+round's route to GDS again with the last rounds of a9b41ac, by make with
+`-o build/flow/base/6_6_eco2_route.odb`, and then the whole sign-off run
+and the own checks. One `make signoff` from a clean checkout of the present
+commit has not been run.
+
+F13's own sign-off ended in SIGNOFF FAIL with 26 checks passed and three
+small misses, each seen in the flow's own figures too, which F13b's last
+rounds closed:
 
 - electrical: 8 loads of one net (net20873, a BUFx10 with 49 loads over 36
   x 25 um) at 320.1 to 323.1 ps of slew at FF against 0.32 ns;
@@ -53,13 +60,9 @@ passed and three small misses, each seen by the flow's own figures too:
   21.35 um) between two nets that the detailed route left without a
   marker.
 
-Closed in F13, every figure from sign-off: setup at SS in both modes (+8.3
-ps in `func`, +234.0 ps in `scan`); hold at TT (+6.4 ps) and SS (+14.2
-ps); DRC (no marker); LVS; static IR drop (1.95%); clocks (clock slew 55.8
-ps at TT, limit 60; port registers within 28.6 ps of the mean, limit
-55.55). F12's routing and DRC rows (violations between nets that an ECO
-round laid and nets that it held) are closed by the rule check after each
-ECO route and the marker rounds (F12c, F13).
+F12's routing and DRC misses (violations between nets that an ECO round
+laid and nets that it held) are closed by the rule check after each ECO
+route and the marker rounds (F12c, F13, F13b).
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) was
 built on F13's base (run F13e, record Section 7): its edit round moved the
@@ -73,30 +76,31 @@ spacing at (256.77, 50.12) um that five marker rounds left, and `record`,
 since `runs/signoff.csv` has no row for it yet. Counts: 275 pins moved, 1
 cell added and 110 cells resized or moved, 0.15% of the base's 74,703
 placed cells; no flop was added (`equiv` and `frozen` clock_tree pass).
-Release 1.0 is not made.
+It has not been built on F13b's base, the one that signs off, and release
+1.0 is not made.
 
 The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +8.3 ps in `func`, +234.0 ps in `scan` after extraction (sign-off `slack`) | F13, 993bdc4 |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F13, 993bdc4 |
-| Hold | met at every corner | missed by 2.3 ps at FF on one scan input; +6.4 ps at TT, +14.2 ps at SS (sign-off `slack`) | F13, 993bdc4 |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F13 sign-off run |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F13 sign-off run |
-| Idle-port latency | 11 cycles at most | 8 cycles | F13 sign-off run |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,703 placed cells in the final database | F13, 993bdc4 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +8.2 ps in `func`, +233.8 ps in `scan` after extraction (sign-off `slack`) | F13b, a9b41ac |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F13b, a9b41ac |
+| Hold | met at every corner | met: +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS (sign-off `slack`) | F13b, a9b41ac |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F13b sign-off run |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F13b sign-off run |
+| Idle-port latency | 11 cycles at most | 8 cycles | F13b sign-off run |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,706 placed cells in the final database | F13b, a9b41ac |
 | Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,703) in the final database (own check) | F13, 993bdc4 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
-| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F13, 993bdc4 |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F13, 993bdc4; F13b |
 | Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F13, 993bdc4 |
-| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F13, 993bdc4 |
-| Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F13, 993bdc4 |
-| Electrical | slew, capacitance, fanout clean | missed: 8 loads of one net at up to 0.323 ns at FF against 0.32; worst at SS 0.310 ns; capacitance clean | F13, 993bdc4 |
-| Clocks | tree slew at TT, port registers near the mean | met: 55.8 ps at TT (limit 60); port registers within 28.6 ps (limit 55.55) | F13, 993bdc4 |
-| DRC, LVS | clean | LVS clean; DRC deck clean; sign-off `routing` 3 markers at one place (no short) | F13, 993bdc4 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F13 sign-off run; f63144f |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F13 sign-off run |
+| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F13b, a9b41ac |
+| Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F13b, a9b41ac |
+| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.310 ns at SS against 0.32 | F13b, a9b41ac |
+| Clocks | tree slew at TT, port registers near the mean | met: 55.9 ps at TT (limit 60); port registers within 28.7 ps of the mean at every corner (limit 55.55) | F13b, a9b41ac |
+| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F13b, a9b41ac |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F13b sign-off run; f63144f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F13b sign-off run |
 | ECO revision | south egress pins, 555 ps budgets | on F13's base: 275 pins moved, 1 cell added, 110 resized or moved (0.15%); setup +12.9 ps at SS; `frozen` and `equiv` pass; F13's slew and hold misses carried, 1 routing marker of its own | F13e, dffd0ba; open |
 
 The SRAM views are typical only, so paths through the macros are estimates
@@ -190,9 +194,16 @@ simulation's reset.
 
 ## Open items
 
-Every miss of the last whole sign-off run stands in `signoff/pending` with its
-figure and reason, or in the run's record. The following are open, with the
+Every miss of the last whole sign-off run of each revision stands in
+`signoff/pending` with its figure and reason (none for the base in F13b;
+four for the ECO revision in F13e). The following are open, with the
 attempts made on each.
+
+- A whole `make signoff` from a clean checkout of the present commit, both
+  revisions, has not been run: F13b took F13's stages up to its second
+  repair round's route as built at 993bdc4, and the ECO revision has been
+  built only on F13's base (F13e). The hand-off views were written from
+  F13's and F13e's outputs, not from F13b's.
 
 - Routing after the marker rounds: the flow's rule check reads the routed
   database directly (`drt::check_drc`), and over the whole die it reports
@@ -231,7 +242,7 @@ attempts made on each.
   to SRAM data inputs 603, SRAM data inputs 178, SRAM address inputs 30,
   and 100 on the remaining classes; `runs/f11_held_eco.rst`, Section 9).
   The tree report has not been run on F12 or F13.
-- The block has 74,703 placed cells in F13's final database and 60,370
+- The block has 74,706 placed cells in F13b's final database and 60,370
   synthesized, against the requirements' figure of about 50,000
   (specification, Section 5.4). The locked limits set `cells = 100000`, and
   that figure is kept unchanged as the specification's.
