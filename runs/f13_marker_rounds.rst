@@ -312,3 +312,9 @@ Routing, DRC, LVS       no violation, no marker, pass
 Power                   155.0 mW, 7.66 mW of it in the clock
 Cells                   74,706 placed, 59.3% utilization
 ======================  ==================================================
+
+F13b's own checks all passed: scan shift on all 8 chains, scan through
+reset, four-state reset (core ready 263 cycles after reset), Vt mix (6.8%
+SLVT, 5,047 of 74,706 cells), utilization (58.7%) and skew (core registers
+476.3 to 620.8 ps at SS, 144.5 ps against 150; 95.7 ps at FF; SRAMs 50.3
+ps ahead at SS and 25.4 ps at FF).

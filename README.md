@@ -90,10 +90,10 @@ The following table gives the targets against the measured results.
 | Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F13b sign-off run |
 | Idle-port latency | 11 cycles at most | 8 cycles | F13b sign-off run |
 | Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,706 placed cells in the final database | F13b, a9b41ac |
-| Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,703) in the final database (own check) | F13, 993bdc4 |
+| Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,706) in the final database (own check) | F13b, a9b41ac |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F13, 993bdc4; F13b |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F13, 993bdc4 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F13b, a9b41ac |
 | Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F13b, a9b41ac |
 | Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F13b, a9b41ac |
 | Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.310 ns at SS against 0.32 | F13b, a9b41ac |
@@ -168,18 +168,18 @@ output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Own checks
 
-The own checks cover what `signoff` does not measure. They ran on F13's
+The own checks cover what `signoff` does not measure. They ran on F13b's
 final outputs after its sign-off run, as the last step of `make
 signoff-revision`, and all passed, with the following results.
 
 | Check | Input | Result |
 |---|---|---|
-| Scan shift | F13's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
+| Scan shift | F13b's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
 | Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
-| Four-state reset (Icarus) | F13's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
-| Vt mix | F13's final database | pass: 6.8% SLVT (5,047 of 74,703 cells) |
-| Utilization | F13's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
-| Skew and insertion delay | F13's final database with its extracted parasitics | pass: core registers 476.3 to 620.7 ps at SS (skew 144.4 ps, limit 150) and 95.8 ps of skew at FF; SRAMs 50.2 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
+| Four-state reset (Icarus) | F13b's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
+| Vt mix | F13b's final database | pass: 6.8% SLVT (5,047 of 74,706 cells) |
+| Utilization | F13b's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
+| Skew and insertion delay | F13b's final database with its extracted parasitics | pass: core registers 476.3 to 620.8 ps at SS (skew 144.5 ps, limit 150) and 95.7 ps of skew at FF; SRAMs 50.3 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
 
 The ECO revision's own checks ran on F13e's final outputs and all passed:
 scan shift and scan through reset on all 8 chains, four-state reset, Vt mix
@@ -226,8 +226,8 @@ attempts made on each.
   The cause of the step between the estimate and the extraction was not
   read.
 - Clock tree: mean insertion delay 498.6 ps at SS (sign-off) is long for
-  the block, and the register skew at SS grew from 114.6 ps (F12) to 144.4
-  ps (F13) against the limit of 150. The gate copies of 726b190 took FF
+  the block, and the register skew at SS grew from 114.6 ps (F12) to 144.5
+  ps (F13b) against the limit of 150. The gate copies of 726b190 took FF
   skew from 104.3 ps (F10b) to 67.7 ps (F11d) and do not shorten the
   insertion delay; the clock pin at the south-west corner costs 65 to 98
   ps, and a central clock pin has not been tried. The occupancy-counter
