@@ -318,3 +318,14 @@ reset, four-state reset (core ready 263 cycles after reset), Vt mix (6.8%
 SLVT, 5,047 of 74,706 cells), utilization (58.7%) and skew (core registers
 476.3 to 620.8 ps at SS, 144.5 ps against 150; 95.7 ps at FF; SRAMs 50.3
 ps ahead at SS and 25.4 ps at FF).
+
+The tree report on F13b's final database (``make tree-report
+TREE_DB=6_final.odb TREE_SPEF=build/flow/base/6_final.spef``) counts 6,186
+hold buffers, all BUFx2. By the class of the endpoints behind them (a
+buffer that feeds two classes counts in both): scan inputs 1,780 on 921
+endpoints, all hops between flops on different clock leaf nets; logic to a
+register D pin 1,774 on 562; logic to SRAM data inputs 1,389 on 732;
+register D pins 852 on 407; SRAM data inputs 417 on 427; SRAM address 13,
+SRAM enable 5, scan enable 5, and 136 behind logic to the remaining
+classes. The longest chains (7 buffers) stand ahead of SRAM data logic and
+input ports' first cells, with 28 to 81 ps of hold slack left at FF.

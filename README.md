@@ -237,11 +237,16 @@ attempts made on each.
   can only add delay, so the SRAMs land ahead of the register mean by
   various amounts instead of at the trim's target (50.2 ps on average at SS
   in F13); the slew that they were written for is closed.
-- Hold buffers: 4,829 in F11d's final database against 7,531 in F10 (scan
-  inputs 1,731, register D pins 785, logic to a register D pin 1,402, logic
-  to SRAM data inputs 603, SRAM data inputs 178, SRAM address inputs 30,
-  and 100 on the remaining classes; `runs/f11_held_eco.rst`, Section 9).
-  The tree report has not been run on F12 or F13.
+- Hold buffers: 6,186 in F13b's final database (8.3% of its 74,706 cells;
+  `make tree-report`, `6_final_tree.rpt`), against 4,829 in F11d and 7,531
+  in F10. By the class of the endpoints behind them (a buffer that feeds
+  two classes counts in both): scan inputs 1,780 (921 endpoints, every one
+  a hop between flops on different clock leaf nets), logic to a register D
+  pin 1,774, logic to SRAM data inputs 1,389, register D pins 852, SRAM
+  data inputs 417, and 159 on the remaining classes. Chains of up to 7
+  buffers stand ahead of SRAM data logic and of input ports' first cells
+  with 28 to 81 ps of hold slack left at FF, so part of that padding is
+  more than the endpoints need; it was not taken out.
 - The block has 74,706 placed cells in F13b's final database and 60,370
   synthesized, against the requirements' figure of about 50,000
   (specification, Section 5.4). The locked limits set `cells = 100000`, and
