@@ -16,37 +16,37 @@ estimate until the clock tree and extraction exist. Hold is before the clock
 tree. Overflow and DRC count are given once a run reaches global or detailed
 routing. Utilization counts standard cells and macros over the core.
 
-=====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
-Run    Commit    NUM_FLOWS   Stage         WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Cells     Core (um)       Record
-=====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
-B1     tree      256         placement     -22.3     -422      \-       \-        \-     68,792    266.65x222.21   b1_first_placement.rst
-B2     tree      256         placement     -3.3      -3.3      \-       \-        \-     65,542    265.90x221.67   b3_egress_corner.rst
-B3     tree      256         placement     -12.1     -15.4     \-       \-        \-     65,600    265.90x221.67   b3_egress_corner.rst
-B4     tree      256         placement     +8.2      0         +2.2     \-        \-     65,600    265.90x221.67   b3_egress_corner.rst
-N1     61b36dc   192         placement     +8.3      0         +3.1     \-        \-     58,351    262.28x218.70   n1_flow_count.rst
-N2     bc49ad4   192         placement     +22.2     0         +4.0     \-        \-     58,459    262.28x218.70   n2_search_fix.rst
-F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0         24,485 70,772    262.28x218.70   f1_trial_route.rst
-F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-     78,651    266.06x221.94   f2_final_rtl.rst
-F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-     71,835    266.06x221.94   f2_final_rtl.rst
-F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-     72,893    266.06x221.94   f2_final_rtl.rst
-F5     d2023d4   192         droute, 3rd   -27.1     -329      -25.2    0         5,422  74,403    269.41x224.64   f5_frozen_outline.rst
-F6     e1e4910   192         groute        -28.3     -543      +1.9     0         \-     76,235    269.41x224.64   f6_density.rst
-F7     d72a0a7   192         GDS           -13.9     -13.9     -24.2    0         66     76,147    269.41x224.64   f7_first_route.rst
-F8     99f54ee   192         placement     +8.8      0         +11.5    \-        \-     64,670    269.41x224.64   f7_first_route.rst
-F9     b99cd91   192         GDS           -158.3    -1,547    -7.9     0         42     77,425    269.41x224.64   f9_clean_rebuild.rst
-F10    df76ea3   192         GDS           +17.8     0         -5.2     0         181    76,034    269.41x224.64   f10_trim_grid.rst
-F11    c899a82   192         groute        -16.3     -33       -70.4    0         \-     \-        269.41x224.64   f10_trim_grid.rst
-F11b   2f68658   192         groute        -16.5     -112      -19.1    0         \-     \-        269.41x224.64   f10_trim_grid.rst
-F11c   986b4d8   192         droute        +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
-F11d   d89d25c   192         GDS           +14.8     0         -10.9    0         0      73,476    269.41x224.64   f11_held_eco.rst
-F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-        1      \-        269.41x224.64   f11_held_eco.rst
-F12    2f8ff79   192         GDS           +11.1     0         +2.1     0         10     74,788    269.41x224.64   f12_clean_rebuild.rst
-F12c   b282381   192         ECO, marker   +11.1     0         +2.2     \-        0      74,788    269.41x224.64   f13_marker_rounds.rst
-F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-        0      74,789    269.41x224.64   f13_marker_rounds.rst
-F13    993bdc4   192         GDS           +8.3      0         -2.3     0         1      74,703    269.41x224.64   f13_marker_rounds.rst
-F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1      74,704    269.41x224.64   f13_marker_rounds.rst
-F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0      74,706    269.41x224.64   f13_marker_rounds.rst
-=====  ========  ==========  ============  ========  ========  =======  ========  =====  ========  ==============  ===========================
+=====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
+Run    Commit    NUM_FLOWS   Stage         WNS (ps)  TNS (ps)  Hold     Overflow  DRC     Cells     Core (um)       Record
+=====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
+B1     tree      256         placement     -22.3     -422      \-       \-        \-      68,792    266.65x222.21   b1_first_placement.rst
+B2     tree      256         placement     -3.3      -3.3      \-       \-        \-      65,542    265.90x221.67   b3_egress_corner.rst
+B3     tree      256         placement     -12.1     -15.4     \-       \-        \-      65,600    265.90x221.67   b3_egress_corner.rst
+B4     tree      256         placement     +8.2      0         +2.2     \-        \-      65,600    265.90x221.67   b3_egress_corner.rst
+N1     61b36dc   192         placement     +8.3      0         +3.1     \-        \-      58,351    262.28x218.70   n1_flow_count.rst
+N2     bc49ad4   192         placement     +22.2     0         +4.0     \-        \-      58,459    262.28x218.70   n2_search_fix.rst
+F1     53963e4   192         droute, 1st   +1.9      0         +6.3     0         24,485  70,772    262.28x218.70   f1_trial_route.rst
+F2     53963e4   192         groute        -27.3     -1,097    -7.2     0         \-      78,651    266.06x221.94   f2_final_rtl.rst
+F3     9f931c9   192         clock tree    -22.2     -22       -1.9     \-        \-      71,835    266.06x221.94   f2_final_rtl.rst
+F4     f17cf04   192         clock tree    +9.4      0         -3.1     \-        \-      72,893    266.06x221.94   f2_final_rtl.rst
+F5     d2023d4   192         droute, 3rd   -27.1     -329      -25.2    0         5,422   74,403    269.41x224.64   f5_frozen_outline.rst
+F6     e1e4910   192         groute        -28.3     -543      +1.9     0         \-      76,235    269.41x224.64   f6_density.rst
+F7     d72a0a7   192         GDS           -13.9     -13.9     -24.2    0         66      76,147    269.41x224.64   f7_first_route.rst
+F8     99f54ee   192         placement     +8.8      0         +11.5    \-        \-      64,670    269.41x224.64   f7_first_route.rst
+F9     b99cd91   192         GDS           -158.3    -1,547    -7.9     0         42      77,425    269.41x224.64   f9_clean_rebuild.rst
+F10    df76ea3   192         GDS           +17.8     0         -5.2     0         181     76,034    269.41x224.64   f10_trim_grid.rst
+F11    c899a82   192         groute        -16.3     -33       -70.4    0         \-      \-        269.41x224.64   f10_trim_grid.rst
+F11b   2f68658   192         groute        -16.5     -112      -19.1    0         \-      \-        269.41x224.64   f10_trim_grid.rst
+F11c   986b4d8   192         droute        +14.8     0         -10.9    0         0       73,476    269.41x224.64   f11_held_eco.rst
+F11d   d89d25c   192         GDS           +14.8     0         -10.9    0         0       73,476    269.41x224.64   f11_held_eco.rst
+F11e   a757425   192         ECO, edit     +15.0     \-        -6.8     \-        1       \-        269.41x224.64   f11_held_eco.rst
+F12    2f8ff79   192         GDS           +11.1     0         +2.1     0         10      74,788    269.41x224.64   f12_clean_rebuild.rst
+F12c   b282381   192         ECO, marker   +11.1     0         +2.2     \-        0       74,788    269.41x224.64   f13_marker_rounds.rst
+F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-        0       74,789    269.41x224.64   f13_marker_rounds.rst
+F13    993bdc4   192         GDS           +8.3      0         -2.3     0         1       74,703    269.41x224.64   f13_marker_rounds.rst
+F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1       74,704    269.41x224.64   f13_marker_rounds.rst
+F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f13_marker_rounds.rst
+=====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
 B4 were made on the working tree while the RTL and flow scripts were being
