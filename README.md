@@ -204,14 +204,15 @@ attempts made on each.
   repair round's route as built at 993bdc4, and the ECO revision has been
   built only on F13's base (F13e). The hand-off views were written from
   F13's and F13e's outputs, not from F13b's.
-
 - Routing after the marker rounds: the flow's rule check reads the routed
   database directly (`drt::check_drc`), and over the whole die it reports
   markers between two nets that sign-off's routing check does not (81
   pairs on F12's database against sign-off's 4 places; 74 markers on F13's
   against sign-off's 3 at one place). On F12's databases every marker that
   it found around the nets that an ECO round had laid was at a place that
-  sign-off found too. Marker rounds that lay a pair again in the same
+  sign-off found too. In F13b the last rounds therefore laid 136, 49, 12,
+  11 and 7 nets over all five rounds and left 2 markers of the flow's check,
+  none of sign-off's. Marker rounds that lay a pair again in the same
   surroundings can meet the same marker each time (F13e: one M2 corner
   spacing through four rounds); laying the pair's neighbours too is not
   tried.
