@@ -254,6 +254,11 @@ ps in ``func`` and +234.2 ps in ``scan``. The failures:
     ERROR record       0 of 1 items passed
             error run: runs/signoff.csv has no row for khadi_qm_eco: run once with --record, and commit it
 
+The same sign-off run again on F13e's outputs with ``--record`` (14
+threads) ended alike, with 27 checks passed and the same three failures,
+and wrote its 25 figures to ``runs/signoff.csv``; ``record`` was then not
+applicable.
+
 Counts against F13's base (74,703 placed cells): 275 pins moved, 1 cell
 added (0.001%) and 110 cells resized or moved (0.15%), 111 in all (0.15%,
 limit 3%). No flop was added: ``equiv`` proves the netlist equivalent to

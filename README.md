@@ -68,12 +68,13 @@ The ECO revision (the egress stream on the south edge, 555 ps budgets) was
 built on F13's base (run F13e, record Section 7): its edit round moved the
 275 egress pins, its repair round met setup with 112 Vt swaps and 9
 size-ups and one hold buffer, and five marker rounds followed. Its sign-off
-(without `--record`) ended in SIGNOFF FAIL with 27 checks passed,
+ended in SIGNOFF FAIL with 27 checks passed,
 `frozen` (11 items) and `equiv` (6) among them, and setup at SS +12.9 ps in
 `func` at the 555 ps budgets. It failed electrical and hold on the two
-misses that it takes over from F13's base, routing on one M2 corner
-spacing at (256.77, 50.12) um that five marker rounds left, and `record`,
-since `runs/signoff.csv` has no row for it yet. Counts: 275 pins moved, 1
+misses that it takes over from F13's base, and routing on one M2 corner
+spacing at (256.77, 50.12) um that five marker rounds left; the same
+sign-off run again on the same outputs with `--record` wrote its figures to
+`runs/signoff.csv`. Counts: 275 pins moved, 1
 cell added and 110 cells resized or moved, 0.15% of the base's 74,703
 placed cells; no flop was added (`equiv` and `frozen` clock_tree pass).
 It has not been built on F13b's base, the one that signs off, and release
@@ -196,7 +197,7 @@ simulation's reset.
 
 Every miss of the last whole sign-off run of each revision stands in
 `signoff/pending` with its figure and reason (none for the base in F13b;
-four for the ECO revision in F13e). The following are open, with the
+three for the ECO revision in F13e). The following are open, with the
 attempts made on each.
 
 - A whole `make signoff` from a clean checkout of the present commit, both
@@ -218,9 +219,8 @@ attempts made on each.
   tried.
 - The ECO revision was built on F13's base, not on a base that signs off
   (F13e). It takes over F13's slew and hold misses, leaves one routing
-  miss of its own, and its sign-off ran without `--record`, so
-  `runs/signoff.csv` has no row for it and its `record` check fails.
-  Release 1.0 waits on both revisions signing off from one clean run.
+  miss of its own. Release 1.0 waits on both revisions signing off from
+  one clean run.
 - Post-route repair converges in two rounds, not one, and each round's
   hold on estimates (+5.1 ps) read -2.3 ps on one scan input after its
   route in F13; the hold-mend edit of the last rounds covers what is left.
