@@ -210,6 +210,25 @@ foreach name [marker_nets $input_drc] {
 if {$clock_kept} {
   utl::info FLW 118 "$clock_kept frozen clock nets at markers keep their wires"
 }
+# With ECO_MARKER_CARRY at 1 (the ECO revision), a net that stands at a
+# marker in two rounds in turn is laid with its partners of both: run F13e's
+# last rounds laid net20100 again five times, each time to a corner spacing
+# on M2 against the one of _018965_ and _018998_ that the round before had
+# not laid. ECO_PREVIOUS_DRC is the report of the round before's input
+# (empty or unset in a first round).
+if {$::env(ECO_MARKER_CARRY) && [info exists ::env(ECO_PREVIOUS_DRC)] && $::env(ECO_PREVIOUS_DRC) ne ""} {
+  if {![file exists $::env(ECO_PREVIOUS_DRC)]} {
+    utl::error FLW 129 "report of the round before $::env(ECO_PREVIOUS_DRC) is missing"
+  }
+  set carried 0
+  foreach name [marker_partners $input_drc $::env(ECO_PREVIOUS_DRC)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ($::env(ECO_FROZEN_CLOCK) && [$net getSigType] eq "CLOCK")} continue
+    if {![dict exists $released $name]} { incr from_markers; incr carried }
+    dict set released $name 1
+  }
+  utl::info FLW 128 "$carried nets laid again with a partner of the round before"
+}
 foreach name [dict keys $released] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

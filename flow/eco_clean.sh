@@ -10,7 +10,10 @@
 # slew limit or hold under 0 ps, an ECO round without repair lays again the
 # nets at the markers, both of a pair, and applies the edits of
 # ECO_CLEAN_EDITS (flow/load_split.tcl, flow/hold_mend.tcl), at most ROUNDS
-# times (flow/eco.tcl, flow/eco_route.sh). The last database becomes
+# times (flow/eco.tcl, flow/eco_route.sh). Each round after the first also
+# names the report of the round before's input (ECO_PREVIOUS_DRC, empty in
+# the first), from
+# which flow/eco.tcl takes partners with ECO_MARKER_CARRY at 1. The last database becomes
 # 6_route.odb, with its parasitics and its report. What is left after ROUNDS
 # rounds stands for sign-off to judge.
 set -euo pipefail
@@ -66,6 +69,7 @@ cat "$FLOW_REPORTS/${first}_check.rpt" >> "$FLOW_REPORTS/${first}_drc.rpt"
 input=$first
 
 round=0
+previous=
 while true; do
   status=0
   needs_round "$input" || status=$?
@@ -79,8 +83,9 @@ while true; do
   fi
   echo "eco_clean.sh: round $round on $input.odb"
   ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$ECO_CLEAN_EDITS" ECO_REPAIR=0 \
-    openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/eco.tcl 2>&1 | tee "$logs/6_7_clean$round.log"
+    ECO_PREVIOUS_DRC=${previous:+$FLOW_REPORTS/${previous}_drc.rpt} openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/eco.tcl 2>&1 | tee "$logs/6_7_clean$round.log"
   flow/eco_route.sh "6_8_clean${round}_route" "6_7_clean$round" "6_8_clean${round}_route" "$input.odb"
+  previous=$input
   input=6_8_clean${round}_route
 done
 count=$(markers "$input")
