@@ -46,6 +46,7 @@ F12d   b282381   192         ECO revision  +0.4      0         +2.1     \-      
 F13    993bdc4   192         GDS           +8.3      0         -2.3     0         1       74,703    269.41x224.64   f13_marker_rounds.rst
 F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1       74,704    269.41x224.64   f13_marker_rounds.rst
 F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f13_marker_rounds.rst
+F13f   7801b01   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -113,3 +114,5 @@ ps budgets, DRC count as for F13. F13b is F13's base from its second
 repair round's route to GDS again with the last rounds of a9b41ac (make
 with ``-o`` on that route), the whole sign-off run, which ended in SIGNOFF
 PASS, and the own checks.
+F13f is the ECO revision on F13b's base at 7801b01 (the marker carry),
+figures from its sign-off run at the 555 ps budgets, DRC count as for F13.
