@@ -65,20 +65,23 @@ laid and nets that it held) are closed by the rule check after each ECO
 route and the marker rounds (F12c, F13, F13b).
 
 The ECO revision (the egress stream on the south edge, 555 ps budgets) was
-built on F13's base (run F13e, record Section 7): its edit round moved the
-275 egress pins, its repair round met setup with 112 Vt swaps and 9
-size-ups and one hold buffer, and five marker rounds followed. Its sign-off
-ended in SIGNOFF FAIL with 27 checks passed,
-`frozen` (11 items) and `equiv` (6) among them, and setup at SS +12.9 ps in
-`func` at the 555 ps budgets. It failed electrical and hold on the two
-misses that it takes over from F13's base, and routing on one M2 corner
-spacing at (256.77, 50.12) um that five marker rounds left; the same
-sign-off run again on the same outputs with `--record` wrote its figures to
-`runs/signoff.csv`. Counts: 275 pins moved, 1
-cell added and 110 cells resized or moved, 0.15% of the base's 74,703
-placed cells; no flop was added (`equiv` and `frozen` clock_tree pass).
-It has not been built on F13b's base, the one that signs off, and release
-1.0 is not made.
+built on F13b's base, the database that F13b's sign-off passed on, at
+7801b01 (run F13f, record `runs/f14_clean_release.rst`, Section 2). Its
+edit round moved the 275 egress pins (setup -84.1 ps at SS after their
+route), its repair round met setup with 120 Vt swaps, 10 size-ups and two
+hold buffers, and five marker rounds followed, in which a net that stays at
+markers is laid again with its partners of both rounds (the marker carry,
+Section 1, which cleared F13e's M2 corner spacing). Every check of its
+sign-off passed except three that failed only because F13e's rows in
+`signoff/pending` no longer stood: setup +12.9 ps at SS in `func` at the
+555 ps budgets, hold +3.8 ps at FF, worst slew 0.310 ns, routing, DRC and
+LVS clean, `frozen` (11 items, 0 changes) and `equiv` (6) passed, and its
+figures are in `runs/signoff.csv`. The rows were taken out. The same
+sign-off run again without them was stopped for lack of memory before it
+ended, so no run of the ECO revision has printed SIGNOFF PASS. Counts: 275
+pins moved, 2 cells added and 117 cells resized or moved, 119 in all,
+0.16% of the base's 74,706 placed cells (limit 3%); no flop was added
+(`equiv` and `frozen` clock_tree pass). Release 1.0 is not made.
 
 The following table gives the targets against the measured results.
 
@@ -102,7 +105,7 @@ The following table gives the targets against the measured results.
 | DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F13b, a9b41ac |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F13b sign-off run; f63144f |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F13b sign-off run |
-| ECO revision | south egress pins, 555 ps budgets | on F13's base: 275 pins moved, 1 cell added, 110 resized or moved (0.15%); setup +12.9 ps at SS; `frozen` and `equiv` pass; F13's slew and hold misses carried, 1 routing marker of its own | F13e, dffd0ba; open |
+| ECO revision | south egress pins, 555 ps budgets | on F13b's base: 275 pins moved, 2 cells added, 117 resized or moved (0.16%); setup +12.9 ps at SS, hold +3.8 ps at FF; `frozen` and `equiv` pass; every sign-off check passed but the three stale pending rows | F13f, 7801b01; open |
 
 The SRAM views are typical only, so paths through the macros are estimates
 at every corner (a note of the sign-off run).
@@ -182,11 +185,11 @@ signoff-revision`, and all passed, with the following results.
 | Utilization | F13b's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
 | Skew and insertion delay | F13b's final database with its extracted parasitics | pass: core registers 476.3 to 620.8 ps at SS (skew 144.5 ps, limit 150) and 95.7 ps of skew at FF; SRAMs 50.3 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
 
-The ECO revision's own checks ran on F13e's final outputs and all passed:
+The ECO revision's own checks ran on F13f's final outputs and all passed:
 scan shift and scan through reset on all 8 chains, four-state reset, Vt mix
-(6.9% SLVT), utilization (58.7%), skew (144.4 ps at SS, SRAMs 50.3 ps
-ahead) and the frozen layout against F13's base (23 macros, the grid below
-V7 and 3,211 clock nets unchanged).
+(6.9% SLVT, 5,163 cells), utilization (58.7%), skew (144.5 ps at SS, SRAMs
+50.3 ps ahead) and the frozen layout against F13b's base (23 macros, the
+grid below V7 and 3,211 clock nets unchanged).
 
 Each check fails on its bad input in `make checks-faults` (CI), the ECO
 revision's frozen-layout check included. The skew limits are those of the
@@ -215,12 +218,13 @@ attempts made on each.
   11 and 7 nets over all five rounds and left 2 markers of the flow's check,
   none of sign-off's. Marker rounds that lay a pair again in the same
   surroundings can meet the same marker each time (F13e: one M2 corner
-  spacing through four rounds); laying the pair's neighbours too is not
-  tried.
-- The ECO revision was built on F13's base, not on a base that signs off
-  (F13e). It takes over F13's slew and hold misses, leaves one routing
-  miss of its own. Release 1.0 waits on both revisions signing off from
-  one clean run.
+  spacing through four rounds). The marker carry (ECO revision only) lays a
+  net that stays at markers with its partners of both rounds; in F13f it
+  cleared such a pair, and the last rounds again left 2 markers of the
+  flow's check that F13b's sign-off had not reported. The carry is off for
+  the base, whose last rounds stay those that signed off.
+- Release 1.0 waits on both revisions signing off in one `make signoff`
+  from a clean checkout.
 - Post-route repair converges in two rounds, not one, and each round's
   hold on estimates (+5.1 ps) read -2.3 ps on one scan input after its
   route in F13; the hold-mend edit of the last rounds covers what is left.
