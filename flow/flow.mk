@@ -5,6 +5,16 @@ include flow/config.mk
 
 SHELL        := /bin/bash
 
+# make signoff and make views-all run a sub-make for each revision, and the
+# first revision's exported FLOW_OUT and SDC_FILES reach the second in its
+# environment: a revision's own are set here or on the command line only
+ifeq ($(origin FLOW_OUT),environment)
+undefine FLOW_OUT
+endif
+ifeq ($(origin SDC_FILES),environment)
+undefine SDC_FILES
+endif
+
 NUM_CORES    ?= 8
 PYTHON       ?= python3
 FLOW_VARIANT ?= base

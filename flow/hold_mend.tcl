@@ -19,11 +19,17 @@ set report [open $flow_reports/$::env(ECO_NAME)_hold_mend.rpt w]
 puts $report [format "%-60s %10s %10s %8s" endpoint "hold ps" "setup ps" action]
 set count 0
 set left 0
+# The endpoints are read in full before the first edit, since an edit
+# updates the timing and frees the path ends that find_timing_paths gave
+# (signal 11 in sta::Properties::getProperty on the second path end in run
+# F14, the first with more than one endpoint to mend).
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  set hold [get_property $path slack]
-  set setup [get_property $pin slack_max]
-  set name [get_full_name $pin]
+  lappend endpoints [list $pin [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+}
+foreach endpoint $endpoints {
+  lassign $endpoint pin name hold setup
   if {![string is double -strict $setup] || $setup < $limit} {
     puts $report [format "%-60s %10.1f %10s %8s" $name $hold $setup left]
     incr left
