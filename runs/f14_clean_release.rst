@@ -130,3 +130,99 @@ cells), utilization (58.7%), skew (core registers 477.2 to 621.7 ps at SS,
 144.5 ps against 150; 95.7 ps at FF; SRAMs 50.3 ps ahead at SS and 25.4 ps
 at FF) and the frozen layout against F13b's base (23 macros, the grid's 2
 nets below V7 and 3,211 clock nets unchanged).
+
+3 Clean run F14
+===============
+
+F14 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on a fresh
+clone with an empty build folder: synthesis to GDS of the base, its whole
+sign-off run and own checks, then the ECO revision's stages on that base,
+its sign-off run and own checks, in one make.
+
+Its first start, at 7801b01, did not end. Its stages up to the second
+repair round's route gave F13's results (detailed route counts 22,177,
+2,474, 1,488, 54, 4, 4, 1, 1 and 1, and the same ``FLW-0090`` lines after
+the edit and repair rounds). Its last rounds' OpenROAD session (23 GB) was
+killed by the kernel when memory ran out, with F13f's second sign-off run
+(Section 2) and its own skew checks beside it; make, started again, redid
+only the interrupted stage, and the machine was then shut down with that
+stage unfinished. None of that start's outputs were kept.
+
+The second start ran on another machine with no build folder, on a clone
+at 076528c. The flow's inputs there are those of 7801b01; the commits
+between them change only ``signoff/pending`` and the documents. Nothing
+else ran beside it but CI, during synthesis and placement.
+
+The second start's stages took the times in the following table (wall
+clock, 14 threads, from the logs' times).
+
+=========================  ========  =============================================
+Stage                      Minutes   Note
+=========================  ========  =============================================
+Synthesis to power grid    2
+Placement and repair       11
+Clock trees and repair     19
+Global route and repair    28
+Detailed route             88        0 violations after pass 6
+Edit round, route, check   11        33 cells added, 59 nets; check 13 markers
+First repair round         11        123 cells added, 259 nets; check 10 markers
+Second repair round        10        216 cells added, 437 nets; check 9 markers
+Last rounds                \-        crashed in the first round (below)
+=========================  ========  =============================================
+
+Its results differ from F13's, whose stages had the same scripts and
+settings, from the detailed route's first pass on (counts 22,328, 2,431,
+1,591, 29, 2, 2 and 0, against F13's 22,177, 2,474, 1,488, 54, 4, 4, 1, 1
+and 1); the earlier stages' figures were not compared. The stages' own
+lines after each round:
+
+::
+
+    6_3_edit  [INFO FLW-0090] as routed, 0 nets at router markers: setup -0.5 ps, hold -6.8 ps, 17 slew, 0 capacitance violators
+    6_3_eco   [INFO FLW-0090] as routed, 9 nets at router markers: setup -0.4 ps, hold -7.3 ps, 17 slew, 0 capacitance violators
+              [INFO FLW-0090] repaired, placement estimates on changed nets: setup 5.8 ps, hold 5.1 ps, 13 slew, 0 capacitance violators
+    6_5_eco2  [INFO FLW-0090] as routed, 8 nets at router markers: setup 5.7 ps, hold -23.0 ps, 13 slew, 0 capacitance violators
+              [INFO FLW-0090] repaired, placement estimates on changed nets: setup 4.5 ps, hold 5.1 ps, 13 slew, 0 capacitance violators
+    6_6       [INFO FLW-0097] after the ECO: setup 5.7 ps, hold -3.5 ps, 13 slew, 0 capacitance violators, 4 router markers
+
+So the last rounds had more to mend than in F13 (13 slew violators and
+hold -3.5 ps, against 8 loads and -2.3 ps). Their first round split the
+loads of one net (``FLW-0126``) and then crashed in the hold mend:
+
+::
+
+    Signal 11 received
+     2# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+    flow/eco_clean.sh: line 90: 13243 Segmentation fault      ECO_NAME=6_7_clean$round ...
+
+``flow/hold_mend.tcl`` read each path end of ``find_timing_paths`` after
+buffering the endpoint of the one before, and the buffer's timing update
+frees the path ends that are left. F13 and F13b had one endpoint to mend,
+so the loop had never gone past its first path end. The script now reads
+every endpoint's name, hold and setup slack before its first edit (commit
+0948849).
+
+The make then went on to the ECO revision, whose sub-make failed at once:
+
+::
+
+    make[1]: Circular build/flow/base/base_route.odb <- build/flow/base/6_route.odb dependency dropped.
+    cp: missing destination file operand after 'build/flow/base/base_route.odb.partial'
+
+``flow/flow.mk`` exports ``FLOW_OUT`` and ``SDC_FILES`` to the stages'
+scripts, so the ``signoff`` target's sub-make for the ECO revision found
+the base's values in its environment and took them, as ``?=`` and
+``ifndef`` let it: its folder and its constraints would have been the
+base's. The ECO revision had until then been built only with
+``FLOW_VARIANT=eco`` on make's own command line (F13e, F13f), never
+through ``make signoff``, and ``make views-all`` has the same pattern.
+``flow/flow.mk`` now takes neither from the environment (commit 0948849);
+with ``FLOW_OUT`` and ``SDC_FILES`` of the base in the environment, the
+ECO revision's sub-make reads ``constraints/khadi_qm_eco_func.sdc`` and
+asks for ``build/flow/base/6_route.odb`` as its input.
+
+Neither change touches a stage's inputs before the last rounds (the hold
+mend is one of their edit files), so ``make signoff`` at 0948849 in the
+same folder redid the base from its last rounds on. That make was started
+nearly three hours after the crash, and its last rounds had not ended when
+the work stopped; F14 has no sign-off result for either revision.

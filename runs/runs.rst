@@ -47,6 +47,7 @@ F13    993bdc4   192         GDS           +8.3      0         -2.3     0       
 F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-        1       74,704    269.41x224.64   f13_marker_rounds.rst
 F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f13_marker_rounds.rst
 F13f   7801b01   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
+F14    076528c   192         repair route  +5.7      0         -3.5     0         9       \-        269.41x224.64   f14_clean_release.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -116,3 +117,8 @@ with ``-o`` on that route), the whole sign-off run, which ended in SIGNOFF
 PASS, and the own checks.
 F13f is the ECO revision on F13b's base at 7801b01 (the marker carry),
 figures from its sign-off run at the 555 ps budgets, DRC count as for F13.
+F14 is ``make signoff`` on a fresh clone with an empty build folder at
+076528c, on another machine than F13; its figures are the flow's own after
+the second repair round's route (setup at SS in ``func`` and hold at FF on
+the extraction; DRC is the markers of the flow's rule check). Its last
+rounds crashed in the hold mend, and it has no sign-off result.

@@ -46,7 +46,12 @@ whole sign-off and the own checks at 993bdc4) taken from its second repair
 round's route to GDS again with the last rounds of a9b41ac, by make with
 `-o build/flow/base/6_6_eco2_route.odb`, and then the whole sign-off run
 and the own checks. One `make signoff` from a clean checkout of the present
-commit has not been run.
+commit has not been run to its end: the clean run F14 (record
+`runs/f14_clean_release.rst`, Section 3) crashed in the base's last rounds
+on a fault of the hold-mend script, and its make then showed that the
+`signoff` target's sub-make for the ECO revision took the base's folder and
+constraints from its environment. Both are fixed at 0948849; F14's make
+again from the last rounds had not ended when the work stopped.
 
 F13's own sign-off ended in SIGNOFF FAIL with 26 checks passed and three
 small misses, each seen in the flow's own figures too, which F13b's last
@@ -199,15 +204,24 @@ simulation's reset.
 ## Open items
 
 Every miss of the last whole sign-off run of each revision stands in
-`signoff/pending` with its figure and reason (none for the base in F13b;
-three for the ECO revision in F13e). The following are open, with the
+`signoff/pending` with its figure and reason: there are none, for the base
+after F13b and for the ECO revision after F13f, whose sign-off failed only
+on the three rows of F13e's misses, since taken out. The following are open, with the
 attempts made on each.
 
-- A whole `make signoff` from a clean checkout of the present commit, both
-  revisions, has not been run: F13b took F13's stages up to its second
-  repair round's route as built at 993bdc4, and the ECO revision has been
-  built only on F13's base (F13e). The hand-off views were written from
-  F13's and F13e's outputs, not from F13b's.
+- A whole `make signoff` from a clean checkout, both revisions, has not
+  ended. F13b took F13's stages up to its second repair round's route as
+  built at 993bdc4, and F13f built the ECO revision on F13b's base. F14, on
+  a fresh clone at 076528c on another machine, gave results that differ
+  from F13's from the detailed route's first pass on, and after its second
+  repair round's route read setup +5.7 ps, hold -3.5 ps and 13 slew
+  violators (F13: +8.3 ps, -2.3 ps, 8); its last rounds crashed in the hold
+  mend, which had never had more than one endpoint to mend (fixed at
+  0948849). `make signoff` had never reached the ECO revision: its
+  sub-make took the base's `FLOW_OUT` and `SDC_FILES` from the environment
+  (fixed at 0948849; `make views-all` had the same fault). The hand-off
+  views were written from F13's and F13e's outputs, not from F13b's or
+  F13f's.
 - Routing after the marker rounds: the flow's rule check reads the routed
   database directly (`drt::check_drc`), and over the whole die it reports
   markers between two nets that sign-off's routing check does not (81
