@@ -19,10 +19,11 @@ set report [open $flow_reports/$::env(ECO_NAME)_hold_mend.rpt w]
 puts $report [format "%-60s %10s %10s %8s" endpoint "hold ps" "setup ps" action]
 set count 0
 set left 0
-# The endpoints are read in full before the first edit, since an edit
-# updates the timing and frees the path ends that find_timing_paths gave
-# (signal 11 in sta::Properties::getProperty on the second path end in run
-# F14, the first with more than one endpoint to mend).
+# The endpoints are read in full before the first edit, so that no path end
+# is read after an edit has updated the timing. Run F14's last round
+# crashed in reading the path ends (signal 11 in
+# sta::Properties::getProperty) in this order too, after the load split's
+# buffer and before any hold edit; that crash is open.
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]

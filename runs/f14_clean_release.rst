@@ -196,11 +196,15 @@ loads of one net (``FLW-0126``) and then crashed in the hold mend:
     flow/eco_clean.sh: line 90: 13243 Segmentation fault      ECO_NAME=6_7_clean$round ...
 
 ``flow/hold_mend.tcl`` read each path end of ``find_timing_paths`` after
-buffering the endpoint of the one before, and the buffer's timing update
-frees the path ends that are left. F13 and F13b had one endpoint to mend,
-so the loop had never gone past its first path end. The script now reads
-every endpoint's name, hold and setup slack before its first edit (commit
-0948849).
+buffering the endpoint of the one before, and a buffer's timing update can
+free the path ends that are left; F13 and F13b had one endpoint to mend,
+so the loop had never gone past its first path end. The script was changed
+to read every endpoint's name, hold and setup slack before its first edit
+(commit 0948849). That was not the cause: the same round at 0948849
+crashed with the same stack, in the loop that reads the path ends, before
+any hold edit (its report has no line). The load split's buffer is the
+round's only edit before it; the cause was not read further, and the crash
+stands (Section 4).
 
 The make then went on to the ECO revision, whose sub-make failed at once:
 
@@ -223,6 +227,24 @@ asks for ``build/flow/base/6_route.odb`` as its input.
 
 Neither change touches a stage's inputs before the last rounds (the hold
 mend is one of their edit files), so ``make signoff`` at 0948849 in the
-same folder redid the base from its last rounds on. That make was started
-nearly three hours after the crash, and its last rounds had not ended when
-the work stopped; F14 has no sign-off result for either revision.
+same folder, started nearly three hours after the crash, redid the base
+from its last rounds on. Its first round crashed again as above, and its
+sub-make for the ECO revision then stopped at once with ``No rule to make
+target 'build/flow/base/6_route.odb'``, the base's missing output, as it
+should. F14 has no sign-off result for either revision.
+
+4 What stands after F14
+=======================
+
+- The base's last rounds crash (signal 11 in
+  ``sta::Properties::getProperty`` on a path end) when reading the hold
+  path ends after the load split's buffer, on F14's database; F13b's last
+  rounds, with the same scripts but for the read order, did not. No base
+  database of F14 reached GDS.
+- F14's route differs from F13's at the same scripts and settings, on
+  another machine, and leaves more for the last rounds (13 slew
+  violators, -3.5 ps of hold). Whether the stages before the detailed
+  route differ too was not compared.
+- The ECO revision has never been built by ``make signoff``; with the fix
+  of 0948849 its sub-make asks for the base's routed output, and that is
+  all that was seen of it.

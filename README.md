@@ -48,10 +48,12 @@ round's route to GDS again with the last rounds of a9b41ac, by make with
 and the own checks. One `make signoff` from a clean checkout of the present
 commit has not been run to its end: the clean run F14 (record
 `runs/f14_clean_release.rst`, Section 3) crashed in the base's last rounds
-on a fault of the hold-mend script, and its make then showed that the
-`signoff` target's sub-make for the ECO revision took the base's folder and
-constraints from its environment. Both are fixed at 0948849; F14's make
-again from the last rounds had not ended when the work stopped.
+(signal 11 in OpenSTA's path-end properties, read by the hold-mend
+script), and its make then showed that the `signoff` target's sub-make for
+the ECO revision took the base's folder and constraints from its
+environment. The second is fixed at 0948849. The change of the hold-mend
+script at the same commit did not cure the first: F14's make again from
+the last rounds crashed in the same place, and its cause is open.
 
 F13's own sign-off ended in SIGNOFF FAIL with 26 checks passed and three
 small misses, each seen in the flow's own figures too, which F13b's last
@@ -215,9 +217,11 @@ attempts made on each.
   a fresh clone at 076528c on another machine, gave results that differ
   from F13's from the detailed route's first pass on, and after its second
   repair round's route read setup +5.7 ps, hold -3.5 ps and 13 slew
-  violators (F13: +8.3 ps, -2.3 ps, 8); its last rounds crashed in the hold
-  mend, which had never had more than one endpoint to mend (fixed at
-  0948849). `make signoff` had never reached the ECO revision: its
+  violators (F13: +8.3 ps, -2.3 ps, 8); its last rounds crash in the hold
+  mend, in OpenSTA's path-end properties, after the load split's buffer,
+  twice on the same database (the second time with the endpoints read
+  before any hold edit, 0948849); the cause was not read. `make signoff`
+  had never reached the ECO revision: its
   sub-make took the base's `FLOW_OUT` and `SDC_FILES` from the environment
   (fixed at 0948849; `make views-all` had the same fault). The hand-off
   views were written from F13's and F13e's outputs, not from F13b's or
