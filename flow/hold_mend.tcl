@@ -19,15 +19,23 @@ set report [open $flow_reports/$::env(ECO_NAME)_hold_mend.rpt w]
 puts $report [format "%-60s %10s %10s %8s" endpoint "hold ps" "setup ps" action]
 set count 0
 set left 0
-# The endpoints are read in full before the first edit, so that no path end
-# is read after an edit has updated the timing. Run F14's last round
-# crashed in reading the path ends (signal 11 in
-# sta::Properties::getProperty) in this order too, after the load split's
-# buffer and before any hold edit; that crash is open.
-set endpoints {}
+# A path end from find_timing_paths belongs to the search's path groups,
+# and the next timing query (a pin's slack_max among them) deletes those
+# groups first (OpenSTA's Sta::searchPreamble calls
+# Search::deletePathGroups): a path end read after such a query is freed
+# memory. Run
+# F14's last rounds read each endpoint's setup slack between path ends and
+# crashed on the second path end (signal 11 in sta::Properties::getProperty),
+# with more than one endpoint to mend. The path ends are read first, with no
+# other query among them, and the setup slacks after.
+set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  lappend endpoints [list $pin [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+  lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set endpoints {}
+foreach end $ends {
+  lassign $end pin hold
+  lappend endpoints [list $pin [get_full_name $pin] $hold [get_property $pin slack_max]]
 }
 foreach endpoint $endpoints {
   lassign $endpoint pin name hold setup
