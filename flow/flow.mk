@@ -96,7 +96,7 @@ define run_stage
 endef
 
 FLOW_FORCE:
-.PHONY: FLOW_FORCE synth cell-breakdown tree-report floorplan scan pdn power-sources place cts route final gds floorplan-check signoff signoff-revision flow-clean
+.PHONY: FLOW_FORCE synth cell-breakdown tree-report floorplan scan pdn power-sources place cts route final gds floorplan-check signoff signoff-revision signoff-base-revision eco-gds flow-clean
 
 OPEN_TCL       := flow/open.tcl
 KIT_VIEWS      := $(LIB_SS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -453,12 +453,25 @@ SIGNOFF_TOML := signoff/khadi_qm.toml
 CHECK_MODES  :=
 endif
 
-# Both revisions, base then ECO, each run to the end even if the other fails
+# Both revisions, base then ECO, each run to the end even if the other fails.
+# The ECO revision's stages start from the base's routed database, so they
+# run beside the base's sign-off run and own checks, on ECO_CORES threads
+# with the base's on the rest, and the target ends sooner by about the
+# base's sign-off time. The ECO stages' results are those of ECO_CORES
+# threads.
+ECO_CORES ?= 8
 signoff:
 	status=0; \
-	$(MAKE) signoff-revision FLOW_VARIANT=base || status=1; \
+	$(MAKE) gds FLOW_VARIANT=base || status=1; \
+	$(MAKE) -j 2 -k signoff-base-revision eco-gds || status=1; \
 	$(MAKE) signoff-revision FLOW_VARIANT=eco || status=1; \
 	exit $$status
+
+signoff-base-revision:
+	$(MAKE) -j 1 signoff-revision FLOW_VARIANT=base NUM_CORES=$$(( $(NUM_CORES) > $(ECO_CORES) ? $(NUM_CORES) - $(ECO_CORES) : 1 ))
+
+eco-gds:
+	$(MAKE) -j 1 gds FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 
 signoff-revision: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/power_sources.toml $(FLOW_OUT)/1_synth.v
 	status=0; \
