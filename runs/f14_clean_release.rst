@@ -1,11 +1,11 @@
 .. ============================================================================
 .. f14_clean_release.rst : marker carry, the ECO revision on F13b's base, and
-..                         the clean run F14
+..                         the clean runs F14 and F15
 .. ============================================================================
 
-==========================================================
-Run Record: Marker Carry, ECO on F13b's Base and Clean F14
-==========================================================
+===================================================================
+Run Record: Marker Carry, ECO on F13b's Base and Clean F14 and F15
+===================================================================
 
 1 Marker carry in the ECO revision's last rounds
 ================================================
@@ -203,8 +203,9 @@ to read every endpoint's name, hold and setup slack before its first edit
 (commit 0948849). That was not the cause: the same round at 0948849
 crashed with the same stack, in the loop that reads the path ends, before
 any hold edit (its report has no line). The load split's buffer is the
-round's only edit before it; the cause was not read further, and the crash
-stands (Section 4).
+round's only edit before it, and the cause was not read further in F14.
+It was found in F15 (Section 5): the loop read a pin's setup slack between
+path ends.
 
 The make then went on to the ECO revision, whose sub-make failed at once:
 
@@ -240,7 +241,7 @@ should. F14 has no sign-off result for either revision.
   ``sta::Properties::getProperty`` on a path end) when reading the hold
   path ends after the load split's buffer, on F14's database; F13b's last
   rounds, with the same scripts but for the read order, did not. No base
-  database of F14 reached GDS.
+  database of F14 reached GDS. (Cause and fix: Section 5.)
 - F14's route differs from F13's at the same scripts and settings, on
   another machine, and leaves more for the last rounds (13 slew
   violators, -3.5 ps of hold). Whether the stages before the detailed
@@ -248,3 +249,92 @@ should. F14 has no sign-off result for either revision.
 - The ECO revision has never been built by ``make signoff``; with the fix
   of 0948849 its sub-make asks for the base's routed output, and that is
   all that was seen of it.
+
+5 Clean run F15
+===============
+
+F15 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on a fresh
+clone at bebe7e7 with an empty build folder, on the same kind of machine
+as F14's second start, with nothing beside it but CI (at the lowest
+priority, during synthesis to the clock trees).
+
+Two changes came before it.
+
+- The hold mend's crash (Sections 3 and 4). A path end that
+  ``find_timing_paths`` returns belongs to the search's path groups, and
+  OpenSTA's ``Sta::searchPreamble``, which opens every timing query, calls
+  ``Search::deletePathGroups``. ``flow/hold_mend.tcl`` read each path
+  end's endpoint and hold slack and then the endpoint pin's
+  ``slack_max``, a query: from the second path end on, it read freed
+  memory. F13 and F13b had one endpoint to mend and never read a second
+  path end; F14 had more. The script now reads every path end first, with
+  no other query among them, and the setup slacks after (7e6d9d0). Only
+  the base's last rounds take it as an input.
+- ``make signoff`` builds the base to GDS, then runs the ECO revision's
+  stages (on ``ECO_CORES``, 8 threads) beside the base's sign-off run and
+  own checks (on the other 6), and then the ECO revision's sign-off run
+  and own checks on 14 (bebe7e7). The ECO stages need only the base's
+  routed database. No stage's inputs change: the flow's stage hashes hold
+  no thread count.
+
+The base revision's stages took the times in the following table (wall
+clock, 14 threads, from the outputs' times).
+
+=========================  ========  =============================================
+Stage                      Minutes   Note
+=========================  ========  =============================================
+Synthesis to power grid    3
+Placement and repair       10
+Clock trees and repair     25        CI beside it
+Global route and repair    31
+Detailed route             90        1 violation after pass 9, left to the rounds
+Edit round, route, check   7
+First repair round         11
+Second repair round        9
+Last rounds, five          55        136, 49, 12, 11 and 7 nets laid
+Fill and GDS               1
+Sign-off run (6 jobs)      30        SIGNOFF PASS
+=========================  ========  =============================================
+
+Unlike F14's, F15's results are F13's and F13b's. The detailed route's
+counts are 22,177, 2,474, 1,488, 54, 4, 4, 1, 1 and 1, the
+edit and repair rounds print F13's ``FLW-0090`` lines (edit round +1.8 ps
+and -32.7 ps as routed, -12.3 ps after its route; first repair round +8.4
+ps and +5.1 ps on its estimates), and the second repair round's route
+reads F13's setup +8.3 ps, hold -2.3 ps and 8 slew violators. The last
+rounds then did what F13b's did: the first split net20873 (8 loads over,
+323.0 ps, to 68.3 ps) and buffered the one hold endpoint
+(``u_egress.g_slot[0].data[39]_reg/SI``, -2.3 ps), the second split
+net20644, whose 14 loads read up to 344.0 ps at FF after the first
+round's route (to 81.2 ps), and the last three had no edit. They laid
+136, 49, 12, 11 and 7 nets and ended at setup +8.2 ps, hold +3.4 ps, no
+slew violator and no router marker (``FLW-0097``). Why F14's second start
+on the same kind of machine differed from the detailed route on was not
+read; F15 ran at commits whose stage inputs up to the last rounds are
+those of F13's.
+
+The base's sign-off ended in SIGNOFF PASS for ``khadi_qm``, 29 checks
+passed (not applicable: frozen, antenna, levels, faults, record). Every
+figure of its report equals F13b's in ``runs/signoff.csv``, which its
+``--record`` therefore left unchanged:
+
+======================  ==================================================
+Item                    F15 base (sign-off)
+======================  ==================================================
+Setup at SS             +8.2 ps in ``func``, +233.8 ps in ``scan``
+Hold                    +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS
+IR drop                 1.95% (12.3 mV, worst rail; limit 3%)
+Clocks                  tree slew 55.9 ps at TT (limit 60); port registers
+                        within 28.7 ps of the mean
+Routing, DRC, LVS       no violation, no short; DRC and LVS pass
+Power                   155.0 mW, 7.66 mW of it in the clock
+Cells                   74,706 placed; 60,370 synthesized
+======================  ==================================================
+
+The base's own checks then ran in the same make and all passed, with
+F13b's figures: scan shift on the 8 chains (7 of 1,593 or 1,594 flops, 1
+of 206), the scan pattern through reset (7,840 gated flops and 17 control
+output bits agree), the four-state reset (core ready 263 cycles after
+reset), Vt mix (6.8% SLVT, 5,047 of 74,706 cells), utilization (58.7%) and
+skew (core registers 476.3 to 620.8 ps at SS, 144.5 ps against 150; 95.7
+ps at FF; SRAMs 50.3 ps ahead at SS and 25.4 ps at FF).

@@ -48,6 +48,7 @@ F13e   dffd0ba   192         ECO revision  +12.9     0         -2.2     \-      
 F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f13_marker_rounds.rst
 F13f   7801b01   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
 F14    076528c   192         repair route  +5.7      0         -3.5     0         9       \-        269.41x224.64   f14_clean_release.rst
+F15    bebe7e7   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f14_clean_release.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -122,3 +123,7 @@ F14 is ``make signoff`` on a fresh clone with an empty build folder at
 the second repair round's route (setup at SS in ``func`` and hold at FF on
 the extraction; DRC is the markers of the flow's rule check). Its last
 rounds crashed in the hold mend, and it has no sign-off result.
+F15 is ``make signoff`` on a fresh clone with an empty build folder at
+bebe7e7 (the hold mend's fix and the ECO revision's stages beside the
+base's sign-off); its base figures are from the whole sign-off run, which
+ended in SIGNOFF PASS, and its DRC count is sign-off's routing check's.

@@ -13,8 +13,9 @@ own 250 MHz clock.
 
 ![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture is the routed base revision of run F13b (its final database,
-the one that its sign-off ran on), without the power grid and fill, written
+The picture is the routed base revision of run F15 (its final database,
+the one that its sign-off ran on; pixel for pixel the same as F13b's),
+without the power grid and fill, written
 by `flow/final.tcl` and scaled to 640 pixels wide with ImageMagick. The cell buffer
 stands in two rows of eight macros against the north and south edges and
 the seven 256x32 macros in the west. Ingress pins are on the west edge,
@@ -37,23 +38,23 @@ The outline derived from its synthesized netlist with scan, core 269.406 x
 1.1955), is held from then on (specification, Section 12.1), and the locked
 limits hold it as goals.
 
-The base revision signs off: run F13b ended in SIGNOFF PASS for `khadi_qm`
-(29 checks passed; record `runs/f13_marker_rounds.rst`, Section 8, figures
-in `runs/signoff.csv`). F13b is not a rebuild from a clean checkout. It is
-the clean run F13 (Section 6: a fresh clone with an empty build folder,
-synthesis to the detailed route at 3fa83e6, the ECO stages, fill, GDS, the
-whole sign-off and the own checks at 993bdc4) taken from its second repair
-round's route to GDS again with the last rounds of a9b41ac, by make with
-`-o build/flow/base/6_6_eco2_route.odb`, and then the whole sign-off run
-and the own checks. One `make signoff` from a clean checkout of the present
-commit has not been run to its end: the clean run F14 (record
-`runs/f14_clean_release.rst`, Section 3) crashed in the base's last rounds
-(signal 11 in OpenSTA's path-end properties, read by the hold-mend
-script), and its make then showed that the `signoff` target's sub-make for
-the ECO revision took the base's folder and constraints from its
-environment. The second is fixed at 0948849. The change of the hold-mend
-script at the same commit did not cure the first: F14's make again from
-the last rounds crashed in the same place, and its cause is open.
+The base revision signs off from a clean checkout: run F15, `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone of bebe7e7 with an
+empty build folder, rebuilt the base from synthesis to GDS and its sign-off
+ended in SIGNOFF PASS for `khadi_qm` (29 checks passed; record
+`runs/f14_clean_release.rst`, Section 5). Its results are those of F13 and
+F13b, figure for figure (the detailed route's counts, every stage's timing,
+and every figure of the sign-off report, so that `--record` left
+`runs/signoff.csv` unchanged). F13b (record `runs/f13_marker_rounds.rst`,
+Section 8) had taken F13's stages up to its second repair round's route and
+run the last rounds again; F15 is the first whole run from a clean checkout
+to sign off. Between them, the clean run F14 crashed in the base's last
+rounds: the hold-mend script read a pin's setup slack between the path ends
+of `find_timing_paths`, and OpenSTA deletes the path ends at the next
+timing query (fixed at 7e6d9d0; F13 had one path end to read and never met
+it). F14 also showed that `make signoff`'s sub-make for the ECO revision
+took the base's folder and constraints from its environment (fixed at
+0948849).
 
 F13's own sign-off ended in SIGNOFF FAIL with 26 checks passed and three
 small misses, each seen in the flow's own figures too, which F13b's last
@@ -94,24 +95,24 @@ The following table gives the targets against the measured results.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +8.2 ps in `func`, +233.8 ps in `scan` after extraction (sign-off `slack`) | F13b, a9b41ac |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F13b, a9b41ac |
-| Hold | met at every corner | met: +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS (sign-off `slack`) | F13b, a9b41ac |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F13b sign-off run |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F13b sign-off run |
-| Idle-port latency | 11 cycles at most | 8 cycles | F13b sign-off run |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,706 placed cells in the final database | F13b, a9b41ac |
-| Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,706) in the final database (own check) | F13b, a9b41ac |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +8.2 ps in `func`, +233.8 ps in `scan` after extraction (sign-off `slack`) | F15, bebe7e7 |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F15, bebe7e7 |
+| Hold | met at every corner | met: +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS (sign-off `slack`) | F15, bebe7e7 |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F15 sign-off run |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F15 sign-off run |
+| Idle-port latency | 11 cycles at most | 8 cycles | F15 sign-off run |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,706 placed cells in the final database | F15, bebe7e7 |
+| Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,706) in the final database (own check) | F15, bebe7e7 |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
-| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F13, 993bdc4; F13b |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F13b, a9b41ac |
-| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F13b, a9b41ac |
-| Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F13b, a9b41ac |
-| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.310 ns at SS against 0.32 | F13b, a9b41ac |
-| Clocks | tree slew at TT, port registers near the mean | met: 55.9 ps at TT (limit 60); port registers within 28.7 ps of the mean at every corner (limit 55.55) | F13b, a9b41ac |
-| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F13b, a9b41ac |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F13b sign-off run; f63144f |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F13b sign-off run |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F15, bebe7e7 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F15, bebe7e7 |
+| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F15, bebe7e7 |
+| Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F15, bebe7e7 |
+| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.310 ns at SS against 0.32 | F15, bebe7e7 |
+| Clocks | tree slew at TT, port registers near the mean | met: 55.9 ps at TT (limit 60); port registers within 28.7 ps of the mean at every corner (limit 55.55) | F15, bebe7e7 |
+| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F15, bebe7e7 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F15 sign-off run; f63144f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F15 sign-off run |
 | ECO revision | south egress pins, 555 ps budgets | on F13b's base: 275 pins moved, 2 cells added, 117 resized or moved (0.16%); setup +12.9 ps at SS, hold +3.8 ps at FF; `frozen` and `equiv` pass; every sign-off check passed but the three stale pending rows | F13f, 7801b01; open |
 
 The SRAM views are typical only, so paths through the macros are estimates
@@ -179,18 +180,18 @@ output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
 
 ## Own checks
 
-The own checks cover what `signoff` does not measure. They ran on F13b's
-final outputs after its sign-off run, as the last step of `make
-signoff-revision`, and all passed, with the following results.
+The own checks cover what `signoff` does not measure. They ran on F15's
+base outputs after its sign-off run, in the same `make signoff`, and all
+passed, with the following results (F13b's were the same).
 
 | Check | Input | Result |
 |---|---|---|
-| Scan shift | F13b's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
+| Scan shift | F15's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
 | Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
-| Four-state reset (Icarus) | F13b's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
-| Vt mix | F13b's final database | pass: 6.8% SLVT (5,047 of 74,706 cells) |
-| Utilization | F13b's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
-| Skew and insertion delay | F13b's final database with its extracted parasitics | pass: core registers 476.3 to 620.8 ps at SS (skew 144.5 ps, limit 150) and 95.7 ps of skew at FF; SRAMs 50.3 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
+| Four-state reset (Icarus) | F15's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
+| Vt mix | F15's final database | pass: 6.8% SLVT (5,047 of 74,706 cells) |
+| Utilization | F15's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
+| Skew and insertion delay | F15's final database with its extracted parasitics | pass: core registers 476.3 to 620.8 ps at SS (skew 144.5 ps, limit 150) and 95.7 ps of skew at FF; SRAMs 50.3 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
 
 The ECO revision's own checks ran on F13f's final outputs and all passed:
 scan shift and scan through reset on all 8 chains, four-state reset, Vt mix
@@ -207,25 +208,19 @@ simulation's reset.
 
 Every miss of the last whole sign-off run of each revision stands in
 `signoff/pending` with its figure and reason: there are none, for the base
-after F13b and for the ECO revision after F13f, whose sign-off failed only
+after F15 and for the ECO revision after F13f, whose sign-off failed only
 on the three rows of F13e's misses, since taken out. The following are open, with the
 attempts made on each.
 
-- A whole `make signoff` from a clean checkout, both revisions, has not
-  ended. F13b took F13's stages up to its second repair round's route as
-  built at 993bdc4, and F13f built the ECO revision on F13b's base. F14, on
-  a fresh clone at 076528c on another machine, gave results that differ
-  from F13's from the detailed route's first pass on, and after its second
-  repair round's route read setup +5.7 ps, hold -3.5 ps and 13 slew
-  violators (F13: +8.3 ps, -2.3 ps, 8); its last rounds crash in the hold
-  mend, in OpenSTA's path-end properties, after the load split's buffer,
-  twice on the same database (the second time with the endpoints read
-  before any hold edit, 0948849); the cause was not read. `make signoff`
-  had never reached the ECO revision: its
-  sub-make took the base's `FLOW_OUT` and `SDC_FILES` from the environment
-  (fixed at 0948849; `make views-all` had the same fault). The hand-off
-  views were written from F13's and F13e's outputs, not from F13b's or
-  F13f's.
+- Repeatability across machines: F14, on a fresh clone at 076528c on a
+  machine of the same kind, gave results that differ from F13's from the
+  detailed route's first pass on (after its second repair round's route
+  setup +5.7 ps, hold -3.5 ps and 13 slew violators, against +8.3 ps,
+  -2.3 ps and 8), while F15 on another such machine gave F13's to the
+  figure. Why was not read; the thread count (14) was the same in all
+  three.
+- The hand-off views were last written from F13's and F13e's outputs, not
+  from F15's.
 - Routing after the marker rounds: the flow's rule check reads the routed
   database directly (`drt::check_drc`), and over the whole die it reports
   markers between two nets that sign-off's routing check does not (81
