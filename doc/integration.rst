@@ -69,7 +69,7 @@ Order       Pins                                                x (um)
 268 to 275  ``out_flow[0]`` to ``out_flow[7]``                  266.748 to 268.572
 ==========  ==================================================  ==================
 
-The ECO revision's database of run F13e placed the pins so (``FLW-0062``:
+The ECO revision's database of run F15 placed the pins so (``FLW-0062``:
 275 egress pins on the south edge, 54 tracks skipped at straps, the last at
 x 269.244 um). The pin order of record for each revision is the file
 written from its own database with the views (Section 9), which lists every
@@ -92,24 +92,25 @@ ring_clk    ring_clk    4.0 ns    Register ring clock, 250 MHz, asynchronous to 
 ==========  ==========  ========  ===================================================
 
 Each tree is built from its clock pin with ``BUFx12`` buffers on M5, and both
-revisions share it, because the ECO freezes the clock tree. The latest routed
-figures are those of run F12 (``make signoff-revision`` on a fresh clone at
-commit 2f8ff79), measured by the own skew check on F12's final database
+revisions share it, because the ECO freezes the clock tree. The figures of
+record are those of run F15 (``make signoff`` on a clean checkout of commit
+bebe7e7), measured by the own skew check on the base's final database
 with its extracted parasitics as the late rising arrival at each clock pin.
 They are given in the following table for the ``func`` mode.
 
 =====================================  =================  =================
 Figure                                 SS                 FF
 =====================================  =================  =================
-Core register insertion delay          477.1 to 591.7 ps  306.9 to 382.5 ps
-Core register skew                     114.6 ps           75.6 ps
-SRAMs ahead of the core register mean  51.3 ps            26.7 ps
-Ring register insertion delay          97.0 to 100.5 ps   57.2 to 60.4 ps
+Core register insertion delay          476.3 to 620.8 ps  306.5 to 402.2 ps
+Core register skew                     144.5 ps           95.7 ps
+SRAMs ahead of the core register mean  50.3 ps            25.4 ps
+Ring register insertion delay          97.1 to 100.8 ps   57.2 to 60.6 ps
 =====================================  =================  =================
 
 Sign-off measures the block's mean clock arrival, the reference of every
-port budget, at 499.8 ps at SS, 383.3 ps at TT and 317.5 ps at FF for
-``core_clk``, and every register on a port path lies within 30.2 ps of it.
+port budget, at 498.6 ps at SS, 382.3 ps at TT and 316.5 ps at FF for
+``core_clk`` in run F15, and every register on a port path lies within 28.7
+ps of it (28.9 ps in the ECO revision).
 
 Every port budget counts from the clock as it reaches the register nearest
 the mean arrival of the block's registers, not from the clock pin. The chip
@@ -146,10 +147,10 @@ Ring outputs                      ring_clk  2,000    2,000    1,876   1,876
 Only ``out_ready`` has logic between its pin and its flops, as it drives the
 load enable of the egress output stage. In F9 that path takes about 507 ps
 of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
-repairs it (khadi_qm Specification, Section 12.4.2). On F13's base, the ECO
-revision's edit round read -84.0 ps at SS after its route, and its repair
+repairs it (khadi_qm Specification, Section 12.4.2). On F15's base, the ECO
+revision's edit round read -84.1 ps at SS after its route, and its repair
 round met it by Vt swaps and sizing: +12.9 ps at SS in sign-off (run
-F13e).
+F15).
 
 The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
 1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
@@ -225,9 +226,9 @@ external delays from 444 to 555 ps (Section 3). The outline, macros, power
 grid, clock tree and every other pin are those of the base revision. The
 egress output stage sits in the south-east corner in both revisions, so the
 move changes only buffering and routing. The ECO adds no flop and may add or
-move at most 3% of the base's standard cells. In run F13e, on F13's base of
-74,703 placed cells, it moved the 275 pins, added 1 cell and resized or
-moved 110 (0.15% in all), and its sign-off proved its netlist equivalent to
+move at most 3% of the base's standard cells. In run F15, on its base of
+74,706 placed cells, it moved the 275 pins, added 2 cells and resized or
+moved 117 (0.16% in all), and its sign-off proved its netlist equivalent to
 the base's and held the frozen items (``equiv``, ``frozen``).
 
 8 Power feed
@@ -248,16 +249,16 @@ The block takes 3% of each rail as its static IR-drop limit, 19 mV at
 Specification, Section 13). The block is one level, so that share is not
 divided further inside it. The chip's own drop from its supply to those bumps
 adds to the block's and must be budgeted from the rest of the chip's limit.
-The base revision meets its share in run F12's sign-off analysis: 1.73%
-on VDD (10.9 mV, at a delay buffer of an SRAM clock in the north-west) and
-1.94% on VSS (12.2 mV, at the south-west corner), with the feed points of
+Both revisions meet their share in run F15's sign-off analysis: 1.72%
+on VDD (10.8 mV, at a delay buffer of an SRAM clock in the north-west) and
+1.95% on VSS (12.3 mV, at the south-west corner), with the feed points of
 the sign-off power configuration. Rows whose rail lies more than 5.4 um from
 a strap's stack hold no cells (khadi_qm Specification, Section 13).
 
 The macro power assumed for the analysis is 74.5 mW (16 macros of 256x128
 at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 155.0 mW on the
-simulated workload in run F12's sign-off power check, 7.66 mW of it in the
-clock.
+simulated workload in run F15's sign-off power check (base; 155.0 mW in the
+ECO revision), 7.66 mW of it in the clock.
 
 9 Hand-off views
 ================
@@ -302,39 +303,21 @@ the three SPEF files hold the same extraction. The SDC files source the
 sign-off's clock arrival procedures, which pick the reference register from
 the layout, so they are read with the block's netlist and parasitics.
 
-The base views were last written from run F13's final outputs (``make
-views FLOW_VARIANT=base``, two threads, 4 minutes); run F12's views read
-the clock-to-output arc of ``out_valid`` at the smallest load of its table
-as 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3 ps in ff.lib,
-so each model carries its own corner's delays. The ECO
-revision's views were written from run F13e's final database (``make views
-FLOW_VARIANT=eco``); that database carries F13's base misses (Section 10).
+The views of both revisions were written from run F15's final outputs
+(``make views-all``, two threads, 6 minutes). In run F12's views the
+clock-to-output arc of ``out_valid`` at the smallest load of its table
+read 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3 ps in ff.lib,
+so each model carries its own corner's delays.
 
 10 Open items
 =============
 
-The base revision signs off in run F13b (SIGNOFF PASS, 29 checks passed),
-which took the clean run F13 from its second repair round's route to GDS
-again with the last rounds of commit a9b41ac. Views for chip integration
-are to be written from F13b's final outputs or from a later clean run;
-those written so far are F13's, whose sign-off left the misses in the
-following table, closed in F13b.
+Both revisions sign off in run F15, one ``make signoff`` from a clean
+checkout of commit bebe7e7, release 1.0 (SIGNOFF PASS for ``khadi_qm``, 29
+checks passed, and for ``khadi_qm_eco``, 30 checks passed), and their own
+checks pass. No sign-off miss stands.
 
-=========================  =====================================================================
-Item                       Figure (F13)
-=========================  =====================================================================
-Slew                       8 loads of net20873 at 320.1 to 323.1 ps at FF (limit 320)
-Hold                       -2.3 ps at FF on ``u_egress.g_slot[0].data[39]_reg/SI``, a scan
-                           input (shift only)
-Routing                    3 end-of-line keep-out markers on M5 at (198.24, 21.35) um between
-                           two signal nets; no short, and LVS passes
-=========================  =====================================================================
-
-The block has 74,706 placed cells in F13b's final database, against the
-target of about 50,000 (the locked limit is 100,000).
-
-The ECO revision of run F13e, on F13's base, carries the slew and hold
-misses above and adds one routing miss of its own (an M2 corner spacing at
-(256.77, 50.12) um); its setup at the 555 ps budgets, its frozen items and
-its equivalence with the base pass in its sign-off. It is to be built again
-on the base that signs off.
+The block has 74,706 placed cells in the base's final database (74,708 in
+the ECO revision's), against the target of about 50,000 (the locked limit
+is 100,000); 60,370 cells are synthesized at NUM_FLOWS 192 (khadi_qm
+Specification, Section 5.4).

@@ -1388,3 +1388,31 @@ Mutant                          Change                      Result       ABC tim
 buffer leaves reset holding entry 0 (``tests/cases/``), which must and does
 fail with a counterexample in the third cycle.
 
+
+17 Results of record
+====================
+
+Release 1.0 is commit bebe7e7. Its run F15, one ``make signoff`` from a
+clean checkout of that commit, rebuilt both revisions from the RTL to GDS
+and ended in SIGNOFF PASS for the base (``khadi_qm``, 29 checks) and for
+the ECO revision (``khadi_qm_eco``, 30 checks), and the own checks of both
+passed. Its figures are given in the following table; the ECO revision's
+timing is at its own budgets (Section 12.4).
+
+=============================  ==========================  ==========================
+Figure                         Base                        ECO revision
+=============================  ==========================  ==========================
+Setup at SS, ``func``          +8.2 ps                     +12.9 ps
+Setup at SS, ``scan``          +233.8 ps                   +233.9 ps
+Hold, worst corner (FF)        +3.4 ps                     +3.8 ps
+Worst slew                     0.310 ns (limit 0.32)       0.310 ns
+Static IR drop                 1.72% VDD, 1.95% VSS        1.72% VDD, 1.95% VSS
+Power on the workload          155.0 mW                    155.0 mW
+Placed cells                   74,706                      74,708
+Synthesized cells              60,370 (Section 5.4)        the base's netlist
+Core register skew at SS       144.5 ps (limit 150)        144.5 ps
+Routing, DRC, LVS              clean                       clean
+ECO changes                    \-                          275 pins moved, 2 cells
+                                                           added, 117 resized or
+                                                           moved (0.16%), no flop
+=============================  ==========================  ==========================

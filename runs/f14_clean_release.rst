@@ -254,9 +254,12 @@ should. F14 has no sign-off result for either revision.
 ===============
 
 F15 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on a fresh
-clone at bebe7e7 with an empty build folder, on the same kind of machine
-as F14's second start, with nothing beside it but CI (at the lowest
-priority, during synthesis to the clock trees).
+clone with an empty build folder, on the same kind of machine as F14's
+second start, with nothing beside it but CI (at the lowest priority,
+during synthesis to the clock trees). The clone was made at 5e2c7eb and
+fast-forwarded to bebe7e7, and its build folder emptied, before the start
+that ran to the end (two earlier starts were stopped within two minutes
+to take the changes below).
 
 Two changes came before it.
 
@@ -338,3 +341,57 @@ output bits agree), the four-state reset (core ready 263 cycles after
 reset), Vt mix (6.8% SLVT, 5,047 of 74,706 cells), utilization (58.7%) and
 skew (core registers 476.3 to 620.8 ps at SS, 144.5 ps against 150; 95.7
 ps at FF; SRAMs 50.3 ps ahead at SS and 25.4 ps at FF).
+
+The ECO revision's stages ran from the base's routed database at 19:58
+to GDS at 21:22 (85 minutes on 8 threads, beside the base's sign-off run
+and own checks), and printed F13f's lines (Section 2) throughout: the edit
+round moved the 275 egress pins (``FLW-0062``: 54 tracks skipped at
+straps, the last at x 269.244 um) and read setup -84.1 ps at SS after
+their route; the repair round resized 130 instances (10 up, 120 Vt
+swaps), swapped pins on 2 and inserted 2 hold buffers (``FLW-0092``: 2
+cells added, 117 resized or moved); after its route setup +12.9 ps and
+hold +3.8 ps; the last rounds laid 23, 10, 7, 4 and 4 nets and left the
+flow's rule check 2 markers, which sign-off's routing check does not
+report (Section 2).
+
+Counts against the base's 74,706 placed cells: 275 pins moved, 2 cells
+added (0.003%) and 117 resized or moved (0.16%), 119 in all (0.16%, limit
+3%). No flop was added: ``equiv`` proves the netlist equivalent to the
+base's synthesized netlist, and ``frozen`` holds the clock tree with its
+sinks.
+
+The ECO revision's sign-off (14 jobs) ended in SIGNOFF PASS for
+``khadi_qm_eco``, 30 checks passed (not applicable: antenna, levels,
+faults, record), with F13f's figures; its ``--record`` wrote them to
+``runs/signoff.csv`` in place of F13e's:
+
+======================  ==================================================
+Item                    F15 ECO revision (sign-off, ``func`` at 555 ps)
+======================  ==================================================
+Setup at SS             +12.9 ps in ``func``, +233.9 ps in ``scan``
+Hold                    +3.8 ps at FF, +11.4 ps at TT, +14.4 ps at SS
+Slew                    worst 0.310 ns at SS (limit 0.32), 0.277 ns at FF
+IR drop                 1.72% on VDD, 1.95% on VSS (limit 3%)
+Clocks                  tree slew 55.9 ps at TT (limit 60); port registers
+                        within 28.9 ps of the mean
+Routing, DRC, LVS       no violation, no short; DRC and LVS pass
+Frozen                  11 items, 0 changes (ports, logic, clock tree,
+                        pins, pin order, outline, V7 to M9)
+Equivalence             6 items pass against the base's synthesized netlist
+ECO cells               ``eco_cells_touched`` 4 (0.0054%, goal at most 3%)
+Power                   155.0 mW
+======================  ==================================================
+
+The ECO revision's own checks then passed: scan shift and scan through
+reset on the 8 chains, four-state reset, Vt mix (6.9% SLVT, 5,163 cells),
+utilization (58.7%), skew (core registers 477.2 to 621.7 ps at SS, 144.5
+ps; SRAMs 50.3 ps ahead) and the frozen layout against F15's base (23
+macros, 2 grid nets below V7 and 3,211 clock nets, none changed). The
+whole ``make signoff`` ended with status 0 after 6 hours 2 minutes (peak
+resident memory of one process 38 GB).
+
+``make views-all NUM_CORES=2``, started once the ECO revision's GDS
+existed and run beside its sign-off, wrote the hand-off views of both
+revisions from F15's outputs in 6 minutes (GDS, LEF, netlist, pin order,
+SDC by mode, Liberty and SPEF at SS, TT and FF), every file present and
+not empty.

@@ -49,6 +49,7 @@ F13b   a9b41ac   192         GDS           +8.2      0         +3.4     0       
 F13f   7801b01   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
 F14    076528c   192         repair route  +5.7      0         -3.5     0         9       \-        269.41x224.64   f14_clean_release.rst
 F15    bebe7e7   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f14_clean_release.rst
+F15    bebe7e7   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -125,5 +126,7 @@ the extraction; DRC is the markers of the flow's rule check). Its last
 rounds crashed in the hold mend, and it has no sign-off result.
 F15 is ``make signoff`` on a fresh clone with an empty build folder at
 bebe7e7 (the hold mend's fix and the ECO revision's stages beside the
-base's sign-off); its base figures are from the whole sign-off run, which
-ended in SIGNOFF PASS, and its DRC count is sign-off's routing check's.
+base's sign-off); the figures of both revisions are from their whole
+sign-off runs, which both ended in SIGNOFF PASS (the ECO revision's setup
+at its 555 ps budgets), and the DRC counts are sign-off's routing
+check's. F15 is release 1.0.

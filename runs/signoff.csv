@@ -31,19 +31,19 @@ khadi_qm_eco,bench_pending_gbps,230.4
 khadi_qm_eco,bench_round_gbps,230.4
 khadi_qm_eco,bench_window_end_ns,3518
 khadi_qm_eco,bench_window_start_ns,1293
-khadi_qm_eco,cell_area_um2,10621.4
+khadi_qm_eco,cell_area_um2,10621.7
 khadi_qm_eco,core_area_um2,60519.4
 khadi_qm_eco,die_area_um2,62672.3
 khadi_qm_eco,die_aspect_ratio,1.19552
-khadi_qm_eco,eco_cells_touched,2
-khadi_qm_eco,eco_cells_touched_pct,0.00267727
+khadi_qm_eco,eco_cells_touched,4
+khadi_qm_eco,eco_cells_touched_pct,0.00535432
 khadi_qm_eco,excepted_endpoints,284
 khadi_qm_eco,exceptions,14
-khadi_qm_eco,hold_slack_ns,-0.002154
+khadi_qm_eco,hold_slack_ns,0.003819
 khadi_qm_eco,max_delays_ns,1
 khadi_qm_eco,period_ns,1.111
 khadi_qm_eco,power_mw,155.048
-khadi_qm_eco,setup_slack_ns,0.012856
+khadi_qm_eco,setup_slack_ns,0.012943
 khadi_qm_eco,synth_cells,60370
 khadi_qm_eco,timed_endpoints,51976
-khadi_qm_eco,wire_length_um,894956
+khadi_qm_eco,wire_length_um,895072
