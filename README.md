@@ -43,9 +43,10 @@ NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone of bebe7e7 with an
 empty build folder, rebuilt the base from synthesis to GDS and its sign-off
 ended in SIGNOFF PASS for `khadi_qm` (29 checks passed; record
 `runs/f14_clean_release.rst`, Section 5). Its results are those of F13 and
-F13b, figure for figure (the detailed route's counts, every stage's timing,
-and every figure of the sign-off report, so that `--record` left
-`runs/signoff.csv` unchanged). F13b (record `runs/f13_marker_rounds.rst`,
+F13b, figure for figure (the detailed route's counts, the timing lines of
+the edit, repair and last rounds, and every figure of the sign-off report,
+so that `--record` left the base's rows of `runs/signoff.csv` unchanged;
+the stages before the detailed route were not compared). F13b (record `runs/f13_marker_rounds.rst`,
 Section 8) had taken F13's stages up to its second repair round's route and
 run the last rounds again; F15 is the first whole run from a clean checkout
 to sign off. Between them, the clean run F14 crashed in the base's last
