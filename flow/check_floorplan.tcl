@@ -338,11 +338,11 @@ if {!$scan || !$stitched} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# An item that fails but stands in signoff/pending as floorplan-ITEM is open,
+# An item that fails but stands in tb/pending as floorplan-ITEM is open,
 # not failed. A listed item that passes fails, so that its row is removed.
 set pending {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
+if {[file exists tb/pending]} {
+  set handle [open tb/pending]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^floorplan-(\S+)\s} $line -> item]} { lappend pending $item }
   }
@@ -355,15 +355,15 @@ foreach result $results {
   lassign $result item passed
   set listed [expr {$item in $pending}]
   if {$passed && $listed} {
-    puts "FAIL  $item passes but is listed as floorplan-$item in signoff/pending"
+    puts "FAIL  $item passes but is listed as floorplan-$item in tb/pending"
     incr failed
   } elseif {!$passed && $listed} {
-    puts "OPEN  $item is listed in signoff/pending"
+    puts "OPEN  $item is listed in tb/pending"
     incr open
   } elseif {!$passed} {
     incr failed
   }
 }
-puts "open: $open items listed in signoff/pending"
+puts "open: $open items listed in tb/pending"
 puts "floorplan: [expr {[llength $results] - $failed - $open}] passed, $failed failed"
 if {$failed} { exit 1 }
