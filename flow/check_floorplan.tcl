@@ -179,7 +179,7 @@ set sides {
   out_*      east
   cr_*       east
   ring_*     north
-  clk        south
+  clk        east
   rst_n      south
   scan_*     south
 }

@@ -123,9 +123,25 @@ CTS_WIRE_LAYER   := M5
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 CTS_BUFFERS      := BUFx12_ASAP7_75t_L
 
-# Registers behind one clock gate, at most. Larger gates are copied before
-# the tree, so that no gated branch needs more than two buffer levels.
-CTS_GATE_GROUP   := 64
+# Registers behind one clock gate, at most, and their greatest extent. Each
+# gate drives its registers with no buffer between, so larger gates are
+# copied before the tree.
+CTS_GATE_GROUP   := 17
+CTS_GATE_SPAN_UM := 20
+# Gate size by register count: up to 8 registers, then up to CTS_GATE_GROUP
+CTS_GATE_SIZES   := 8 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L
+# The builder clusters the gates as macro sinks: at most this many a leaf
+# buffer, within this diameter (um). Its own choice, 4 gates within 168 um,
+# gave leaf wires of up to 130 um.
+CTS_GATE_CLUSTER := 8 40
+# Ungated registers a leaf buffer, at most, and their diameter (um)
+CTS_REGISTER_CLUSTER := 20 50
+# Longest tree wire between buffers (um). The builder's own choice put a
+# repeater every 20 to 50 um and made the register tree seven levels deep.
+CTS_BUFFER_DISTANCE_UM := 80
+# Output slew (ps) above which a tree buffer takes the size that follows,
+# the larger limit first
+CTS_BUFFER_SIZES := 40 BUFx24_ASAP7_75t_L 28 BUFx16f_ASAP7_75t_L
 
 # SRAMs are clocked this far ahead of the registers' mean latency, which
 # covers their 50 ps input hold

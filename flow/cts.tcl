@@ -21,24 +21,30 @@ foreach inst [$block getInsts] {
 utl::info FLW 80 "[llength $srams] SRAM clock pins taken off the clock net"
 
 # ----------------------------------------------------------------------------
-# Large clock gates
+# Clock gates as leaf drivers
 # ----------------------------------------------------------------------------
-# A gate whose registers spread over the die (u_egress.g_slot, 528 flops in
-# 164 x 149 um) needs four or five buffer levels of its own, and the builder
-# can only pad the other branches to match. Such a gate is copied once for
-# every CTS_GATE_GROUP registers, split by halves of their extent, and each
+# Every clock gate drives its registers directly, with no buffer below it, so
+# that a gated register is one cell deeper than an ungated one. The builder
+# gave each gate a subtree of its own, two BUFx12 levels even for the seven
+# flops of a credit word, and then padded the ungated registers by six delay
+# buffers to match (run F15). A gate with more than CTS_GATE_GROUP registers,
+# or whose registers spread over more than CTS_GATE_SPAN_UM, is copied once
+# for every group, split by halves of their extent, and each
 # copy stands at its group's centroid with the same clock, enable and test
-# enable.
-proc halves {pins limit} {
-  if {[llength $pins] <= $limit} { return [list $pins] }
+# enable. Each gate is then sized by its load.
+proc halves {pins limit span} {
   set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
   set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && max($width, $height) <= $span} { return [list $pins] }
+  if {[llength $pins] < 2} { return [list $pins] }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -command [list apply {{axis a b} {
     expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
   }} $axis] $pins]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [halves [lrange $sorted 0 [expr {$middle - 1}]] $limit] [halves [lrange $sorted $middle end] $limit]]
+  return [concat [halves [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] [halves [lrange $sorted $middle end] $limit $span]]
 }
 
 proc centre {inst pins} {
@@ -48,13 +54,19 @@ proc centre {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
-set copies 0
+proc sinks_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+
+set copies 0
+foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
-  set pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $pins] <= $::env(CTS_GATE_GROUP)} continue
-  set groups [halves $pins $::env(CTS_GATE_GROUP)]
+  set groups [halves [sinks_of $gated] $::env(CTS_GATE_GROUP) [expr {$::env(CTS_GATE_SPAN_UM) * [$block getDbUnitsPerMicron]}]]
   centre $inst [lindex $groups 0]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
@@ -67,20 +79,71 @@ foreach inst [$block getInsts] {
       $iterm connect $net
     }
     centre $copy [lindex $groups $index]
+    lappend gates $copy
     incr copies
   }
 }
+utl::info FLW 82 "$copies clock gate copies for groups of at most $::env(CTS_GATE_GROUP) registers within $::env(CTS_GATE_SPAN_UM) um"
+
+# CTS_GATE_SIZES pairs a register count with the gate that drives it
+set sizes [dict create]
+foreach inst $gates {
+  set count [llength [sinks_of [[$inst findITerm GCLK] getNet]]]
+  foreach {limit master} $::env(CTS_GATE_SIZES) {
+    if {$count <= $limit} break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  dict incr sizes $master
+}
+utl::info FLW 130 "clock gates by size: [join [lmap {master count} $sizes {string cat $master : $count}] {, }]"
 detailed_placement
-utl::info FLW 82 "$copies clock gate copies for groups of at most $::env(CTS_GATE_GROUP) registers"
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # The platform's clock wire figure (51 ohm/um) is for the lower layers, and
 # the trees route from M4 up. M5's values give the builder a true delay.
+# Only the port nets get a tree, so that no gated net is buffered again.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set roots {}
+foreach port {clk ring_clk} { lappend roots [[[$block findBTerm $port] getNet] getName] }
+lassign $::env(CTS_GATE_CLUSTER) gate_size gate_diameter
+lassign $::env(CTS_REGISTER_CLUSTER) register_size register_diameter
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -clk_nets $roots -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size $gate_size -macro_clustering_max_diameter $gate_diameter \
+  -sink_clustering_size $register_size -sink_clustering_max_diameter $register_diameter \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
+
+# ----------------------------------------------------------------------------
+# Tree buffers sized by load
+# ----------------------------------------------------------------------------
+# The builder places one buffer size throughout. A tree buffer whose output
+# slew passes the first limit of CTS_BUFFER_SIZES takes the next size up, in
+# two passes, so that the heavy trunk and leaf nets stop setting the latest
+# arrivals.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set resized [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_} [$inst getName]]} continue
+    set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+    set rank [lsearch [dict values $::env(CTS_BUFFER_SIZES)] [[$inst getMaster] getName]]
+    set index 0
+    foreach {limit next} $::env(CTS_BUFFER_SIZES) {
+      if {$rank >= 0 && $index >= $rank} break
+      if {$slew > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        dict incr resized $next
+        break
+      }
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 131 "tree buffers resized by load: [join [lmap {master count} $resized {string cat $master : $count}] {, }]"
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree

@@ -257,8 +257,13 @@ place_edge east $credit [expr {$next + 4.8}] 0.48
 set ring [port_bits ring_in_valid ring_in_data* ring_clk ring_rst_n ring_out_valid ring_out_data*]
 place_edge north $ring [expr {$core_x1 - 1.0 - [llength $ring] * 0.384}] 0.384
 
-set control [port_bits clk rst_n scan_en scan_in* scan_out*]
+set control [port_bits rst_n scan_en scan_in* scan_out*]
 place_edge south $control [expr {$core_x0 + 1.0}] 0.96
+
+# The clock enters at the middle of the east edge, above the credit pins, the
+# nearest edge point to the registers' centroid (169, 121 um in run F15)
+set die [$block getDieArea]
+place_edge east clk [expr {floor(([um [$die yMin]] + [um [$die yMax]]) / 2 / 0.048) * 0.048}] 0
 
 write_pin_placement $flow_reports/2_floorplan_pins.tcl
 
