@@ -15,6 +15,14 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A tree buffer is any buffer that drives a clock net, whatever size the
+# tree stage gave it
+proc tree_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
 proc trunk_register {master} {
   return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
 }
@@ -27,7 +35,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {$master in $::env(CTS_BUFFERS) || $master eq $::env(CTS_ROOT_BUFFER)} {
+    if {[tree_buffer [$iterm getInst]]} {
       incr buffers
     } elseif {[trunk_register $master]} {
       lappend registers $iterm

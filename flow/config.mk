@@ -142,6 +142,11 @@ CTS_BUFFER_DISTANCE_UM := 80
 # Output slew (ps) above which a tree buffer takes the size that follows,
 # the larger limit first
 CTS_BUFFER_SIZES := 40 BUFx24_ASAP7_75t_L 28 BUFx16f_ASAP7_75t_L
+# Leaves clocked more than this before the latest register (ps, SS) are
+# delayed by a trim buffer, below the skew target of 100 ps with room for
+# the step from estimates to extraction
+CTS_SKEW_PS      := 75
+CTS_TRIM_BUFFER  := BUFx2_ASAP7_75t_L
 
 # SRAMs are clocked this far ahead of the registers' mean latency, which
 # covers their 50 ps input hold

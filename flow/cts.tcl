@@ -105,6 +105,7 @@ detailed_placement
 # the trees route from M4 up. M5's values give the builder a true delay.
 # Only the port nets get a tree, so that no gated net is buffered again.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set micron [$block getDbUnitsPerMicron]
 set roots {}
 foreach port {clk ring_clk} { lappend roots [[[$block findBTerm $port] getNet] getName] }
 lassign $::env(CTS_GATE_CLUSTER) gate_size gate_diameter
@@ -144,6 +145,71 @@ for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
 }
 utl::info FLW 131 "tree buffers resized by load: [join [lmap {master count} $resized {string cat $master : $count}] {, }]"
+
+# ----------------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------------
+# The builder leaves the odd register on a net among tree buffers, where it
+# is clocked a level early. It gets a leaf buffer now, as the edit round
+# gives one to any that routing leaves there.
+source flow/clock_trunk_sinks.tcl
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# The builder balances the tree by its structure only, and its leaves land
+# up to 120 ps apart at SS. A leaf driver (clock gate or leaf buffer) whose
+# latest register is more than CTS_SKEW_PS before the latest register of
+# the tree gets a CTS_TRIM_BUFFER ahead of its clock input, in two passes.
+# This narrows the skew without making any register later.
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_property [lindex $clocks 0] full_name] ne "core_clk"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+estimate_parasitics -placement
+set trims 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set arrivals [register_arrivals]
+  set floor [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::env(CTS_SKEW_PS)}]
+  set early {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input CLK
+      set output GCLK
+    } elseif {[regexp {^clkbuf_leaf_} [$inst getName]]} {
+      set input A
+      set output Y
+    } else {
+      continue
+    }
+    set latest ""
+    foreach iterm [sinks_of [[$inst findITerm $output] getNet]] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $arrivals $name] && ($latest eq "" || [dict get $arrivals $name] > $latest)} {
+        set latest [dict get $arrivals $name]
+      }
+    }
+    if {$latest ne "" && $latest < $floor} { lappend early [list $inst $input] }
+  }
+  foreach entry $early {
+    lassign $entry inst input
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(CTS_TRIM_BUFFER) -load_pins [get_pins [$inst getName]/$input] \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name clktrim_$trims -net_name clktrimnet_$trims
+    incr trims
+  }
+  estimate_parasitics -placement
+  utl::info FLW 132 [format "early leaves, pass %d: %d drivers below %.1f ps delayed" $pass [llength $early] $floor]
+}
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
