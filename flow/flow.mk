@@ -89,10 +89,11 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# $(1): log name, $(2): command
+# $(1): log name, $(2): command. Each stage's wall time and the peak
+# resident memory of its process go to $(1).time beside the log.
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	set -o pipefail; /usr/bin/time -o $(FLOW_LOGS)/$(1).time -f '$(1) %e s %M kB' env $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
 
 FLOW_FORCE:
