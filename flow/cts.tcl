@@ -437,8 +437,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
+# No optimize_mirroring here. It orders nets of equal wirelength by their
+# address in memory, which after this long session differs from run to run
+# and machine to machine, and it alone made this stage's database differ
+# between otherwise equal runs (run R1). In the placement stage it runs
+# first in a fresh session, where it repeats.
 detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
-optimize_mirroring
 check_placement -verbose -report_file_name $flow_reports/5_cts_check.rpt
 estimate_parasitics -placement
 

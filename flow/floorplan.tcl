@@ -195,7 +195,10 @@ set egress_outputs [get_ports -filter "direction == output" out_*]
 set output_stage   [concat \
   [get_fanin -to $egress_outputs -flat -only_cells -startpoints_only] \
   [get_fanin -to $egress_outputs -flat -only_cells -levels 1]]
-set output_stage   [lsort -unique $output_stage]
+# Sorted by name, not by handle, whose text is a memory address
+set by_name [dict create]
+foreach cell $output_stage { dict set by_name [get_full_name $cell] $cell }
+set output_stage [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set region [odb::dbRegion_create $block egress_output]
 odb::dbBox_create $region [dbu $corner_x0] [dbu $core_y0] [dbu $core_x1] [dbu $corner_y1]
 set group [odb::dbGroup_create $region egress_output]
