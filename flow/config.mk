@@ -156,6 +156,8 @@ SRAM_CLOCK_ADVANCE_PS := 60
 # Global routing trims each SRAM to within half the buffer's delay.
 SRAM_CLOCK_BUFFER_PS  := 25
 SRAM_CLOCK_WIRE_PS_UM := 0.6
+# Spacing of the buffers on an SRAM's clock branch (um)
+SRAM_CLOCK_SPACING_UM := 60
 
 # Hold is repaired 10 ps past zero at FF, for the step from estimated to
 # extracted parasitics

@@ -218,9 +218,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # tree that clocks it SRAM_CLOCK_ADVANCE_PS ahead of the registers' mean. The
 # SRAM inputs need 50 ps of hold, which the advance gives them, and the 218 ps
 # clock to output covers it on the SRAM outputs, whose paths to the registers
-# gain it. The clock pins sit at the outer end of each macro, up to 90 um
-# from the tree, so the first choice counts the wire by distance and the
-# second corrects it by the latency measured.
+# gain it. The first choice counts the wire by distance and the second
+# corrects it by the latency measured.
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -262,6 +261,15 @@ if {![llength $taps]} {
   utl::error FLW 81 "no tree net of the core clock ahead of the clock gates"
 }
 
+# The tree is shallow, so the nets early enough for an SRAM stand near the
+# die's middle, up to 250 um from its pin, and one buffer at the tap drove
+# that wire in 260 ps (run F16). Each SRAM's branch is therefore a chain of
+# buffers from the tap, one every SRAM_CLOCK_SPACING_UM, the last beside the
+# pin, and its estimate counts the buffers.
+proc chain_length {distance} {
+  return [expr {max(1, int(ceil($distance / $::env(SRAM_CLOCK_SPACING_UM))))}]
+}
+
 proc choose_tap {pin goal} {
   global taps block
   set box [$pin getBBox]
@@ -271,7 +279,8 @@ proc choose_tap {pin goal} {
   foreach tap $taps {
     lassign $tap net driver x y latency
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-    set estimate [expr {$latency + $::env(SRAM_CLOCK_BUFFER_PS) + $::env(SRAM_CLOCK_WIRE_PS_UM) * $distance}]
+    set estimate [expr {$latency + [chain_length $distance] * $::env(SRAM_CLOCK_BUFFER_PS) \
+                        + $::env(SRAM_CLOCK_WIRE_PS_UM) * $distance}]
     if {$best eq "" || abs($estimate - $goal) < $best_error} {
       set best $tap
       set best_error [expr {abs($estimate - $goal)}]
@@ -292,22 +301,61 @@ foreach inst $srams {
   lappend sram_buffers $inst $buffer
 }
 
-proc hang {buffer tap} {
+# The SRAM's own buffer stands beside its pin and the repeaters ahead of it
+# at even steps from the tap, first along x and then along y. A second hang
+# of the same SRAM replaces its repeaters.
+set repeaters [dict create]
+proc hang {inst buffer tap} {
+  global block repeaters leaf_master
   lassign $tap net driver x y
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  if {[dict exists $repeaters $buffer]} {
+    foreach repeater [dict get $repeaters $buffer] {
+      set output [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+    }
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+  set count [chain_length $distance]
+  set name [$buffer getName]
+  set input $net
+  set chain {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($index) / $count * (abs($pin_x - $x) + abs($pin_y - $y))}]
+    set step_x [expr {min($along, abs($pin_x - $x))}]
+    set step_y [expr {$along - $step_x}]
+    set at_x [expr {int($x + ($pin_x >= $x ? 1 : -1) * $step_x)}]
+    set at_y [expr {int($y + ($pin_y >= $y ? 1 : -1) * $step_y)}]
+    if {$index < $count} {
+      set cell [odb::dbInst_create $block $leaf_master ${name}_repeat$index]
+      set output [odb::dbNet_create $block ${name}_repeatnet$index]
+      $output setSigType CLOCK
+      [$cell findITerm Y] connect $output
+      lappend chain $cell
+    } else {
+      set cell $buffer
+    }
+    [$cell findITerm A] disconnect
+    [$cell findITerm A] connect $input
+    $cell setLocation $at_x $at_y
+    $cell setPlacementStatus PLACED
+    if {$index < $count} { set input $output }
+  }
+  dict set repeaters $buffer $chain
 }
 
 foreach {inst buffer} $sram_buffers {
-  hang $buffer [choose_tap [$inst findITerm clk] $target]
+  hang $inst $buffer [choose_tap [$inst findITerm clk] $target]
 }
 detailed_placement
 estimate_parasitics -placement
 
 foreach {inst buffer} $sram_buffers {
   set error [expr {[arrival [get_pins [$inst getName]/clk]] - $target}]
-  hang $buffer [choose_tap [$inst findITerm clk] [expr {$target - $error}]]
+  hang $inst $buffer [choose_tap [$inst findITerm clk] [expr {$target - $error}]]
 }
 detailed_placement
 
