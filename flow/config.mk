@@ -159,6 +159,9 @@ SRAM_CLOCK_WIRE_PS_UM := 0.6
 # Spacing of the buffers on an SRAM's clock branch (um)
 SRAM_CLOCK_SPACING_UM := 60
 
+# Leaf nets of a scan chain reordered by clock arrival as one run
+CTS_SCAN_WINDOW  := 6
+
 # Hold is repaired 10 ps past zero at FF, for the step from estimated to
 # extracted parasitics
 HOLD_MARGIN_PS   := 10

@@ -367,8 +367,9 @@ detailed_placement
 # their direct QN-to-SI hops then take hold buffers (6,880 of 11,016 in run
 # F2). Each chain keeps its flops and is stitched again with the flops of
 # one leaf net side by side, leaves in the order in which the old chain
-# first reaches them. A synchronizer's first stage moves with the flop that
-# follows it, which is its second stage.
+# first reaches them, reordered by clock arrival within short runs. A
+# synchronizer's first stage moves with the flop that follows it, which is
+# its second stage.
 proc leaf_of {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
@@ -378,6 +379,7 @@ proc first_stage {inst} {
   return [expr {[regexp {\.first_stage(\\\[\d+\\\])?_reg$} $name] || [regexp {reset_sync\.stage\\\[0\\\]_reg$} $name]}]
 }
 
+estimate_parasitics -placement
 set moved 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   lassign [trace_scan_chain $block $index] end flops inversions
@@ -395,7 +397,21 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     }
     dict lappend groups [leaf_of $inst] {*}$unit
   }
-  set order [concat {*}[dict values $groups]]
+  # Within each run of CTS_SCAN_WINDOW leaves the later-clocked leaf goes
+  # first, so that a hop inside the run goes from a later clock to an
+  # earlier one and needs no hold padding
+  set leaves [dict keys $groups]
+  set order {}
+  for {set first 0} {$first < [llength $leaves]} {incr first $::env(CTS_SCAN_WINDOW)} {
+    set window {}
+    foreach leaf [lrange $leaves $first [expr {$first + $::env(CTS_SCAN_WINDOW) - 1}]] {
+      set head [lindex [dict get $groups $leaf] 0]
+      lappend window [list $leaf [arrival [get_pins [$head getName]/CLK]]]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $window] {
+      lappend order {*}[dict get $groups [lindex $entry 0]]
+    }
+  }
   if {[llength $order] != [llength $flops]} {
     utl::error FLW 85 "chain $index: [llength $order] flops after restitching, [llength $flops] before"
   }
