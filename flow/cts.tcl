@@ -264,10 +264,11 @@ if {![llength $taps]} {
 # The tree is shallow, so the nets early enough for an SRAM stand near the
 # die's middle, up to 250 um from its pin, and one buffer at the tap drove
 # that wire in 260 ps (run F16). Each SRAM's branch is therefore a chain of
-# buffers from the tap, one every SRAM_CLOCK_SPACING_UM, the last beside the
-# pin, and its estimate counts the buffers.
+# buffers from the tap, at most SRAM_CLOCK_SPACING_UM apart, the last beside
+# the pin, and its estimate counts the buffers.
 proc chain_length {distance} {
-  return [expr {max(1, int(ceil($distance / $::env(SRAM_CLOCK_SPACING_UM))))}]
+  if {$distance <= $::env(SRAM_CLOCK_SPACING_UM)} { return 1 }
+  return [expr {int(ceil($distance / $::env(SRAM_CLOCK_SPACING_UM))) + 1}]
 }
 
 proc choose_tap {pin goal} {
@@ -301,9 +302,11 @@ foreach inst $srams {
   lappend sram_buffers $inst $buffer
 }
 
-# The SRAM's own buffer stands beside its pin and the repeaters ahead of it
-# at even steps from the tap, first along x and then along y. A second hang
-# of the same SRAM replaces its repeaters.
+# The first buffer of a chain stands at the tap's driver, so that the tap
+# net takes no long wire, and the SRAM's own buffer beside its pin, with the
+# others at even steps between, first along x and then along y. A single
+# buffer stands at the tap. A second hang of the same SRAM replaces its
+# repeaters.
 set repeaters [dict create]
 proc hang {inst buffer tap} {
   global block repeaters leaf_master
@@ -324,7 +327,7 @@ proc hang {inst buffer tap} {
   set input $net
   set chain {}
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {double($index) / $count * (abs($pin_x - $x) + abs($pin_y - $y))}]
+    set along [expr {$count == 1 ? 0.0 : double($index - 1) / ($count - 1) * (abs($pin_x - $x) + abs($pin_y - $y))}]
     set step_x [expr {min($along, abs($pin_x - $x))}]
     set step_y [expr {$along - $step_x}]
     set at_x [expr {int($x + ($pin_x >= $x ? 1 : -1) * $step_x)}]
