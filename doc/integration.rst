@@ -25,17 +25,18 @@ Specification, Section 12.3).
 Edge   Layer  Ports                                            Base  ECO
 =====  =====  ===============================================  ====  ====
 West   M4     ``in_*``                                         272   272
-East   M4     ``out_*`` (base only), ``cr_*``                  287   12
+East   M4     ``out_*`` (base only), ``cr_*``, ``clk``         288   13
 North  M5     ``ring_in_*``, ``ring_clk``, ``ring_rst_n``,     132   132
               ``ring_out_*``
-South  M5     ``clk``, ``rst_n``, ``scan_*``, and ``out_*``    19    294
-              in the ECO
+South  M5     ``rst_n``, ``scan_*``, and ``out_*`` in the ECO  18    293
 =====  =====  ===============================================  ====  ====
 
 Every signal pin is a shape of 0.192 by 0.024 um on the west and east edges
 and 0.024 by 0.192 um on the north and south edges, at the die edge. The
 base revision's order is given in the following table, as written from run
-F9's final database. West and east pins run south to north, north and south
+F9's final database, with ``clk`` at the middle of the east edge from
+commit 9c550bf on (release 1.0 has it on the south edge at x 3.180 um,
+first of the south pins). West and east pins run south to north, north and south
 pins west to east, and every bus runs from bit 0 upward.
 
 =====  ==========================================================  ==================  =======
@@ -47,9 +48,10 @@ West   ``in_valid``, ``in_ready``, ``in_last``, ``in_bytes``,      y 3.180 to 22
 East   ``out_valid``, ``out_ready``, ``out_beat``, ``out_first``,  y 3.180 to 82.092   0.288
        ``out_last``, ``out_bytes``, ``out_flow``, ``out_data``
 East   ``cr_valid``, ``cr_count``, ``cr_flow``                     y 87.180 to 92.460  0.480
+East   ``clk``                                                     y 114.492           \-
 North  ``ring_in_valid``, ``ring_in_data``, ``ring_clk``,          x 219.900 to        0.384
        ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data``       270.204
-South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  x 3.180 to 20.460   0.960
+South  ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``           x 3.180 to 19.500   0.960
 =====  ==========================================================  ==================  =======
 
 In the ECO revision the 275 egress pins leave the east edge and take every
@@ -91,11 +93,15 @@ clk         core_clk    1.111 ns  Core clock of the port, 900 MHz
 ring_clk    ring_clk    4.0 ns    Register ring clock, 250 MHz, asynchronous to ``clk``
 ==========  ==========  ========  ===================================================
 
-Each tree is built from its clock pin with ``BUFx12`` buffers on M5, and both
-revisions share it, because the ECO freezes the clock tree. The figures of
-record are those of run F15 (``make signoff`` on a clean checkout of commit
-bebe7e7), measured by the own skew check on the base's final database
-with its extracted parasitics as the late rising arrival at each clock pin.
+Both revisions share each clock tree, because the ECO freezes it. From
+commit 9c550bf on, every clock gate of the core tree drives its registers
+directly and every core register is six to eight cells from ``clk``,
+with buffers of three sizes (record ``runs/f16_clock_tree.rst``).
+Release 1.0's tree was built from the south-west pin with ``BUFx12``
+buffers only, 16 to 18 cells deep. The figures of record are still those
+of release 1.0, run F15 (``make signoff`` on a clean checkout of commit
+bebe7e7), measured by the own skew check on the base's final database with
+its extracted parasitics as the late rising arrival at each clock pin.
 They are given in the following table for the ``func`` mode.
 
 =====================================  =================  =================

@@ -798,11 +798,10 @@ Interface and Register Guide, Section 3.1, in the following table.
 Edge   Ports                                            Base  ECO
 =====  ===============================================  ====  ====
 West   ``in_*``                                         272   272
-East   ``out_*`` (base), ``cr_*``                       287   12
+East   ``out_*`` (base), ``cr_*``, ``clk``              288   13
 North  ``ring_in_*``, ``ring_out_*``, ``ring_clk``,     132   132
        ``ring_rst_n``
-South  ``clk``, ``rst_n``, ``scan_*``, and ``out_*``    19    294
-       in the ECO
+South  ``rst_n``, ``scan_*``, and ``out_*`` in the ECO  18    293
 =====  ===============================================  ====  ====
 
 Pins lie on M4 on the west and east edges and on M5 on the north and south
@@ -810,9 +809,13 @@ edges, at pitches that are whole multiples of the 0.048 um track pitch. The
 ingress pins spread over the whole west edge (0.816 um apart), the egress
 pins start at the south end of the east edge (0.288 um apart) and the credit
 pins follow them 4.8 um further north (0.48 um apart), the
-ring pins sit at the east end of the north edge (0.384 um), and the clock,
-reset and scan pins at the west end of the south edge (0.96 um). The core
-clock tree is built from the ``clk`` pin there.
+ring pins sit at the east end of the north edge (0.384 um), and the reset
+and scan pins at the west end of the south edge (0.96 um). The ``clk`` pin
+stands at the middle of the east edge, above the credit pins, which is the
+nearest edge point to the core registers' centroid (169, 121 um), so the
+trunk to the tree's root is about 105 um long. At the south-west corner,
+as in release 1.0, the trunk cost about 40 ps of insertion delay (record
+``runs/f16_clock_tree.rst``).
 
 12.4 ECO plan
 -------------
@@ -1092,13 +1095,23 @@ testbench assertion.
 14.2 Clock trees
 ----------------
 
-The core tree and the ring tree are built from their clock pins with
-``BUFx12`` buffers on M5. A clock gate with more than 64 registers is copied
-before the tree is built, once for every 64 registers, and each copy stands
-at the centroid of its group, so that no gated branch needs more buffer
-levels than a small one. The SRAM clock pins hang on buffers of their own,
+Every clock gate drives its registers directly, with no buffer between,
+so a gated register is clocked one cell after the tree's leaves. A gate
+with more than 17 registers, or whose registers spread over more than
+20 um, is copied before the tree is built, once for each group, and each
+copy stands at the centroid of its group and is sized by its load (ICGx3
+up to 8 registers, ICGx5 above). The tree builder then builds only the
+``clk`` and ``ring_clk`` nets, with the gates and the ungated registers as
+its sinks and buffers at most 80 um apart, on M5's wire values. Tree
+buffers are sized by their output slew (BUFx12, BUFx16f or BUFx24), and
+every gate or leaf buffer whose registers are clocked more than 75 ps
+before the tree's latest register at SS gets a BUFx2 ahead of it. The SRAM
+clock pins hang on buffers of their own,
 60 ps ahead of the registers' mean insertion delay at SS, because every SRAM
-input has 50 ps of hold and comes straight from a flop. Global routing trims
+input has 50 ps of hold and comes straight from a flop. Each SRAM's branch
+is a chain of BUFx12 at most 60 um apart from its tap on the register tree
+to its pin, since in the shallow tree the taps early enough stand up to
+250 um from the SRAMs. Global routing trims
 each SRAM's clock to that target on the router's parasitics, and the SRAM
 inputs take their hold repair only after that trim. An SRAM clocked after
 the registers would need the whole 50 ps as hold padding on each of its

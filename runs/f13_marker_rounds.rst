@@ -300,6 +300,8 @@ went 80, 48, 6, 8, 7 and 2 over the five rounds, which laid 136, 49, 12, 11
 and 7 nets and added 3 cells; the last route's timing was +8.2 ps of setup
 at SS, +3.4 ps of hold at FF and no slew violator. The flow's check left 2
 markers after the fifth round; sign-off's routing check found none.
+The whole-die check finds more than sign-off on F12's database too, with
+81 pairs of nets at markers where sign-off's routing check found 4 places.
 
 Sign-off ended in SIGNOFF PASS, 29 checks passed (frozen, antenna, levels,
 faults and record not applicable):

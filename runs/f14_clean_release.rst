@@ -259,7 +259,8 @@ second start, with nothing beside it but CI (at the lowest priority,
 during synthesis to the clock trees). The clone was made at 5e2c7eb and
 fast-forwarded to bebe7e7, and its build folder emptied, before the start
 that ran to the end (two earlier starts were stopped within two minutes
-to take the changes below).
+to take the changes below). F15 is the first run from a clean checkout in
+which the design signs off.
 
 Two changes came before it.
 
@@ -311,7 +312,10 @@ rounds then did what F13b's did: the first split net20873 (8 loads over,
 net20644, whose 14 loads read up to 344.0 ps at FF after the first
 round's route (to 81.2 ps), and the last three had no edit. They laid
 136, 49, 12, 11 and 7 nets and ended at setup +8.2 ps, hold +3.4 ps, no
-slew violator and no router marker (``FLW-0097``). Why F14's second start
+slew violator and no router marker (``FLW-0097``). The stages before the
+detailed route were not compared with F13's (for a comparison of stage
+hashes with a later run, see ``r1_repeatability.rst``). The routed picture
+of F15's base is the same, pixel for pixel, as F13b's. Why F14's second start
 on the same kind of machine differed from the detailed route on was not
 read; F15 ran at commits whose stage inputs up to the last rounds are
 those of F13's.
@@ -334,13 +338,33 @@ Power                   155.0 mW, 7.66 mW of it in the clock
 Cells                   74,706 placed; 60,370 synthesized
 ======================  ==================================================
 
-The base's own checks then ran in the same make and all passed, with
-F13b's figures: scan shift on the 8 chains (7 of 1,593 or 1,594 flops, 1
-of 206), the scan pattern through reset (7,840 gated flops and 17 control
-output bits agree), the four-state reset (core ready 263 cycles after
-reset), Vt mix (6.8% SLVT, 5,047 of 74,706 cells), utilization (58.7%) and
-skew (core registers 476.3 to 620.8 ps at SS, 144.5 ps against 150; 95.7
-ps at FF; SRAMs 50.3 ps ahead at SS and 25.4 ps at FF).
+The base's own checks then ran in the same make and all passed with
+F13b's figures, which are given in the following table. The skew limits are
+those of the specification, Section 14.2. No traffic is run after the reset
+of the scan pattern simulation.
+
+==========================  ===================  ==========================================
+Check                       Input                Result
+==========================  ===================  ==========================================
+Scan shift                  final netlist and    pass, 8 chains (7 of 1,593 or 1,594 flops
+                            its chain file       on ``core_clk``, 1 of 206 on
+                                                 ``ring_clk``), exact length and inversion
+Scan pattern through reset  the same             pass, all 7,840 gated flops and 17
+                                                 control output bits agree after reset for
+                                                 two patterns and their complements
+Four-state reset (Icarus)   synthesized netlist  pass, every control output and all 7,840
+                                                 gated flops known, core ready 263 cycles
+                                                 after reset
+Vt mix                      final database       pass, 6.8% SLVT (5,047 of 74,706 cells)
+Utilization                 final database       58.7% (cells and macros over the core,
+                                                 56% at the floorplan)
+Skew and insertion delay    final database and   pass, core registers 476.3 to 620.8 ps at
+                            its extraction       SS (skew 144.5 ps, limit 150) and 95.7 ps
+                                                 of skew at FF, SRAMs 50.3 ps ahead of the
+                                                 register mean at SS (limit 0 to 100) and
+                                                 25.4 ps at FF, ring registers 3.7 ps of
+                                                 skew
+==========================  ===================  ==========================================
 
 The ECO revision's stages ran from the base's routed database at 19:58
 to GDS at 21:22 (85 minutes on 8 threads, beside the base's sign-off run

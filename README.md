@@ -1,106 +1,26 @@
 # khadi-qm
 
 khadi_qm is the per-flow queue manager of one 200G port of a 64-port fabric
-switch, built from Verilog RTL toward GDS in ASAP7 at 900 MHz. Packets from
-the crossbar are cut into 64-byte cells and kept in per-flow lists in a shared
-buffer of 1,024 cells (16 macros of 256x128), with cell links, flow heads and
-tails and the scheduler's ready list in seven 256x32 macros. A round-robin
-scheduler sends one cell per two cycles toward the port MAC, from flows that
-hold a cell and a credit from the downstream hop. Each flow's occupancy is
-counted, and a programmable share keeps stalled flows from holding the whole
-buffer. Limits, status and counters are reached through a register ring on its
-own 250 MHz clock.
+switch, taken from Verilog RTL to GDS in ASAP7 at 900 MHz. Packets from the
+crossbar are cut into 64-byte cells and kept in per-flow lists in a shared
+buffer of 1,024 cells (sixteen 256x128 macros), with the cell links, heads,
+tails and ready list in seven 256x32 macros. A round-robin scheduler sends
+one cell every two cycles toward the port MAC from flows that hold a cell
+and a credit from the downstream hop, and a programmable share keeps stalled
+flows from filling the buffer. Limits, status and counters are reached
+through a register ring on its own 250 MHz clock.
 
 ![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture is the routed base revision of run F15 (its final database,
-the one that its sign-off ran on; pixel for pixel the same as F13b's),
-without the power grid and fill, written
-by `flow/final.tcl` and scaled to 640 pixels wide with ImageMagick. The cell buffer
-stands in two rows of eight macros against the north and south edges and
-the seven 256x32 macros in the west. Ingress pins are on the west edge,
-egress and credit-return pins on the east edge, and the egress output stage
-sits in the south-east corner. The dense patch in the north-east holds the
-per-flow occupancy counters with their 192 clock gates and the trees below
-them.
+The picture shows the routed base revision of run F15 without the power grid
+and fill, with the cell buffer in two rows of macros against the north and
+south edges and the occupancy counters in the dense north-east patch.
 
-The Murphi models, the reference model, the testbench and the mutant proofs
-are described in the specification (`doc/specification.rst`, Section 16), the
-review findings and their tests in `doc/design_review.rst`, the chip
-integration of both revisions in `doc/integration.rst`, and the run records in
-`runs/`.
+## 1 Targets and results
 
-## Status
-
-RTL freeze is declared for the base revision at the RTL of commit 9be9ec2.
-The outline derived from its synthesized netlist with scan, core 269.406 x
-224.64 um and die 273.726 x 228.96 um (62,672 um2, width over height
-1.1955), is held from then on (specification, Section 12.1), and the locked
-limits hold it as goals.
-
-The base revision signs off from a clean checkout: run F15, `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone of bebe7e7 with an
-empty build folder, rebuilt the base from synthesis to GDS and its sign-off
-ended in SIGNOFF PASS for `khadi_qm` (29 checks passed; record
-`runs/f14_clean_release.rst`, Section 5). Its results are those of F13 and
-F13b, figure for figure (the detailed route's counts, the timing lines of
-the edit, repair and last rounds, and every figure of the sign-off report,
-so that `--record` left the base's rows of `runs/signoff.csv` unchanged;
-the stages before the detailed route were not compared). F13b (record `runs/f13_marker_rounds.rst`,
-Section 8) had taken F13's stages up to its second repair round's route and
-run the last rounds again; F15 is the first whole run from a clean checkout
-to sign off. Between them, the clean run F14 crashed in the base's last
-rounds: the hold-mend script read a pin's setup slack between the path ends
-of `find_timing_paths`, and OpenSTA deletes the path ends at the next
-timing query (fixed at 7e6d9d0; F13 had one path end to read and never met
-it). F14 also showed that `make signoff`'s sub-make for the ECO revision
-took the base's folder and constraints from its environment (fixed at
-0948849).
-
-F13's own sign-off ended in SIGNOFF FAIL with 26 checks passed and three
-small misses, each seen in the flow's own figures too, which F13b's last
-rounds closed:
-
-- electrical: 8 loads of one net (net20873, a BUFx10 with 49 loads over 36
-  x 25 um) at 320.1 to 323.1 ps of slew at FF against 0.32 ns;
-- slack: hold -2.3 ps at FF on one scan input
-  (`u_egress.g_slot[0].data[39]_reg/SI`);
-- routing: 3 end-of-line keep-out markers on M5 at one place (198.24,
-  21.35 um) between two nets that the detailed route left without a
-  marker.
-
-F12's routing and DRC misses (violations between nets that an ECO round
-laid and nets that it held) are closed by the rule check after each ECO
-route and the marker rounds (F12c, F13, F13b).
-
-The ECO revision (the egress stream on the south edge, 555 ps budgets)
-signs off in the same run: F15's `make signoff` built it on F15's routed
-base and its sign-off ended in SIGNOFF PASS for `khadi_qm_eco` (30 checks
-passed, `frozen` and `equiv` among them; record
-`runs/f14_clean_release.rst`, Section 5). Its edit round moved the 275
-egress pins (setup -84.1 ps at SS after their route), its repair round met
-setup with 120 Vt swaps, 10 size-ups and two hold buffers, and five marker
-rounds followed, in which a net that stays at markers is laid again with
-its partners of both rounds (the marker carry, Section 1 of that record).
-Sign-off: setup +12.9 ps at SS in `func` at the 555 ps budgets, hold +3.8
-ps at FF, worst slew 0.310 ns, IR drop 1.95%, routing, DRC and LVS clean,
-`frozen` 11 items with 0 changes, `equiv` 6 items. Counts against the
-base's 74,706 placed cells: 275 pins moved, 2 cells added (0.003%) and 117
-cells resized or moved (0.16%), 119 in all (0.16%, limit 3%); no flop was
-added (`equiv` proves the netlist equivalent to the base's synthesized
-netlist, and `frozen` holds the clock tree and the logic). These are the
-figures of F13f, the same ECO on F13b's base, whose sign-off had failed
-only on stale pending rows.
-
-**Release 1.0** is commit bebe7e7: run F15, `make signoff` from a clean
-checkout of that commit, rebuilt and signed off both revisions (SIGNOFF
-PASS for `khadi_qm` and for `khadi_qm_eco`) and ran the own checks of both,
-which passed; `make views-all` then wrote the hand-off views of both from
-F15's outputs. The commits after it change only the documents, the run
-records and `runs/signoff.csv`. What is not signed off is listed under
-Open items below; none of it is a miss of a sign-off check.
-
-The following table gives the targets against the measured results.
+The following table gives the targets against the measured results. Paths
+through the typical-only SRAM views are estimates at every corner. The own
+checks' figures are in `runs/f14_clean_release.rst`, Section 5.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -124,18 +44,58 @@ The following table gives the targets against the measured results.
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F15 sign-off run |
 | ECO revision | south egress pins, 555 ps budgets | SIGNOFF PASS: 275 pins moved, 2 cells added, 117 resized or moved (0.16%, limit 3%), no flop added; setup +12.9 ps at SS, hold +3.8 ps at FF; `frozen` and `equiv` pass | F15, bebe7e7 |
 
-The SRAM views are typical only, so paths through the macros are estimates
-at every corner (a note of the sign-off run).
+## 2 Releases
 
-## Tools
+The releases are listed in the following table.
 
-The project needs the `signoff` command installed on this machine, which is
-its sign-off: only a run that ends in SIGNOFF PASS is signed off. It also uses
+| Release | Commit | Run | Result | What changed |
+|---|---|---|---|---|
+| 1.0 | bebe7e7 | F15, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder | SIGNOFF PASS for `khadi_qm` (29 checks) and `khadi_qm_eco` (30 checks), own checks of both pass, `make views-all` wrote the hand-off views of both | First signed-off release of both revisions |
+| 1.1 | not yet released | none yet | none yet | In work: a rebuilt core clock tree (at SS, insertion delay at most 400 ps on every core register and register skew at most 100 ps, with at most 3,000 hold buffers and at most 1,000 clock buffers in the core tree, setup and hold slack no less and power and cell area no more than 1.0's), hold padding taken back at its causes, and a release run shown to close on two differently routed clean runs |
+
+Until release 1.1 lands, note that release 1.0's sign-off was shown on the
+route of one machine only. Run R1, a clean `make signoff NUM_CORES=14` of
+commit f403841 (release 1.0's stages) on another machine of the same kind,
+an AMD EPYC of CPU family 23, model 1 (AVX2 and FMA, no AVX-512), ran at
+about half F15's speed and was stopped in the detailed route without a
+sign-off result. Its detailed route counted 21,323 violations after the
+first pass and 2,448 after the second, against 22,177 and 2,474 in F13,
+F14's first start and F15 (22,328 and 2,431 in F14's second start). Its
+stage hashes show that the placed database was equal to F15's byte for byte
+and that the clock-tree stage (`flow/cts.tcl`) is the first whose output
+differed (`runs/r1_repeatability.rst`). The machine that ran F15 did not
+record its CPU. Runs of record now keep the CPU family, model and vector
+flags that `lscpu` prints, and each flow stage writes its wall time and
+peak memory beside its log.
+
+The commits from 9c550bf on carry release 1.1's core clock tree, which is
+not yet signed off: every clock gate drives its registers directly, the
+tree is built from a `clk` pin at the middle of the east edge, buffers are
+sized by load, and early leaves are delayed to narrow the skew. Run F16
+(`make signoff` on a fresh clone, at 481238b from the clock-tree stage on)
+clocked the core registers 313.9 to 394.6 ps after the pin at SS at its
+clock-tree stage (F15: 522.6 to 616.2 ps), with 523 tree buffers against
+2,551 and 2,853 hold buffers against 3,743 there, all on placement
+estimates; its global route met timing without overflow but added 1,629
+hold buffers at the SRAM inputs, because the SRAMs came out clocked after
+the registers (record `runs/f16_clock_tree.rst`). Commits 06c31b2 and
+cbd67c0 give each SRAM a chain of clock buffers, which on F16's placement
+brought the SRAMs 29.7 ps ahead of the register mean at SS after global
+route with 3,340 hold buffers (trial X16), and 889cd2f orders the scan
+hops by clock arrival (181 hold buffers fewer at the tree stage, X16b).
+Commit 03fc805 removes the two causes of run-to-run differences that R1's
+hashes pointed to (`runs/r1_repeatability.rst`, Section 5). F16 runs the
+tree of 481238b without these four commits, and no run of the current
+commit has been made, so the table of Section 1 gives release 1.0's
+figures.
+
+## 3 Tools
+
+The project is signed off by the installed `signoff` command. It also needs
 Yosys (with read_slang built in), OpenROAD, Verilator, Icarus Verilog 13,
-KLayout and the ASAP7 platform in `$FLOW_HOME`, and Debian's `rumur` for the
-Murphi models.
+KLayout, the ASAP7 platform in `$FLOW_HOME` and Debian's `rumur`.
 
-## Use
+## 4 Use
 
 The test command, which `.ci/run` calls on a clean checkout:
 
@@ -146,6 +106,8 @@ and the mutant proofs (`make formal`), and beside them the flow through
 placement (`make place`), `signoff run --early` on the placed database, the
 floorplan check (`make floorplan-check`) and the own checks' fault cases
 (`make checks-faults`), on 14 cores in about 25 minutes.
+
+The other make targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
@@ -166,112 +128,46 @@ floorplan check (`make floorplan-check`) and the own checks' fault cases
 | `make checks-faults` | each own check on its bad input from `tests/cases/`, where it must fail |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 
-Each flow stage keeps a hash of its inputs and is redone only when their
-content changes. `build/` may be a link to a cache folder. Another flow
-output is named with `FLOW_OUT` (for example `make checks FLOW_OUT=...`).
+A stage is redone only when the hash of its inputs changes. Each stage
+writes its log and its wall time and peak memory (`STAGE.time`) to
+`build/flow/REVISION/logs/`. `build/` may be a link to a cache folder, and
+`FLOW_OUT` names another flow output.
 
-## Contents
+## 5 Contents
+
+The repository holds the following folders.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the list of open sign-off items (`tb/pending`) |
 | `model/` | reference model and Murphi models |
 | `constraints/` | `func` and `scan` SDC of the base and the ECO revision |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/config.mk` |
 | `checks/` | the project's own checks |
 | `eco/` | the ECO revision's edit files, sourced by the ECO stage |
 | `formal/` | equivalence proofs of the surviving mutants |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface and register guide, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs written for the project's own checks |
 
-## Own checks
+## 6 Open items
 
-The own checks cover what `signoff` does not measure. They ran on F15's
-base outputs after its sign-off run, in the same `make signoff`, and all
-passed, with the following results (F13b's were the same).
+`tb/pending` holds each miss of the last whole sign-off run with its figure
+and reason, and is empty because F15 left no miss in either revision. It
+replaces `signoff/pending`, because the locked testbench brings its own list
+and `signoff` accepts only one. The following table lists what is open
+without a sign-off miss, and its first three items are also the work of
+release 1.1.
 
-| Check | Input | Result |
-|---|---|---|
-| Scan shift | F15's final netlist, with its chain file | pass: 8 chains (7 of 1,593-1,594 flops on `core_clk`, 1 of 206 on `ring_clk`), exact length and inversion |
-| Scan pattern through reset | the same netlist and chain file | pass: all 7,840 gated flops and 17 control output bits agree after reset for two patterns and their complements |
-| Four-state reset (Icarus) | F15's synthesized netlist | pass: every control output and all 7,840 gated flops known, core ready 263 cycles after reset |
-| Vt mix | F15's final database | pass: 6.8% SLVT (5,047 of 74,706 cells) |
-| Utilization | F15's final database | 58.7% (cells and macros over the core, 56% at the floorplan) |
-| Skew and insertion delay | F15's final database with its extracted parasitics | pass: core registers 476.3 to 620.8 ps at SS (skew 144.5 ps, limit 150) and 95.7 ps of skew at FF; SRAMs 50.3 ps ahead of the register mean at SS (limit 0 to 100) and 25.4 ps ahead at FF; ring registers 3.7 ps of skew |
-
-The ECO revision's own checks ran on F15's ECO outputs in the same make
-and all passed: scan shift and scan through reset on all 8 chains,
-four-state reset, Vt mix (6.9% SLVT, 5,163 cells), utilization (58.7%),
-skew (144.5 ps at SS, SRAMs 50.3 ps ahead) and the frozen layout against
-F15's base (23 macros, the grid below V7 and 3,211 clock nets unchanged).
-
-Each check fails on its bad input in `make checks-faults` (CI), the ECO
-revision's frozen-layout check included. The skew limits are those of the
-specification, Section 14.2. No traffic is run after the scan-reset
-simulation's reset.
-
-## Open items
-
-Every miss of the last whole sign-off run of each revision stands in
-`signoff/pending` with its figure and reason: after F15 there are none, for
-either revision. The following are open, with the attempts made on each.
-
-- Repeatability across machines: F14, on a fresh clone at 076528c on a
-  machine of the same kind, gave results that differ from F13's from the
-  detailed route's first pass on (after its second repair round's route
-  setup +5.7 ps, hold -3.5 ps and 13 slew violators, against +8.3 ps,
-  -2.3 ps and 8), while F15 on another such machine gave F13's to the
-  figure. Why was not read; the thread count (14) was the same in all
-  three.
-- Routing after the marker rounds: the flow's rule check reads the routed
-  database directly (`drt::check_drc`), and over the whole die it reports
-  markers between two nets that sign-off's routing check does not (81
-  pairs on F12's database against sign-off's 4 places; 74 markers on F13's
-  against sign-off's 3 at one place). On F12's databases every marker that
-  it found around the nets that an ECO round had laid was at a place that
-  sign-off found too. In F13b the last rounds therefore laid 136, 49, 12,
-  11 and 7 nets over all five rounds and left 2 markers of the flow's check,
-  none of sign-off's. Marker rounds that lay a pair again in the same
-  surroundings can meet the same marker each time (F13e: one M2 corner
-  spacing through four rounds). The marker carry (ECO revision only) lays a
-  net that stays at markers with its partners of both rounds; in F13f it
-  cleared such a pair, and the last rounds again left 2 markers of the
-  flow's check that F13b's sign-off had not reported. The carry is off for
-  the base, whose last rounds stay those that signed off.
-- Post-route repair converges in two rounds, not one, and each round's
-  hold on estimates (+5.1 ps) read -2.3 ps on one scan input after its
-  route in F13; the hold-mend edit of the last rounds covers what is left.
-  The cause of the step between the estimate and the extraction was not
-  read.
-- Clock tree: mean insertion delay 498.6 ps at SS (sign-off) is long for
-  the block, and the register skew at SS grew from 114.6 ps (F12) to 144.5
-  ps (F13b) against the limit of 150. The gate copies of 726b190 took FF
-  skew from 104.3 ps (F10b) to 67.7 ps (F11d) and do not shorten the
-  insertion delay; the clock pin at the south-west corner costs 65 to 98
-  ps, and a central clock pin has not been tried. The occupancy-counter
-  gates still drive three BUFx12 each in the north-east hot spot.
-- SRAM clock repeaters: on routed wires they make most repeated SRAM clocks
-  later, not earlier (F12's edit round), and the trim that follows them
-  can only add delay, so the SRAMs land ahead of the register mean by
-  various amounts instead of at the trim's target (50.2 ps on average at SS
-  in F13); the slew that they were written for is closed.
-- Hold buffers: 6,186 in F13b's final database (8.3% of its 74,706 cells;
-  `make tree-report`, `6_final_tree.rpt`), against 4,829 in F11d and 7,531
-  in F10. By the class of the endpoints behind them (a buffer that feeds
-  two classes counts in both): scan inputs 1,780 (921 endpoints, every one
-  a hop between flops on different clock leaf nets), logic to a register D
-  pin 1,774, logic to SRAM data inputs 1,389, register D pins 852, SRAM
-  data inputs 417, and 159 on the remaining classes. Chains of up to 7
-  buffers stand ahead of SRAM data logic and of input ports' first cells
-  with 28 to 81 ps of hold slack left at FF, so part of that padding is
-  more than the endpoints need; it was not taken out.
-- The block has 74,706 placed cells in F13b's final database and 60,370
-  synthesized, against the requirements' figure of about 50,000
-  (specification, Section 5.4). The locked limits set `cells = 100000`, and
-  that figure is kept unchanged as the specification's.
-- The two mutants that survive the bench are proved equivalent at the
-  scheduler's ports, with the SCHED macro cut out (specification, Section
-  16.4); the mutant check still counts them as survivors, within its bars.
+| Item | Figure | Run | Cause |
+|---|---|---|---|
+| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS (limit 150); F16 at its clock-tree stage: 313.9 to 394.6 ps, skew 80.7 ps, on estimates | F15, F16 | release 1.0's gates each had a two-level subtree, padded by six delay buffers on the ungated registers, and its pin was at the south-west corner; release 1.1's tree has no figure after routing yet |
+| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16 after global route: 4,482, trial X16 3,340, against the target of 3,000 | F15, F16, X16 | SRAM inputs and scan hops between leaves; the SRAM chains and the scan ordering are not yet in a whole run |
+| SRAM clocks | release 1.0: 50.3 ps ahead of the register mean at SS; F16 after global route: 8.7 ps ahead at SS and 20.2 ps behind at FF, which the own skew check fails; X16: 29.7 and 26.0 ps ahead | F15, F16, X16 | in F16's shallow tree one buffer drove up to 250 um of wire to an SRAM; chains of buffers from 06c31b2 on |
+| Repeatability | R1's detailed route differs from F15's from its first pass on (Section 2), as F14's second start differed from F13's | R1, F14 | `optimize_mirroring` in the clock-tree stage and the floorplan's group order followed memory addresses; removed at 03fc805, not yet shown on a second route |
+| Rule-check markers | 74 markers of the flow's check against sign-off's 3, and 2 of the flow's check left after F13b's last rounds, none of sign-off's | F13, F13b | not known |
+| Post-route repair | two rounds, each at +5.1 ps of hold on estimates and -2.3 ps on one scan input after its route | F13 | not read |
+| Size | 60,370 synthesized and 74,706 placed cells against about 50,000 (locked limit 100,000) | F15 | cell breakdown in specification, Section 5.4 |
+| Surviving mutants | 2, still counted as survivors | F15 sign-off run | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
