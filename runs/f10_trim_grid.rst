@@ -2,9 +2,9 @@
 .. f10_trim_grid.rst : routed trial of the SRAM clock trim and the new grid
 .. ============================================================================
 
-======================================================
+=======================================================
 F10 SRAM Clock Trim and Power Grid on a Routed Database
-======================================================
+=======================================================
 
 1 Result
 ========
@@ -116,13 +116,13 @@ draw their current. OpenROAD's static analysis of F10's routed database, with
 F9's cell powers from its sign-off run and 1.6 um source squares on the bump
 points, gave the figures in the following table.
 
-==============================  ========  ==========================================
-Bump map                        Drop      Worst point
-==============================  ========  ==========================================
-VDD, first and every other      1.20%     west SRAM ``u_queue.g_link[2]``
-VSS, pairs one over (F7 to F10) 1.46%     south-west corner, ingress flops
-VSS, same pairs as VDD          1.15%     west SRAM ``u_queue.g_link[2]``
-==============================  ========  ==========================================
+===============================  ========  ==========================================
+Bump map                         Drop      Worst point
+===============================  ========  ==========================================
+VDD, first and every other       1.20%     west SRAM ``u_queue.g_link[2]``
+VSS, pairs one over (F7 to F10)  1.46%     south-west corner, ingress flops
+VSS, same pairs as VDD           1.15%     west SRAM ``u_queue.g_link[2]``
+===============================  ========  ==========================================
 
 Commit 5d42952 puts VSS on the same pairs as VDD (35 bumps each). The drop
 of record is sign-off's (Section 6).
@@ -305,15 +305,15 @@ not been tried.
 The hold buffers of each database are given by the endpoint that they
 protect in the following table.
 
-========================================  ==========  ================  ==========
-Class                                     F10 trees   F10 global route  F9 final
-========================================  ==========  ================  ==========
-Hold buffers in all                       7,117       7,531             8,963
-SRAM data, address, enable (direct)       1,108       1,119             1,518
-SRAM inputs through buffers or logic      about 2,700 about 2,710       about 3,124
-Scan inputs                               1,657       1,769             1,919
-Register D pins, direct and through logic 1,828       2,095             2,580
-========================================  ==========  ================  ==========
+=========================================  ===========  ================  ==========
+Class                                      F10 trees    F10 global route  F9 final
+=========================================  ===========  ================  ==========
+Hold buffers in all                        7,117        7,531             8,963
+SRAM data, address, enable (direct)        1,108        1,119             1,518
+SRAM inputs through buffers or logic       about 2,700  about 2,710       about 3,124
+Scan inputs                                1,657        1,769             1,919
+Register D pins, direct and through logic  1,828        2,095             2,580
+=========================================  ===========  ================  ==========
 
 About half protect SRAM inputs, mostly behind the write fan-out buffers.
 Every padded scan hop joins two flops on different clock leaves. The tree

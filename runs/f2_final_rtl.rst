@@ -15,14 +15,14 @@ of 53963e4 reproduced its placement exactly. It reached global routing with
 no overflow. The following table gives the figures by stage, with
 placement parasitics before global routing.
 
-======================  ========  ========  ========  ========  =========  ========
-Stage                   WNS (ps)  TNS (ps)  Hold FF   Overflow  Hold bufs  Cells
-======================  ========  ========  ========  ========  =========  ========
-Synthesis               \-        \-        \-        \-        \-         60,628
-Placement               +16.9     0         \-        \-        \-         63,323
-Clock trees and repair  +3.1      0         -4.3      \-        11,016     77,908
-Global route and repair -27.3     -1,097    -7.2      0         11,718     78,651
-======================  ========  ========  ========  ========  =========  ========
+=======================  ========  ========  ========  ========  =========  ========
+Stage                    WNS (ps)  TNS (ps)  Hold FF   Overflow  Hold bufs  Cells
+=======================  ========  ========  ========  ========  =========  ========
+Synthesis                \-        \-        \-        \-        \-         60,628
+Placement                +16.9     0         \-        \-        \-         63,323
+Clock trees and repair   +3.1      0         -4.3      \-        11,016     77,908
+Global route and repair  -27.3     -1,097    -7.2      0         11,718     78,651
+=======================  ========  ========  ========  ========  =========  ========
 
 The core is 266.06 by 221.94 um, and cells and macros fill 55.9% of it at
 the floorplan and 58.0% after placement. SLVT cells are 5.9% of the placed

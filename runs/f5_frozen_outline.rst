@@ -19,15 +19,15 @@ violations. The CI run of d2023d4 reproduced F5's placement exactly, on 4
 threads. The figures by stage are given in the following table, with
 placement parasitics before global routing.
 
-======================  ========  ========  ========  ========  ========  =========  ========
-Stage                   WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Hold bufs  Cells
-======================  ========  ========  ========  ========  ========  =========  ========
-Synthesis               \-        \-        \-        \-        \-        \-         60,628
-Placement               -1.6      -2.0      \-        \-        \-        \-         63,039
-Clock trees and repair  +20.9     0         +0.4      0         \-        7,234      73,797
-Global route, as routed -252.8    -17,956   -64.8     -1,841    0         7,234      73,797
-Global route, repaired  -27.1     -329      -25.2     -343      0         7,776      74,403
-======================  ========  ========  ========  ========  ========  =========  ========
+=======================  ========  ========  ========  ========  ========  =========  ========
+Stage                    WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Hold bufs  Cells
+=======================  ========  ========  ========  ========  ========  =========  ========
+Synthesis                \-        \-        \-        \-        \-        \-         60,628
+Placement                -1.6      -2.0      \-        \-        \-        \-         63,039
+Clock trees and repair   +20.9     0         +0.4      0         \-        7,234      73,797
+Global route, as routed  -252.8    -17,956   -64.8     -1,841    0         7,234      73,797
+Global route, repaired   -27.1     -329      -25.2     -343      0         7,776      74,403
+=======================  ========  ========  ========  ========  ========  =========  ========
 
 The core is 269.41 by 224.64 um. Cells and macros fill 55.95% of it after
 scan replacement and 59% after global routing. SLVT cells are 5.5% of the

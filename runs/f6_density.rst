@@ -40,14 +40,14 @@ legalizations after repair now allow twice that (``REPAIR_DISPLACEMENT``),
 and the stage then passed. The figures by stage are given in the following
 table.
 
-======================  ========  ========  ========  ========  ========  =========  ========
-Stage                   WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Hold bufs  Cells
-======================  ========  ========  ========  ========  ========  =========  ========
-Placement               +7.9      0         \-        \-        \-        \-         64,609
-Clock trees and repair  -2.7      -2.7      +6.7      0         \-        7,351      75,741
-Global route, as routed -48.1     -1,404    -63.0     -1,583    0         7,351      75,741
-Global route, repaired  -28.3     -543      +1.9      0         0         7,830      76,235
-======================  ========  ========  ========  ========  ========  =========  ========
+=======================  ========  ========  ========  ========  ========  =========  ========
+Stage                    WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Hold bufs  Cells
+=======================  ========  ========  ========  ========  ========  =========  ========
+Placement                +7.9      0         \-        \-        \-        \-         64,609
+Clock trees and repair   -2.7      -2.7      +6.7      0         \-        7,351      75,741
+Global route, as routed  -48.1     -1,404    -63.0     -1,583    0         7,351      75,741
+Global route, repaired   -28.3     -543      +1.9      0         0         7,830      76,235
+=======================  ========  ========  ========  ========  ========  =========  ========
 
 Global routing used M2 36.3%, M3 45.2%, M4 29.5%, M5 27.2%, M6 18.2% and
 M7 7.7%. Against F5, hold is met after repair and setup misses by about the

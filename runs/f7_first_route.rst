@@ -26,14 +26,14 @@ The figures by stage are given in the following table. Setup is at SS and
 hold at FF. Up to global routing the parasitics are estimates; after
 detailed routing they are extracted (OpenRCX with the platform's rules).
 
-======================  ========  ========  ========  ========  ========  ========
-Stage                   WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Router
-======================  ========  ========  ========  ========  ========  ========
-Clock trees and repair  -2.7      -2.7      +6.7      0         \-        \-
-Global route, as routed -57.6     -1,156    -29.9     -197      0         \-
-Global route, repaired  -21.1     -68       -13.7     -37       0         \-
-Detailed route          -13.9     -13.9     -24.2     -99.6     \-        66
-======================  ========  ========  ========  ========  ========  ========
+=======================  ========  ========  ========  ========  ========  ========
+Stage                    WNS (ps)  TNS (ps)  Hold FF   Hold TNS  Overflow  Router
+=======================  ========  ========  ========  ========  ========  ========
+Clock trees and repair   -2.7      -2.7      +6.7      0         \-        \-
+Global route, as routed  -57.6     -1,156    -29.9     -197      0         \-
+Global route, repaired   -21.1     -68       -13.7     -37       0         \-
+Detailed route           -13.9     -13.9     -24.2     -99.6     \-        66
+=======================  ========  ========  ========  ========  ========  ========
 
 The final netlist has 76,147 standard cells without taps, end caps and
 fill, and 23 macros; 7,750 of the cells are hold buffers (counted by

@@ -2,9 +2,9 @@
 .. f9_clean_rebuild.rst : base revision rebuilt by make signoff from a clean checkout
 .. ============================================================================
 
-============================================
+==============================================
 F9 Base Revision Rebuilt from a Clean Checkout
-============================================
+==============================================
 
 1 Result
 ========
