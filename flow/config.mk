@@ -239,11 +239,15 @@ HOLD_MEND_BUFFER     := BUFx2_ASAP7_75t_R
 HOLD_MEND_SETUP_PS   := 40
 # At 1 (the ECO revision), clock nets at markers keep their wires
 ECO_FROZEN_CLOCK     := 0
-# At 1 (the ECO revision), the ECO stages read the constraints again once
-# the extraction is read, so that the port budgets' reference register is
-# the one that sign-off finds. The base revision's stages of run F13 read
-# them once, before the parasitics.
-ECO_REREAD_SDC       := 0
+# At 1 the ECO stages read the constraints again once the extraction is
+# read, so that the port budgets' reference register is the one that
+# sign-off finds. Release 1.0's base read them once, before the
+# parasitics. With the rebuilt tree that reference moved: run F16's base,
+# read so, met hold in its own figures, and sign-off found 9 input-port
+# paths at FF up to 10.8 ps short against a reference register 26.7 ps
+# earlier than the capturing one (in_data[136] to
+# u_ingress.boundary_data[136]_reg).
+ECO_REREAD_SDC       := 1
 # Every flavour needs fillers of its own, as a gap takes its neighbours' implant
 FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS   := TAPCELL* FILLER*
