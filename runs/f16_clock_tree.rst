@@ -202,7 +202,76 @@ wire: ``u_queue.g_link[0]`` hung on the root net at 128.1 ps and its pin
 saw 589 ps of slew and 259.7 ps of wire delay. F16 keeps this hook-up;
 its later stages show what it costs.
 
-5 SRAM clock branches and scan hops
+6 F16 to GDS
+============
+
+F16 went on from its global route to GDS with the flow's closure stages
+unchanged. The detailed route took 31 minutes (90 in F15) and its
+violations fell 18,852, 2,144, 1,251, 47 and 0 over five passes (F15:
+22,177 and 2,474 after the first two), with a peak of 34.3 GB. The edit
+round added 27 SRAM clock repeaters and no port-register trim, the repair
+round met setup with 105 hold buffers, and the last rounds ended at setup
++9.6 ps, hold +1.7 ps, no slew violator and no router marker, against
++8.2 ps and +3.4 ps in F15. The stage times, from the dates of the
+databases on 12 threads, are given in the following table.
+
+=====================================================  ========  =======
+Stage                                                  Minutes   F15
+=====================================================  ========  =======
+Synthesis to placement                                 14        12
+Clock trees and repair                                 20        25
+Global route and repair                                28        31
+Detailed route                                         31        90
+Edit round, repair rounds, last rounds, fill and GDS   76        83
+=====================================================  ========  =======
+
+The tree of the final database, read by ``make tree-report`` with its
+extracted parasitics, is compared with F15's in the following table.
+
+============================================  =================  =================
+Figure (final database, extracted)            F15                F16
+============================================  =================  =================
+Core registers at SS, min to max (ps)         476.3 to 620.8     303.3 to 376.9
+Core register skew at SS, FF (ps)             144.5, 95.7        73.6, 68.5
+SRAMs less register mean at SS, FF (ps)       -50.3, -25.4       -46.1, -32.1
+Register depth from ``clk`` (cells)           12 to 18           6 to 8
+Tree buffers                                  2,691              575
+Dummy loads                                   1,098              250
+Hold buffers                                  6,186              4,587
+Clock power at SS, default activity (mW)      15.65              8.80
+============================================  =================  =================
+
+The insertion delay and the skew meet release 1.1's targets (400 and
+100 ps) on F16's final database, and the tree buffers its target of 1,000.
+The hold buffers do not meet the target of 3,000: the SRAM inputs took
+1,616 of them and the scan hops 1,073. The edit round's repeaters brought
+the SRAMs ahead of the register mean on the extraction (46.1 ps at SS),
+where the tree report's placement estimates had them behind at FF after
+global routing. F16's ``make signoff`` was stopped once its base was written to GDS,
+since its stages lack the later commits, and its ECO revision was not
+built. Sign-off's ``slack``, ``clocks`` and ``electrical`` checks then ran
+on the base's outputs alone (``signoff run --only``, 4 threads). Setup
+passed at +9.6 ps at SS in ``func`` (F15: +8.2 ps), ``electrical`` and
+``clocks`` passed (mean core clock arrival 312.8 ps at SS against F15's
+498.6, clock skew 66.0 ps, port registers within 32.8 ps of the mean
+against 55.55, clock slew 49.1 ps at TT against 60), but hold failed at every corner of both modes on input ports of
+the ingress, by up to 10.8 ps at FF on 9 endpoints:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.01077 ns (at least 0), in_data[136] to
+   u_ingress.boundary_data[136]_reg/D; 9 of 26133 endpoints miss
+
+Sign-off times the port budgets from the register nearest the mean
+arrival, here ``u_egress.g_slot[0].data[296]_reg`` at 195.2 ps at FF, and
+``u_ingress.boundary_data[136]_reg`` is clocked 26.7 ps after it, with only
+an input buffer on the path. The base's last rounds read the constraints
+before the extraction, as release 1.0's did, and so met hold against a
+reference register chosen on estimates (+1.7 ps in their own figures).
+Commit e8f3ee1 has the base read them again after the extraction, as the
+ECO revision's stages do; a run with it has not been made.
+
+7 SRAM clock branches and scan hops
 ===================================
 
 Each SRAM's branch is now a chain of BUFx12 from its tap, at most 60 um

@@ -50,6 +50,8 @@ F13f   7801b01   192         ECO revision  +12.9     0         +3.8     \-      
 F14    076528c   192         repair route  +5.7      0         -3.5     0         9       \-        269.41x224.64   f14_clean_release.rst
 F15    bebe7e7   192         GDS           +8.2      0         +3.4     0         0       74,706    269.41x224.64   f14_clean_release.rst
 F15    bebe7e7   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
+R1     f403841   192         droute, 2nd   \-        \-        \-       \-        2,448   \-        269.41x224.64   r1_repeatability.rst
+F16    481238b   192         GDS           +9.6      0         +1.7     0         0       70,789    269.41x224.64   f16_clock_tree.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -130,3 +132,11 @@ base's sign-off); the figures of both revisions are from their whole
 sign-off runs, which both ended in SIGNOFF PASS (the ECO revision's setup
 at its 555 ps budgets), and the DRC counts are sign-off's routing
 check's. F15 is release 1.0.
+R1 is ``make signoff NUM_CORES=14`` of f403841 (release 1.0's stages) on
+another machine of the same kind, stopped in its detailed route; its DRC
+count is the router's after the second pass. F16 is ``make signoff
+NUM_CORES=12`` on a fresh clone, started at 9c550bf and run again from its
+clock-tree stage at 481238b, the first run of the rebuilt clock tree; its
+figures are the flow's own after the last rounds (setup at SS, hold at FF
+on the extraction, DRC the markers of the flow's rule check), and its
+sign-off run was stopped.

@@ -73,12 +73,18 @@ not yet signed off: every clock gate drives its registers directly, the
 tree is built from a `clk` pin at the middle of the east edge, buffers are
 sized by load, and early leaves are delayed to narrow the skew. Run F16
 (`make signoff` on a fresh clone, at 481238b from the clock-tree stage on)
-clocked the core registers 313.9 to 394.6 ps after the pin at SS at its
-clock-tree stage (F15: 522.6 to 616.2 ps), with 523 tree buffers against
-2,551 and 2,853 hold buffers against 3,743 there, all on placement
-estimates; its global route met timing without overflow but added 1,629
-hold buffers at the SRAM inputs, because the SRAMs came out clocked after
-the registers (record `runs/f16_clock_tree.rst`). Commits 06c31b2 and
+rebuilt the base to GDS in 2 h 49 min of stage time on 12 threads (F15:
+4 h 1 min on 14), and on its final database with extracted parasitics it
+clocks the core registers 303.3 to 376.9 ps after the pin at SS (F15:
+476.3 to 620.8 ps), skew 73.6 ps, with 575 tree buffers against 2,691 and
+4,587 hold buffers against 6,186 (record `runs/f16_clock_tree.rst`). Sign-off's
+clocks and electrical checks passed on that database (mean clock arrival
+312.8 ps at SS against 498.6, port registers within 32.8 ps of it), and
+its slack check passed setup (+9.6 ps at SS in `func`) and failed hold on
+9 ingress input ports by up to 10.8 ps at FF, because the
+base's last rounds chose the port budgets' reference register before the
+extraction; commit e8f3ee1 has them read the constraints again after it,
+as the ECO revision's do. Commits 06c31b2 and
 cbd67c0 give each SRAM a chain of clock buffers, which on F16's placement
 brought the SRAMs 29.7 ps ahead of the register mean at SS after global
 route with 3,340 hold buffers (trial X16), and 889cd2f orders the scan
@@ -163,9 +169,9 @@ release 1.1.
 
 | Item | Figure | Run | Cause |
 |---|---|---|---|
-| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS (limit 150); F16 at its clock-tree stage: 313.9 to 394.6 ps, skew 80.7 ps, on estimates | F15, F16 | release 1.0's gates each had a two-level subtree, padded by six delay buffers on the ungated registers, and its pin was at the south-west corner; release 1.1's tree has no figure after routing yet |
-| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16 after global route: 4,482, trial X16 3,340, against the target of 3,000 | F15, F16, X16 | SRAM inputs and scan hops between leaves; the SRAM chains and the scan ordering are not yet in a whole run |
-| SRAM clocks | release 1.0: 50.3 ps ahead of the register mean at SS; F16 after global route: 8.7 ps ahead at SS and 20.2 ps behind at FF, which the own skew check fails; X16: 29.7 and 26.0 ps ahead | F15, F16, X16 | in F16's shallow tree one buffer drove up to 250 um of wire to an SRAM; chains of buffers from 06c31b2 on |
+| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS (limit 150); F16's final database: 303.3 to 376.9 ps and 73.6 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not yet signed off | F15, F16 | release 1.0's gates each had a two-level subtree, padded by six delay buffers on the ungated registers, and its pin was at the south-west corner |
+| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16's final database: 4,587, against the target of 3,000; trial X16 3,340 after global route | F15, F16, X16 | SRAM inputs (1,616 in F16) and scan hops between leaves (1,073); the SRAM chains and the scan ordering are not yet in a whole run |
+| SRAM clocks | release 1.0: 50.3 ps ahead of the register mean at SS; F16's final database: 46.1 ps at SS and 32.1 ps at FF, after the tree report's placement estimates had them behind at FF after global route | F15, F16 | in F16's shallow tree one buffer drove up to 250 um of wire to an SRAM, which the edit round's repeaters mended; chains of buffers from the tree stage on from 06c31b2 |
 | Repeatability | R1's detailed route differs from F15's from its first pass on (Section 2), as F14's second start differed from F13's | R1, F14 | `optimize_mirroring` in the clock-tree stage and the floorplan's group order followed memory addresses; removed at 03fc805, not yet shown on a second route |
 | Rule-check markers | 74 markers of the flow's check against sign-off's 3, and 2 of the flow's check left after F13b's last rounds, none of sign-off's | F13, F13b | not known |
 | Post-route repair | two rounds, each at +5.1 ps of hold on estimates and -2.3 ps on one scan input after its route | F13 | not read |
