@@ -310,3 +310,31 @@ tap's net, which put the latest register at 413.3 ps. T27's first buffer
 at the tap's driver brought it back to 393.9 ps on F15's placement, which
 neither X16 nor X16b has tried. The scan ordering took 104 padded hops and
 181 hold buffers off the tree stage.
+
+8 Run F17
+=========
+
+F17 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a fresh
+clone of cbd67c0 with an empty build folder, the tree with its SRAM chains
+and the scan ordering, on the same machine as F16. Its placement database
+is byte for byte F16's, although its floorplan database is not (the
+egress group's order, commit 03fc805). Each stage wrote its wall time and
+peak memory (``logs/STAGE.time``, 8 threads): synthesis 44 s, floorplan,
+scan replacement and power grid 92 s, placement 10.4 minutes with its
+report, the clock-tree stage 19.2 minutes (2.2 GB) and global routing
+8.5 minutes (3.3 GB), against 28 in F16, since its repair rounds added
+325 hold buffers against 1,629. The tree after global routing, from
+``make tree-report`` with placement estimates, is given in the following
+table.
+
+============================================  =================  =================
+Figure (``6_1_groute.odb``, estimates)        F16                F17
+============================================  =================  =================
+Core registers at SS, min to max (ps)         316.7 to 398.2     317.8 to 391.4
+Core register skew at SS, FF (ps)             81.5, 71.5         73.6, 67.6
+SRAMs less register mean at SS, FF (ps)       -8.7, +20.2        -29.2, -26.7
+Tree buffers                                  548                574
+Hold buffers                                  4,482              2,929
+Padded scan hops (buffers)                    612 (1,059)        482 (805)
+Setup, hold after repair (routed estimates)   +9.5, +10.0 ps     +10.1, +10.0 ps
+============================================  =================  =================

@@ -71,29 +71,31 @@ peak memory beside its log.
 The commits from 9c550bf on carry release 1.1's core clock tree, which is
 not yet signed off: every clock gate drives its registers directly, the
 tree is built from a `clk` pin at the middle of the east edge, buffers are
-sized by load, and early leaves are delayed to narrow the skew. Run F16
-(`make signoff` on a fresh clone, at 481238b from the clock-tree stage on)
-rebuilt the base to GDS in 2 h 49 min of stage time on 12 threads (F15:
-4 h 1 min on 14), and on its final database with extracted parasitics it
-clocks the core registers 303.3 to 376.9 ps after the pin at SS (F15:
-476.3 to 620.8 ps), skew 73.6 ps, with 575 tree buffers against 2,691 and
-4,587 hold buffers against 6,186 (record `runs/f16_clock_tree.rst`). Sign-off's
-clocks and electrical checks passed on that database (mean clock arrival
-312.8 ps at SS against 498.6, port registers within 32.8 ps of it), and
-its slack check passed setup (+9.6 ps at SS in `func`) and failed hold on
-9 ingress input ports by up to 10.8 ps at FF, because the
-base's last rounds chose the port budgets' reference register before the
-extraction; commit e8f3ee1 has them read the constraints again after it,
-as the ECO revision's do. Commits 06c31b2 and
-cbd67c0 give each SRAM a chain of clock buffers, which on F16's placement
-brought the SRAMs 29.7 ps ahead of the register mean at SS after global
-route with 3,340 hold buffers (trial X16), and 889cd2f orders the scan
-hops by clock arrival (181 hold buffers fewer at the tree stage, X16b).
-Commit 03fc805 removes the two causes of run-to-run differences that R1's
-hashes pointed to (`runs/r1_repeatability.rst`, Section 5). F16 runs the
-tree of 481238b without these four commits, and no run of the current
-commit has been made, so the table of Section 1 gives release 1.0's
-figures.
+sized by load, early leaves are delayed to narrow the skew, each SRAM has a
+chain of clock buffers and the scan hops are ordered by clock arrival
+(record `runs/f16_clock_tree.rst`).
+
+Run F16 (`make signoff` on a fresh clone, at 481238b from the clock-tree
+stage on, before the SRAM chains) rebuilt the base to GDS in 2 h 49 min of
+stage time on 12 threads (F15: 4 h 1 min on 14). On its final database
+with extracted parasitics it clocks the core registers 303.3 to 376.9 ps
+after the pin at SS (F15: 476.3 to 620.8 ps), skew 73.6 ps, with 575 tree
+buffers against 2,691 and 4,587 hold buffers against 6,186. Sign-off's
+clocks and electrical checks passed on it (mean clock arrival 312.8 ps at
+SS against 498.6, port registers within 32.8 ps of it), and its slack
+check passed setup (+9.6 ps at SS in `func`) and failed hold on 9 ingress
+input ports by up to 10.8 ps at FF, because the base's last rounds chose
+the port budgets' reference register before the extraction. Commit e8f3ee1
+has them read the constraints again after it, as the ECO revision's do.
+
+Run F17 (`make signoff` on a fresh clone of cbd67c0) has the SRAM chains
+and the scan ordering. After its global route it held 2,929 hold buffers
+against F16's 4,482, with the SRAMs 29.2 ps ahead of the register mean at
+SS, and it was still routing when these figures were written. Commit
+03fc805 removes the two causes of run-to-run differences that R1's hashes
+pointed to (`runs/r1_repeatability.rst`, Section 5). No run has signed
+off a commit after release 1.0, so the table of Section 1 gives release
+1.0's figures.
 
 ## 3 Tools
 
