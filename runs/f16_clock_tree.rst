@@ -338,3 +338,13 @@ Hold buffers                                  4,482              2,929
 Padded scan hops (buffers)                    612 (1,059)        482 (805)
 Setup, hold after repair (routed estimates)   +9.5, +10.0 ps     +10.1, +10.0 ps
 ============================================  =================  =================
+
+The detailed route took 37.5 minutes on 8 threads with a peak resident
+memory of 33.3 GB, its largest process so far, and its violations fell
+18,999, 2,216, 1,185, 31 and 0 over five passes. The edit round read the
+route with its extraction at setup +4.7 ps, hold -9.4 ps and 12 slew
+violators (F16: +10.4 ps, -42.9 ps and 11), and needed no SRAM clock
+repeater (27 in F16), no port-register trim and a leaf buffer for 2
+register clock pins. F17 was in its repair round when the session's work
+was landed, and it stops there, without sign-off and without its ECO
+revision.

@@ -52,6 +52,7 @@ F15    bebe7e7   192         GDS           +8.2      0         +3.4     0       
 F15    bebe7e7   192         ECO revision  +12.9     0         +3.8     \-        0       74,708    269.41x224.64   f14_clean_release.rst
 R1     f403841   192         droute, 2nd   \-        \-        \-       \-        2,448   \-        269.41x224.64   r1_repeatability.rst
 F16    481238b   192         GDS           +9.6      0         +1.7     0         0       70,789    269.41x224.64   f16_clock_tree.rst
+F17    cbd67c0   192         droute        +4.7      \-        -9.4     0         0       \-        269.41x224.64   f16_clock_tree.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -139,4 +140,7 @@ NUM_CORES=12`` on a fresh clone, started at 9c550bf and run again from its
 clock-tree stage at 481238b, the first run of the rebuilt clock tree; its
 figures are the flow's own after the last rounds (setup at SS, hold at FF
 on the extraction, DRC the markers of the flow's rule check), and its
-sign-off run was stopped.
+sign-off run was stopped. F17 is ``make signoff NUM_CORES=8`` on a fresh
+clone of cbd67c0 (SRAM clock chains and scan ordering), stopped in its
+repair round; its figures are the edit round's as routed, with the
+extraction, and its DRC count the router's after its last pass.
