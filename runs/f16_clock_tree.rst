@@ -345,6 +345,11 @@ memory of 33.3 GB, its largest process so far, and its violations fell
 route with its extraction at setup +4.7 ps, hold -9.4 ps and 12 slew
 violators (F16: +10.4 ps, -42.9 ps and 11), and needed no SRAM clock
 repeater (27 in F16), no port-register trim and a leaf buffer for 2
-register clock pins. F17 was in its repair round when the session's work
-was landed, and it stops there, without sign-off and without its ECO
+register clock pins. On the detailed route with its extraction (``make
+tree-report`` on ``6_2_droute.odb``) F17 clocks the core registers 296.4
+to 381.6 ps after the pin at SS (skew 85.2 ps, 73.9 ps at FF), the SRAMs
+27.4 ps ahead of the register mean at SS and 25.8 ps at FF, with 574 tree
+buffers, 250 dummy loads, 2,929 hold buffers and 8.71 mW of clock power
+at SS (default activity). F17 was in its repair round when the session's
+work was landed, and it stops there, without sign-off and without its ECO
 revision.

@@ -91,9 +91,10 @@ has them read the constraints again after it, as the ECO revision's do.
 Run F17 (`make signoff` on a fresh clone of cbd67c0) has the SRAM chains
 and the scan ordering. After its global route it held 2,929 hold buffers
 against F16's 4,482, with the SRAMs 29.2 ps ahead of the register mean at
-SS; its detailed route ended without violations and read setup +4.7 ps and
-hold -9.4 ps with its extraction (F16: +10.4 and -42.9 ps), and it was
-stopped in its repair round, without sign-off. Commit
+SS. On its detailed route with extraction it clocks the core registers
+296.4 to 381.6 ps after the pin at SS (skew 85.2 ps) with 2,929 hold
+buffers, reads setup +4.7 ps and hold -9.4 ps before repair (F16: +10.4
+and -42.9 ps), and it was stopped in its repair round, without sign-off. Commit
 03fc805 removes the two causes of run-to-run differences that R1's hashes
 pointed to (`runs/r1_repeatability.rst`, Section 5). No run has signed
 off a commit after release 1.0, so the table of Section 1 gives release
