@@ -175,7 +175,7 @@ release 1.1.
 | Item | Figure | Run | Cause |
 |---|---|---|---|
 | Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS (limit 150); F16's final database: 303.3 to 376.9 ps and 73.6 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not yet signed off | F15, F16 | release 1.0's gates each had a two-level subtree, padded by six delay buffers on the ungated registers, and its pin was at the south-west corner |
-| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16's final database: 4,587, against the target of 3,000; trial X16 3,340 after global route | F15, F16, X16 | SRAM inputs (1,616 in F16) and scan hops between leaves (1,073); the SRAM chains and the scan ordering are not yet in a whole run |
+| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16's final database: 4,587, against the target of 3,000; F17 after its detailed route: 2,929, before the repair rounds | F15, F16, F17 | SRAM inputs (1,616 in F16) and scan hops between leaves (1,073 in F16); F17 has the SRAM chains and the scan ordering but no final database |
 | SRAM clocks | release 1.0: 50.3 ps ahead of the register mean at SS; F16's final database: 46.1 ps at SS and 32.1 ps at FF, after the tree report's placement estimates had them behind at FF after global route | F15, F16 | in F16's shallow tree one buffer drove up to 250 um of wire to an SRAM, which the edit round's repeaters mended; chains of buffers from the tree stage on from 06c31b2 |
 | Repeatability | R1's detailed route differs from F15's from its first pass on (Section 2), as F14's second start differed from F13's | R1, F14 | `optimize_mirroring` in the clock-tree stage and the floorplan's group order followed memory addresses; removed at 03fc805, not yet shown on a second route |
 | Rule-check markers | 74 markers of the flow's check against sign-off's 3, and 2 of the flow's check left after F13b's last rounds, none of sign-off's | F13, F13b | not known |
