@@ -84,9 +84,10 @@ buffers against 2,691 and 4,587 hold buffers against 6,186. Sign-off's
 clocks and electrical checks passed on it (mean clock arrival 312.8 ps at
 SS against 498.6, port registers within 32.8 ps of it), and its slack
 check passed setup (+9.6 ps at SS in `func`) and failed hold on 9 ingress
-input ports by up to 10.8 ps at FF, because the base's last rounds chose
-the port budgets' reference register before the extraction. Commit e8f3ee1
-has them read the constraints again after it, as the ECO revision's do.
+input ports by up to 10.8 ps at FF. The base's last rounds chose the port
+budgets' reference register before the extraction and read +1.7 ps of
+hold, so commit e8f3ee1 has them read the constraints again after it, as
+the ECO revision's do; no run has tested it yet.
 
 Run F17 (`make signoff` on a fresh clone of cbd67c0) has the SRAM chains
 and the scan ordering. After its global route it held 2,929 hold buffers
