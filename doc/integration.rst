@@ -199,8 +199,12 @@ The ring master must follow these rules:
 - It leaves empty slots on the ring, because the node inserts its response in
   a slot that no message fills and the ring has no back-pressure.
 - It waits for the answer while the core domain is in reset or running its
-  sweep. Normal requests are answered in about 15 to 40 ring cycles, and the
-  sweep alone takes at least 72.
+  sweep, which alone takes at least 72 ring cycles. Other requests are
+  answered in 8 to 40 ring cycles, plus one ring cycle for each slot that a
+  forwarded message fills while the response waits. A LIMIT or FLOW_STATE
+  request also waits while ``out_ready`` low holds back the egress, and a
+  LIMIT write of 0 waits until no cell of its flow can start (khadi_qm
+  Interface and Register Guide, Section 3.5).
 - It sends a request again after a ring reset, because a request pending at
   the ring reset is dropped without a response. A request pending at a core
   reset is answered ABORTED.

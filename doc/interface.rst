@@ -92,7 +92,9 @@ cycle after it.
 
 The block takes one beat per cycle while ``in_ready`` is high. Under sustained
 traffic of packets with an even number of beats, ``in_ready`` stays high
-unless the buffer is full.
+whatever the buffer holds. The exception is an ENQUEUED read during a run of
+one-cell packets, which takes the FLOW_T read of a first cell after waiting 16
+cycles and holds ``in_ready`` low for two cycles.
 
 A packet is admitted or dropped whole, at its first beat. The checks are made
 in the following order, and the first that holds drops the packet and counts
@@ -108,12 +110,13 @@ Step  Condition                                                     Counter
 5     The flow has no credit and fewer than 144 + RESERVE are free  DROP_NOCREDIT
 ====  ============================================================  ===============
 
-A flow has credit when its count of cells in flight is below its limit. A
-flow holds a cell from the cycle in which the cell is written to the buffer,
-when CELLS_IN counts it, until the cell is read out of the buffer toward the
-egress. A cell is read out before its first egress beat, and at most four
-cells of all flows are read out and still wait for their first egress beat.
-The beats of a dropped packet are accepted and discarded.
+A flow has credit when its count of cells in flight is below its limit. At
+admission, cells read out and waiting for their first egress beat count as in
+flight. A flow holds a cell from the cycle in which the cell is written to the
+buffer, when CELLS_IN counts it, until the cell is read out of the buffer
+toward the egress. A cell is read out before its first egress beat, and at
+most four cells of all flows are read out and still wait for their first
+egress beat. The beats of a dropped packet are accepted and discarded.
 
 The free count and the cells held by the flow, as used for a packet, include
 every cell of earlier packets. Cells freed by the egress from eight cycles
@@ -122,8 +125,10 @@ either, because the decision is made in the cycle B after the beat loads. With S
 1,024 step 4 never drops, because a flow that holds 1,024 cells leaves no cell
 free and step 3 drops first.
 
-A packet longer than 144 cells (9,216 bytes, 288 beats) is cut. Its 144th cell is marked last with 64 valid bytes, the rest of its beats
-are accepted and discarded, and the packet is counted once in CUT.
+A packet longer than 144 cells (9,216 bytes, 288 beats) is cut. Its 144th
+cell is marked last with 64 valid bytes, the rest of its beats are accepted
+and discarded, and the packet is counted once in CUT. A dropped packet is not
+counted in CUT.
 
 3.3 Egress stream
 -----------------
@@ -146,7 +151,9 @@ first cell that it sends after reset. Cells of one flow leave in the order in
 which they entered. Cells of different flows interleave.
 
 With ``out_ready`` held high and cells waiting, the block sends one beat in
-every cycle, that is one cell per cell time (230.4 Gb/s).
+every cycle, that is one cell per cell time (230.4 Gb/s). Each ring access to
+LIMIT or FLOW_STATE takes one cell time from the egress, and a write of 0 to a
+flow in the ready list a second one when the list reaches the flow.
 
 On an idle port, the first egress beat of a cell is transferred at most 11
 cycles after its first ingress beat, given credit and ``out_ready`` high.
@@ -176,8 +183,8 @@ Otherwise                                lowered by ``cr_count``         none
 
 A return to a disabled flow still lowers its count, so that a flow disabled
 with cells in flight drains to 0 and can be enabled again. When the count is
-already 0 the return changes nothing. A return to a disabled flow that is
-also too large counts in both counters.
+already 0 the return changes nothing but counts in CR_EXCESS. A return to a
+disabled flow that is also too large counts in both counters.
 
 3.5 Register ring
 -----------------
@@ -219,10 +226,14 @@ Status  Name         Meaning
 
 The ring master keeps at most one request pending on this node. A request
 that reaches the node while another is pending is answered with BUSY in its
-own slot and is otherwise ignored. A request is answered after it crosses to the
-core clock and back, in about 10 to 40 ring cycles, and requests wait there
-while the core domain is in reset or running its initialization sweep. The
-data field of a BUSY or ABORTED response is undefined.
+own slot and is otherwise ignored. A request is answered after it crosses to
+the core clock and back, in 8 to 40 ring cycles, plus one ring cycle for each
+slot that a forwarded message fills while the response waits. A LIMIT or
+FLOW_STATE request also waits while a cell ready to be sent waits for room in
+the egress under ``out_ready`` low, and a LIMIT write of 0 waits until no cell
+of its flow can start (Section 4). Requests wait as well while the core domain
+is in reset or running its initialization sweep. The data field of a
+BAD_ADDRESS response is 0, and of a BUSY or ABORTED response undefined.
 
 3.6 Scan
 --------
@@ -275,15 +286,15 @@ flow (Section 3.2). They fall short of the cells of the flow admitted and not
 yet sent by its cells still in assembly and by its cells read out and waiting
 for their first egress beat.
 
-LIMIT[f] follows these rules. A write of 0 is always accepted, and the flow
-sends no further cell from the cycle in which the write takes effect. A
-nonzero write is accepted only while the limit is 0 and the flow has no cell
-in flight, and is otherwise answered REJECTED with no change. A cell is
-never sent while the flow's count of cells in flight is at or above its
-limit, so a downstream hop that checks cells in flight against the limit
-sees no overrun. Cells that a disabled flow holds wait in the buffer, and
-are sent when it is enabled again. A flow with a limit of 0 keeps no
-reserved cells, so new packets to it are dropped (DROP_DISABLED).
+LIMIT[f] follows these rules. A write of 0 is always accepted. No cell of the
+flow starts after the response, but the second beat of a cell already started
+may follow it. A nonzero write is accepted only while the limit is 0 and the
+flow has no cell in flight, and is otherwise answered REJECTED with no change.
+A cell is never sent while the flow's count of cells in flight is at or above
+its limit, so a downstream hop that checks cells in flight against the limit
+sees no overrun. Cells that a disabled flow holds wait in the buffer, and are
+sent when it is enabled again. A flow with a limit of 0 keeps no reserved
+cells, so new packets to it are dropped (DROP_DISABLED).
 
 5 Resets
 ========
@@ -293,25 +304,35 @@ reserved cells, so new packets to it are dropped (DROP_DISABLED).
 
 ``rst_n`` is asynchronous at the pin and synchronized to ``clk`` by three
 flops, so the core domain is in reset from the third rising edge after the pin
-falls until the third rising edge after it rises. A core reset must be held
-low for at least five ring cycles (20 ns), so that the ring node sees it. A sweep of
-256 cycles or more then initializes the flow memories. While the core domain
-is in reset or sweeping, ``in_ready`` and ``out_valid`` are low, credit
-returns are ignored and not counted, and ring requests for this node wait.
-STATUS[0] is 1 once the sweep has ended, and the first cycle with
-``in_ready`` high can transfer a beat.
+falls until the third rising edge after it rises. A beat can still be
+transferred on either stream at the fourth rising edge of ``clk`` after
+``rst_n`` falls, and from the fifth, ``in_ready`` and ``out_valid`` are low.
+A beat transferred before the reset takes hold is lost with it. A core reset
+must be held low for at least five ring cycles (20 ns), so that the ring node
+sees it. A sweep of 256 cycles or more then initializes the flow memories.
+While the core domain is in reset or sweeping, ``in_ready`` and ``out_valid``
+are low and ring requests for this node wait. STATUS[0] is 1 once the sweep
+has ended, and the first cycle with ``in_ready`` high can transfer a beat.
+Credit returns are counted from the second cycle before the first cycle with
+``in_ready`` high, and are ignored and not counted before it.
 
 A core reset empties every queue, frees every cell, clears every count of
 cells in flight, every count of cells held and every counter, sets every
 limit to 0, RESERVE to 128 and SHARE to 1,024.
 Every flow is then disabled until the ring enables it again.
 
-The core reset is also a reset of the link. The downstream hop must reset its
-own state for this port with it, and must not return credits for cells sent
-before it. Any such return must reach ``cr_`` before STATUS[0] rises, that is
-within 258 cycles after the core domain leaves reset, because a later one
-could lower the count of a flow that the ring has enabled again. Returns that still arrive find disabled flows with no cells in
-flight and change nothing (CR_DISABLED).
+The core reset is also a reset of the ingress link. The block takes the first
+beat after the reset as the first beat of a packet, with whatever ``in_flow``
+it carries. The source must drop the packet in progress when ``rst_n`` falls
+and offer the first beat of a new packet next, once ``rst_n`` is high again.
+
+The core reset is a reset of the egress link as well. The downstream hop must
+reset its own state for this port with it, and must not return credits for
+cells sent before it. Any such return must reach ``cr_`` before STATUS[0]
+rises, that is within 258 cycles after the core domain leaves reset, because a
+later one could lower the count of a flow that the ring has enabled again.
+Returns that still arrive find disabled flows with no cells in flight and
+change nothing (CR_DISABLED and CR_EXCESS).
 
 A ring request whose crossing to the core domain has begun when the ring
 node sees the core reset (two to three ring cycles after the core domain
@@ -365,7 +386,7 @@ starts                                            after the write.
 Core reset alone                                  As in Section 5.1. The ring node keeps running.
 Ring reset alone                                  As in Section 5.2. Traffic keeps running.
 Access in the first cycle after a reset ends      Handled normally: an ingress beat in the first cycle with
-                                                  ``in_ready`` high, a credit return in the first cycle after
-                                                  the sweep, a ring message in the first ring cycle after the
-                                                  ring reset ends.
+                                                  ``in_ready`` high, a credit return in the second cycle
+                                                  before the first cycle with ``in_ready`` high, a ring
+                                                  message in the first ring cycle after the ring reset ends.
 ================================================  =============================================================

@@ -386,12 +386,14 @@ With SHARE, DROP_SHARE and the admission step in ``qm_regs`` and
 
 A ring access to LIMIT is a read-modify-write of the flow's SCHED word. It is
 carried out as a scheduler operation of its own, which reads the word in its
-read slot and writes it in its write slot, so it takes one cell time from
-service. A FLOW_STATE read is an operation too, so that it sees the count at
-one fixed stage. An ENQUEUED read takes a FLOW_T read slot that no first cell
-needs, or any slot after waiting 16 cycles. The ring node carries one request
-at a time, and a request takes at least about 15 ring cycles (60 ns, 27 cell
-times), so ring operations take at most one cell time in 27.
+read slot and writes it in its write slot. A FLOW_STATE read is an operation
+too, so that it sees the count at one fixed stage. Each ring access to LIMIT or
+FLOW_STATE takes one cell time from the egress, and a write of 0 to a flow in
+the ready list a second one when the list reaches the flow. An ENQUEUED read
+takes a FLOW_T read slot that no first cell needs, or any slot after waiting
+16 cycles. The ring node carries one request at a time, and a request takes at
+least 8 ring cycles (32 ns, 14 cell times), so ring operations take at most
+one cell time in 14.
 
 7 Pipeline
 ==========
@@ -536,9 +538,11 @@ written in the same cycle                       in that cycle instead of the rea
 A ring operation has the highest priority at C. A LIMIT write is decided at S.
 A write of 0 is always accepted and a nonzero write only for a disabled flow
 whose visible count is 0. The enabled and exhausted flags change at the end of
-S, and SCHED[f] is written at W. A write of 0 is answered once no egress slot
-holds a cell of the flow, so a cell of the flow never leaves after the
-response. The core answers no request while in reset or sweeping.
+S, and SCHED[f] is written at W. A write of 0 is answered once no cell of the
+flow waits in the read slot, the cell slots or the output stage before its
+first beat, so no cell of the flow starts after the response. The second beat
+of a cell already started may follow it. The core answers no request while in
+reset or sweeping.
 
 A FLOW_STATE read takes the visible count and the occupancy at S. The
 occupancy comes from the register of the flow at S (Section 7.7). It includes
@@ -1310,7 +1314,8 @@ Item  Finding                                                     Resolution
 C1    A credit return for a cell sent before a core reset that    The downstream hop must deliver every return for cells sent
       arrives after the sweep, once the ring has enabled the      before a core reset before STATUS[0] rises (Interface Guide,
       flow again, lowers its count and lets a second cell         Section 5.1). Test: hold a return over ``rst_n``, deliver it
-      overrun a limit of 1.                                       during the sweep (ignored) and right after it (CR_DISABLED).
+      overrun a limit of 1.                                       during the sweep (ignored) and right after it (CR_DISABLED
+                                                                  and CR_EXCESS).
 C2    A ring reset shorter than the acknowledge's return lets     ``ring_rst_n`` must be held low for five ring cycles (Interface
       the next request be answered with the earlier result.       Guide, Section 5.2). Test: write LIMIT, pulse ``ring_rst_n``
                                                                   for five ring cycles at each phase, then write again.
