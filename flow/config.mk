@@ -226,9 +226,11 @@ ECO_ROUTE_ATTEMPTS   := 4
 # laid nets cross (flow/route_check.tcl), and marker rounds lay the nets at
 # its markers again, at most this many times. The ECO revision's trial on
 # run F12's base took three (7, 1, 3 and then 0 markers), since a net laid
-# again can meet another held net.
+# again can meet another held net. Run F18's base still had 2 markers after
+# five (89, 35, 10, 12, 7, then 2), one of them a corner-spacing fault on M2
+# that sign-off's routing check reports, so the rounds may go on to ten.
 ECO_CHECK_TILE_UM    := 20
-ECO_CLEAN_ROUNDS     := 5
+ECO_CLEAN_ROUNDS     := 10
 # Edits of the last rounds: a buffer for the loads within LOAD_SPLIT_UM of a
 # load over the slew limit, and one at each endpoint under 0 ps of hold
 # whose setup slack is at least HOLD_MEND_SETUP_PS
