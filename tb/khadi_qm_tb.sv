@@ -19,6 +19,9 @@ module khadi_qm_tb;
   localparam int FORWARD_DELAY  = 3;
   localparam int READY_HELD     = 16;
 
+  // a monitor prints its first few violations and counts the rest
+  localparam int MONITOR_SHOWN  = 5;
+
   localparam int PHASE_GRACE    = 0;
   localparam int PHASE_QUIET    = 1;
   localparam int PHASE_LIVE     = 2;
@@ -279,6 +282,9 @@ module khadi_qm_tb;
   bit          ready_low_before;
   int          skid_two_beats;
 
+  // monitors
+  int          monitor_count [string];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -296,6 +302,18 @@ module khadi_qm_tb;
     $display("note: cycle %0d: %s", cycle, text);
   endfunction
 
+  function automatic void monitor_fail(string rule, string text);
+    if (!monitor_count.exists(rule))
+      monitor_count[rule] = 0;
+    monitor_count[rule]++;
+    if (monitor_count[rule] <= MONITOR_SHOWN)
+      fail({rule, ": ", text});
+  endfunction
+
+  function automatic int monitor_seen(string rule);
+    return monitor_count.exists(rule) ? monitor_count[rule] : 0;
+  endfunction
+
   function automatic void take_model_errors();
     while (model.errors.size() > 0)
       fail(model.errors.pop_front());
@@ -305,6 +323,9 @@ module khadi_qm_tb;
     take_model_errors();
     note($sformatf("ready flow passed by at most %0d cells below a limit of 5 (bound %0d), %0d at 5 or more (bound %0d)",
                    model.wait_most[0], model.wait_bound[0], model.wait_most[1], model.wait_bound[1]));
+    foreach (monitor_count[rule])
+      if (monitor_count[rule] > MONITOR_SHOWN)
+        note($sformatf("%s: %0d violations, the first %0d shown", rule, monitor_count[rule], MONITOR_SHOWN));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1082,6 +1103,9 @@ module khadi_qm_tb;
     end
     expect_status($sformatf("FLOW_STATE[%0d] read", f), status, STATUS_OK);
     last_flow_state = data;
+    if (data[8] != (data[26:16] != 0))
+      monitor_fail("Interface Guide 4, FLOW_STATE", $sformatf("FLOW_STATE[%0d] reads %h, bit 8 (flow holds cells) is %0d with %0d cells held in bits 26:16",
+                                      f, data, data[8], data[26:16]));
     low  = model.flight_min(f, from - DECISION_SLACK, cycle);
     high = model.flight_max(f, from - DECISION_SLACK, cycle) + model.ahead(f, cycle);
     if (data[6:0] < low || data[6:0] > high)
@@ -2709,6 +2733,51 @@ module khadi_qm_tb;
     check_flow_state(c, 1);
     check_enqueued(c);
     check_status_register();
+    flow_state_case();
+  endtask
+
+  // FLOW_STATE of an empty flow is read while a packet of one to three
+  // cells arrives 0 to 39 cycles after the request, so that the read falls
+  // in each cycle around the write of the first cell and the read-out of the
+  // last, with out_ready high and then toggling at random.
+  task automatic flow_state_case();
+    int flows [$];
+    flows = '{63, num_flows - 1};
+    foreach (flows[i]) begin
+      int f     = flows[i];
+      int held  = 0;
+      int empty = 0;
+      int wrong = monitor_seen("Interface Guide 4, FLOW_STATE");
+      if (model.limit[f] != 0)
+        set_limit(f, 0);
+      set_limit(f, 127);
+      hop_delays(f, 2, 6);
+      mac_mode = i == 0 ? MAC_HIGH : MAC_RANDOM;
+      for (int offset = 0; offset < 40; offset++) begin
+        wait_port_idle();
+        fork
+          check_flow_state(f);
+          begin
+            core_cycles(offset);
+            send(f, 2 + 2 * (offset % 3));
+          end
+        join
+        if (last_flow_state[26:16] != 0)
+          held++;
+        else
+          empty++;
+      end
+      mac_mode = MAC_HIGH;
+      drain();
+      note($sformatf("FLOW_STATE[%0d] read against a new packet: %0d reads with cells held, %0d without", f, held, empty));
+      wrong = monitor_seen("Interface Guide 4, FLOW_STATE") - wrong;
+      if (wrong > 0)
+        fail($sformatf("FLOW_STATE[%0d] read against a new packet: bit 8 disagreed with bits 26:16 in %0d of 40 reads",
+                       f, wrong));
+      if (held == 0 || empty == 0)
+        fail($sformatf("FLOW_STATE[%0d] read against a new packet: %0d reads with cells held, %0d without, both expected",
+                       f, held, empty));
+    end
   endtask
 
   // --------------------------------------------------------------------------
