@@ -19,6 +19,14 @@ module khadi_qm_tb;
   localparam int FORWARD_DELAY  = 3;
   localparam int READY_HELD     = 16;
 
+  // A ring request is answered within RING_ANSWER_MOST ring cycles, one more
+  // for each slot that a forwarded message fills meanwhile, and a request
+  // taken just after a ring reset may wait for one of before the reset.
+  localparam int RING_ANSWER_LEAST = 8;
+  localparam int RING_ANSWER_MOST  = 40;
+  localparam int RING_AFTER_RESET  = 32;
+  localparam int RING_RESET_WAIT   = 8;
+
   // a monitor prints its first few violations and counts the rest
   localparam int MONITOR_SHOWN  = 5;
 
@@ -261,6 +269,7 @@ module khadi_qm_tb;
   bit          ring_got;
   bit          ring_lost;
   logic [15:0] ring_pending_address;
+  bit          ring_pending_write;
   int          ring_status;
   int          ring_data;
   longint      ring_request_edge;
@@ -274,6 +283,13 @@ module khadi_qm_tb;
   longint      ring_request_core;
   longint      ring_response_edge;
   int          ring_latency_max;
+  int          ring_filled;
+  bit          ring_may_wait;
+  int          ring_pending_flow;
+  int          ring_answer_least;
+  int          ring_answer_most;
+  bit          ring_release;
+  int          ring_released;
   int          last_status;
   int          last_flow_state;
 
@@ -323,6 +339,8 @@ module khadi_qm_tb;
     take_model_errors();
     note($sformatf("ready flow passed by at most %0d cells below a limit of 5 (bound %0d), %0d at 5 or more (bound %0d)",
                    model.wait_most[0], model.wait_bound[0], model.wait_most[1], model.wait_bound[1]));
+    if (ring_answer_most > 0)
+      note($sformatf("ring requests answered in %0d to %0d ring cycles", ring_answer_least, ring_answer_most));
     foreach (monitor_count[rule])
       if (monitor_count[rule] > MONITOR_SHOWN)
         note($sformatf("%s: %0d violations, the first %0d shown", rule, monitor_count[rule], MONITOR_SHOWN));
@@ -803,6 +821,10 @@ module khadi_qm_tb;
   endfunction
 
   function automatic void ring_response(logic [63:0] message);
+    longint took;
+    int     most;
+    bit     waited;
+    string  kind;
     if (ring_cut && message[63:62] == 2'd2 && message[47:32] == ring_cut_address) begin
       note($sformatf("response %h came before the ring reset acted", message));
       ring_cut = 0;
@@ -830,6 +852,22 @@ module khadi_qm_tb;
     ring_response_time = $realtime;
     if (slot_allowance_until > cycle + READY_HELD)
       slot_allowance_until = cycle + READY_HELD;
+
+    // A request is answered in a fixed time whatever out_ready does. A LIMIT
+    // write of 0 to an enabled flow that holds cells may wait for them.
+    took   = ring_cycle - ring_request_edge;
+    most   = RING_ANSWER_MOST + ring_filled + (ring_request_edge - ring_rise_edge <= RING_AFTER_RESET ? RING_RESET_WAIT : 0);
+    waited = ring_may_wait && (model.queued(ring_pending_flow) > 0 || model.last_sent[ring_pending_flow] >= ring_request_core);
+    if (core_phase == PHASE_LIVE && ring_request_core > core_live_edge && ring_status != STATUS_ABORTED && !waited) begin
+      if (ring_answer_most == 0 || took < ring_answer_least)
+        ring_answer_least = took;
+      if (took > ring_answer_most)
+        ring_answer_most = took;
+      kind = ring_pending_write ? "write" : "read";
+      if (took < RING_ANSWER_LEAST || took > most)
+        monitor_fail("Interface Guide 3.5, ring answer", $sformatf("%s of %h taken at ring cycle %0d answered after %0d ring cycles, %0d to %0d expected",
+                                          kind, ring_pending_address, ring_request_edge, took, RING_ANSWER_LEAST, most));
+    end
     if (ring_cycle - ring_request_edge > ring_latency_max && core_phase == PHASE_LIVE && ring_request_core > core_live_edge)
       ring_latency_max = ring_cycle - ring_request_edge;
   endfunction
@@ -885,6 +923,9 @@ module khadi_qm_tb;
         fail($sformatf("no BUSY response in its own slot for %h", ring_busy[0].message));
         void'(ring_busy.pop_front());
       end
+      if (ring_pending && ((ring_forwards.size() > 0 && ring_forwards[0].due == ring_cycle)
+                           || (ring_busy.size() > 0 && ring_busy[0].due == ring_cycle)))
+        ring_filled++;
       if (ring_forwards.size() > 0 && ring_forwards[0].due == ring_cycle) begin
         if (s_ring_valid !== 1'b1 || s_ring_data !== ring_forwards[0].message)
           fail($sformatf("ring forwarded %h (valid %b), expected %h", s_ring_data, s_ring_valid,
@@ -923,6 +964,7 @@ module khadi_qm_tb;
           ring_request_edge = ring_cycle + 1;
           ring_request_time = $realtime + 4.0;
           ring_request_core = cycle;
+          ring_filled       = 0;
         end
         default: ;
       endcase
@@ -949,6 +991,10 @@ module khadi_qm_tb;
     ring_got             = 0;
     ring_lost            = 0;
     ring_pending_address = address[15:0];
+    ring_pending_write   = write;
+    ring_pending_flow    = address[7:0];
+    ring_may_wait        = write && address[15:12] == 4'h1 && data[6:0] == 0 && address[11:0] < num_flows
+                        && (model.limit[address[7:0]] != 0 || cycle - model.disabled_at[address[7:0]] < SETTLE_CYCLES);
     ring_push(ring_message(write ? 1 : 0, 0, 0, address, data), EXPECT_TAKEN);
   endtask
 
@@ -973,6 +1019,20 @@ module khadi_qm_tb;
     ring_issue(write, address, data);
     ring_wait(status, read_data);
   endtask
+
+  // With ring_release set, out_ready rises once a request has waited well
+  // past its bound behind out_ready low, so that the run goes on and the
+  // response monitor reports the wait.
+  initial begin : ring_releaser
+    forever begin
+      @(negedge ring_clk);
+      if (ring_release && ring_pending && ring_tx.size() == 0 && mac_mode == MAC_LOW
+          && ring_cycle > ring_request_edge + RING_ANSWER_MOST + RING_RESET_WAIT + ring_filled + 8) begin
+        mac_mode = MAC_HIGH;
+        ring_released++;
+      end
+    end
+  end
 
   // ==========================================================================
   // Register checks
@@ -2369,11 +2429,90 @@ module khadi_qm_tb;
 
     short_ring_reset_case(span);
     cut_limit_write_case(span);
+    paused_port_case();
     ring_protocol_checks();
     drain();
     check_counters();
     foreach (flows[i])
       check_enqueued(flows[i]);
+  endtask
+
+  // out_ready low holds a number of cells of flow f, topped up after a
+  // request has been let through by out_ready
+  task automatic hold_cells(int f, int cells);
+    mac_mode = MAC_LOW;
+    if (model.queued(f) >= cells)
+      return;
+    repeat (cells - model.queued(f))
+      send(f, 2);
+    wait_ingress_idle();
+    core_cycles(40);
+  endtask
+
+  // A flow holds cells behind out_ready low while LIMIT and FLOW_STATE of it
+  // and of flows without cells are read and written, and a ring reset drops
+  // a request to it. Every request must be answered in time.
+  task automatic paused_port_case();
+    int counts [$];
+    int held [$];
+    int status;
+    int released;
+    int late;
+    counts = '{3, 4, 5, 6, 12, 80};
+    held   = '{7, num_flows - 3};
+    gen_on = 0;
+    drain();
+    released = ring_released;
+    late     = monitor_seen("Interface Guide 3.5, ring answer");
+    foreach (counts[k]) begin
+      int f    = held[k % 2];
+      int idle = 8 + k;
+      int off  = 20 + k;
+      if (model.limit[f] != 127) begin
+        if (model.limit[f] != 0)
+          set_limit(f, 0);
+        set_limit(f, 127);
+      end
+      hop_delays(f, 2, 8);
+      if (model.limit[idle] == 0)
+        set_limit(idle, 5);
+      if (model.limit[off] != 0)
+        set_limit(off, 0);
+
+      ring_release = 1;
+      hold_cells(f, counts[k]);
+      check_limit(f);
+      hold_cells(f, counts[k]);
+      check_flow_state(f);
+      hold_cells(f, counts[k]);
+      write_limit(idle, 0, status);
+      expect_status("LIMIT write of 0 to an enabled flow without cells", status, STATUS_OK);
+      hold_cells(f, counts[k]);
+      write_limit(idle, 12, status);
+      expect_status("LIMIT write of 12 to a disabled flow", status, STATUS_OK);
+      hold_cells(f, counts[k]);
+      write_limit(off, 0, status);
+      expect_status("LIMIT write of 0 to a disabled flow", status, STATUS_OK);
+      hold_cells(f, counts[k]);
+      check_flow_state(idle);
+
+      // a ring reset drops a read of the held flow
+      hold_cells(f, counts[k]);
+      @(negedge ring_clk);
+      ring_issue(0, ADDR_LIMIT + f, 0);
+      ring_cycles(2 + k);
+      pulse_ring_reset(5);
+      ring_cycles(2);
+      read_id();
+      ring_release = 0;
+      mac_mode     = MAC_HIGH;
+      wait_port_idle();
+    end
+    note($sformatf("out_ready let %0d requests through behind a held egress", ring_released - released));
+    late = monitor_seen("Interface Guide 3.5, ring answer") - late;
+    if (late > 0)
+      fail($sformatf("paused port: %0d of %0d requests behind a held egress were answered late", late, 8 * counts.size()));
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3417,6 +3556,14 @@ module khadi_qm_tb;
     ready_run          = 0;
     slot_allowance     = 0;
     slot_allowance_until = 0;
+    ring_filled        = 0;
+    ring_may_wait      = 0;
+    ring_pending_flow  = 0;
+    ring_pending_write = 0;
+    ring_answer_least  = 0;
+    ring_answer_most   = 0;
+    ring_release       = 0;
+    ring_released      = 0;
     ring_request_edge  = 0;
     resent_writes      = 0;
 
