@@ -25,6 +25,14 @@ package qm_reference;
   localparam int READY_AGE       = 16;
   localparam int HISTORY_CYCLES  = 512;
 
+  // A cell waits from IDLE_LATENCY cycles after its first ingress beat, or
+  // from IDLE_AFTER_LAST after its last one when the source leaves gaps.
+  // CREDIT_SETTLE covers the four return stages, the pending search and the
+  // way to the port.
+  localparam int IDLE_LATENCY    = 11;
+  localparam int IDLE_AFTER_LAST = 9;
+  localparam int CREDIT_SETTLE   = 20;
+
   localparam int ADDR_ID         = 'h0000;
   localparam int ADDR_STATUS     = 'h0001;
   localparam int ADDR_RESERVE    = 'h0002;
@@ -692,6 +700,51 @@ package qm_reference;
     // ------------------------------------------------------------------------
     // Egress
     // ------------------------------------------------------------------------
+    // no LIMIT change of the flow since the given cycle
+    function bit limit_settled(int f, longint since);
+      return !change_busy[f] && change_to[f] <= since;
+    endfunction
+
+    // cycle by which the first egress beat of a cell is due on an idle port
+    function longint due_cycle(qm_cell c);
+      longint first_beat = c.packet.beat_cycle[2 * c.index];
+      longint last_beat  = c.packet.beat_cycle[c.last_beat()];
+      if (last_beat + IDLE_AFTER_LAST > first_beat + IDLE_LATENCY)
+        return last_beat + IDLE_AFTER_LAST;
+      return first_beat + IDLE_LATENCY;
+    endfunction
+
+    // cells of the flow whose first egress beat came after the given cycle
+    function int sent_after(int f, longint from);
+      int n = 0;
+      for (int i = sent_log[f].size() - 1; i >= 0 && sent_log[f][i] > from; i--)
+        n++;
+      return n;
+    endfunction
+
+    // The oldest unsent cell of a flow waits once it is due, while the flow
+    // is enabled and has had credit for CREDIT_SETTLE cycles. The block
+    // counts a cell from its service, so the cells that left in that time
+    // may have used the credit while on their way. The first such cell
+    // found is returned, else null.
+    function qm_cell waiting_cell(longint cycle);
+      qm_cell c;
+      int     index;
+      for (int f = 0; f < num_flows; f++) begin
+        index = started[f] ? 1 : 0;
+        if (queue[f].size() <= index || limit[f] == 0 || !limit_settled(f, cycle - CREDIT_SETTLE))
+          continue;
+        c = queue[f][index];
+        if (packet_state(c.packet) != 1 || !c.complete_by(cycle))
+          continue;
+        if (due_cycle(c) > cycle)
+          continue;
+        if (flight_max(f, cycle - CREDIT_SETTLE, cycle) + sent_after(f, cycle - CREDIT_SETTLE) < limit[f])
+          return c;
+      end
+      return null;
+    endfunction
+
     // With a margin of EGRESS_AHEAD the block surely has credit for the flow.
     // With none, cells between its scheduler and the port may still use it up.
     function bit flow_ready(int f, longint cycle, int margin = EGRESS_AHEAD);

@@ -39,6 +39,7 @@ module khadi_qm_tb;
   localparam int MAC_LONG_LOWS  = 2;
   localparam int MAC_LOW        = 3;
   localparam int MAC_SCRIPT     = 4;
+  localparam int MAC_PULSE      = 5;
 
   localparam int EXPECT_FORWARD = 0;
   localparam int EXPECT_TAKEN   = 1;
@@ -206,6 +207,8 @@ module khadi_qm_tb;
   longint      mac_base;
   int          mac_low_from;
   int          mac_low_to;
+  int          mac_period;
+  int          mac_low_cycles;
 
   // egress record for order checks across flows
   typedef struct { longint cycle; int flow; int serial; int index; } egress_record_t;
@@ -242,6 +245,7 @@ module khadi_qm_tb;
   int          ready_run;
   int          slot_allowance;
   longint      slot_allowance_until;
+  longint      slot_taken;
   longint      measure_cycles;
   longint      measure_in_beats;
   longint      measure_out_beats;
@@ -534,6 +538,19 @@ module khadi_qm_tb;
     end
   endfunction
 
+  // a ring access to LIMIT or FLOW_STATE may leave the egress idle for a
+  // few cycles, each taken once whichever check sees it
+  function automatic bit take_slot();
+    if (slot_taken == cycle)
+      return 1;
+    if (slot_allowance > 0 && cycle <= slot_allowance_until) begin
+      slot_allowance--;
+      slot_taken = cycle;
+      return 1;
+    end
+    return 0;
+  endfunction
+
   always @(posedge clk) begin : core_side
     bit             reset_fell_now;
     bit             backlog;
@@ -545,6 +562,8 @@ module khadi_qm_tb;
     int             taken;
     int             index;
     forced_return_t forced;
+    qm_cell         waiting;
+    bit             waiting_found;
     cycle = cycle + 1;
     reset_fell_now = 0;
     s_rst_n     = rst_n;
@@ -681,13 +700,21 @@ module khadi_qm_tb;
     if (cycle > slot_allowance_until)
       slot_allowance = 0;
     if (core_phase == PHASE_LIVE && s_out_valid !== 1'b1 && ready_run >= READY_HELD && !strict_egress)
-      if (model.ready_cells(cycle) > 0) begin
-        if (slot_allowance > 0 && cycle <= slot_allowance_until)
-          slot_allowance--;
-        else
+      if (model.ready_cells(cycle) > 0)
+        if (!take_slot())
           fail($sformatf("egress idle with out_ready high for %0d cycles while %0d cells with credit were waiting",
                          ready_run, model.ready_cells(cycle)));
-      end
+
+    // a beat leaves in every cycle with out_ready high and a cell waiting
+    if (core_phase == PHASE_LIVE && s_out_valid !== 1'b1 && s_out_ready) begin
+      waiting       = model.waiting_cell(cycle);
+      waiting_found = waiting != null;
+      if (waiting_found)
+        if (!take_slot())
+          monitor_fail("Interface Guide 3.3, egress idle", $sformatf("no beat in cycle %0d with out_ready high while cell %0d of packet %0d on flow %0d waits (first ingress beat at %0d, due by %0d)",
+                                            cycle, waiting.index, waiting.packet.serial, waiting.packet.flow,
+                                            waiting.packet.beat_cycle[2 * waiting.index], model.due_cycle(waiting)));
+    end
 
     // measurement window
     if (measure_on) begin
@@ -705,9 +732,7 @@ module khadi_qm_tb;
           if (s_out_valid === 1'b1)
             measure_used_backlog++;
           else if (strict_egress) begin
-            if (slot_allowance > 0 && cycle <= slot_allowance_until)
-              slot_allowance--;
-            else
+            if (!take_slot())
               fail($sformatf("egress idle with out_ready high while %0d cells with credit were waiting",
                              model.ready_cells(cycle)));
           end
@@ -728,6 +753,7 @@ module khadi_qm_tb;
         out_ready <= mac_level;
       end
       MAC_SCRIPT: out_ready <= !(cycle + 1 - mac_base >= mac_low_from && cycle + 1 - mac_base <= mac_low_to);
+      MAC_PULSE:  out_ready <= (cycle + 1) % mac_period >= mac_low_cycles;
       default:    out_ready <= 1'b0;
     endcase
 
@@ -1658,6 +1684,74 @@ module khadi_qm_tb;
     foreach (flows[i])
       check_enqueued(flows[i]);
     check_status_register();
+    if (mode == MAC_LONG_LOWS)
+      short_stall_case();
+  endtask
+
+  // One or four flows at a limit of 127 keep a backlog, with credits back two
+  // cycles after each cell, while out_ready falls for one to seven cycles in
+  // every period. Odd periods put the stalls at both phases of a cell time.
+  task automatic short_stall_case();
+    int periods [$];
+    int lows [$];
+    periods = '{61, 63, 8, 13, 33, 29, 31, 27, 35, 41};
+    lows    = '{1, 3, 1, 1, 1, 2, 3, 4, 5, 7};
+    for (int pass = 0; pass < 2; pass++) begin
+      int flows [$];
+      if (pass == 0)
+        flows = '{44};
+      else
+        flows = '{3, 70, 130, num_flows - 1};
+      foreach (flows[i]) begin
+        if (model.limit[flows[i]] != 0)
+          set_limit(flows[i], 0);
+        set_limit(flows[i], 127);
+        hop_delays(flows[i], 2, 2);
+      end
+      gen_flows        = flows;
+      gen_min_beats    = 2;
+      gen_max_beats    = 8;
+      gen_even         = 1;
+      gen_long_percent = 0;
+      gap_percent      = 0;
+
+      // a backlog of about 60 cells, then the stalls
+      mac_mode = MAC_LOW;
+      gen_on   = 1;
+      core_cycles(130);
+      foreach (periods[k]) begin
+        int high = 0;
+        int idle = 0;
+        int thin = 0;
+        int lost = monitor_seen("Interface Guide 3.3, egress idle");
+        mac_period     = periods[k];
+        mac_low_cycles = lows[k];
+        mac_mode       = MAC_PULSE;
+        for (int c = 0; c < (periods[k] < 34 ? 200 : 6 * periods[k]); c++) begin
+          @(negedge clk);
+          gen_on = model.queued_total() < 80;
+          if (out_ready) begin
+            high++;
+            if (!out_valid)
+              idle++;
+          end
+          if (model.queued_total() < 8)
+            thin++;
+        end
+        note($sformatf("%0d flows, out_ready low %0d in every %0d cycles: %0d of %0d cycles with out_ready high carried no beat",
+                       flows.size(), lows[k], periods[k], idle, high));
+        lost = monitor_seen("Interface Guide 3.3, egress idle") - lost;
+        if (lost > 0)
+          fail($sformatf("short stalls: %0d flows, out_ready low %0d in every %0d cycles: no beat in %0d cycles with out_ready high and a cell waiting",
+                         flows.size(), lows[k], periods[k], lost));
+        if (thin > 0)
+          fail($sformatf("short stalls: the backlog fell below 8 cells in %0d cycles", thin));
+      end
+      gen_on   = 0;
+      mac_mode = MAC_HIGH;
+      drain();
+    end
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3524,6 +3618,8 @@ module khadi_qm_tb;
     mac_base         = -1000;
     mac_low_from     = 0;
     mac_low_to       = -1;
+    mac_period       = 8;
+    mac_low_cycles   = 0;
     egress_log_on    = 0;
     skid_watch       = 0;
     ready_low_before = 0;
@@ -3556,6 +3652,7 @@ module khadi_qm_tb;
     ready_run          = 0;
     slot_allowance     = 0;
     slot_allowance_until = 0;
+    slot_taken         = -1;
     ring_filled        = 0;
     ring_may_wait      = 0;
     ring_pending_flow  = 0;
