@@ -165,6 +165,8 @@ module khadi_qm_tb;
   bit          presenting;
   bit          present_in_quiet;
   int          gap_percent;
+  int          beat_pause;
+  int          pause_left;
   qm_packet    deferred_packets [$];
   longint      deferred_cycles  [$];
   int          deferred_flows   [$];
@@ -531,9 +533,10 @@ module khadi_qm_tb;
         if (hit.packet.cells == 1 && latency > latency_single_max)
           latency_single_max = latency;
         latency_count++;
-        if (latency > 11)
-          fail($sformatf("cell %0d of packet %0d on flow %0d took %0d cycles from ingress to egress on an idle port",
-                         hit.index, hit.packet.serial, hit.packet.flow, latency));
+        if (egress_first_cycle > model.due_cycle(hit))
+          monitor_fail("Interface Guide 3.3, idle-port latency", $sformatf("cell %0d of packet %0d on flow %0d took %0d cycles from its first ingress beat to egress, %0d from its last (due by cycle %0d)",
+                         hit.index, hit.packet.serial, hit.packet.flow, latency,
+                         egress_first_cycle - hit.packet.beat_cycle[hit.last_beat()], model.due_cycle(hit)));
       end
     end
   endfunction
@@ -671,6 +674,7 @@ module khadi_qm_tb;
           packet_started(sending);
         end
         sending_beat++;
+        pause_left = beat_pause;
         if (sending_beat == sending.beats.size())
           sending = null;
       end
@@ -817,7 +821,8 @@ module khadi_qm_tb;
         sending      = send_queue.pop_front();
         sending_beat = 0;
       end
-      if (!source_free() && s_rst_n && (sending_beat == 0 || $urandom_range(99, 0) >= gap_percent)) begin
+      if (!source_free() && s_rst_n && !(sending_beat > 0 && pause_left > 0)
+          && (sending_beat == 0 || $urandom_range(99, 0) >= gap_percent)) begin
         last_beat  = sending_beat == sending.beats.size() - 1;
         in_valid   <= 1'b1;
         in_data    <= sending.beats[sending_beat];
@@ -826,6 +831,8 @@ module khadi_qm_tb;
         in_bytes   <= last_beat ? 5'(sending.last_bytes % 32) : 5'($urandom);
         presenting = 1;
       end else begin
+        if (!source_free() && sending_beat > 0 && pause_left > 0)
+          pause_left--;
         in_valid <= 1'b0;
         in_data  <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         in_flow  <= $urandom;
@@ -1598,6 +1605,73 @@ module khadi_qm_tb;
     held_fresh_order();
     drain();
     check_counters();
+    gapped_latency_case();
+    busy_to_idle_case();
+    check_counters();
+  endtask
+
+  // The source leaves in_valid low for one to six cycles between the beats
+  // of a packet on an idle port, at each phase of a cell time.
+  task automatic gapped_latency_case();
+    int flows [$];
+    int samples = latency_count;
+    int late    = monitor_seen("Interface Guide 3.3, idle-port latency");
+    flows = '{0, 1, 77, 128, num_flows - 1};
+    mac_mode      = MAC_HIGH;
+    latency_check = 1;
+    for (int gap = 1; gap <= 6; gap++)
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_port_idle();
+        core_cycles(offset);
+        beat_pause = gap;
+        send(flows[(gap + offset) % flows.size()], offset == 3 ? 4 : 2);
+        wait_ingress_idle();
+        beat_pause = 0;
+      end
+    drain();
+    latency_check = 0;
+    late = monitor_seen("Interface Guide 3.3, idle-port latency") - late;
+    if (late > 0)
+      fail($sformatf("gapped beats: %0d of %0d cells left later than due", late, latency_count - samples));
+    if (latency_count - samples < 30)
+      fail($sformatf("gapped beats: only %0d latency samples", latency_count - samples));
+  endtask
+
+  // A packet of two to four cells passes an idle port, and a one-cell packet
+  // of another flow follows it back to back or up to nine cycles later, so
+  // that its cell meets the last cell of the first packet at the scheduler.
+  task automatic busy_to_idle_case();
+    int a = 1;
+    int b = 77;
+    int worst = 0;
+    int lost  = monitor_seen("Interface Guide 3.3, egress idle");
+    mac_mode      = MAC_HIGH;
+    egress_log_on = 1;
+    for (int cells = 2; cells <= 4; cells++)
+      for (int delay = -1; delay <= 9; delay++) begin
+        qm_packet first;
+        qm_packet second;
+        wait_port_idle();
+        clear_egress_log();
+        first = send_packet(a, 2 * cells);
+        if (delay >= 0) begin
+          while (first.beat_cycle.size() < first.beats.size())
+            @(negedge clk);
+          core_cycles(delay);
+        end
+        second = send_packet(b, 2);
+        wait_sent(second, "busy to idle");
+        if (beat_of(second, 0) - second.beat_cycle[0] > worst)
+          worst = beat_of(second, 0) - second.beat_cycle[0];
+      end
+    egress_log_on = 0;
+    clear_egress_log();
+    note($sformatf("a one-cell packet behind a packet of another flow left at most %0d cycles after its first beat", worst));
+    lost = monitor_seen("Interface Guide 3.3, egress idle") - lost;
+    if (lost > 0)
+      fail($sformatf("busy to idle: no beat in %0d cycles with out_ready high while a one-cell packet behind another flow waited",
+                     lost));
+    drain();
   endtask
 
   // A one-cell packet is held at the egress by out_ready low over a sweep of
@@ -3600,6 +3674,8 @@ module khadi_qm_tb;
     presenting       = 0;
     present_in_quiet = 0;
     gap_percent      = 0;
+    beat_pause       = 0;
+    pause_left       = 0;
     gen_on           = 0;
     gen_min_beats    = 1;
     gen_max_beats    = 8;
