@@ -33,6 +33,12 @@ package qm_reference;
   localparam int IDLE_AFTER_LAST = 9;
   localparam int CREDIT_SETTLE   = 20;
 
+  // A flow is judged to stay ready after its service only when its next
+  // cell, its credit and its limit were settled ORDER_WINDOW cycles before.
+  localparam int ORDER_WINDOW    = 48;
+  localparam int ORDER_AGE       = 24;
+  localparam int ORDER_SHOWN     = 5;
+
   localparam int ADDR_ID         = 'h0000;
   localparam int ADDR_STATUS     = 'h0001;
   localparam int ADDR_RESERVE    = 'h0002;
@@ -214,6 +220,13 @@ package qm_reference;
     longint      sent_log    [256][$];
     bit          started     [256];
 
+    // round robin: services of other flows since a flow's last service
+    bit          order_on    [256];
+    longint      order_since [256];
+    longint      order_seen  [256][256];
+    int          order_judged;
+    int          order_faults;
+
     // in-flight history, for windows around port events
     longint      log_cycle   [256][$];
     int          log_value   [256][$];
@@ -241,6 +254,8 @@ package qm_reference;
       wait_most[1]  = 0;
       wait_bound[0] = 0;
       wait_bound[1] = 0;
+      order_judged  = 0;
+      order_faults  = 0;
       reset(0);
     endfunction
 
@@ -280,6 +295,8 @@ package qm_reference;
         last_sent[f]      = cycle;
         sent_log[f].delete();
         started[f]        = 0;
+        order_on[f]       = 0;
+        order_since[f]    = cycle;
         log_cycle[f].delete();
         log_value[f].delete();
         log_base[f]       = 0;
@@ -705,6 +722,22 @@ package qm_reference;
       return !change_busy[f] && change_to[f] <= since;
     endfunction
 
+    // The flow whose cell leaves now is appended after its service: its next
+    // cell was linked and its credit and limit were settled well before D.
+    // Without a stall a cell is at the port within 16 cycles of its D.
+    function bit stays_ready(int f, longint cycle);
+      qm_cell next;
+      if (limit[f] == 0 || queue[f].size() < 2 || last_stall >= cycle - ORDER_WINDOW
+          || !limit_settled(f, cycle - ORDER_WINDOW))
+        return 0;
+      if (packet_state(queue[f][0].packet) != 1)
+        return 0;
+      next = queue[f][1];
+      if (packet_state(next.packet) != 1 || !next.complete_by(cycle - ORDER_AGE))
+        return 0;
+      return flight_max(f, cycle - ORDER_WINDOW, cycle) + ORDER_WINDOW / 2 < limit[f];
+    endfunction
+
     // cycle by which the first egress beat of a cell is due on an idle port
     function longint due_cycle(qm_cell c);
       longint first_beat = c.packet.beat_cycle[2 * c.index];
@@ -792,11 +825,15 @@ package qm_reference;
       count_low[CELLS_OUT]++;
       count_high[CELLS_OUT]++;
 
-      // A ready flow is served before many cells of others leave. A flow is
-      // judged with no margin, so this holds at every limit. A flow whose
-      // credit is taken by a cell not yet at the port only looks ready until
-      // that cell leaves, with at most three cells of others ahead of it.
-      bound = 4 * enabled_flows + 8;
+      // A ready flow is served before many cells of others leave. A flow that
+      // becomes ready is served in the round under way or the next, and a
+      // round serves each flow once, which gives 2(n - 1) cells. Four more can
+      // be between S and the port, and the return stages and the pending
+      // search delay the choice by four cell times. A flow is judged with no
+      // margin, so this holds at every limit. A flow whose credit is taken by
+      // a cell not yet at the port only looks ready until that cell leaves,
+      // with at most three cells of others ahead of it.
+      bound = 2 * enabled_flows + 8;
       for (int g = 0; g < num_flows; g++) begin
         if (g == f)
           wait_cells[g] = 0;
@@ -812,6 +849,29 @@ package qm_reference;
         end else
           wait_cells[g] = 0;
       end
+
+      // Between two services of a flow that stays ready, no other flow is
+      // served more than once. The egress keeps the order of service, so
+      // first beats are compared. A listed flow stays ready until a LIMIT
+      // write, because its count only falls while it is listed.
+      for (int g = 0; g < num_flows; g++) begin
+        if (g == f || !order_on[g])
+          continue;
+        if (limit[g] == 0 || in_change(g, cycle))
+          order_on[g] = 0;
+        else if (order_seen[g][f] > order_since[g]) begin
+          order_faults++;
+          if (order_faults <= ORDER_SHOWN)
+            error($sformatf("Specification 8, round robin: flow %0d served at cycles %0d and %0d, both after the service of flow %0d at %0d, which stayed ready and was not served again",
+                            f, order_seen[g][f], cycle, g, order_since[g]));
+          order_on[g] = 0;
+        end else
+          order_seen[g][f] = cycle;
+      end
+      if (order_on[f])
+        order_judged++;
+      order_on[f]    = stays_ready(f, cycle);
+      order_since[f] = cycle;
       last_sent[f] = cycle;
     endfunction
 

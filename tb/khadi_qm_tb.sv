@@ -345,6 +345,8 @@ module khadi_qm_tb;
     take_model_errors();
     note($sformatf("ready flow passed by at most %0d cells below a limit of 5 (bound %0d), %0d at 5 or more (bound %0d)",
                    model.wait_most[0], model.wait_bound[0], model.wait_most[1], model.wait_bound[1]));
+    note($sformatf("round robin judged over %0d services of flows that stayed ready, %0d with a flow served twice",
+                   model.order_judged, model.order_faults));
     if (ring_answer_most > 0)
       note($sformatf("ring requests answered in %0d to %0d ring cycles", ring_answer_least, ring_answer_most));
     foreach (monitor_count[rule])
@@ -1943,6 +1945,7 @@ module khadi_qm_tb;
     bring_up();
     pending_rate_case();
     round_boundary_case();
+    round_order_case();
     check_counters();
     check_status_register();
   endtask
@@ -2101,6 +2104,62 @@ module khadi_qm_tb;
     foreach (flows[i])
       hop_hold[flows[i]] = 0;
     drain();
+  endtask
+
+  // Listed flows with deep queues and flows that empty at each service get
+  // one-cell packets in turn with out_ready high. The order is shuffled in
+  // every turn and the source leaves a few gaps, so that an emptying flow
+  // meets the list at every point of a round.
+  task automatic round_order_case();
+    for (int v = 0; v < 3; v++) begin
+      int listed [$];
+      int emptying [$];
+      int order [$];
+      int judged = model.order_judged;
+      int twice  = model.order_faults;
+      case (v)
+        0:       begin listed = '{11, 22, 33, 44, 55, 66, 77, 88, 99}; emptying = '{0}; end
+        1:       begin listed = '{5, 37, 69, 101}; emptying = '{40, num_flows - 2}; end
+        default: begin listed = '{20, 21, 150}; emptying = '{130}; end
+      endcase
+      foreach (listed[i]) begin
+        if (model.limit[listed[i]] != 0)
+          set_limit(listed[i], 0);
+        set_limit(listed[i], 127);
+        hop_delays(listed[i], 0, v == 1 ? 12 : 40);
+      end
+      foreach (emptying[i]) begin
+        if (model.limit[emptying[i]] != 0)
+          set_limit(emptying[i], 0);
+        set_limit(emptying[i], 4);
+        hop_delays(emptying[i], 2, 8);
+      end
+
+      // deep queues first, then one cell to each flow in turn
+      mac_mode = MAC_LOW;
+      foreach (listed[i])
+        repeat (10)
+          send(listed[i], 4);
+      wait_ingress_idle();
+      mac_mode    = MAC_HIGH;
+      gap_percent = 10;
+      order       = {listed, emptying};
+      repeat (40) begin
+        order.shuffle();
+        foreach (order[i])
+          send(order[i], 2);
+      end
+      wait_ingress_idle();
+      gap_percent = 0;
+      drain();
+      note($sformatf("round order: %0d services of flows that stayed ready judged", model.order_judged - judged));
+      if (model.order_faults > twice)
+        fail($sformatf("round order: %0d services of flows that stayed ready were passed by a flow served twice",
+                       model.order_faults - twice));
+      if (model.order_judged - judged < 100)
+        fail($sformatf("round order: only %0d services of flows that stayed ready could be judged",
+                       model.order_judged - judged));
+    end
   endtask
 
   // --------------------------------------------------------------------------
