@@ -1639,9 +1639,10 @@ module khadi_qm_tb;
       fail($sformatf("gapped beats: only %0d latency samples", latency_count - samples));
   endtask
 
-  // A packet of two to four cells passes an idle port, and a one-cell packet
-  // of another flow follows it back to back or up to nine cycles later, so
-  // that its cell meets the last cell of the first packet at the scheduler.
+  // A packet of two or four cells passes an idle port, alone or behind a
+  // backlog of the same flow, and a packet of one, three or eight cells of
+  // another flow follows it back to back or up to five cycles later, so that
+  // its first cell meets the last cells of the first flow at the scheduler.
   task automatic busy_to_idle_case();
     int a = 1;
     int b = 77;
@@ -1649,29 +1650,39 @@ module khadi_qm_tb;
     int lost  = monitor_seen("Interface Guide 3.3, egress idle");
     mac_mode      = MAC_HIGH;
     egress_log_on = 1;
-    for (int cells = 2; cells <= 4; cells++)
-      for (int delay = -1; delay <= 9; delay++) begin
-        qm_packet first;
-        qm_packet second;
-        wait_port_idle();
-        clear_egress_log();
-        first = send_packet(a, 2 * cells);
-        if (delay >= 0) begin
-          while (first.beat_cycle.size() < first.beats.size())
-            @(negedge clk);
-          core_cycles(delay);
-        end
-        second = send_packet(b, 2);
-        wait_sent(second, "busy to idle");
-        if (beat_of(second, 0) - second.beat_cycle[0] > worst)
-          worst = beat_of(second, 0) - second.beat_cycle[0];
-      end
+    for (int backlog = 0; backlog < 2; backlog++)
+      for (int cells = 2; cells <= 4; cells += 2)
+        for (int length = 0; length < 3; length++)
+          for (int delay = -1; delay <= 5; delay++) begin
+            qm_packet first;
+            qm_packet second;
+            int       seen;
+            wait_port_idle();
+            clear_egress_log();
+            seen = monitor_seen("Interface Guide 3.3, egress idle");
+            if (backlog)
+              send(a, 4);
+            first = send_packet(a, 2 * cells);
+            if (delay >= 0) begin
+              while (first.beat_cycle.size() < first.beats.size())
+                @(negedge clk);
+              core_cycles(delay);
+            end
+            second = send_packet(b, length == 0 ? 2 : (length == 1 ? 5 : 15));
+            wait_sent(second, "busy to idle");
+            if (beat_of(second, 0) - second.beat_cycle[0] > worst)
+              worst = beat_of(second, 0) - second.beat_cycle[0];
+            if (monitor_seen("Interface Guide 3.3, egress idle") > seen)
+              note($sformatf("busy to idle: backlog %0d, %0d cells, then %0d beats %0d cycles later: first cell after %0d cycles",
+                             backlog, cells, second.beats.size(), delay + 1, beat_of(second, 0) - second.beat_cycle[0]));
+          end
     egress_log_on = 0;
     clear_egress_log();
-    note($sformatf("a one-cell packet behind a packet of another flow left at most %0d cycles after its first beat", worst));
+    note($sformatf("a packet behind a packet of another flow left its first cell at most %0d cycles after its first beat",
+                   worst));
     lost = monitor_seen("Interface Guide 3.3, egress idle") - lost;
     if (lost > 0)
-      fail($sformatf("busy to idle: no beat in %0d cycles with out_ready high while a one-cell packet behind another flow waited",
+      fail($sformatf("busy to idle: no beat in %0d cycles with out_ready high while a packet behind another flow waited",
                      lost));
     drain();
   endtask
