@@ -187,6 +187,7 @@ module qm_scheduler #(
   reg  [7:0]  tail_flow;
   reg  [6:0]  tail_limit;
   reg  [8:0]  round_left;
+  reg         round_late;
   reg         ring_busy;
 
   // ==========================================================================
@@ -418,8 +419,13 @@ module qm_scheduler #(
 
   wire [8:0]  list_length  = {7'd0, fb_count} + {8'd0, p_refill} + spill + {8'd0, d_append};
 
+  // A flow in P when a round starts is appended at D a cell time later. It
+  // belongs to that round, which stays open for it.
+  wire        round_open   = (round_left != 9'd0) | round_late;
+  wire        late_member  = round_late & d_append;
+
   wire        take_ring    = choose & ring_request & ~ring_busy;
-  wire        take_list    = choose & ~take_ring & (round_left != 9'd0) & front_valid;
+  wire        take_list    = choose & ~take_ring & round_open & front_valid;
   assign      take_new     = choose & ~take_ring & ~take_list & candidate_valid & candidate_new;
   assign      take_round   = choose & ~take_ring & ~take_list & ~take_new & front_valid;
   assign      take_old     = choose & ~take_ring & ~take_list & ~take_new & ~take_round & candidate_valid;
@@ -518,6 +524,7 @@ module qm_scheduler #(
       tail_flow  <= 8'd0;
       tail_limit <= 7'd0;
       round_left <= 9'd0;
+      round_late <= 1'b0;
       for (entry = 0; entry < 2; entry = entry + 1) begin
         fb_flow[entry]  <= 8'd0;
         fb_desc[entry]  <= 17'd0;
@@ -539,12 +546,15 @@ module qm_scheduler #(
       end else begin
         tail_limit <= fix(tail_flow, tail_limit);
       end
-      if (take_list) begin
-        round_left <= round_left - 9'd1;
-      end else if (take_round) begin
+      round_late <= new_round;
+      if (take_round) begin
         round_left <= list_length - 9'd1;
       end else if (take_old) begin
         round_left <= list_length;
+      end else if (take_list & ~late_member) begin
+        round_left <= round_left - 9'd1;
+      end else if (late_member & ~take_list) begin
+        round_left <= round_left + 9'd1;
       end
     end else begin
       tail_limit <= fix(tail_flow, tail_limit);
@@ -602,6 +612,11 @@ module qm_scheduler #(
   wire [NUM_FLOWS-1:0] enter  = pick_select[NUM_FLOWS-1:0] | take_select[NUM_FLOWS-1:0];
   wire [NUM_FLOWS-1:0] starts = start_select[NUM_FLOWS-1:0];
 
+  // Each cell at S marks its flow served, so that a list flow that empties
+  // waits for the next round. No mark is set when a round has started since
+  // that cell was chosen.
+  wire [NUM_FLOWS-1:0] marks  = starts & {NUM_FLOWS{~round_late}};
+
   always @(posedge clk) begin
     if (reset) begin
       active       <= {NUM_FLOWS{1'b0}};
@@ -618,6 +633,7 @@ module qm_scheduler #(
       served <= enter | (served & {NUM_FLOWS{~new_round}});
     end else begin
       packet_start <= (packet_start & ~starts) | (starts & {NUM_FLOWS{s_desc[6]}});
+      served       <= served | marks;
     end
   end
 
