@@ -140,8 +140,9 @@ module qm_scheduler #(
   reg         r_parked;
   reg         r_fresh;
 
-  // Held P op waiting for egress room
+  // Held P op waiting for egress room, and set aside while a ring op passes P
   reg         h_valid;
+  reg         h_aside;
   reg  [7:0]  h_flow;
   reg  [16:0] h_desc;
   reg  [6:0]  h_limit;
@@ -402,7 +403,9 @@ module qm_scheduler #(
   // C stage: choice of the next op
   // ==========================================================================
 
-  wire        choose      = core_ready & ~phase & ~p_hold;
+  // A ring op is still chosen while P holds for egress room. The held op
+  // then waits aside for one cell time and returns to P after the ring op.
+  wire        choose      = core_ready & ~phase & ~p_hold & ~h_aside;
   wire [1:0]  fb_count    = {1'b0, fb_valid[0]} + {1'b0, fb_valid[1]};
 
   // List front: front buffer, then the refill landing now, then the flow
@@ -424,7 +427,7 @@ module qm_scheduler #(
   wire        round_open   = (round_left != 9'd0) | round_late;
   wire        late_member  = round_late & d_append;
 
-  wire        take_ring    = choose & ring_request & ~ring_busy;
+  wire        take_ring    = core_ready & ~phase & ~h_aside & ring_request & ~ring_busy;
   wire        take_list    = choose & ~take_ring & round_open & front_valid;
   assign      take_new     = choose & ~take_ring & ~take_list & candidate_valid & candidate_new;
   assign      take_round   = choose & ~take_ring & ~take_list & ~take_new & front_valid;
@@ -678,6 +681,7 @@ module qm_scheduler #(
   always @(posedge clk) begin
     if (reset) begin
       h_valid <= 1'b0;
+      h_aside <= 1'b0;
       h_flow  <= 8'd0;
       h_desc  <= 17'd0;
       h_limit <= 7'd0;
@@ -691,10 +695,15 @@ module qm_scheduler #(
       s_next  <= 8'd0;
       s_enabled <= 1'b0;
     end else if (~phase) begin
-      h_valid <= p_hold;
-      h_flow  <= p_flow;
-      h_desc  <= p_desc;
-      h_limit <= fix(p_flow, p_limit);
+      h_valid <= (p_hold & ~take_ring) | h_aside;
+      h_aside <= p_hold & take_ring;
+      if (h_aside) begin
+        h_limit <= fix(h_flow, h_limit);
+      end else begin
+        h_flow  <= p_flow;
+        h_desc  <= p_desc;
+        h_limit <= fix(p_flow, p_limit);
+      end
       s_serve <= p_serve;
       s_park  <= p_park;
       s_ring  <= p_ring;
