@@ -53,8 +53,13 @@ module qm_egress (
   wire [1:0]   slot_count = {1'b0, slot_full[0]} + {1'b0, slot_full[1]};
 
   reg          high_valid;
+  reg          staged;
   wire         advance = out_ready | ~out_valid;
-  wire         take_low = advance & ~high_valid & (slot_count != 2'd0);
+
+  // The head slot unloads into the output stage or the staging pair whenever
+  // neither holds a cell. This does not depend on out_ready, so room counts
+  // the slot that unloads in the same cycle.
+  wire         unload = ~high_valid & ~staged & (slot_count != 2'd0);
 
   wire [511:0] slot_data [0:1];
   wire [15:0]  slot_meta [0:1];
@@ -101,28 +106,33 @@ module qm_egress (
       if (read_valid) begin
         write_pointer <= ~write_pointer;
       end
-      if (take_low) begin
+      if (unload) begin
         read_pointer <= ~read_pointer;
       end
-      slot_full[0] <= (slot_full[0] & ~(take_low & ~read_pointer)) | (read_valid & ~write_pointer);
-      slot_full[1] <= (slot_full[1] & ~(take_low &  read_pointer)) | (read_valid &  write_pointer);
+      slot_full[0] <= (slot_full[0] & ~(unload & ~read_pointer)) | (read_valid & ~write_pointer);
+      slot_full[1] <= (slot_full[1] & ~(unload &  read_pointer)) | (read_valid &  write_pointer);
     end
   end
 
-  assign room = (slot_count == 2'd0) | ((slot_count == 2'd1) & ~read_valid);
+  assign room = (slot_count == 2'd0) |
+                ((slot_count == 2'd1) & (~read_valid | unload)) |
+                ((slot_count == 2'd2) & ~read_valid & unload);
 
   // ==========================================================================
-  // Second-beat register
+  // Second-beat register and staging pair
   // ==========================================================================
 
-  // It copies the upper half of the head slot whenever it is empty, so its
-  // clock gate does not depend on out_ready.
+  // The second-beat register and the staged low half copy the head slot as
+  // it unloads. When the output stage is busy the cell waits there whole
+  // (staged), and its upper half then becomes the second beat.
   reg  [255:0] high_data;
+  reg  [255:0] staged_data;
+  reg  [15:0]  staged_meta;
   wire         high_clk;
 
   qm_clock_gate u_high_gate (
     .clk       (clk),
-    .enable    (~high_valid & (slot_count != 2'd0)),
+    .enable    (unload),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
@@ -130,17 +140,25 @@ module qm_egress (
 
   always @(posedge high_clk) begin
     if (reset) begin
-      high_data <= 256'd0;
+      high_data   <= 256'd0;
+      staged_data <= 256'd0;
+      staged_meta <= 16'd0;
     end else begin
-      high_data <= slot_data[read_pointer][511:256];
+      high_data   <= slot_data[read_pointer][511:256];
+      staged_data <= slot_data[read_pointer][255:0];
+      staged_meta <= slot_meta[read_pointer];
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
       high_valid <= 1'b0;
-    end else if (advance) begin
-      high_valid <= ~high_valid & (slot_count != 2'd0);
+      staged     <= 1'b0;
+    end else begin
+      if (advance) begin
+        high_valid <= ~high_valid & (staged | (slot_count != 2'd0));
+      end
+      staged <= ~advance & (staged | unload);
     end
   end
 
@@ -158,10 +176,16 @@ module qm_egress (
       out_last  <= 1'b0;
       out_bytes <= 6'd0;
     end else if (advance) begin
-      out_valid <= high_valid | (slot_count != 2'd0);
+      out_valid <= high_valid | staged | (slot_count != 2'd0);
       out_beat  <= high_valid;
       if (high_valid) begin
         out_data <= high_data;
+      end else if (staged) begin
+        out_data  <= staged_data;
+        out_flow  <= staged_meta[15:8];
+        out_first <= staged_meta[7];
+        out_last  <= staged_meta[6];
+        out_bytes <= staged_meta[5:0];
       end else begin
         out_data  <= slot_data[read_pointer][255:0];
         out_flow  <= slot_meta[read_pointer][15:8];
@@ -188,13 +212,17 @@ module qm_egress (
     end
   end
 
-  assign slot_valid = {out_valid & ~out_beat, slot_full[1], slot_full[0], read_valid};
-  assign slot_flow  = {out_flow, slot_meta[1][15:8], slot_meta[0][15:8], read_meta[15:8]};
+  // A staged cell takes the entry of a first beat in the output stage, which
+  // it never meets
+  assign slot_valid = {(out_valid & ~out_beat) | staged, slot_full[1], slot_full[0], read_valid};
+  assign slot_flow  = {staged ? staged_meta[15:8] : out_flow, slot_meta[1][15:8], slot_meta[0][15:8],
+                       read_meta[15:8]};
 
   // Invariants
   always @(posedge clk) begin
     if (~reset) begin
       assert (~(read_valid & slot_full[write_pointer]));
+      assert (~(staged & high_valid));
     end
   end
 
