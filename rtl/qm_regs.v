@@ -232,9 +232,11 @@ module qm_regs #(
             flow_request <= 1'b0;
             result       <= {23'd0, flow_result};
             // The queue read the occupancy at the ring op's S stage, and it
-            // holds there until the next cycle B.
+            // holds there until the next cycle B. Bit 8 comes from the same
+            // value, so that it agrees with the count.
             if (flow_kind == KIND_STATE_READ) begin
               result[26:16] <= flow_occupancy;
+              result[8]     <= flow_occupancy != 11'd0;
             end
             status       <= flow_accept ? STATUS_OK : STATUS_REJECTED;
             if ((flow_kind == KIND_LIMIT_WRITE) & flow_accept & (flow_limit == 7'd0)) begin

@@ -770,7 +770,7 @@ module qm_scheduler #(
       end else if (s_kind == RING_LIMIT_WRITE) begin
         ring_result <= {2'd0, ring_taken ? ring_limit : s_limit};
       end else begin
-        ring_result <= {flow_nonempty[s_flow], 1'b0, service_visible};
+        ring_result <= {2'd0, service_visible};
       end
       if (ring_set & phase) begin
         override_count <= 2'd3;
