@@ -67,6 +67,7 @@ module qm_scheduler #(
   localparam [2:0] OP_CONT  = 3'd2;
   localparam [2:0] OP_FRESH = 3'd3;
   localparam [2:0] OP_RING  = 3'd4;
+  localparam [2:0] OP_LATE  = 3'd5;
 
   localparam [1:0] RING_LIMIT_READ  = 2'd0;
   localparam [1:0] RING_LIMIT_WRITE = 2'd1;
@@ -354,7 +355,8 @@ module qm_scheduler #(
   wire        from_r     = ~h_valid & r_valid;
   wire        fresh_ok   = r_fresh & cell_write & cell_first & (cell_flow == r_flow);
   wire        r_ok       = (r_type == OP_CONT) ? d_continue :
-                           ((r_type == OP_FRESH) ? fresh_ok : 1'b1);
+                           ((r_type == OP_FRESH) ? fresh_ok :
+                           ((r_type == OP_LATE) ? r_fresh : 1'b1));
   wire        p_valid    = h_valid | (from_r & (r_type != OP_RING) & r_ok);
   wire [7:0]  p_flow     = h_valid ? h_flow : r_flow;
 
@@ -379,6 +381,10 @@ module qm_scheduler #(
         OP_CONT: begin
           p_desc  = next_desc;
         end
+        OP_LATE: begin
+          p_desc  = linking_desc;
+          p_limit = word_limit;
+        end
         default: begin
           p_desc  = {cell_address, cell_last, cell_bytes};
           p_limit = word_limit;
@@ -392,6 +398,7 @@ module qm_scheduler #(
   wire        p_park     = p_valid & ~p_enabled;
   wire        p_hold     = p_valid & p_enabled & ~room;
   wire        p_take     = from_r & (r_type == OP_FRESH) & fresh_ok;
+  wire        p_late     = from_r & (r_type == OP_LATE) & r_fresh;
   wire        p_refill   = from_r & (r_type == OP_LIST) & r_read;
   wire        p_ring     = from_r & (r_type == OP_RING);
 
@@ -434,8 +441,19 @@ module qm_scheduler #(
   assign      take_old     = choose & ~take_ring & ~take_list & ~take_new & ~take_round & candidate_valid;
   wire        take_cont    = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
                              p_serve;
+  // A fresh op is tried for a first beat that loads now and again in every
+  // cell time until that cell is written. A first cell written now that no
+  // fresh op takes is served by a late op in the next cell time, with its
+  // head from the link stage, and goes ahead of a fresh op. After a dropped
+  // packet first_waiting stays set until the next first beat, and the fresh
+  // ops that it starts are void at P.
+  reg         first_waiting;
+  wire        late_first   = cell_write & cell_first & ~p_take;
+  wire        fresh_first  = first_load | (first_waiting & ~cell_write);
+  wire [7:0]  fresh_flow   = (first_load & ~late_first) ? first_flow : cell_flow;
+  wire [2:0]  fresh_type   = late_first ? OP_LATE : OP_FRESH;
   wire        take_fresh   = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
-                             ~take_cont & first_load;
+                             ~take_cont & (late_first | fresh_first);
   wire        take_front   = take_list | take_round;
   wire        take_pending = take_new | take_old;
   wire        new_round    = take_round | take_old;
@@ -446,7 +464,7 @@ module qm_scheduler #(
                              (take_ring & (ring_kind != 2'd2));
   wire [7:0]  choice_flow  = take_ring ? ring_flow :
                              (take_pending ? candidate :
-                             (take_fresh ? first_flow : (take_cont ? p_flow : front_flow)));
+                             (take_fresh ? fresh_flow : (take_cont ? p_flow : front_flow)));
 
   assign head_read_next = take_pending & ~parked[candidate];
   assign head_read_flow = candidate;
@@ -528,6 +546,7 @@ module qm_scheduler #(
       tail_limit <= 7'd0;
       round_left <= 9'd0;
       round_late <= 1'b0;
+      first_waiting <= 1'b0;
       for (entry = 0; entry < 2; entry = entry + 1) begin
         fb_flow[entry]  <= 8'd0;
         fb_desc[entry]  <= 17'd0;
@@ -550,6 +569,7 @@ module qm_scheduler #(
         tail_limit <= fix(tail_flow, tail_limit);
       end
       round_late <= new_round;
+      first_waiting <= fresh_first;
       if (take_round) begin
         round_left <= list_length - 9'd1;
       end else if (take_old) begin
@@ -582,7 +602,7 @@ module qm_scheduler #(
   wire [255:0] take_select;
 
   qm_flow_select u_take_select (
-    .valid  (p_take),
+    .valid  (p_take | p_late),
     .flow   (r_flow),
     .select (take_select)
   );
@@ -611,7 +631,7 @@ module qm_scheduler #(
     .select (start_select)
   );
 
-  // A fresh op counts as served only once it proves valid at P
+  // A fresh or late op counts as served only once it proves valid at P
   wire [NUM_FLOWS-1:0] enter  = pick_select[NUM_FLOWS-1:0] | take_select[NUM_FLOWS-1:0];
   wire [NUM_FLOWS-1:0] starts = start_select[NUM_FLOWS-1:0];
 
@@ -661,7 +681,7 @@ module qm_scheduler #(
       if (~phase) begin
         r_valid  <= take_ring | take_front | take_pending | take_cont | take_fresh;
         r_type   <= take_ring ? OP_RING : (take_pending ? OP_PEND :
-                    (take_cont ? OP_CONT : (take_fresh ? OP_FRESH : OP_LIST)));
+                    (take_cont ? OP_CONT : (take_fresh ? fresh_type : OP_LIST)));
         r_flow   <= choice_flow;
         r_desc   <= front_desc;
         r_limit  <= fix(choice_flow, take_cont ? p_limit : front_limit);
@@ -670,9 +690,11 @@ module qm_scheduler #(
         r_parked <= parked[candidate];
       end else begin
         r_limit  <= fix(r_flow, r_limit);
+        // A late op needs its own cell at the link stage, and a fresh op
+        // needs no earlier cell of the flow there.
         r_fresh  <= ({1'b0, r_flow} < NUM_FLOWS[8:0]) & ~flow_nonempty[r_flow] & ~active[r_flow] &
                     flow_enabled[r_flow] & ~flow_exhausted[r_flow] &
-                    ~(staged & (staged_flow == r_flow));
+                    ((r_type == OP_LATE) == (staged & (staged_flow == r_flow)));
       end
     end
   end
