@@ -303,6 +303,13 @@ module qm_scheduler #(
 
   wire [15:0] group_bits = group_new ? pending_new[group*16 +: 16] : pending_all[group*16 +: 16];
   wire [4:0]  pick_bit   = lowest(group_bits);
+  wire        found      = group_valid & ~pick_bit[4];
+
+  // A cell that a late op could have served but did not is at the link
+  // stage in this cycle B. Its flow becomes the candidate when the search
+  // finds none, one cell time before the search could see it.
+  reg         late_missed;
+  wire        inject     = phase & late_missed & ~found;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -324,9 +331,9 @@ module qm_scheduler #(
       took_new        <= take_new;
       took_round      <= take_round;
       took_old        <= take_old;
-      candidate_valid <= group_valid & ~pick_bit[4];
-      candidate_new   <= group_new;
-      candidate       <= {group, pick_bit[3:0]};
+      candidate_valid <= found | inject;
+      candidate_new   <= inject ? ~served[staged_flow] : group_new;
+      candidate       <= inject ? staged_flow : {group, pick_bit[3:0]};
     end
   end
 
@@ -439,21 +446,26 @@ module qm_scheduler #(
   assign      take_new     = choose & ~take_ring & ~take_list & candidate_valid & candidate_new;
   assign      take_round   = choose & ~take_ring & ~take_list & ~take_new & front_valid;
   assign      take_old     = choose & ~take_ring & ~take_list & ~take_new & ~take_round & candidate_valid;
-  wire        take_cont    = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
-                             p_serve;
   // A fresh op is tried for a first beat that loads now and again in every
-  // cell time until that cell is written. A first cell written now that no
-  // fresh op takes is served by a late op in the next cell time, with its
-  // head from the link stage, and goes ahead of a fresh op. After a dropped
-  // packet first_waiting stays set until the next first beat, and the fresh
-  // ops that it starts are void at P.
+  // cell time until that cell is written. A cell written now to a flow that
+  // was empty and idle with credit is served by a late op in the next cell
+  // time, with its head from the link stage, unless a fresh op takes it.
+  // After a dropped packet first_waiting stays set until the next first
+  // beat, and the fresh ops that it starts are void at P.
+  //
+  // A late op goes ahead of a continuation. The continuation may prove void
+  // at P and leave the egress idle while the new cell waits, and its flow is
+  // appended at D instead if it stays ready.
   reg         first_waiting;
-  wire        late_first   = cell_write & cell_first & ~p_take;
+  reg         cell_clear;
+  wire        late_cell    = cell_write & cell_clear & ~p_take;
+  wire        take_cont    = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
+                             ~late_cell & p_serve;
   wire        fresh_first  = first_load | (first_waiting & ~cell_write);
-  wire [7:0]  fresh_flow   = (first_load & ~late_first) ? first_flow : cell_flow;
-  wire [2:0]  fresh_type   = late_first ? OP_LATE : OP_FRESH;
+  wire [7:0]  fresh_flow   = (first_load & ~late_cell) ? first_flow : cell_flow;
+  wire [2:0]  fresh_type   = late_cell ? OP_LATE : OP_FRESH;
   wire        take_fresh   = choose & ~take_ring & ~take_list & ~take_new & ~take_round & ~take_old &
-                             ~take_cont & (late_first | fresh_first);
+                             ~take_cont & (late_cell | fresh_first);
   wire        take_front   = take_list | take_round;
   wire        take_pending = take_new | take_old;
   wire        new_round    = take_round | take_old;
@@ -547,6 +559,7 @@ module qm_scheduler #(
       round_left <= 9'd0;
       round_late <= 1'b0;
       first_waiting <= 1'b0;
+      late_missed   <= 1'b0;
       for (entry = 0; entry < 2; entry = entry + 1) begin
         fb_flow[entry]  <= 8'd0;
         fb_desc[entry]  <= 17'd0;
@@ -570,6 +583,7 @@ module qm_scheduler #(
       end
       round_late <= new_round;
       first_waiting <= fresh_first;
+      late_missed   <= late_cell & ~take_fresh;
       if (take_round) begin
         round_left <= list_length - 9'd1;
       end else if (take_old) begin
@@ -675,6 +689,7 @@ module qm_scheduler #(
       r_read    <= 1'b0;
       r_parked  <= 1'b0;
       r_fresh   <= 1'b0;
+      cell_clear <= 1'b0;
       ring_busy <= 1'b0;
     end else begin
       ring_busy <= ring_request & (ring_busy | take_ring);
@@ -695,6 +710,11 @@ module qm_scheduler #(
         r_fresh  <= ({1'b0, r_flow} < NUM_FLOWS[8:0]) & ~flow_nonempty[r_flow] & ~active[r_flow] &
                     flow_enabled[r_flow] & ~flow_exhausted[r_flow] &
                     ((r_type == OP_LATE) == (staged & (staged_flow == r_flow)));
+        // The flags of the flow whose cell is written in the next cycle A,
+        // which no op of that cycle can change, so C can rely on them.
+        cell_clear <= ({1'b0, cell_flow} < NUM_FLOWS[8:0]) & ~flow_nonempty[cell_flow] & ~active[cell_flow] &
+                      flow_enabled[cell_flow] & ~flow_exhausted[cell_flow] &
+                      ~(staged & (staged_flow == cell_flow));
       end
     end
   end
