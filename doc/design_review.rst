@@ -282,7 +282,8 @@ khadi_qm Specification and checked where the last column says.
    * - Round fairness
      - no other flow served twice between two services of a flow that stays
        ready
-     - ``+test=workload``, ``+test=parked``
+     - ``+test=workload``, ``+test=parked``, and the round-order phase of
+       ``+test=pending``
    * - Idle-port latency
      - 8 to 10 cycles as planned, 7 or 8 as built with the fresh operation
      - ``+test=latency``

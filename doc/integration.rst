@@ -201,10 +201,9 @@ The ring master must follow these rules:
 - It waits for the answer while the core domain is in reset or running its
   sweep, which alone takes at least 72 ring cycles. Other requests are
   answered in 8 to 40 ring cycles, plus one ring cycle for each slot that a
-  forwarded message fills while the response waits. A LIMIT or FLOW_STATE
-  request also waits while ``out_ready`` low holds back the egress, and a
-  LIMIT write of 0 waits until no cell of its flow can start (khadi_qm
-  Interface and Register Guide, Section 3.5).
+  forwarded message fills while the response waits, whatever ``out_ready``
+  does. A LIMIT write of 0 also waits until no cell of its flow can start
+  (khadi_qm Interface and Register Guide, Section 3.5).
 - It sends a request again after a ring reset, because a request pending at
   the ring reset is dropped without a response. A request pending at a core
   reset is answered ABORTED.

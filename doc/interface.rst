@@ -150,13 +150,21 @@ first cell that a flow sends after a cell with ``out_last`` high, and on the
 first cell that it sends after reset. Cells of one flow leave in the order in
 which they entered. Cells of different flows interleave.
 
-With ``out_ready`` held high and cells waiting, the block sends one beat in
-every cycle, that is one cell per cell time (230.4 Gb/s). Each ring access to
-LIMIT or FLOW_STATE takes one cell time from the egress, and a write of 0 to a
-flow in the ready list a second one when the list reaches the flow.
+The block sends a beat in every cycle in which ``out_ready`` is high and a
+cell waits, whatever ``out_ready`` did in the cycles before, so waiting cells
+leave at one cell per cell time (230.4 Gb/s). Each ring access to LIMIT or
+FLOW_STATE takes one cell time from the egress, and a write of 0 to a flow in
+the ready list a second one when the list reaches the flow.
 
-On an idle port, the first egress beat of a cell is transferred at most 11
-cycles after its first ingress beat, given credit and ``out_ready`` high.
+A cell counts as waiting from 11 cycles after its first ingress beat or from
+9 cycles after its last, whichever is later. The second is later only where
+the source leaves gaps between the beats of the cell. The cell must also be
+the next cell of its flow to start, and its flow must have credit. For this rule a
+flow has credit when its limit has not changed in the last 20 cycles and its
+count of cells in flight, plus the cells that it sent in that time, has
+stayed below its limit. On an idle port the first egress beat of a cell whose
+beats come back to back is therefore transferred at most 11 cycles after its
+first ingress beat, given credit and ``out_ready`` high.
 
 3.4 Credit return
 -----------------
@@ -224,16 +232,17 @@ Status  Name         Meaning
 4       ABORTED      The core domain was reset while the request was pending
 ======  ===========  =============================================================
 
-The ring master keeps at most one request pending on this node. A request
-that reaches the node while another is pending is answered with BUSY in its
-own slot and is otherwise ignored. A request is answered after it crosses to
-the core clock and back, in 8 to 40 ring cycles, plus one ring cycle for each
-slot that a forwarded message fills while the response waits. A LIMIT or
-FLOW_STATE request also waits while a cell ready to be sent waits for room in
-the egress under ``out_ready`` low, and a LIMIT write of 0 waits until no cell
-of its flow can start (Section 4). Requests wait as well while the core domain
-is in reset or running its initialization sweep. The data field of a
-BAD_ADDRESS response is 0, and of a BUSY or ABORTED response undefined.
+The ring master keeps at most one request pending on this node. A request that
+reaches the node while another is pending is answered with BUSY in its own
+slot and is otherwise ignored. A request is answered after it crosses to the
+core clock and back, in 8 to 40 ring cycles, plus one ring cycle for each slot
+that a forwarded message fills while the response waits, whatever
+``out_ready`` does. A LIMIT write of 0 also waits until no cell of its flow
+can start (Section 4), so with ``out_ready`` low it waits until the port has
+taken the first beat of every cell of the flow already on its way out.
+Requests wait as well while the core domain is in reset or running its
+initialization sweep. The data field of a BAD_ADDRESS response is 0, and of a
+BUSY or ABORTED response undefined.
 
 3.6 Scan
 --------
@@ -284,7 +293,7 @@ The fields of a FLOW_STATE read are taken in the same core cycle, between the
 arrival of the request and its response. Bits 26:16 give the cells held by the
 flow (Section 3.2). They fall short of the cells of the flow admitted and not
 yet sent by its cells still in assembly and by its cells read out and waiting
-for their first egress beat.
+for their first egress beat. Bit 8 is 1 exactly when bits 26:16 are not 0.
 
 LIMIT[f] follows these rules. A write of 0 is always accepted. No cell of the
 flow starts after the response, but the second beat of a cell already started

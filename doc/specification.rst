@@ -41,7 +41,7 @@ Buffer                 1,024 cells
 Largest packet         144 cells (9,216 bytes), longer packets are cut
 Credit limit           0 to 127 cells per flow, 0 disables the flow
 Idle-port latency      first egress beat at most 11 cycles after the first
-                       ingress beat
+                       ingress beat, with the beats of the cell back to back
 Size                   about 60,000 synthesized cells at NUM_FLOWS 192
                        (Section 5.4), 16 macros of 256x128, 7 of 256x32
 Corner                 SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
@@ -251,8 +251,9 @@ Flow flags             NUM_FLOWS x 7   non-empty, enabled, exhausted, active,
                                        parked, served this round, packet start
 Front buffer           2 x 33          next list flows with head descriptor
                                        and limit
-List registers         33              spill count, tail flow and limit, flows
-                                       left in the round
+List registers         34              spill count, tail flow and limit, flows
+                                       left in the round, round started at the
+                                       last choice
 =====================  ==============  =========================================
 
 A flow is exhausted when its count has reached its limit. The flag stands in
@@ -337,9 +338,9 @@ FLOW_T    the new tail and count                 tail and count, at the first ce
 FLOW_H    the first descriptor of a flow that    that descriptor, when the flow is
           was empty                              served from the pending set
 SCHED     append at the tail, a parked flow's    the chosen flow's own word, for a
-          own word, or a ring LIMIT write        pending, fresh or ring operation, or
-                                                 a list flow with nothing behind it in
-                                                 the front buffer
+          own word, or a ring LIMIT write        pending, fresh, late or ring
+                                                 operation, or a list flow with
+                                                 nothing behind it in the front buffer
 ========  =====================================  =====================================
 
 6.2 Derivations
@@ -360,7 +361,7 @@ The access plan rests on three derivations.
 3. A SCHED word is written only for a flow whose word has been read, because
    the limit in it must be written back whole. A flow therefore joins the list
    only after it has been served once, and is served from the pending set or
-   by a fresh operation before that (Section 8).
+   by a fresh or late operation before that (Section 8).
 
 The occupancy costs 11 flops for each flow and a shared update path. Its
 cells at 192 flows are derived in the following table. The read multiplexer
@@ -454,16 +455,26 @@ E      B(k+1)  SCHED write loaded
 W      A(k+2)  SCHED write
 =====  ======  ================================================================
 
-An operation is one of five kinds. A list operation serves the list front. A
+An operation is one of six kinds. A list operation serves the list front. A
 pending operation serves a flow from the pending set, with its head from FLOW_H
 or, when parked, from its own SCHED word. A continuation serves again the flow
 whose operation is in P, and is void at P if that flow does not stay ready. A
 fresh operation serves the first cell of an empty flow while it is written,
 and is valid at P only if the cell was admitted and written in that cycle A,
 its flow is enabled, not exhausted and not active, and no earlier cell of the
-flow is still being linked. Only a valid fresh operation marks its flow
-served in the round. A ring operation serves no cell. When the egress has no
-room at P, the operation is held there and C does not run until it proceeds.
+flow is still being linked. A late operation serves a first cell that was
+written in the cycle A of its choice and that no fresh operation took. It
+takes its head from the link stage instead of FLOW_H, and is valid at P only
+if at R the flow was empty, enabled, not exhausted and not active and its own
+cell was at the link stage. A fresh or late operation marks its flow active
+and served only once it is valid at P. A ring operation serves no cell.
+
+When the egress has no room at P, the operation is held there, and C chooses
+no cell operation until it proceeds. A ring operation is still chosen. The
+held operation then keeps its flow, head and limit and waits aside for one
+cell time while the ring operation passes P, and C chooses nothing in that
+cell time. In the next cell time the held operation returns to P, where it is
+served, held again, or parked if the ring write disabled its flow.
 
 The outcome at D is one of four. The flow empties when the cell has no
 successor. It continues when the next operation is its continuation. It is
@@ -473,34 +484,49 @@ disabled or exhausted, and its own SCHED word then takes its head descriptor.
 
 A first cell is served by a fresh operation instead of through the pending
 set and FLOW_H, because that saves the pending search and a FLOW_H read and
-brings the idle-port latency down to 7 or 8 cycles (Section 10). A flow that
-stays ready with no other flow ready is served by continuations, so it fills
-the link back to back without any SCHED access.
+brings the idle-port latency down to 7 or 8 cycles (Section 10). A fresh
+operation is tried in every cell time from the loading of the first beat
+until the cell is written, so a cell whose beats come with gaps is still
+taken as it is written. A first cell written in a cycle A that no fresh
+operation takes is served by a late operation chosen in that cycle, at the
+lowest priority (Section 8). A flow that stays ready with no other flow ready
+is served by continuations, so it fills the link back to back without any
+SCHED access.
 
 7.3 Egress
 ----------
 
 The cell read at S of operation k enters the read slot at the end of B(k).
 The bank multiplexer loads it into one of two cell slots at the end of A(k+1).
-The output stage then takes the first beat while the second-beat register
-takes the other. The output stage loads when ``out_ready`` is high or
-``out_valid`` is low, and this is the only path from a port to a flop through
-logic. The egress has room for operation k at P when the cell slots and the
-read slot hold fewer than two cells, so at most four cells are on their way
-between S and the port.
+The head cell slot unloads at the end of any cycle in which the second-beat
+register is free and no cell is staged, whatever ``out_ready`` does. The
+second-beat register takes the upper half of the cell. If the output stage
+loads in that cycle it takes the lower half as the first beat. Otherwise a
+staging register beside the second-beat register, behind the same clock gate,
+takes the lower half and the sideband, and the cell waits whole in the two
+(the staging pair) until the output stage loads. The output stage loads when
+``out_ready`` is high or ``out_valid`` is low. ``out_ready`` reaches only the hold multiplexers of
+the output stage and the valid flags of the second-beat register and the
+staging pair. It does not reach the cell slots or the scheduler.
+
+The egress has room for operation k at P when the cell slots and the read
+slot hold fewer than two cells, counting the slot that unloads in that cycle,
+which is known from flops alone. At most four cells are therefore on their
+way between S and their first egress beat, in the read slot, the two cell
+slots, and the staging pair or the output stage.
 
 7.4 Credit
 ----------
 
 The credit counter of a flow counts cells served at S and not yet returned.
 The count seen at the ports and in FLOW_STATE is that counter less the cells
-of the flow in the read slot, the cell slots and the output stage while it
-shows beat 0, so it rises at the first egress beat. A return passes four
-stages. The boundary flops take it in cycle t+1, the flow's counts are looked
-up in t+2, the two returns ahead of it to the same flow are subtracted and the
-amount d is clamped to the visible count in t+3, and d is applied in t+4 in
-the same adder as any service of the flow. A return with d above 0 clears the
-exhausted flag.
+of the flow in the read slot, the cell slots, the staging pair and the output
+stage while it shows beat 0, so it rises at the first egress beat. A return
+passes four stages. The boundary flops take it in cycle t+1, the flow's counts
+are looked up in t+2, the two returns ahead of it to the same flow are
+subtracted and the amount d is clamped to the visible count in t+3, and d is
+applied in t+4 in the same adder as any service of the flow. A return with d
+above 0 clears the exhausted flag.
 
 7.5 Forwarding
 --------------
@@ -526,6 +552,8 @@ List front at C                                 from the front buffer, the refil
                                                 previous operation, or the flow appended at D
 Continuation and fresh operation at P           the head is the successor chosen at D, or the
                                                 cell written in this cycle A
+Late operation at P                             the head is the cell at the link stage, whose
+                                                FLOW_H write comes too late for a read at R
 Free of a tail cell at the edge that sets its   the free wins, and the successor was forwarded
 successor bit                                   at D
 Occupancy read of a flow whose occupancy is     the occupancy register takes the value written
@@ -535,20 +563,22 @@ written in the same cycle                       in that cycle instead of the rea
 7.6 Ring operations
 -------------------
 
-A ring operation has the highest priority at C. A LIMIT write is decided at S.
-A write of 0 is always accepted and a nonzero write only for a disabled flow
-whose visible count is 0. The enabled and exhausted flags change at the end of
-S, and SCHED[f] is written at W. A write of 0 is answered once no cell of the
-flow waits in the read slot, the cell slots or the output stage before its
-first beat, so no cell of the flow starts after the response. The second beat
-of a cell already started may follow it. The core answers no request while in
-reset or sweeping.
+A ring operation has the highest priority at C, and is chosen even while an
+operation is held at P (Section 7.2). A LIMIT write is decided at S. A write
+of 0 is always accepted and a nonzero write only for a disabled flow whose
+visible count is 0. The enabled and exhausted flags change at the end of S,
+and SCHED[f] is written at W. A write of 0 is answered once no cell of the
+flow waits in the read slot, the cell slots, the staging pair or the output
+stage before its first beat, so no cell of the flow starts after the response.
+The second beat of a cell already started may follow it. The core answers no
+request while in reset or sweeping.
 
 A FLOW_STATE read takes the visible count and the occupancy at S. The
 occupancy comes from the register of the flow at S (Section 7.7). It includes
 every cell written up to cycle A of that cell time and excludes every cell
 served by an operation before the ring operation, because the free of the
-operation just before is written in that same cycle B and forwarded.
+operation just before is written in that same cycle B and forwarded. Bit 8
+of the result is taken from the same occupancy, and is set when it is not 0.
 
 7.7 Occupancy
 -------------
@@ -620,15 +650,20 @@ Service runs in rounds. The choice at C takes, in order of priority:
 4. the list front, starting a new round,
 5. any pending flow, starting a new round,
 6. a continuation of the operation in P,
-7. a fresh operation for a first beat that loads in this cycle A.
+7. a late operation for a first cell written in this cycle A that no fresh
+   operation took, or else a fresh operation for a first beat that loads in
+   this cycle A or whose cell is not yet written.
 
-A new round counts the flows then listed and clears the served flags. A
-pending operation marks its flow served at C and a fresh operation at P, once
-it is valid there (finding P3). A served flow that stays ready is appended at
-the tail, so it is served in the next round. Every listed flow has credit,
-because a flow is appended only with credit, its count only falls while
-listed, and a limit changes only to 0 or from 0 with the count at 0. A list
-operation therefore checks only that the flow is enabled.
+A new round clears the served flags and counts the flows then listed, and the
+flow in P as well once D appends it one cell time later. A pending operation
+marks its flow served at C, and a fresh or late operation at P once it is
+valid there (finding P3). Every cell at S also marks its flow served, unless a
+round has started since the cell was chosen. A served flow that stays ready is
+appended at the tail, so it is served in the next round, and a list flow that
+empties and becomes ready again also waits for the next round. Every listed
+flow has credit, because a flow is appended only with credit, its count only
+falls while listed, and a limit changes only to 0 or from 0 with the count at
+0. A list operation therefore checks only that the flow is enabled.
 
 The rounds give the fairness property of insertion at the list tail
 (Katevenis, Section 4.3). Between two services of a flow that stays ready, no
@@ -689,6 +724,13 @@ buffer, which gives 8 cycles. The budget therefore holds with 3 cycles to
 spare. Later cells of the packet follow as continuations with the same
 latency.
 
+When the source leaves gaps between the beats of a first cell, the fresh
+operation is repeated in every cell time until the cell is written, or the
+cell is taken by a late operation in the cell time after its write (Section
+7.2). Its first egress beat then leaves 6 or 7 cycles after its last ingress
+beat, by the same stages as in the table. The bound for this case is given
+in the khadi_qm Interface and Register Guide, Section 3.3.
+
 11 I/O budgets
 ==============
 
@@ -716,17 +758,19 @@ Ring outputs                      4,000   2,000    2,000    1,970        1,970  
 
 A registered ``out_ready`` would either send a beat twice or halve the rate,
 so ``out_ready`` drives the load enable of the egress output stage directly.
-Its path runs from the pin through a buffer tree to the select of the hold
-multiplexer in front of about 280 flops, and in the ECO it has 472 ps. A tree
-of three levels of fan-out seven and the multiplexer were estimated at about
-200 ps at SS. As built in run F9 the path is six cells deep and takes about
-507 ps of the base's 578, with 71 ps to spare at 444 ps, so at 555 ps it
-misses by about 40 ps until the ECO repairs it (Section 12.4.2). The derate
-on clock branches that the port's reference register does not share comes
-on top of the table. The output stage and its tree are
-placed in the south-east corner, within reach of both the east and the south
-edge. ``in_ready`` comes from a flop, and a two-beat skid buffer takes the
-beats already in flight when it falls.
+Its path runs from the pin through a buffer tree to the selects of the hold
+multiplexers in front of the output stage's flops and to the valid flags of
+the second-beat register and the staging pair, about 280 flops in all. It does
+not reach the cell slots or the scheduler (Section 7.3). In the ECO it has 472
+ps. A tree of three levels of fan-out seven and the multiplexer were estimated
+at about 200 ps at SS. As built in run F9 the path is six cells deep and takes
+about 507 ps of the base's 578, with 71 ps to spare at 444 ps, so at 555 ps it
+misses by about 40 ps until the ECO repairs it (Section 12.4.2). The derate on
+clock branches that the port's reference register does not share comes on top
+of the table. The output stage and its tree are placed in the south-east
+corner, within reach of both the east and the south edge. ``in_ready`` comes
+from a flop, and a two-beat skid buffer takes the beats already in flight when
+it falls.
 
 12 Floorplan
 ============
@@ -1228,29 +1272,115 @@ Run                     Checks
 The downstream model also raises an error if it ever returns the credit of a
 cell sent before a core reset once the ring has enabled that flow again.
 
+Five runs end with further phases, which are listed in the following table.
+
+======================  ======================  ================================
+Phase                   Run                     Checks
+======================  ======================  ================================
+Round order             ``+test=pending``       nine, four or three flows at a
+                                                limit of 127 with about 20
+                                                cells queued and one or two
+                                                flows at a limit of 4 that
+                                                empty at every service, then
+                                                one-cell packets to each in
+                                                shuffled order over 40 rounds
+                                                with gaps at the source, and at
+                                                least 100 services judged by
+                                                the round-robin monitor
+Paused port             ``+test=ring_reset``    a flow holds 3 to 80 cells
+                                                behind ``out_ready`` low while
+                                                its LIMIT and FLOW_STATE are
+                                                read, an enabled flow without
+                                                cells is written 0 and then 12,
+                                                a disabled flow is written 0,
+                                                and a ring reset drops a LIMIT
+                                                read, after which ID is read,
+                                                each answered in time
+Short stalls            ``+test=mac_stall``     one and then four flows at a
+                                                limit of 127, credits back
+                                                after 2 cycles, a backlog of at
+                                                least 8 cells, and
+                                                ``out_ready`` low for 1 to 7
+                                                cycles in every 8 to 63 at both
+                                                phases of a cell time
+FLOW_STATE read         ``+test=drain``         FLOW_STATE of flows 63 and
+                                                NUM_FLOWS-1 read 40 times each
+                                                while a packet of one to three
+                                                cells arrives 0 to 39 cycles
+                                                after the request, with reads
+                                                both with and without cells
+                                                held
+Gapped beats            ``+test=latency``       ``in_valid`` low for 1 to 6
+                                                cycles between the beats of a
+                                                packet of one or two cells on
+                                                an idle port, at each phase of
+                                                a cell time, checked by the
+                                                latency monitor
+Busy to idle            ``+test=latency``       a packet of two or four cells,
+                                                alone or behind a two-cell
+                                                packet of the same flow,
+                                                followed back
+                                                to back or 1 to 6 cycles later
+                                                by a packet of 2, 5 or 15 beats
+                                                of another flow, 84 settings
+                                                checked by the egress monitor
+======================  ======================  ================================
+
+The monitors in the following table watch the ports in every run, except the
+latency monitor, which watches the latency run's idle-port phases.
+
+===========================  ==================================================
+Monitor                      Check
+===========================  ==================================================
+Round robin                  between two services of a flow that stays ready,
+                             no other flow is served twice (Section 16.2)
+Ring answer                  every request is answered in 8 to 40 ring cycles,
+                             plus one for each slot filled by a forwarded
+                             message and 8 more for a request taken within 32
+                             ring cycles after a ring reset, except a LIMIT
+                             write of 0 to a flow that holds cells
+Egress                       a beat in every cycle with ``out_ready`` high and
+                             a cell waiting, less up to four cycles for each
+                             ring access to LIMIT or FLOW_STATE
+FLOW_STATE                   bit 8 set exactly when bits 26:16 are not 0, on
+                             every FLOW_STATE read
+Latency                      the first egress beat of every cell by the time
+                             at which it counts as waiting
+===========================  ==================================================
+
+The khadi_qm Interface and Register Guide, Section 3.3, gives when a cell
+counts as waiting.
+
 16.2 Reference model
 --------------------
 
-The reference model (``model/qm_reference.sv``) keeps each flow's queue,
-count of cells in flight and limit, the free count and every counter. It
-predicts each flow's cells with their flags and data, the admission of each
-packet and every register read. The block may decide a packet or a return up
-to 8 cycles after the port event and may hold up to four cells between the
-scheduler and the port, and the model accepts every outcome that these
-windows allow. The order of cells across flows is checked by a bound rather
-than one exact sequence. A flow that holds cells and credit must send before
-4n + 8 cells of other flows leave, with n flows enabled, and the bound holds
-at every limit. In a round each other flow is served at most twice, once from
-the list and once from the pending set, and a flow that becomes ready is
-served in the round under way or the next (Section 8), which gives 4(n - 1)
+The reference model (``model/qm_reference.sv``) keeps each flow's queue, count
+of cells in flight and limit, the free count and every counter. It predicts
+each flow's cells with their flags and data, the admission of each packet and
+every register read. The block may decide a packet or a return up to 8 cycles
+after the port event and may hold up to four cells between the scheduler and
+the port, and the model accepts every outcome that these windows allow. The
+order of cells across flows is checked by a bound rather than one exact
+sequence. A flow that holds cells and credit must send before 2n + 8 cells of
+other flows leave, with n flows enabled, and the bound holds at every limit. A
+flow that becomes ready is served in the round under way or the next, and a
+round serves every other flow at most once (Section 8), which gives 2(n - 1)
 cells. At most four more are between S and the port (Section 7.3), and the
 return stages and the pending search delay the choice by at most four cell
-times, so at most 4n + 4 cells leave first. The model sees cells in flight
+times, so at most 2n + 6 cells leave first. The model sees cells in flight
 only from their first egress beat. A flow whose credit is taken by a cell
 still on its way therefore looks ready until that cell leaves, with at most
 three cells of other flows ahead of it, which stays within the bound. Each run
 prints the most cells seen leaving ahead of a ready flow, below a limit of 5
 and at 5 or more.
+
+The model also checks the round robin of Section 8 cell by cell. Between two
+services of a flow that stays ready, no other flow may be served twice.
+Cells leave in the order of their service, so first egress beats are
+compared. A flow is judged only when its limit and credit were settled and
+``out_ready`` did not stall the egress in the 48 cycles before its service,
+and its next cell was complete 24 cycles before it. Each run prints the
+services judged and the faults found.
 
 The model also keeps SHARE and the cells each flow holds. A cell counts from
 at most eight cycles after its last ingress beat until its first egress beat,
@@ -1303,7 +1433,11 @@ flows only flow 0 becomes the tail, so the testbench's ``limits`` run covers
 it), a two-entry front buffer with a spilled list, egress slot timing, the
 credit return stages, the 16-group search rotation, admission reserve, drop
 counters, cut packets, byte counts, first-cell flags, register reads, and the
-reset and sweep.
+reset and sweep. Its scheduler differs from Section 8 in four points: C
+stops for any operation while one is held at P, a new round counts only the
+listed flows, only pending and fresh operations mark a flow served, and
+there is no late operation or repeated fresh operation. These rules are
+checked by the testbench alone (Section 16.1).
 
 The models found the faults listed in the following table. Each is given as
 a stimulus at the ports, for a testbench test.
