@@ -462,11 +462,12 @@ whose operation is in P, and is void at P if that flow does not stay ready. A
 fresh operation serves the first cell of an empty flow while it is written,
 and is valid at P only if the cell was admitted and written in that cycle A,
 its flow is enabled, not exhausted and not active, and no earlier cell of the
-flow is still being linked. A late operation serves a first cell that was
-written in the cycle A of its choice and that no fresh operation took. It
-takes its head from the link stage instead of FLOW_H, and is valid at P only
-if at R the flow was empty, enabled, not exhausted and not active and its own
-cell was at the link stage. A fresh or late operation marks its flow active
+flow is still being linked. A late operation serves a cell that no fresh
+operation took, written in the cycle A of its choice to a flow that was empty,
+not active, enabled and not exhausted in the cycle B before, with no cell of
+the flow at the link stage. It takes its head from the link stage instead of
+FLOW_H, and is valid at P only if at R the flow was empty, enabled, not
+exhausted and not active and its own cell was at the link stage. A fresh or late operation marks its flow active
 and served only once it is valid at P. A ring operation serves no cell.
 
 When the egress has no room at P, the operation is held there, and C chooses
@@ -487,9 +488,14 @@ set and FLOW_H, because that saves the pending search and a FLOW_H read and
 brings the idle-port latency down to 7 or 8 cycles (Section 10). A fresh
 operation is tried in every cell time from the loading of the first beat
 until the cell is written, so a cell whose beats come with gaps is still
-taken as it is written. A first cell written in a cycle A that no fresh
-operation takes is served by a late operation chosen in that cycle, at the
-lowest priority (Section 8). A flow that stays ready with no other flow ready
+taken as it is written. A cell written in a cycle A to an empty flow with
+credit that no fresh operation takes, a later cell of a packet whose flow has
+just emptied included, is served by a late operation chosen in that cycle,
+ahead of a continuation (Section 8). The continuation could prove void at P
+and leave the egress idle, while the flow in P is appended at D if it stays
+ready. When a higher choice takes that cell time, the cell's flow becomes
+the pending candidate of the next cell time if the search finds none, one
+cell time before the search could see it. A flow that stays ready with no other flow ready
 is served by continuations, so it fills the link back to back without any
 SCHED access.
 
@@ -649,10 +655,11 @@ Service runs in rounds. The choice at C takes, in order of priority:
 3. a pending flow not yet served in the round,
 4. the list front, starting a new round,
 5. any pending flow, starting a new round,
-6. a continuation of the operation in P,
-7. a late operation for a first cell written in this cycle A that no fresh
-   operation took, or else a fresh operation for a first beat that loads in
-   this cycle A or whose cell is not yet written.
+6. a late operation for a cell written in this cycle A to an empty flow
+   with credit that no fresh operation took,
+7. a continuation of the operation in P,
+8. a fresh operation for a first beat that loads in this cycle A or whose
+   cell is not yet written.
 
 A new round clears the served flags and counts the flows then listed, and the
 flow in P as well once D appends it one cell time later. A pending operation
@@ -1530,9 +1537,9 @@ The results of the last run are listed in the following table.
 ==============================  ==========================  ===========  =========
 Mutant                          Change                      Result       ABC time
 ==============================  ==========================  ===========  =========
-``qm_scheduler.v:524``          entry 0 keeps its limit     proved       12 s
+``qm_scheduler.v:566``          entry 0 keeps its limit     proved       15 s
                                 over reset
-``qm_scheduler.v:515``          entry 1 loads its flow in   proved       28 s
+``qm_scheduler.v:554``          entry 1 loads its flow in   proved       21 s
                                 every cycle
 ==============================  ==========================  ===========  =========
 
