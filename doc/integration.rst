@@ -321,12 +321,15 @@ so each model carries its own corner's delays.
 10 Open items
 =============
 
-Both revisions sign off in run F15, one ``make signoff`` from a clean
-checkout of commit bebe7e7, release 1.0 (SIGNOFF PASS for ``khadi_qm``, 29
+Both revisions of release 1.0 sign off in run F15, one ``make signoff``
+from a clean checkout of commit bebe7e7 (SIGNOFF PASS for ``khadi_qm``, 29
 checks passed, and for ``khadi_qm_eco``, 30 checks passed), and their own
-checks pass. No sign-off miss stands.
+checks pass. The views of Section 9 are release 1.0's. The RTL of this
+revision differs from release 1.0's in the scheduler, the egress and the
+FLOW_STATE answer (khadi_qm Specification, Sections 7 and 8), and it has not
+been laid out yet, so no views of it exist.
 
-The block has 74,706 placed cells in the base's final database (74,708 in
+Release 1.0 has 74,706 placed cells in the base's final database (74,708 in
 the ECO revision's), against the target of about 50,000 (the locked limit
-is 100,000); 60,370 cells are synthesized at NUM_FLOWS 192 (khadi_qm
-Specification, Section 5.4).
+is 100,000); its RTL gave 60,370 cells at NUM_FLOWS 192, and the RTL of this
+revision gives 62,657 (khadi_qm Specification, Section 5.4).
