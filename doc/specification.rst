@@ -42,7 +42,7 @@ Largest packet         144 cells (9,216 bytes), longer packets are cut
 Credit limit           0 to 127 cells per flow, 0 disables the flow
 Idle-port latency      first egress beat at most 11 cycles after the first
                        ingress beat, with the beats of the cell back to back
-Size                   about 60,000 synthesized cells at NUM_FLOWS 192
+Size                   about 63,000 synthesized cells at NUM_FLOWS 192
                        (Section 5.4), 16 macros of 256x128, 7 of 256x32
 Corner                 SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
 =====================  =========================================================
@@ -96,7 +96,7 @@ buffering add about a fifth, which gives about 44,500. NUM_FLOWS is set after
 the first synthesis to the value that comes nearest 50,000 cells, with no
 change in throughput. The synthesized design is larger than this estimate,
 mostly in the per-flow occupancy counters and credit state, and at
-NUM_FLOWS 192, the bottom of its range, it has about 60,000 cells
+NUM_FLOWS 192, the bottom of its range, it has about 63,000 cells
 (Section 5.4). NUM_FLOWS is therefore 192.
 
 3 Clocking
