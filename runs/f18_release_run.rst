@@ -2,9 +2,9 @@
 .. f18_release_run.rst : first clean run of the rebuilt clock tree
 .. ============================================================================
 
-=============================================================
+==============================================================
 Run Record: Run F18, First Clean Run of the Rebuilt Clock Tree
-=============================================================
+==============================================================
 
 1 Run
 =====
@@ -59,8 +59,9 @@ extraction. The last rounds used all five of ``ECO_CLEAN_ROUNDS``: the
 flow's rule check found 89, 35, 10, 12, 7 and then 2 markers between two
 signal nets, and the two of the last check stood for sign-off to judge.
 
-The base's sign-off ended in SIGNOFF FAIL for ``khadi_qm``: 28 checks
-passed, and ``routing`` failed on one of those two markers.
+The base's sign-off (4 jobs, beside the ECO revision's stages) ended in
+SIGNOFF FAIL for ``khadi_qm``: 28 checks passed, and ``routing`` failed on
+one of those two markers.
 
 ::
 
@@ -103,16 +104,50 @@ between flops on different leaf nets) and 1,319 pad logic ahead of a
 register input. Hold at FF is 0.8 ps short of release 1.0's: the last
 rounds mend only endpoints under 0 ps.
 
+The base's own checks passed: scan shift through the 8 chains, the scan
+pattern through reset, the four-state reset simulation, the Vt mix (6.7%
+SLVT), utilization (57.8%) and skew (core registers 295.8 to 381.7 ps at
+SS, SRAMs 27.4 ps ahead of the register mean at SS and 25.8 ps at FF).
+
 4 ECO revision
 ==============
 
-Pending at the time of writing.
+The ECO revision's stages ran from the base's routed database at 00:14 to
+GDS at 01:27 (73 minutes on 8 threads, beside the base's sign-off run and
+own checks). The edit round moved the 275 egress pins (``FLW-0062``) and
+read setup -34.7 ps at SS after their route; the repair round added 1 cell
+and resized or moved 61 (``FLW-0092``) and read +18.2 ps and +5.1 ps on its
+estimates. The last rounds found 62, 4, 3, 4 and then 0 markers, and
+stopped after four rounds.
+
+The ECO revision's sign-off (14 jobs) ended in SIGNOFF PASS for
+``khadi_qm_eco``, 30 checks passed (not applicable: antenna, levels,
+faults, record), with the figures in the following table.
+
+======================  ==================================================
+Item                    F18 ECO revision (sign-off, ``func`` at 555 ps)
+======================  ==================================================
+Setup at SS             +18.3 ps in ``func``, +339.6 ps in ``scan``
+Hold                    +5.1 ps at FF, +7.9 ps at TT, +7.5 ps at SS
+Clocks                  tree slew 36.0 ps at TT; port registers within
+                        30.8 ps of the mean; skew 79.4 ps (sign-off)
+Frozen                  11 items, 0 changes
+ECO cells               ``eco_cells_touched`` 2
+Power                   153.4 mW, 6.10 mW of it in the clock
+IR drop                 1.68% (limit 3%)
+Standard-cell area      10,054.7 um2
+======================  ==================================================
+
+Against release 1.0's ECO revision (setup +12.9 ps, hold +3.8 ps) both
+slacks are larger.
 
 5 Not run
 =========
 
-The own checks and views of the ECO revision, and a second run, were not
-run when this record was written. The figures in this record come from
-F18's logs, its sign-off report of the base (``report.json``) and the tree
-report; F18's ``--record`` did not write ``runs/signoff.csv``, because the
-base's sign-off failed.
+No second clean run was made, so release 1.1 is not released. The own
+checks of the ECO revision were still running when this record was
+written, and ``make views-all`` was not run on F18's outputs. The figures
+in this record come from F18's logs, its two sign-off reports
+(``report.json``) and the tree report of the base. F18's ``--record``
+rewrote the ECO revision's rows of ``runs/signoff.csv`` in its clone; they
+are not committed, since release 1.0 stays the release of record.

@@ -53,6 +53,8 @@ F15    bebe7e7   192         ECO revision  +12.9     0         +3.8     \-      
 R1     f403841   192         droute, 2nd   \-        \-        \-       \-        2,448   \-        269.41x224.64   r1_repeatability.rst
 F16    481238b   192         GDS           +9.6      0         +1.7     0         0       70,789    269.41x224.64   f16_clock_tree.rst
 F17    cbd67c0   192         droute        +4.7      \-        -9.4     0         0       \-        269.41x224.64   f16_clock_tree.rst
+F18    b789291   192         GDS           +18.2     0         +2.6     0         2       69,302    269.41x224.64   f18_release_run.rst
+F18    b789291   192         ECO revision  +18.3     0         +5.1     \-        0       69,303    269.41x224.64   f18_release_run.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -143,4 +145,8 @@ on the extraction, DRC the markers of the flow's rule check), and its
 sign-off run was stopped. F17 is ``make signoff NUM_CORES=8`` on a fresh
 clone of cbd67c0 (SRAM clock chains and scan ordering), stopped in its
 repair round; its figures are the edit round's as routed, with the
-extraction, and its DRC count the router's after its last pass.
+extraction, and its DRC count the router's after its last pass. F18 is
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on a fresh clone of
+b789291; its figures are sign-off's, and its DRC count is the markers of the
+flow's rule check after the last rounds (one of the base's two failed
+sign-off's ``routing``).

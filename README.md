@@ -53,53 +53,46 @@ The releases are listed in the following table.
 | 1.0 | bebe7e7 | F15, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder | SIGNOFF PASS for `khadi_qm` (29 checks) and `khadi_qm_eco` (30 checks), own checks of both pass, `make views-all` wrote the hand-off views of both | First signed-off release of both revisions |
 | 1.1 | not yet released | none yet | none yet | In work: a rebuilt core clock tree (at SS, insertion delay at most 400 ps on every core register and register skew at most 100 ps, with at most 3,000 hold buffers and at most 1,000 clock buffers in the core tree, setup and hold slack no less and power and cell area no more than 1.0's), hold padding taken back at its causes, and a release run shown to close on two differently routed clean runs |
 
-Until release 1.1 lands, note that release 1.0's sign-off was shown on the
-route of one machine only. Run R1, a clean `make signoff NUM_CORES=14` of
-commit f403841 (release 1.0's stages) on another machine of the same kind,
-an AMD EPYC of CPU family 23, model 1 (AVX2 and FMA, no AVX-512), ran at
-about half F15's speed and was stopped in the detailed route without a
-sign-off result. Its detailed route counted 21,323 violations after the
-first pass and 2,448 after the second, against 22,177 and 2,474 in F13,
-F14's first start and F15 (22,328 and 2,431 in F14's second start). Its
-stage hashes show that the placed database was equal to F15's byte for byte
-and that the clock-tree stage (`flow/cts.tcl`) is the first whose output
-differed (`runs/r1_repeatability.rst`). The machine that ran F15 did not
-record its CPU. Runs of record now keep the CPU family, model and vector
-flags that `lscpu` prints, and each flow stage writes its wall time and
-peak memory beside its log.
+Release 1.0's sign-off was shown on the route of one machine only. Run R1,
+a clean run of its stages on another machine of the same kind, differed
+from the clock-tree stage on (`runs/r1_repeatability.rst`), because
+`optimize_mirroring` and the floorplan's group order followed memory
+addresses. Both are removed from 03fc805 on. Runs of record now keep the
+CPU that `lscpu` prints, and each flow stage writes its wall time and peak
+memory beside its log.
 
-The commits from 9c550bf on carry release 1.1's core clock tree, which is
-not yet signed off: every clock gate drives its registers directly, the
-tree is built from a `clk` pin at the middle of the east edge, buffers are
-sized by load, early leaves are delayed to narrow the skew, each SRAM has a
-chain of clock buffers and the scan hops are ordered by clock arrival
-(record `runs/f16_clock_tree.rst`).
+The commits from 9c550bf on carry release 1.1's core clock tree: every
+clock gate drives its registers directly, the tree is built from a `clk`
+pin at the middle of the east edge, buffers are sized by load, early leaves
+are delayed to narrow the skew, each SRAM has a chain of clock buffers and
+the scan hops are ordered by clock arrival (`runs/f16_clock_tree.rst`, with
+trial runs F16 and F17).
 
-Run F16 (`make signoff` on a fresh clone, at 481238b from the clock-tree
-stage on, before the SRAM chains) rebuilt the base to GDS in 2 h 49 min of
-stage time on 12 threads (F15: 4 h 1 min on 14). On its final database
-with extracted parasitics it clocks the core registers 303.3 to 376.9 ps
-after the pin at SS (F15: 476.3 to 620.8 ps), skew 73.6 ps, with 575 tree
-buffers against 2,691 and 4,587 hold buffers against 6,186. Sign-off's
-clocks and electrical checks passed on it (mean clock arrival 312.8 ps at
-SS against 498.6, port registers within 32.8 ps of it), and its slack
-check passed setup (+9.6 ps at SS in `func`) and failed hold on 9 ingress
-input ports by up to 10.8 ps at FF. The base's last rounds chose the port
-budgets' reference register before the extraction and read +1.7 ps of
-hold, so commit e8f3ee1 has them read the constraints again after it, as
-the ECO revision's do; no run has tested it yet.
+Run F18, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a fresh clone
+of b789291 (AMD EPYC, CPU family 25, model 1), is the first whole run of
+that tree (`runs/f18_release_run.rst`). On 12 threads it repeated F17's
+8-thread stages exactly through the edit round. Its base reached GDS in
+2 hours 51 minutes, and the detailed route needed the most memory (33.4
+GB). On the base's final database with extraction the core registers are
+clocked 295.8 to 381.7 ps after the pin at SS (skew 85.9 ps), with 575 tree
+buffers and 2,995 hold buffers, setup +18.2 ps, hold +2.6 ps at FF, 153.3
+mW and 10,054.6 um2 of standard cells. The base's sign-off failed on one
+check: `routing` found one M2 corner-spacing fault that the last marker
+rounds had left after their limit of five. Commit 0dae29b lets them go on
+to ten. The ECO revision, built on that base, signed off (SIGNOFF PASS for
+`khadi_qm_eco`, 30 checks, setup +18.3 ps, hold +5.1 ps, 2 ECO cells). No
+second clean run exists, so release 1.1 is not released.
 
-Run F17 (`make signoff` on a fresh clone of cbd67c0) has the SRAM chains
-and the scan ordering. After its global route it held 2,929 hold buffers
-against F16's 4,482, with the SRAMs 29.2 ps ahead of the register mean at
-SS. On its detailed route with extraction it clocks the core registers
-296.4 to 381.6 ps after the pin at SS (skew 85.2 ps) with 2,929 hold
-buffers, reads setup +4.7 ps and hold -9.4 ps before repair (F16: +10.4
-and -42.9 ps), and it was stopped in its repair round, without sign-off. Commit
-03fc805 removes the two causes of run-to-run differences that R1's hashes
-pointed to (`runs/r1_repeatability.rst`, Section 5). No run has signed
-off a commit after release 1.0, so the table of Section 1 gives release
-1.0's figures.
+The commits from 865d362 on mend five defects at the ports, each with a
+test in the testbench: a flow served twice between two services of
+another, LIMIT and FLOW_STATE requests unanswered while the egress is full
+and `out_ready` low, a lost egress cycle after an odd-length stall, FLOW_STATE
+bit 8 out of step with its count, and a cell that misses its fresh operation
+leaving late on an idle port. The scheduler, egress and register unit change
+(specification, Sections 5.4, 7 and 8), the design grows to 62,657
+synthesized cells, and `bench`, `mutants` and `coverage` pass on it (CI).
+This RTL has not been laid out yet: every layout figure in this README is
+of the RTL before these commits.
 
 ## 3 Tools
 
@@ -166,20 +159,22 @@ The repository holds the following folders.
 
 ## 6 Open items
 
-`tb/pending` holds each miss of the last whole sign-off run with its figure
-and reason, and is empty because F15 left no miss in either revision. It
-replaces `signoff/pending`, because the locked testbench brings its own list
-and `signoff` accepts only one. The following table lists what is open
-without a sign-off miss, and its first three items are also the work of
-release 1.1.
+`tb/pending` holds each miss of the last whole sign-off run of record with
+its figure and reason. It is empty, because F15, release 1.0's run of
+record, left no miss in either revision; F18's miss is in the table below.
+The following table lists what is open.
 
 | Item | Figure | Run | Cause |
 |---|---|---|---|
-| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS (limit 150); F16's final database: 303.3 to 376.9 ps and 73.6 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not yet signed off | F15, F16 | release 1.0's gates each had a two-level subtree, padded by six delay buffers on the ungated registers, and its pin was at the south-west corner |
-| Hold buffers | release 1.0: 6,186 (8.3% of cells); F16's final database: 4,587, against the target of 3,000; F17 after its detailed route: 2,929, before the repair rounds | F15, F16, F17 | SRAM inputs (1,616 in F16) and scan hops between leaves (1,073 in F16); F17 has the SRAM chains and the scan ordering but no final database |
-| SRAM clocks | release 1.0: 50.3 ps ahead of the register mean at SS; F16's final database: 46.1 ps at SS and 32.1 ps at FF, after the tree report's placement estimates had them behind at FF after global route | F15, F16 | in F16's shallow tree one buffer drove up to 250 um of wire to an SRAM, which the edit round's repeaters mended; chains of buffers from the tree stage on from 06c31b2 |
-| Repeatability | R1's detailed route differs from F15's from its first pass on (Section 2), as F14's second start differed from F13's | R1, F14 | `optimize_mirroring` in the clock-tree stage and the floorplan's group order followed memory addresses; removed at 03fc805, not yet shown on a second route |
-| Rule-check markers | 74 markers of the flow's check against sign-off's 3, and 2 of the flow's check left after F13b's last rounds, none of sign-off's | F13, F13b | not known |
-| Post-route repair | two rounds, each at +5.1 ps of hold on estimates and -2.3 ps on one scan input after its route | F13 | not read |
-| Size | 60,370 synthesized and 74,706 placed cells against about 50,000 (locked limit 100,000) | F15 | cell breakdown in specification, Section 5.4 |
-| Surviving mutants | 2, still counted as survivors | F15 sign-off run | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
+| Layout of the mended RTL | none past placement; the five port mends from 865d362 add 2,287 synthesized cells and 285 flops; the CI placement of 28f22b3 reads setup +11.3 ps with ideal clocks, 66,689 placed cells and 9,708.8 um2 (F18's placement: -2.6 ps, 64,620, 9,427.8 um2) | CI of 28f22b3 | the mends landed after F18 started |
+| Routing of the base | F18: one M2 corner-spacing fault at sign-off, 2 markers of the flow's check after the five last rounds (89, 35, 10, 12, 7, 2) | F18 | the rounds were still converging; up to ten rounds from 0dae29b, not yet run |
+| Hold slack | F18: +2.6 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (sign-off passes at 0) | F18 | the last rounds mend only endpoints under 0 ps, and the hold buffers stand at 2,995 of the 3,000 allowed |
+| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F18's base: 295.8 to 381.7 ps and 85.9 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not signed off | F15, F18 | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
+| Hold buffers | release 1.0: 6,186; F18's base: 2,995 (target 3,000) | F15, F18 | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
+| Repeatability | F17 (8 threads) and F18 (12 threads) are equal through the edit round; no run yet on another machine | F17, F18 | memory-address order removed at 03fc805 |
+| Second release run | release 1.1 needs two clean runs that sign off | \- | F18 is the first |
+| Drain run at other seeds | with `+verilator+seed+2` or `+4`, `drain` fails on a FLOW_STATE count of cells in flight one above the reference model's range (the bench runs seed 1); the RTL before the mends fails the same way | \- | not read |
+| Murphi pipeline model | `model/qm_pipeline.m` keeps the scheduler rules before the mends (specification, Section 16.3) | \- | not updated |
+| Rule-check markers | 74 markers of the flow's check against sign-off's 3 | F13 | not known |
+| Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); release 1.0: 60,370 synthesized, 74,706 placed | F15 | cell breakdown in specification, Section 5.4 |
+| Surviving mutants | 2, still counted as survivors | CI | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
