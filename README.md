@@ -90,9 +90,10 @@ and `out_ready` low, a lost egress cycle after an odd-length stall, FLOW_STATE
 bit 8 out of step with its count, and a cell that misses its fresh operation
 leaving late on an idle port. The scheduler, egress and register unit change
 (specification, Sections 5.4, 7 and 8), the design grows to 62,657
-synthesized cells, and `bench`, `mutants` and `coverage` pass on it (CI).
-This RTL has not been laid out yet: every layout figure in this README is
-of the RTL before these commits.
+synthesized cells, and `bench`, `mutants` and `coverage` pass on it (CI
+of 28f22b3). This RTL has not been laid out past placement: every layout
+figure in this README but the placement of Section 6 is of the RTL before
+these commits.
 
 ## 3 Tools
 
