@@ -139,14 +139,21 @@ Standard-cell area      10,054.7 um2
 ======================  ==================================================
 
 Against release 1.0's ECO revision (setup +12.9 ps, hold +3.8 ps) both
-slacks are larger.
+slacks are larger. The ECO revision's own checks then passed: scan shift
+and scan through reset on the 8 chains, four-state reset, Vt mix (6.8%
+SLVT), utilization, skew (core registers 295.8 to 381.4 ps at SS, 85.6 ps;
+SRAMs 27.4 ps ahead) and the frozen layout against F18's base (23 macros, 2
+grid nets below V7 and 1,590 clock nets, none changed).
+
+The whole ``make signoff`` ended after 4 hours 44 minutes 32 seconds with
+status 2, from the base's sign-off verdict (peak resident memory of one
+process 35.0 GB, the base's detailed route).
 
 5 Not run
 =========
 
-No second clean run was made, so release 1.1 is not released. The own
-checks of the ECO revision were still running when this record was
-written, and ``make views-all`` was not run on F18's outputs. The figures
+No second clean run was made, so release 1.1 is not released, and
+``make views-all`` was not run on F18's outputs. The figures
 in this record come from F18's logs, its two sign-off reports
 (``report.json``) and the tree report of the base. F18's ``--record``
 rewrote the ECO revision's rows of ``runs/signoff.csv`` in its clone; they

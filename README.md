@@ -80,8 +80,10 @@ mW and 10,054.6 um2 of standard cells. The base's sign-off failed on one
 check: `routing` found one M2 corner-spacing fault that the last marker
 rounds had left after their limit of five. Commit 0dae29b lets them go on
 to ten. The ECO revision, built on that base, signed off (SIGNOFF PASS for
-`khadi_qm_eco`, 30 checks, setup +18.3 ps, hold +5.1 ps, 2 ECO cells). No
-second clean run exists, so release 1.1 is not released.
+`khadi_qm_eco`, 30 checks, setup +18.3 ps, hold +5.1 ps, 2 ECO cells), and
+the own checks of both revisions passed. The whole `make signoff` took 4
+hours 45 minutes on 12 threads. No second clean run exists, so release 1.1
+is not released.
 
 The commits from 865d362 on mend five defects at the ports, each with a
 test in the testbench: a flow served twice between two services of
