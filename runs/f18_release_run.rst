@@ -156,9 +156,10 @@ F19 is ``make build/flow/base/6_2_droute.odb NUM_CORES=10`` on a fresh clone
 of 492967d, the RTL with the five port mends (Specification, Sections 7 and
 8), on the same machine. Its placement equals the CI run's of 28f22b3 on 4
 threads (66,689 placed cells, 9,708.8 um2, setup +11.3 ps with ideal
-clocks). After the clock tree and after global route it reads less setup
-slack than F18, as the following table gives (flow reports, timing with
-placement and global-route parasitics respectively).
+clocks). After the clock tree's repair it reads less setup slack than F18,
+and the global route's repair brings it back to F18's figures, as the
+following table gives (flow reports, timing with placement and global-route
+parasitics respectively).
 
 =====================================  ==============  ==============
 Figure                                 F18             F19
@@ -166,16 +167,20 @@ Figure                                 F18             F19
 Placement, setup (ideal clocks)        -2.6 ps         +11.3 ps
 Clock gates after the tree stage       999             1,084
 Hold buffers added at the tree stage   2,604           1,961
-After the tree, setup (TNS)            +6.6 ps (0)     -17.8 ps (-476)
-After global route, setup (TNS)        -29.1 ps        -81.2 ps
-                                       (-1,291)        (-7,073)
-After global route, hold               -47.4 ps        -33.4 ps
+After the tree's repair, setup (TNS)   +6.6 ps (0)     -17.8 ps (-476)
+Global route before repair, setup      -29.1 ps        -81.2 ps
+(TNS)                                  (-1,291)        (-7,073)
+Global route before repair, hold       -47.4 ps        -33.4 ps
+Global route after repair, setup       +10.1 ps (0)    +10.0 ps (0)
+(TNS)
+Global route after repair, hold        +10.0 ps        +10.0 ps
 Global route overflow                  0               0
 =====================================  ==============  ==============
 
-The worst path after the tree runs from ``u_ingress.skid_count[0]_reg``
-through 30 cells to ``u_queue.served_occupancy[1]_reg``. The worst paths
-after global route were not read. F19's detailed route was stopped with the
+The worst path after the tree's repair runs from
+``u_ingress.skid_count[0]_reg`` through 30 cells to
+``u_queue.served_occupancy[1]_reg``. The worst paths before the global
+route's repair were not read. F19's detailed route was stopped with the
 session, so it has no extracted figures.
 
 6 Not run

@@ -55,7 +55,7 @@ F16    481238b   192         GDS           +9.6      0         +1.7     0       
 F17    cbd67c0   192         droute        +4.7      \-        -9.4     0         0       \-        269.41x224.64   f16_clock_tree.rst
 F18    b789291   192         GDS           +18.2     0         +2.6     0         2       69,302    269.41x224.64   f18_release_run.rst
 F18    b789291   192         ECO revision  +18.3     0         +5.1     \-        0       69,303    269.41x224.64   f18_release_run.rst
-F19    492967d   192         groute        -81.2     -7,073    -33.4    0         \-      \-        269.41x224.64   f18_release_run.rst
+F19    492967d   192         groute        +10.0     0         +10.0    0         \-      \-        269.41x224.64   f18_release_run.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to

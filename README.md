@@ -93,9 +93,9 @@ bit 8 out of step with its count, and a cell that misses its fresh operation
 leaving late on an idle port. The scheduler, egress and register unit change
 (specification, Sections 5.4, 7 and 8), the design grows to 62,657
 synthesized cells, and `bench`, `mutants` and `coverage` pass on it (CI
-of 28f22b3). Run F19 took this RTL only to global route, where it read
--81.2 ps of setup against F18's -29.1 (Section 6). Every other layout figure
-in this README is of the RTL before these commits.
+of 28f22b3). Run F19 took this RTL only to global route, where its repair
+left setup +10.0 ps and hold +10.0 ps, as in F18 (Section 6). Every other
+layout figure in this README is of the RTL before these commits.
 
 ## 3 Tools
 
@@ -169,7 +169,7 @@ The following table lists what is open.
 
 | Item | Figure | Run | Cause |
 |---|---|---|---|
-| Layout of the mended RTL | F19 to global route only: setup +11.3 ps at placement with ideal clocks (F18: -2.6), -17.8 ps after the tree (F18: +6.6) and -81.2 ps, TNS -7,073 ps after global route (F18: -29.1, -1,291); the five port mends from 865d362 add 2,287 synthesized cells and 285 flops | CI of 28f22b3, F19 | not read past the tree stage's worst path (`u_ingress.skid_count[0]` to `u_queue.served_occupancy[1]`) |
+| Layout of the mended RTL | F19 to global route only: setup +11.3 ps at placement with ideal clocks (F18: -2.6), -17.8 ps after the tree's repair (F18: +6.6), +10.0 ps and hold +10.0 ps after the global route's repair (F18: +10.1 and +10.0); the five port mends from 865d362 add 2,287 synthesized cells and 285 flops | CI of 28f22b3, F19 | no detailed route or sign-off yet |
 | Routing of the base | F18: one M2 corner-spacing fault at sign-off, 2 markers of the flow's check after the five last rounds (89, 35, 10, 12, 7, 2) | F18 | the rounds were still converging; up to ten rounds from 0dae29b, not yet run |
 | Hold slack | F18: +2.6 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (sign-off passes at 0) | F18 | the last rounds mend only endpoints under 0 ps, and the hold buffers stand at 2,995 of the 3,000 allowed |
 | Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F18's base: 295.8 to 381.7 ps and 85.9 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not signed off | F15, F18 | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
