@@ -70,7 +70,10 @@ one of those two markers.
 
 The other marker (M3 corner spacing between ``_021595_`` and ``net15878``)
 is not reported by sign-off. Commit 0dae29b lets the last rounds go on to
-ten, since they were still converging. Every other check passed, with the
+ten, since they were still converging. Sign-off's ``slack`` check passed in
+both modes at every corner, so F16's hold misses on 9 ingress input ports
+(-10.8 ps at FF) did not recur with the constraints read again after the
+extraction (e8f3ee1). Every other check passed, with the
 figures in the following table against release 1.0 (F15) and the targets
 of release 1.1.
 
