@@ -176,8 +176,10 @@ cycle at most.
 
 The block keeps for each flow the count of its cells in flight, from 0 to 127.
 It rises by one for each cell sent, at the cell's first egress beat, and falls
-by ``cr_count`` for each return. A return is handled as in the following
-table.
+by ``cr_count`` for each return. A return is applied in the fourth cycle after
+the one in which it is transferred, so admission and a FLOW_STATE read taken
+in the cycles between still count its cells. A return is handled as in the
+following table.
 
 =======================================  ==============================  ==============
 Case                                     Effect on the count             Counter

@@ -374,6 +374,28 @@ package qm_reference;
       return value;
     endfunction
 
+    // largest count that the block may show in the window: a return is
+    // decided within DECISION_SLACK cycles of its port cycle, so until then
+    // the count may still include it
+    function int flight_max_late(int f, longint from, longint to);
+      int value = flight_max(f, from, to);
+      for (int i = log_cycle[f].size() - 1; i >= 0; i--) begin
+        int lowered = 0;
+        if (log_cycle[f][i] > to)
+          continue;
+        for (int j = i; j >= 0 && log_cycle[f][j] > log_cycle[f][i] - DECISION_SLACK; j--) begin
+          int prior = j > 0 ? log_value[f][j - 1] : log_base[f];
+          if (log_value[f][j] < prior)
+            lowered += prior - log_value[f][j];
+        end
+        if (log_value[f][i] + lowered > value)
+          value = log_value[f][i] + lowered;
+        if (log_cycle[f][i] < from)
+          break;
+      end
+      return value;
+    endfunction
+
     function int sent_by(longint cycle);
       int later = 0;
       for (int i = sent_cycle.size() - 1; i >= 0; i--) begin

@@ -1202,7 +1202,7 @@ module khadi_qm_tb;
       monitor_fail("Interface Guide 4, FLOW_STATE", $sformatf("FLOW_STATE[%0d] reads %h, bit 8 (flow holds cells) is %0d with %0d cells held in bits 26:16",
                                       f, data, data[8], data[26:16]));
     low  = model.flight_min(f, from - DECISION_SLACK, cycle);
-    high = model.flight_max(f, from - DECISION_SLACK, cycle) + model.ahead(f, cycle);
+    high = model.flight_max_late(f, from - DECISION_SLACK, cycle) + model.ahead(f, cycle);
     if (data[6:0] < low || data[6:0] > high)
       fail($sformatf("FLOW_STATE[%0d] gives %0d cells in flight, expected %0d to %0d", f, data[6:0], low, high));
     model.held_range(f, from, cycle, held_low, held_high);

@@ -176,7 +176,6 @@ The following table lists what is open.
 | Hold buffers | release 1.0: 6,186; F18's base: 2,995 (target 3,000) | F15, F18 | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
 | Repeatability | F17 (8 threads) and F18 (12 threads) are equal through the edit round; no run yet on another machine | F17, F18 | memory-address order removed at 03fc805 |
 | Second release run | release 1.1 needs two clean runs that sign off | \- | F18 is the first |
-| Drain run at other seeds | with `+verilator+seed+2` or `+4`, `drain` fails on a FLOW_STATE count of cells in flight one above the reference model's range (the bench runs seed 1); the RTL before the mends fails the same way | \- | not read |
 | Murphi pipeline model | `model/qm_pipeline.m` keeps the scheduler rules before the mends (specification, Section 16.3) | \- | not updated |
 | Rule-check markers | 74 markers of the flow's check against sign-off's 3 | F13 | not known |
 | Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); release 1.0: 60,370 synthesized, 74,706 placed | F15 | cell breakdown in specification, Section 5.4 |
