@@ -10,7 +10,12 @@
 # slew limit or hold under 0 ps, an ECO round without repair lays again the
 # nets at the markers, both of a pair, and applies the edits of
 # ECO_CLEAN_EDITS (flow/load_split.tcl, flow/hold_mend.tcl), at most ROUNDS
-# times (flow/eco.tcl, flow/eco_route.sh). Each round after the first also
+# times (flow/eco.tcl, flow/eco_route.sh). When that timing shows setup
+# under 0 ps, the round also repairs (ECO_REPAIR at 1, after the edits of
+# ECO_HOLD_EDITS, which hold the ECO revision's clock tree), on the
+# extraction of the round's input: run F20's ECO revision read +15.1 ps on
+# the estimates of its repair round and -20.6 ps after their route, at a
+# net of 93 um that the repair had resized both ends of. Each round after the first also
 # names the report of the round before's input (ECO_PREVIOUS_DRC, empty in
 # the first), from
 # which flow/eco.tcl takes partners with ECO_MARKER_CARRY at 1. The last database becomes
@@ -27,24 +32,32 @@ markers() {
   grep -c 'violation type:' "$report" || true
 }
 
-# "slew_violators hold_ps" from the route's last FLW-0097 line
+# "slew_violators hold_ps setup_ps" from the route's last FLW-0097 line
 route_timing() {
   local line
   line=$(grep -a 'FLW-0097' "$logs/$1.log" | tail -1)
-  if ! [[ $line =~ hold\ (-?[0-9.]+)\ ps,\ ([0-9]+)\ slew ]]; then
+  if ! [[ $line =~ setup\ (-?[0-9.]+)\ ps,\ hold\ (-?[0-9.]+)\ ps,\ ([0-9]+)\ slew ]]; then
     echo "eco_clean.sh: no timing line in $logs/$1.log" >&2
     return 1
   fi
-  echo "${BASH_REMATCH[2]} ${BASH_REMATCH[1]}"
+  echo "${BASH_REMATCH[3]} ${BASH_REMATCH[2]} ${BASH_REMATCH[1]}"
 }
 
 needs_round() {
-  local count timing slew hold
+  local count timing slew hold setup
   count=$(markers "$1") || return 2
   timing=$(route_timing "$1") || return 2
-  read -r slew hold <<< "$timing"
-  echo "eco_clean.sh: $1: $count markers, $slew slew violators, hold $hold ps"
-  [ "$count" -gt 0 ] || [ "$slew" -gt 0 ] || awk -v h="$hold" 'BEGIN { exit !(h < 0) }'
+  read -r slew hold setup <<< "$timing"
+  echo "eco_clean.sh: $1: $count markers, $slew slew violators, hold $hold ps, setup $setup ps"
+  [ "$count" -gt 0 ] || [ "$slew" -gt 0 ] || awk -v h="$hold" -v s="$setup" 'BEGIN { exit !(h < 0 || s < 0) }'
+}
+
+# 1 when the route's setup is under 0 ps
+needs_repair() {
+  local timing slew hold setup
+  timing=$(route_timing "$1") || return 2
+  read -r slew hold setup <<< "$timing"
+  awk -v s="$setup" 'BEGIN { print (s < 0) ? 1 : 0 }'
 }
 
 # The rounds start from a copy of the input (6_7_clean0_route), whose
@@ -81,8 +94,11 @@ while true; do
     echo "eco_clean.sh: left as it stands after $rounds rounds"
     break
   fi
-  echo "eco_clean.sh: round $round on $input.odb"
-  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$ECO_CLEAN_EDITS" ECO_REPAIR=0 \
+  repair=$(needs_repair "$input") || exit 1
+  edits=$ECO_CLEAN_EDITS
+  if [ "$repair" -eq 1 ]; then edits="${ECO_HOLD_EDITS:-} $ECO_CLEAN_EDITS"; fi
+  echo "eco_clean.sh: round $round on $input.odb, repair $repair"
+  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$edits" ECO_REPAIR=$repair \
     ECO_PREVIOUS_DRC=${previous:+$FLOW_REPORTS/${previous}_drc.rpt} openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/eco.tcl 2>&1 | tee "$logs/6_7_clean$round.log"
   flow/eco_route.sh "6_8_clean${round}_route" "6_7_clean$round" "6_8_clean${round}_route" "$input.odb"
   previous=$input
