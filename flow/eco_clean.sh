@@ -11,11 +11,11 @@
 # nets at the markers, both of a pair, and applies the edits of
 # ECO_CLEAN_EDITS (flow/load_split.tcl, flow/hold_mend.tcl), at most ROUNDS
 # times (flow/eco.tcl, flow/eco_route.sh). When that timing shows setup
-# under 0 ps, the round also repairs (ECO_REPAIR at 1, after the edits of
-# ECO_HOLD_EDITS, which hold the ECO revision's clock tree), on the
-# extraction of the round's input: run F20's ECO revision read +15.1 ps on
-# the estimates of its repair round and -20.6 ps after their route, at a
-# net of 93 um that the repair had resized both ends of. Each round after the first also
+# under 0 ps, the round also repairs setup by sizing (flow/setup_mend.tcl,
+# after the edits of ECO_HOLD_EDITS, which hold the ECO revision's clock
+# tree), on the extraction of the round's input: run F20's ECO revision read
+# +15.1 ps on the estimates of its repair round and -20.6 ps after their
+# route, at a net of 93 um that the repair had resized both ends of. Each round after the first also
 # names the report of the round before's input (ECO_PREVIOUS_DRC, empty in
 # the first), from
 # which flow/eco.tcl takes partners with ECO_MARKER_CARRY at 1. The last database becomes
@@ -96,9 +96,9 @@ while true; do
   fi
   repair=$(needs_repair "$input") || exit 1
   edits=$ECO_CLEAN_EDITS
-  if [ "$repair" -eq 1 ]; then edits="${ECO_HOLD_EDITS:-} $ECO_CLEAN_EDITS"; fi
-  echo "eco_clean.sh: round $round on $input.odb, repair $repair"
-  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$edits" ECO_REPAIR=$repair \
+  if [ "$repair" -eq 1 ]; then edits="${ECO_HOLD_EDITS:-} flow/setup_mend.tcl $ECO_CLEAN_EDITS"; fi
+  echo "eco_clean.sh: round $round on $input.odb, setup repair $repair"
+  ECO_NAME=6_7_clean$round ECO_INPUT=$input.odb ECO_EDITS="$edits" ECO_REPAIR=0 \
     ECO_PREVIOUS_DRC=${previous:+$FLOW_REPORTS/${previous}_drc.rpt} openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/eco.tcl 2>&1 | tee "$logs/6_7_clean$round.log"
   flow/eco_route.sh "6_8_clean${round}_route" "6_7_clean$round" "6_8_clean${round}_route" "$input.odb"
   previous=$input

@@ -321,7 +321,7 @@ $(FLOW_OUT)/6_6_eco2_route.odb: $(FLOW_OUT)/6_6_eco2_route.hash
 # and one scan input at -2.3 ps of hold.
 $(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/6_6_eco2_route.odb FLOW_FORCE
 	$(call stage_hash,$< $(FLOW_REPORTS)/6_6_eco2_route_drc.rpt $(FLOW_LOGS)/6_6_eco2_route.log flow/eco_clean.sh flow/eco.tcl \
-	  $(ECO_CLEAN_EDITS) $(ECO_HOLD_EDITS) $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
+	  $(ECO_CLEAN_EDITS) flow/setup_mend.tcl $(ECO_HOLD_EDITS) $(ECO_ROUTE_SCRIPTS) $(OPEN_TCL) $(SDC_FILES) $(CORNER_VIEWS),\
 	  $(ECO_STAGE_SETTINGS) $(ECO_ROUTE_SETTINGS) ECO_CLEAN_ROUNDS ECO_CLEAN_EDITS LOAD_SPLIT_UM LOAD_SPLIT_BUFFER HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS \
 	  $(if $(ECO_HOLD_EDITS),ECO_HOLD_EDITS))
 
