@@ -71,7 +71,7 @@ Order       Pins                                                x (um)
 268 to 275  ``out_flow[0]`` to ``out_flow[7]``                  266.748 to 268.572
 ==========  ==================================================  ==================
 
-The ECO revision's database of run F15 placed the pins so (``FLW-0062``:
+The ECO revision's database of run F20 placed the pins so (``FLW-0062``:
 275 egress pins on the south edge, 54 tracks skipped at straps, the last at
 x 269.244 um). The pin order of record for each revision is the file
 written from its own database with the views (Section 9), which lists every
@@ -98,25 +98,26 @@ commit 9c550bf on, every clock gate of the core tree drives its registers
 directly and every core register is six to eight cells from ``clk``,
 with buffers of three sizes (record ``runs/f16_clock_tree.rst``).
 Release 1.0's tree was built from the south-west pin with ``BUFx12``
-buffers only, 16 to 18 cells deep. The figures of record are still those
-of release 1.0, run F15 (``make signoff`` on a clean checkout of commit
-bebe7e7), measured by the own skew check on the base's final database with
-its extracted parasitics as the late rising arrival at each clock pin.
-They are given in the following table for the ``func`` mode.
+buffers only, 16 to 18 cells deep. The figures of record are those of run
+F20s, the sign-off of run F20's layout of the present RTL
+(``runs/f20_mended_layout.rst``), measured by the own skew check on the
+base's final database with its extracted parasitics as the late rising
+arrival at each clock pin. They are given in the following table for the
+``func`` mode.
 
 =====================================  =================  =================
 Figure                                 SS                 FF
 =====================================  =================  =================
-Core register insertion delay          476.3 to 620.8 ps  306.5 to 402.2 ps
-Core register skew                     144.5 ps           95.7 ps
-SRAMs ahead of the core register mean  50.3 ps            25.4 ps
-Ring register insertion delay          97.1 to 100.8 ps   57.2 to 60.6 ps
+Core register insertion delay          301.5 to 389.7 ps  199.6 to 281.8 ps
+Core register skew                     88.2 ps            82.2 ps
+SRAMs ahead of the core register mean  30.3 ps            27.1 ps
+Ring register insertion delay          95.6 to 101.4 ps   56.0 to 61.5 ps
 =====================================  =================  =================
 
 Sign-off measures the block's mean clock arrival, the reference of every
-port budget, at 498.6 ps at SS, 382.3 ps at TT and 316.5 ps at FF for
-``core_clk`` in run F15, and every register on a port path lies within 28.7
-ps of it (28.9 ps in the ECO revision).
+port budget, at 313.7 ps at SS, 250.3 ps at TT and 215.0 ps at FF for
+``core_clk`` in run F20s, and every register on a port path lies within 42.3
+ps of it at SS (42.1 ps in the ECO revision).
 
 Every port budget counts from the clock as it reaches the register nearest
 the mean arrival of the block's registers, not from the clock pin. The chip
@@ -153,10 +154,9 @@ Ring outputs                      ring_clk  2,000    2,000    1,876   1,876
 Only ``out_ready`` has logic between its pin and its flops, as it drives the
 load enable of the egress output stage. In F9 that path takes about 507 ps
 of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
-repairs it (khadi_qm Specification, Section 12.4.2). On F15's base, the ECO
-revision's edit round read -84.1 ps at SS after its route, and its repair
-round met it by Vt swaps and sizing: +12.9 ps at SS in sign-off (run
-F15).
+repairs it (khadi_qm Specification, Section 12.4.2). On F20's base, the ECO
+revision's edit round read +3.5 ps at SS after its route, and its sign-off
+read +10.3 ps at SS (run F20s).
 
 The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
 1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
@@ -235,10 +235,10 @@ external delays from 444 to 555 ps (Section 3). The outline, macros, power
 grid, clock tree and every other pin are those of the base revision. The
 egress output stage sits in the south-east corner in both revisions, so the
 move changes only buffering and routing. The ECO adds no flop and may add or
-move at most 3% of the base's standard cells. In run F15, on its base of
-74,706 placed cells, it moved the 275 pins, added 2 cells and resized or
-moved 117 (0.16% in all), and its sign-off proved its netlist equivalent to
-the base's and held the frozen items (``equiv``, ``frozen``).
+move at most 3% of the base's standard cells. In runs F20 and F20s, on a
+base of 71,938 placed cells, it moved the 275 pins, added 1 cell and resized or moved 62 (0.09% in all), and its
+sign-off proved its netlist equivalent to the base's and held the frozen
+items (``equiv``, ``frozen``).
 
 8 Power feed
 ============
@@ -258,16 +258,17 @@ The block takes 3% of each rail as its static IR-drop limit, 19 mV at
 Specification, Section 13). The block is one level, so that share is not
 divided further inside it. The chip's own drop from its supply to those bumps
 adds to the block's and must be budgeted from the rest of the chip's limit.
-Both revisions meet their share in run F15's sign-off analysis: 1.72%
-on VDD (10.8 mV, at a delay buffer of an SRAM clock in the north-west) and
-1.95% on VSS (12.3 mV, at the south-west corner), with the feed points of
-the sign-off power configuration. Rows whose rail lies more than 5.4 um from
+Both revisions meet their share in run F20s's sign-off analysis: 1.37%
+on VDD (8.6 mV, at a clock leaf buffer in the north-west) and 1.62% on VSS
+(10.2 mV, at an SRAM clock delay buffer on the south edge) in the base,
+the same in the ECO revision, with the feed points of the sign-off power
+configuration. Rows whose rail lies more than 5.4 um from
 a strap's stack hold no cells (khadi_qm Specification, Section 13).
 
 The macro power assumed for the analysis is 74.5 mW (16 macros of 256x128
-at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 155.0 mW on the
-simulated workload in run F15's sign-off power check (base; 155.0 mW in the
-ECO revision), 7.66 mW of it in the clock.
+at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 153.9 mW on the
+simulated workload in run F20s's sign-off power check (base; 154.0 mW
+in the ECO revision), 6.48 mW of it in the clock.
 
 9 Hand-off views
 ================
@@ -312,8 +313,8 @@ the three SPEF files hold the same extraction. The SDC files source the
 sign-off's clock arrival procedures, which pick the reference register from
 the layout, so they are read with the block's netlist and parasitics.
 
-The views of both revisions were written from run F15's final outputs
-(``make views-all``, two threads, 6 minutes). In run F12's views the
+The views of both revisions were written from the final outputs of runs F20
+and F20s (``make views-all``, two threads, 6 minutes, with the ECO revision's views written again after its last rounds). In run F12's views the
 clock-to-output arc of ``out_valid`` at the smallest load of its table
 read 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3 ps in ff.lib,
 so each model carries its own corner's delays.
@@ -321,15 +322,13 @@ so each model carries its own corner's delays.
 10 Open items
 =============
 
-Both revisions of release 1.0 sign off in run F15, one ``make signoff``
-from a clean checkout of commit bebe7e7 (SIGNOFF PASS for ``khadi_qm``, 29
-checks passed, and for ``khadi_qm_eco``, 30 checks passed), and their own
-checks pass. The views of Section 9 are release 1.0's. The RTL of this
-revision differs from release 1.0's in the scheduler, the egress and the
-FLOW_STATE answer (khadi_qm Specification, Sections 7 and 8), and it has not
-been laid out yet, so no views of it exist.
+Both revisions of the present RTL sign off in run F20s, on the layout of
+run F20 (``make signoff`` on a clean checkout of commit db9619d), with the
+ECO revision's last rounds run again at commit 76e9f74 (SIGNOFF PASS for ``khadi_qm``, 29 checks; for ``khadi_qm_eco`` 29 checks pass and ``routing`` fails on one M4 corner spacing, so the ECO revision is not signed off).
+Release 1.0 (commit bebe7e7, run F15) remains the last numbered release; its
+RTL lacks the five port mends (khadi_qm Specification, Sections 7 and 8).
 
-Release 1.0 has 74,706 placed cells in the base's final database (74,708 in
-the ECO revision's), against the target of about 50,000 (the locked limit
-is 100,000); its RTL gave 60,370 cells at NUM_FLOWS 192, and the RTL of this
-revision gives 62,657 (khadi_qm Specification, Section 5.4).
+The present RTL has 71,938 placed cells in the base's final database
+(71,939 in the ECO revision's), against the target of about 50,000
+(the locked limit is 100,000); it gives 62,657 synthesized cells at
+NUM_FLOWS 192 (khadi_qm Specification, Section 5.4).

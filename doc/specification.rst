@@ -1550,27 +1550,28 @@ fail with a counterexample in the third cycle.
 17 Results of record
 ====================
 
-Release 1.0 is commit bebe7e7. Its run F15, one ``make signoff`` from a
-clean checkout of that commit, rebuilt both revisions from the RTL to GDS
-and ended in SIGNOFF PASS for the base (``khadi_qm``, 29 checks) and for
-the ECO revision (``khadi_qm_eco``, 30 checks), and the own checks of both
-passed. Its figures are given in the following table; the ECO revision's
-timing is at its own budgets (Section 12.4).
+The present RTL was laid out by run F20, one ``make signoff`` from a clean
+checkout of commit db9619d, which rebuilt both revisions from the RTL to
+GDS. Run F20s signed off both on F20's outputs: the base at commit 84d0961,
+whose flow inputs equal db9619d's, and the ECO revision at commit 76e9f74,
+after its last rounds ran again under that commit's rule for setup
+(``runs/f20_mended_layout.rst``). The base ended in SIGNOFF PASS (29 checks); the ECO revision passed 29 checks and failed ``routing`` on one M4 corner spacing, so it is not signed off. Their figures are given
+in the following table; the ECO revision's timing is at its own budgets
+(Section 12.4). Release 1.0 (commit bebe7e7, run F15) is the RTL before the
+port mends of Sections 7 and 8.
 
 =============================  ==========================  ==========================
 Figure                         Base                        ECO revision
 =============================  ==========================  ==========================
-Setup at SS, ``func``          +8.2 ps                     +12.9 ps
-Setup at SS, ``scan``          +233.8 ps                   +233.9 ps
-Hold, worst corner (FF)        +3.4 ps                     +3.8 ps
-Worst slew                     0.310 ns (limit 0.32)       0.310 ns
-Static IR drop                 1.72% VDD, 1.95% VSS        1.72% VDD, 1.95% VSS
-Power on the workload          155.0 mW                    155.0 mW
-Placed cells                   74,706                      74,708
-Synthesized cells              60,370 (Section 5.4)        the base's netlist
-Core register skew at SS       144.5 ps (limit 150)        144.5 ps
-Routing, DRC, LVS              clean                       clean
-ECO changes                    \-                          275 pins moved, 2 cells
-                                                           added, 117 resized or
-                                                           moved (0.16%), no flop
+Setup at SS, ``func``          +13.5 ps                    +10.3 ps
+Setup at SS, ``scan``          +394.0 ps                   +393.9 ps
+Hold, worst corner (FF)        +5.0 ps                     +4.9 ps
+Worst slew                     0.314 ns (limit 0.32)       0.314 ns
+Static IR drop                 1.37% VDD, 1.62% VSS        1.37% VDD, 1.62% VSS
+Power on the workload          153.9 mW                    154.0 mW
+Placed cells                   71,938                      71,939
+Synthesized cells              62,657 (Section 5.4)        the base's netlist
+Core register skew at SS       88.2 ps (limit 150)         88.2 ps
+Routing, DRC, LVS              clean                       one M4 fault, DRC, LVS clean
+ECO changes                    \-                          275 pins, 1 cell added, 62
 =============================  ==========================  ==========================

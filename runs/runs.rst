@@ -56,6 +56,9 @@ F17    cbd67c0   192         droute        +4.7      \-        -9.4     0       
 F18    b789291   192         GDS           +18.2     0         +2.6     0         2       69,302    269.41x224.64   f18_release_run.rst
 F18    b789291   192         ECO revision  +18.3     0         +5.1     \-        0       69,303    269.41x224.64   f18_release_run.rst
 F19    492967d   192         groute        +10.0     0         +10.0    0         \-      \-        269.41x224.64   f18_release_run.rst
+F20    db9619d   192         GDS           +13.5     0         +5.0     0         0       71,938    269.41x224.64   f20_mended_layout.rst
+F20    db9619d   192         ECO revision  -20.6     -1,585    +4.9     \-        0       \-        269.41x224.64   f20_mended_layout.rst
+F20s   76e9f74   192         ECO revision  +10.3     0         +4.9     \-        1       71,939    269.41x224.64   f20_mended_layout.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -151,4 +154,10 @@ extraction, and its DRC count the router's after its last pass. F18 is
 b789291; its figures are sign-off's, and its DRC count is the markers of the
 flow's rule check after the last rounds (one of the base's two failed
 sign-off's ``routing``). F19 is the mended RTL of 492967d to
-global route on 10 threads, stopped in its detailed route.
+global route on 10 threads, stopped in its detailed route. F20 is ``make
+signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on a fresh clone of db9619d,
+stopped after the base's sign-off; its base figures are sign-off's (F20s's
+at 84d0961 on the same database are equal), and its ECO row is the flow's
+after the route of the ECO revision's repair round. F20s is that ECO
+revision's last rounds run again at 76e9f74 on F20's outputs, with
+sign-off's figures; its DRC count is sign-off's ``routing`` fault.

@@ -12,37 +12,43 @@ through a register ring on its own 250 MHz clock.
 
 ![Routed base revision](doc/images/khadi_qm_routed.png)
 
-The picture shows the routed base revision of run F15 without the power grid
-and fill, with the cell buffer in two rows of macros against the north and
-south edges and the occupancy counters in the dense north-east patch.
+The picture shows the routed base revision of run F20 without the power grid
+and fill (written by `flow/final.tcl`, scaled to 640 pixels wide), with the
+cell buffer in two rows of macros against the north and south edges and the
+occupancy counters in the dense north-east patch.
 
 ## 1 Targets and results
 
-The following table gives the targets against the measured results. Paths
-through the typical-only SRAM views are estimates at every corner. The own
-checks' figures are in `runs/f14_clean_release.rst`, Section 5.
+The following table gives the targets against the measured results of the
+present RTL, with the five port mends from 865d362. Its layout is run F20,
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone of
+db9619d, which built both revisions to GDS. Their sign-off and own checks
+are run F20s, on F20's flow outputs in a clone of 76e9f74 (base at 84d0961), whose flow
+inputs are F20's but for the last rounds of the ECO revision, which F20s ran
+again (Section 2). Paths through the typical-only SRAM views are estimates
+at every corner. The record is `runs/f20_mended_layout.rst`.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +8.2 ps in `func`, +233.8 ps in `scan` after extraction (sign-off `slack`) | F15, bebe7e7 |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F15, bebe7e7 |
-| Hold | met at every corner | met: +3.4 ps at FF, +11.4 ps at TT, +14.4 ps at SS (sign-off `slack`) | F15, bebe7e7 |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F15 sign-off run |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F15 sign-off run |
-| Idle-port latency | 11 cycles at most | 8 cycles | F15 sign-off run |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 60,370 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 74,706 placed cells in the final database | F15, bebe7e7 |
-| Vt mix | SLVT at most 35% of cells | 6.8% (5,047 of 74,706) in the final database (own check) | F15, bebe7e7 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +13.5 ps in `func`, +394.0 ps in `scan` after extraction (sign-off `slack`) | F20s |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F20s |
+| Hold | met at every corner | met: +5.0 ps at FF, +8.5 ps at TT, +6.7 ps at SS (sign-off `slack`) | F20s |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F20s |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F20s |
+| Idle-port latency | 11 cycles at most | 8 cycles | F20s |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 62,657 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 71,938 placed cells in the final database | F20s |
+| Vt mix | SLVT at most 35% of cells | 6.8% (4,883 of 71,938) in the final database (own check) | F20s |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
-| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F15, bebe7e7 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,593-1,594 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist | F15, bebe7e7 |
-| Power | at the signed-off period | 155.0 mW on the simulated workload, 7.66 mW of it in the clock (sign-off `power`) | F15, bebe7e7 |
-| Static IR drop | 3% per rail | met: 1.72% on VDD, 1.95% on VSS (sign-off `ir`) | F15, bebe7e7 |
-| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.310 ns at SS against 0.32 | F15, bebe7e7 |
-| Clocks | tree slew at TT, port registers near the mean | met: 55.9 ps at TT (limit 60); port registers within 28.7 ps of the mean at every corner (limit 55.55) | F15, bebe7e7 |
-| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F15, bebe7e7 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F15 sign-off run; f63144f |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F15 sign-off run |
-| ECO revision | south egress pins, 555 ps budgets | SIGNOFF PASS: 275 pins moved, 2 cells added, 117 resized or moved (0.16%, limit 3%), no flop added; setup +12.9 ps at SS, hold +3.8 ps at FF; `frozen` and `equiv` pass | F15, bebe7e7 |
+| Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F20 |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,634-1,635 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist (own checks) | F20s |
+| Power | at the signed-off period | 153.9 mW on the simulated workload, 6.48 mW of it in the clock (sign-off `power`) | F20s |
+| Static IR drop | 3% per rail | met: 1.37% on VDD, 1.62% on VSS (sign-off `ir`) | F20s |
+| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.314 ns at SS against 0.32 | F20s |
+| Clocks | tree slew at TT, port registers near the mean | met: 37.0 ps at TT (limit 60); port registers within 42.3 ps of the mean at SS (limit 55.55) | F20s |
+| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F20s |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F20s |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F20s |
+| ECO revision | south egress pins, 555 ps budgets | SIGNOFF FAIL on `routing` alone (one M4 corner spacing, listed in `tb/pending`); 29 checks pass: 275 pins moved, 1 cell added, 62 resized or moved by the flow (0.09%, limit 3%), no flop added; setup +10.3 ps at SS, hold +4.9 ps at FF; `frozen` and `equiv` pass; own checks pass | F20, F20s |
 
 ## 2 Releases
 
@@ -51,39 +57,20 @@ The releases are listed in the following table.
 | Release | Commit | Run | Result | What changed |
 |---|---|---|---|---|
 | 1.0 | bebe7e7 | F15, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder | SIGNOFF PASS for `khadi_qm` (29 checks) and `khadi_qm_eco` (30 checks), own checks of both pass, `make views-all` wrote the hand-off views of both | First signed-off release of both revisions |
-| 1.1 | not yet released | none yet | none yet | In work: a rebuilt core clock tree (at SS, insertion delay at most 400 ps on every core register and register skew at most 100 ps, with at most 3,000 hold buffers and at most 1,000 clock buffers in the core tree, setup and hold slack no less and power and cell area no more than 1.0's), hold padding taken back at its causes, and a release run shown to close on two differently routed clean runs |
+| 1.1 | not released | F18 | F18's base failed sign-off on one routing fault; no second clean run | A rebuilt core clock tree, hold padding taken back at its causes, and a release run shown to close on two differently routed clean runs |
 
 Release 1.0's sign-off was shown on the route of one machine only. Run R1,
 a clean run of its stages on another machine of the same kind, differed
 from the clock-tree stage on (`runs/r1_repeatability.rst`), because
 `optimize_mirroring` and the floorplan's group order followed memory
-addresses. Both are removed from 03fc805 on. Runs of record now keep the
-CPU that `lscpu` prints, and each flow stage writes its wall time and peak
-memory beside its log.
-
-The commits from 9c550bf on carry release 1.1's core clock tree: every
-clock gate drives its registers directly, the tree is built from a `clk`
-pin at the middle of the east edge, buffers are sized by load, early leaves
-are delayed to narrow the skew, each SRAM has a chain of clock buffers and
-the scan hops are ordered by clock arrival (`runs/f16_clock_tree.rst`, with
-trial runs F16 and F17).
-
-Run F18, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a fresh clone
-of b789291 (AMD EPYC, CPU family 25, model 1), is the first whole run of
-that tree (`runs/f18_release_run.rst`). On 12 threads it repeated F17's
-8-thread stages exactly through the edit round. Its base reached GDS in
-2 hours 51 minutes, and the detailed route needed the most memory (33.4
-GB). On the base's final database with extraction the core registers are
-clocked 295.8 to 381.7 ps after the pin at SS (skew 85.9 ps), with 575 tree
-buffers and 2,995 hold buffers, setup +18.2 ps, hold +2.6 ps at FF, 153.3
-mW and 10,054.6 um2 of standard cells. The base's sign-off failed on one
-check: `routing` found one M2 corner-spacing fault that the last marker
-rounds had left after their limit of five. Commit 0dae29b lets them go on
-to ten. The ECO revision, built on that base, signed off (SIGNOFF PASS for
-`khadi_qm_eco`, 30 checks, setup +18.3 ps, hold +5.1 ps, 2 ECO cells), and
-the own checks of both revisions passed. The whole `make signoff` took 4
-hours 45 minutes on 12 threads. No second clean run exists, so release 1.1
-is not released.
+addresses. Both are removed from 03fc805 on. Runs of record keep the CPU
+that `lscpu` prints, and each flow stage writes its wall time and peak
+memory beside its log. From 9c550bf on, the core clock tree is built from a
+`clk` pin at the middle of the east edge, every clock gate drives its
+registers directly, buffers are sized by load, early leaves are delayed,
+each SRAM has a chain of clock buffers and the scan hops are ordered by
+clock arrival (`runs/f16_clock_tree.rst`). Run F18 is the first whole run
+of that tree (`runs/f18_release_run.rst`).
 
 The commits from 865d362 on mend five defects at the ports, each with a
 test in the testbench: a flow served twice between two services of
@@ -91,11 +78,21 @@ another, LIMIT and FLOW_STATE requests unanswered while the egress is full
 and `out_ready` low, a lost egress cycle after an odd-length stall, FLOW_STATE
 bit 8 out of step with its count, and a cell that misses its fresh operation
 leaving late on an idle port. The scheduler, egress and register unit change
-(specification, Sections 5.4, 7 and 8), the design grows to 62,657
-synthesized cells, and `bench`, `mutants` and `coverage` pass on it (CI
-of 28f22b3). Run F19 took this RTL only to global route, where its repair
-left setup +10.0 ps and hold +10.0 ps, as in F18 (Section 6). Every other
-layout figure in this README is of the RTL before these commits.
+(specification, Sections 5.4, 7 and 8), and the design grows to 62,657
+synthesized cells.
+
+Run F20 laid out that RTL from a clean checkout of db9619d on 14 threads
+(AMD EPYC, CPU family 25, model 1). Its base reached GDS after 3 hours 5
+minutes with no marker left after five of the ten last rounds, and the ECO
+revision's stages followed on 8 threads. The base's sign-off failed only
+`gatesim`: `drain` with seed 2 read FLOW_STATE one count of cells in flight
+above the reference model's range, a fault of the model, which lowered its
+count at a return's own cycle while the block applies it four cycles later
+(mended in 84d0961, Interface Guide 3.4). The ECO revision's route of its
+repair round read setup -20.6 ps, which the last rounds did not look at
+(mended in 44d0e8f and 76e9f74). F20s then ran the sign-off on F20's outputs:
+the base at 84d0961, where every stage hash equalled F20's, and the ECO
+revision at 76e9f74, where only its last rounds ran again. The base signed off (SIGNOFF PASS for `khadi_qm`, 29 checks) and its own checks passed. The ECO revision's last rounds repaired setup by sizing (55 cells, `flow/setup_mend.tcl` from 76e9f74, after 44d0e8f's first form stopped on RSZ-0074) and cleared 24 and then 2 markers; its sign-off passed timing (+10.3 ps, +4.9 ps) and 29 checks but failed `routing` on one M4 corner spacing that the flow's rule check had not reported, so `khadi_qm_eco` is not signed off. Its own checks passed. `make views-all` wrote the views of both revisions (the ECO revision's again after its last rounds).
 
 ## 3 Tools
 
@@ -163,20 +160,18 @@ The repository holds the following folders.
 ## 6 Open items
 
 `tb/pending` holds each miss of the last whole sign-off run of record with
-its figure and reason. It is empty, because F15, release 1.0's run of
-record, left no miss in either revision; F18's miss is in the table below.
-The following table lists what is open.
+its figure and reason. It lists the ECO revision's routing fault of F20s. The following table lists what
+is open.
 
 | Item | Figure | Run | Cause |
 |---|---|---|---|
-| Layout of the mended RTL | F19 to global route only: setup +11.3 ps at placement with ideal clocks (F18: -2.6), -17.8 ps after the tree's repair (F18: +6.6), +10.0 ps and hold +10.0 ps after the global route's repair (F18: +10.1 and +10.0); the five port mends from 865d362 add 2,287 synthesized cells and 285 flops | CI of 28f22b3, F19 | no detailed route or sign-off yet |
-| Routing of the base | F18: one M2 corner-spacing fault at sign-off, 2 markers of the flow's check after the five last rounds (89, 35, 10, 12, 7, 2) | F18 | the rounds were still converging; up to ten rounds from 0dae29b, not yet run |
-| Hold slack | F18: +2.6 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (sign-off passes at 0) | F18 | the last rounds mend only endpoints under 0 ps, and the hold buffers stand at 2,995 of the 3,000 allowed |
-| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F18's base: 295.8 to 381.7 ps and 85.9 ps, with 575 tree buffers (release 1.1 targets: 400 ps, 100 ps, 1,000), not signed off | F15, F18 | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
-| Hold buffers | release 1.0: 6,186; F18's base: 2,995 (target 3,000) | F15, F18 | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
+| Clean run of one commit | F20 laid out db9619d; F20s signed off on its outputs at 84d0961 (base) and 76e9f74 (ECO revision, last rounds run again) | F20, F20s | the reference model's fault and the ECO revision's setup after its repair route were found by F20's sign-off; no whole `make signoff` of one commit yet |
+| Hold slack | F20s: +5.0 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (met); F18: +2.6 ps | F18, F20s | the last rounds mend only endpoints under 0 ps |
+| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F20s's base: 301.5 to 389.7 ps and 88.2 ps (own check) (release 1.1 targets: 400 ps, 100 ps) | F15, F20s | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
+| Hold and tree buffers | release 1.0: 6,186 hold buffers; F18's base: 2,995 hold and 575 tree buffers (targets 3,000 and 1,000); not counted on F20 (`make tree-report` not run) | F15, F18 | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
 | Repeatability | F17 (8 threads) and F18 (12 threads) are equal through the edit round; no run yet on another machine | F17, F18 | memory-address order removed at 03fc805 |
-| Second release run | release 1.1 needs two clean runs that sign off | \- | F18 is the first |
+| Second release run | release 1.1 needs two clean runs that sign off | \- | none yet |
 | Murphi pipeline model | `model/qm_pipeline.m` keeps the scheduler rules before the mends (specification, Section 16.3) | \- | not updated |
-| Rule-check markers | 74 markers of the flow's check against sign-off's 3 | F13 | not known |
-| Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); release 1.0: 60,370 synthesized, 74,706 placed | F15 | cell breakdown in specification, Section 5.4 |
-| Surviving mutants | 2, still counted as survivors | CI | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
+| Rule-check markers | 85 markers of the flow's whole-die check on F20's base before its last rounds, none at sign-off | F20 | not known |
+| Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); 71,938 placed | F20s | cell breakdown in specification, Section 5.4 |
+| Surviving mutants | 2, still counted as survivors | F20s | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
