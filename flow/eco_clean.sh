@@ -18,8 +18,9 @@
 # route, at a net of 93 um that the repair had resized both ends of. Each round after the first also
 # names the report of the round before's input (ECO_PREVIOUS_DRC, empty in
 # the first), from
-# which flow/eco.tcl takes partners with ECO_MARKER_CARRY at 1. The last database becomes
-# 6_route.odb, with its parasitics and its report. What is left after ROUNDS
+# which flow/eco.tcl takes partners with ECO_MARKER_CARRY at 1. Before the
+# rounds end, the rule check covers the whole die of the last database. The
+# last database becomes 6_route.odb, with its parasitics and its report. What is left after ROUNDS
 # rounds stands for sign-off to judge.
 set -euo pipefail
 input=$1 rounds=$2
@@ -60,6 +61,20 @@ needs_repair() {
   awk -v s="$setup" 'BEGIN { print (s < 0) ? 1 : 0 }'
 }
 
+# The rule check over the whole die of database $1, whose markers are added
+# to its report
+whole_die_check() {
+  rm -f "$FLOW_REPORTS/${1}_die_check.rpt"
+  if ! CHECK_DB=$1.odb CHECK_NETS=all CHECK_REPORT=$FLOW_REPORTS/${1}_die_check.rpt CHECK_TILE_UM=$ECO_CHECK_TILE_UM \
+       openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/route_check.tcl 2>&1 | tee "$logs/${1}_die_check.log" \
+     || ! test -f "$FLOW_REPORTS/${1}_die_check.rpt"; then
+    echo "eco_clean.sh: the rule check of $1.odb failed"
+    return 1
+  fi
+  echo "eco_clean.sh: $1: $(grep -c 'violation type:' "$FLOW_REPORTS/${1}_die_check.rpt" || true) markers over the whole die"
+  cat "$FLOW_REPORTS/${1}_die_check.rpt" >> "$FLOW_REPORTS/${1}_drc.rpt"
+}
+
 # The rounds start from a copy of the input (6_7_clean0_route), whose
 # report also takes the markers of the rule check over the whole die. Run
 # F13's base kept an end-of-line keep-out on M5 between two nets that no ECO
@@ -71,23 +86,27 @@ first=6_7_clean0_route
 for suffix in .odb .spef; do cp "$FLOW_OUT/$input$suffix" "$FLOW_OUT/$first$suffix"; done
 cp "$logs/$input.log" "$logs/$first.log"
 cp "$FLOW_REPORTS/${input}_drc.rpt" "$FLOW_REPORTS/${first}_drc.rpt"
-rm -f "$FLOW_REPORTS/${first}_check.rpt"
-if ! CHECK_DB=$first.odb CHECK_NETS=all CHECK_REPORT=$FLOW_REPORTS/${first}_check.rpt CHECK_TILE_UM=$ECO_CHECK_TILE_UM \
-     openroad -no_init -no_splash -exit -threads "$NUM_CORES" flow/route_check.tcl 2>&1 | tee "$logs/${first}_check.log" \
-   || ! test -f "$FLOW_REPORTS/${first}_check.rpt"; then
-  echo "eco_clean.sh: the rule check of $first.odb failed"
-  exit 1
-fi
-cat "$FLOW_REPORTS/${first}_check.rpt" >> "$FLOW_REPORTS/${first}_drc.rpt"
+whole_die_check "$first" || exit 1
 input=$first
 
 round=0
 previous=
+checked=$first
 while true; do
   status=0
   needs_round "$input" || status=$?
   [ "$status" -eq 2 ] && exit 1
-  [ "$status" -eq 0 ] || break
+  # A round's own check covers only the tiles of the nets that it laid. When
+  # it leaves nothing, the whole die is checked once more, and its markers
+  # start another round: run F20s's ECO revision resized 55 cells in its
+  # first round, which left an M4 corner spacing between two nets that no
+  # round had laid, and sign-off's routing check failed on it.
+  if [ "$status" -ne 0 ]; then
+    [ "$input" = "$checked" ] && break
+    whole_die_check "$input" || exit 1
+    checked=$input
+    continue
+  fi
   round=$((round + 1))
   if [ "$round" -gt "$rounds" ]; then
     round=$rounds
