@@ -99,8 +99,8 @@ directly and every core register is six to eight cells from ``clk``,
 with buffers of three sizes (record ``runs/f16_clock_tree.rst``).
 Release 1.0's tree was built from the south-west pin with ``BUFx12``
 buffers only, 16 to 18 cells deep. The figures of record are those of run
-F20s, the sign-off of run F20's layout of the present RTL
-(``runs/f20_mended_layout.rst``), measured by the own skew check on the
+F20t, the sign-off of run F20's layout of the present RTL
+(``runs/f20t_whole_die_check.rst``), measured by the own skew check on the
 base's final database with its extracted parasitics as the late rising
 arrival at each clock pin. They are given in the following table for the
 ``func`` mode.
@@ -116,7 +116,7 @@ Ring register insertion delay          95.6 to 101.4 ps   56.0 to 61.5 ps
 
 Sign-off measures the block's mean clock arrival, the reference of every
 port budget, at 313.7 ps at SS, 250.3 ps at TT and 215.0 ps at FF for
-``core_clk`` in run F20s, and every register on a port path lies within 42.3
+``core_clk`` in run F20t, and every register on a port path lies within 42.3
 ps of it at SS (42.1 ps in the ECO revision).
 
 Every port budget counts from the clock as it reaches the register nearest
@@ -156,7 +156,7 @@ load enable of the egress output stage. In F9 that path takes about 507 ps
 of the base's 578, so at 555 ps it misses by about 40 ps until the ECO
 repairs it (khadi_qm Specification, Section 12.4.2). On F20's base, the ECO
 revision's edit round read +3.5 ps at SS after its route, and its sign-off
-read +10.3 ps at SS (run F20s).
+read +10.8 ps at SS (run F20t).
 
 The scan ports keep 444 ps in ``func`` for chains 0 to 6 (``core_clk``) and
 1,600 ps for chain 7 (``ring_clk``). In the ``scan`` mode every port has
@@ -235,8 +235,8 @@ external delays from 444 to 555 ps (Section 3). The outline, macros, power
 grid, clock tree and every other pin are those of the base revision. The
 egress output stage sits in the south-east corner in both revisions, so the
 move changes only buffering and routing. The ECO adds no flop and may add or
-move at most 3% of the base's standard cells. In runs F20 and F20s, on a
-base of 71,938 placed cells, it moved the 275 pins, added 1 cell and resized or moved 62 (0.09% in all), and its
+move at most 3% of the base's standard cells. In runs F20 and F20t, on a
+base of 71,938 placed cells, it moved the 275 pins, added 1 cell and resized or moved 62 (0.09% in all; sign-off counts 61 resized and 6 moved), and its
 sign-off proved its netlist equivalent to the base's and held the frozen
 items (``equiv``, ``frozen``).
 
@@ -258,7 +258,7 @@ The block takes 3% of each rail as its static IR-drop limit, 19 mV at
 Specification, Section 13). The block is one level, so that share is not
 divided further inside it. The chip's own drop from its supply to those bumps
 adds to the block's and must be budgeted from the rest of the chip's limit.
-Both revisions meet their share in run F20s's sign-off analysis: 1.37%
+Both revisions meet their share in run F20t's sign-off analysis: 1.37%
 on VDD (8.6 mV, at a clock leaf buffer in the north-west) and 1.62% on VSS
 (10.2 mV, at an SRAM clock delay buffer on the south edge) in the base,
 the same in the ECO revision, with the feed points of the sign-off power
@@ -267,7 +267,7 @@ a strap's stack hold no cells (khadi_qm Specification, Section 13).
 
 The macro power assumed for the analysis is 74.5 mW (16 macros of 256x128
 at 4 mW and 7 of 256x32 at 1.5 mW). The whole block drew 153.9 mW on the
-simulated workload in run F20s's sign-off power check (base; 154.0 mW
+simulated workload in run F20t's sign-off power check (base; 154.0 mW
 in the ECO revision), 6.48 mW of it in the clock.
 
 9 Hand-off views
@@ -313,8 +313,8 @@ the three SPEF files hold the same extraction. The SDC files source the
 sign-off's clock arrival procedures, which pick the reference register from
 the layout, so they are read with the block's netlist and parasitics.
 
-The views of both revisions were written from the final outputs of runs F20
-and F20s (``make views-all``, two threads, 6 minutes, with the ECO revision's views written again after its last rounds). In run F12's views the
+The views of both revisions were written from the final outputs of run F20t
+(``make views-all``, two threads). In run F12's views the
 clock-to-output arc of ``out_valid`` at the smallest load of its table
 read 664.6 ps rising in ss.lib, 497.2 ps in tt.lib and 401.3 ps in ff.lib,
 so each model carries its own corner's delays.
@@ -322,9 +322,13 @@ so each model carries its own corner's delays.
 10 Open items
 =============
 
-Both revisions of the present RTL sign off in run F20s, on the layout of
-run F20 (``make signoff`` on a clean checkout of commit db9619d), with the
-ECO revision's last rounds run again at commit 76e9f74 (SIGNOFF PASS for ``khadi_qm``, 29 checks; for ``khadi_qm_eco`` 29 checks pass and ``routing`` fails on one M4 corner spacing, so the ECO revision is not signed off).
+Both revisions of the present RTL are signed off in run F20t at commit
+73c646f, on the layout of run F20 (``make signoff`` on a clean checkout of
+commit db9619d) with the last rounds of both revisions run again under the
+whole-die rule check of commit 95cc284: SIGNOFF PASS for ``khadi_qm``
+(29 checks) and ``khadi_qm_eco`` (30 checks). The base's databases
+equal F20's byte for byte; no single ``make signoff`` has yet run from an
+empty build folder to sign-off at one commit.
 Release 1.0 (commit bebe7e7, run F15) remains the last numbered release; its
 RTL lacks the five port mends (khadi_qm Specification, Sections 7 and 8).
 

@@ -1552,10 +1552,12 @@ fail with a counterexample in the third cycle.
 
 The present RTL was laid out by run F20, one ``make signoff`` from a clean
 checkout of commit db9619d, which rebuilt both revisions from the RTL to
-GDS. Run F20s signed off both on F20's outputs: the base at commit 84d0961,
-whose flow inputs equal db9619d's, and the ECO revision at commit 76e9f74,
-after its last rounds ran again under that commit's rule for setup
-(``runs/f20_mended_layout.rst``). The base ended in SIGNOFF PASS (29 checks); the ECO revision passed 29 checks and failed ``routing`` on one M4 corner spacing, so it is not signed off. Their figures are given
+GDS. Run F20t, ``make signoff`` at commit 73c646f on a copy of F20's build
+folder, ran the last rounds of both revisions again under the whole-die rule
+check of commit 95cc284 and took every earlier stage from F20 by equal
+hashes; the base's databases came out equal to F20's byte for byte
+(``runs/f20_mended_layout.rst``, ``runs/f20t_whole_die_check.rst``). Both ended in SIGNOFF PASS at
+73c646f, ``khadi_qm`` with 29 checks and ``khadi_qm_eco`` with 30. Their figures are given
 in the following table; the ECO revision's timing is at its own budgets
 (Section 12.4). Release 1.0 (commit bebe7e7, run F15) is the RTL before the
 port mends of Sections 7 and 8.
@@ -1563,7 +1565,7 @@ port mends of Sections 7 and 8.
 =============================  ==========================  ==========================
 Figure                         Base                        ECO revision
 =============================  ==========================  ==========================
-Setup at SS, ``func``          +13.5 ps                    +10.3 ps
+Setup at SS, ``func``          +13.5 ps                    +10.8 ps
 Setup at SS, ``scan``          +394.0 ps                   +393.9 ps
 Hold, worst corner (FF)        +5.0 ps                     +4.9 ps
 Worst slew                     0.314 ns (limit 0.32)       0.314 ns
@@ -1572,6 +1574,6 @@ Power on the workload          153.9 mW                    154.0 mW
 Placed cells                   71,938                      71,939
 Synthesized cells              62,657 (Section 5.4)        the base's netlist
 Core register skew at SS       88.2 ps (limit 150)         88.2 ps
-Routing, DRC, LVS              clean                       one M4 fault, DRC, LVS clean
+Routing, DRC, LVS              clean                       clean
 ECO changes                    \-                          275 pins, 1 cell added, 62
 =============================  ==========================  ==========================

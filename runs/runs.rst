@@ -59,6 +59,9 @@ F19    492967d   192         groute        +10.0     0         +10.0    0       
 F20    db9619d   192         GDS           +13.5     0         +5.0     0         0       71,938    269.41x224.64   f20_mended_layout.rst
 F20    db9619d   192         ECO revision  -20.6     -1,585    +4.9     \-        0       \-        269.41x224.64   f20_mended_layout.rst
 F20s   76e9f74   192         ECO revision  +10.3     0         +4.9     \-        1       71,939    269.41x224.64   f20_mended_layout.rst
+F21    4397e6f   192         placement     \-        \-        \-       \-        \-      \-        269.41x224.64   f20t_whole_die_check.rst
+F20t   73c646f   192         GDS           +13.5     0         +5.0     0         0       71,938    269.41x224.64   f20t_whole_die_check.rst
+F20t   73c646f   192         ECO revision  +10.8     0         +4.9     \-        0       71,939    269.41x224.64   f20t_whole_die_check.rst
 =====  ========  ==========  ============  ========  ========  =======  ========  ======  ========  ==============  ===========================
 
 Cells are placed standard cells without taps, end caps or macros. Runs B1 to
@@ -160,4 +163,10 @@ stopped after the base's sign-off; its base figures are sign-off's (F20s's
 at 84d0961 on the same database are equal), and its ECO row is the flow's
 after the route of the ECO revision's repair round. F20s is that ECO
 revision's last rounds run again at 76e9f74 on F20's outputs, with
-sign-off's figures; its DRC count is sign-off's ``routing`` fault.
+sign-off's figures; its DRC count is sign-off's ``routing`` fault. F21 is ``make
+signoff NUM_CORES=14`` on a fresh clone of 4397e6f, stopped after placement;
+its databases equal F20's byte for byte. F20t is ``make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record`` on a copy of F20s's build folder, which
+ran the last rounds of both revisions again at 95cc284 (the base's
+databases came out equal to F20's) and signed off both at 73c646f; its
+figures are sign-off's.

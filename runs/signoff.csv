@@ -43,7 +43,7 @@ khadi_qm_eco,hold_slack_ns,0.004926
 khadi_qm_eco,max_delays_ns,1
 khadi_qm_eco,period_ns,1.111
 khadi_qm_eco,power_mw,153.987
-khadi_qm_eco,setup_slack_ns,0.010267
+khadi_qm_eco,setup_slack_ns,0.010762
 khadi_qm_eco,synth_cells,62657
 khadi_qm_eco,timed_endpoints,54284
-khadi_qm_eco,wire_length_um,953920
+khadi_qm_eco,wire_length_um,953921

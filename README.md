@@ -22,33 +22,35 @@ occupancy counters in the dense north-east patch.
 The following table gives the targets against the measured results of the
 present RTL, with the five port mends from 865d362. Its layout is run F20,
 `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on a fresh clone of
-db9619d, which built both revisions to GDS. Their sign-off and own checks
-are run F20s, on F20's flow outputs in a clone of 76e9f74 (base at 84d0961), whose flow
-inputs are F20's but for the last rounds of the ECO revision, which F20s ran
-again (Section 2). Paths through the typical-only SRAM views are estimates
-at every corner. The record is `runs/f20_mended_layout.rst`.
+db9619d, which built both revisions to GDS. Run F20t is the same command on
+a fresh clone of 73c646f with a copy of F20's build folder: the last rounds
+of both revisions ran again under the whole-die rule check of 95cc284, the
+base's databases came out byte for byte equal to F20's, and both revisions
+were signed off at 73c646f with their own checks (Section 2). Paths through
+the typical-only SRAM views are estimates at every corner. The records are
+`runs/f20_mended_layout.rst` and `runs/f20t_whole_die_check.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +13.5 ps in `func`, +394.0 ps in `scan` after extraction (sign-off `slack`) | F20s |
-| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F20s |
-| Hold | met at every corner | met: +5.0 ps at FF, +8.5 ps at TT, +6.7 ps at SS (sign-off `slack`) | F20s |
-| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F20s |
-| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F20s |
-| Idle-port latency | 11 cycles at most | 8 cycles | F20s |
-| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 62,657 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 71,938 placed cells in the final database | F20s |
-| Vt mix | SLVT at most 35% of cells | 6.8% (4,883 of 71,938) in the final database (own check) | F20s |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 900 MHz | met: setup +13.5 ps in `func`, +394.0 ps in `scan` after extraction (sign-off `slack`) | F20t |
+| Ring clock | 250 MHz, asynchronous | met in both modes at every corner (sign-off `slack`) | F20t |
+| Hold | met at every corner | met: +5.0 ps at FF, +8.5 ps at TT, +6.7 ps at SS (sign-off `slack`) | F20t |
+| Ingress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`) | F20t |
+| Egress throughput | 230 Gb/s at least | 230.4 Gb/s (`workload`); 230.4 from the pending set alone (`pending`) | F20t |
+| Idle-port latency | 11 cycles at most | 8 cycles | F20t |
+| Size | about 50,000 cells, NUM_FLOWS 192 to 256 | 62,657 synthesized at NUM_FLOWS 192 (specification, Section 5.4); 71,938 placed cells in the final database | F20t |
+| Vt mix | SLVT at most 35% of cells | 6.8% (4,883 of 71,938) in the final database (own check) | F20t |
 | Outline | 1.2:1, set at RTL freeze from 56% | core 269.406 x 224.64 um, die 273.726 x 228.96 um (62,672 um2, 1.1955), 55.95% with scan; held by `CORE_SIZE` | F5, d2023d4; held from 99f54ee |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7; global route without overflow | F20 |
-| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,634-1,635 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist (own checks) | F20s |
-| Power | at the signed-off period | 153.9 mW on the simulated workload, 6.48 mW of it in the clock (sign-off `power`) | F20s |
-| Static IR drop | 3% per rail | met: 1.37% on VDD, 1.62% on VSS (sign-off `ir`) | F20s |
-| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.314 ns at SS against 0.32 | F20s |
-| Clocks | tree slew at TT, port registers near the mean | met: 37.0 ps at TT (limit 60); port registers within 42.3 ps of the mean at SS (limit 55.55) | F20s |
-| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F20s |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F20s |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F20s |
-| ECO revision | south egress pins, 555 ps budgets | SIGNOFF FAIL on `routing` alone (one M4 corner spacing, listed in `tb/pending`); 29 checks pass: 275 pins moved, 1 cell added, 62 resized or moved by the flow (0.09%, limit 3%), no flop added; setup +10.3 ps at SS, hold +4.9 ps at FF; `frozen` and `equiv` pass; own checks pass | F20, F20s |
+| Scan | 8 chains, 100 MHz shift | 7 core chains of 1,634-1,635 flops, 1 ring chain of 206, restitched by clock leaf; shift and scan-through-reset simulations pass on the final netlist (own checks) | F20t |
+| Power | at the signed-off period | 153.9 mW on the simulated workload, 6.48 mW of it in the clock (sign-off `power`) | F20t |
+| Static IR drop | 3% per rail | met: 1.37% on VDD, 1.62% on VSS (sign-off `ir`) | F20t |
+| Electrical | slew, capacitance, fanout clean | met at every corner; worst slew 0.314 ns at SS against 0.32 | F20t |
+| Clocks | tree slew at TT, port registers near the mean | met: 37.0 ps at TT (limit 60); port registers within 42.3 ps of the mean at SS (limit 55.55) | F20t |
+| DRC, LVS | clean | met: sign-off `routing` and `drc` clean, LVS clean | F20t |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors proved equivalent (`make formal`) | F20t |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (`coverage`) | F20t |
+| ECO revision | south egress pins, 555 ps budgets | SIGNOFF PASS (30 checks): 275 pins moved, 1 cell added, 61 resized and 6 moved (sign-off count; flow count 62 resized or moved, 0.09%, limit 3%), no flop added; setup +10.8 ps at SS, hold +4.9 ps at FF; `frozen` and `equiv` pass; own checks pass | F20, F20t |
 
 ## 2 Releases
 
@@ -93,6 +95,21 @@ repair round read setup -20.6 ps, which the last rounds did not look at
 (mended in 44d0e8f and 76e9f74). F20s then ran the sign-off on F20's outputs:
 the base at 84d0961, where every stage hash equalled F20's, and the ECO
 revision at 76e9f74, where only its last rounds ran again. The base signed off (SIGNOFF PASS for `khadi_qm`, 29 checks) and its own checks passed. The ECO revision's last rounds repaired setup by sizing (55 cells, `flow/setup_mend.tcl` from 76e9f74, after 44d0e8f's first form stopped on RSZ-0074) and cleared 24 and then 2 markers; its sign-off passed timing (+10.3 ps, +4.9 ps) and 29 checks but failed `routing` on one M4 corner spacing that the flow's rule check had not reported, so `khadi_qm_eco` is not signed off. Its own checks passed. `make views-all` wrote the views of both revisions (the ECO revision's again after its last rounds).
+
+The flow's rule check in each last round covers only the tiles of the nets
+that the round laid. Rechecked over the whole die, the database of the ECO
+revision's first last round, which had resized 55 cells, held the corner
+spacing, between two nets that the round had not laid. From 95cc284 the
+last rounds end only after a check of the whole die finds no marker
+(`runs/f20t_whole_die_check.rst`). Run F21, `make signoff` on a fresh clone
+of 4397e6f stopped after placement, gave databases equal byte for byte to
+F20's. Run F20t ran the last rounds of both revisions again on a copy of
+F20's build folder: the base's repeated F20's and its whole-die check found
+nothing, so its databases equal F20's and no later base stage ran; the ECO
+revision's found the corner spacing after its third round, and a fourth
+round cleared it. At 73c646f, where `tb/pending` is empty, F20t's `make
+signoff` ran with every stage hash equal and ended in SIGNOFF PASS for `khadi_qm` (29 checks) and `khadi_qm_eco` (30 checks); own
+checks of both passed, and `make views-all` wrote the views of both.
 
 ## 3 Tools
 
@@ -160,18 +177,18 @@ The repository holds the following folders.
 ## 6 Open items
 
 `tb/pending` holds each miss of the last whole sign-off run of record with
-its figure and reason. It lists the ECO revision's routing fault of F20s. The following table lists what
+its figure and reason. It is empty at F20t. The following table lists what
 is open.
 
 | Item | Figure | Run | Cause |
 |---|---|---|---|
-| Clean run of one commit | F20 laid out db9619d; F20s signed off on its outputs at 84d0961 (base) and 76e9f74 (ECO revision, last rounds run again) | F20, F20s | the reference model's fault and the ECO revision's setup after its repair route were found by F20's sign-off; no whole `make signoff` of one commit yet |
-| Hold slack | F20s: +5.0 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (met); F18: +2.6 ps | F18, F20s | the last rounds mend only endpoints under 0 ps |
-| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F20s's base: 301.5 to 389.7 ps and 88.2 ps (own check) (release 1.1 targets: 400 ps, 100 ps) | F15, F20s | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
-| Hold and tree buffers | release 1.0: 6,186 hold buffers; F18's base: 2,995 hold and 575 tree buffers (targets 3,000 and 1,000); not counted on F20 (`make tree-report` not run) | F15, F18 | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
-| Repeatability | F17 (8 threads) and F18 (12 threads) are equal through the edit round; no run yet on another machine | F17, F18 | memory-address order removed at 03fc805 |
+| Clean run of one commit | F20 laid out db9619d from an empty build folder; F20t's `make signoff` at 73c646f ran the last rounds again and took every earlier stage from F20 by equal hashes; F21 (4397e6f, stopped after placement) repeated F20 byte for byte | F20, F21, F20t | no `make signoff` of one commit from an empty build folder to sign-off yet (about 5 hours) |
+| Hold slack | F20t: +5.0 ps at FF, against release 1.1's target of release 1.0's +3.4 ps (met); F18: +2.6 ps | F18, F20t | the last rounds mend only endpoints under 0 ps |
+| Clock tree | release 1.0: insertion delay 476.3 to 620.8 ps and skew 144.5 ps at SS; F20t's base: 301.5 to 389.7 ps and 88.2 ps (own check) (release 1.1 targets: 400 ps, 100 ps) | F15, F20t | release 1.0's gates each had a two-level subtree, padded by delay buffers on the ungated registers |
+| Hold and tree buffers | release 1.0: 6,186 hold buffers; F18's base: 2,995 hold and 575 tree buffers; F20t's base: 3,394 hold buffers (target 3,000, missed) and 680 core tree buffers (target 1,000) (`make tree-report`) | F15, F18, F20t | SRAM inputs and scan hops between leaves; SRAM chains and scan ordering from cbd67c0 and 889cd2f |
+| Repeatability | F17 (8 threads) and F18 (12 threads) are equal through the edit round; F21 equals F20 through placement (14 threads); no run yet on another machine | F17, F18, F21 | memory-address order removed at 03fc805 |
 | Second release run | release 1.1 needs two clean runs that sign off | \- | none yet |
 | Murphi pipeline model | `model/qm_pipeline.m` keeps the scheduler rules before the mends (specification, Section 16.3) | \- | not updated |
 | Rule-check markers | 85 markers of the flow's whole-die check on F20's base before its last rounds, none at sign-off | F20 | not known |
-| Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); 71,938 placed | F20s | cell breakdown in specification, Section 5.4 |
-| Surviving mutants | 2, still counted as survivors | F20s | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
+| Size | 62,657 synthesized cells against about 50,000 (locked limit 100,000); 71,938 placed | F20t | cell breakdown in specification, Section 5.4 |
+| Surviving mutants | 2, still counted as survivors | F20t | equivalent at the scheduler's ports with the SCHED macro cut out (specification, Section 16.4) |
